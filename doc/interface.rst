@@ -1,0 +1,391 @@
+Sulawesi-CTR interface
+======================
+
+This document specifies what is seen at the ports and registers of
+``sulawesi_ctr``. The modulation, code and framing that give the meaning of
+the data are specified in the block specification (sections "4D trellis
+code", "Bit mapping" and "Framing"). Cycle numbers count ``clk_core`` rising
+edges.
+
+Ports
+-----
+
+Every input is registered at its first use and every output is driven by a
+register, except ``scan_out`` which comes from the last flip-flop of a scan
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - 136 MHz core clock, twice the symbol rate
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk_core``
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 12
+     - ADC samples, two's complement, one pair every cycle, two per symbol
+   * - ``eq_smp_valid``
+     - out
+     - 1
+     - interpolated sample to the equalizer, high in alternate cycles
+   * - ``eq_smp_i``, ``eq_smp_q``
+     - out
+     - 14
+     - interpolated sample, two's complement, 4 LSB per ADC LSB, saturated
+   * - ``eq_sym_valid``
+     - in
+     - 1
+     - equalized symbol from the equalizer; never high in two consecutive cycles
+   * - ``eq_sym_i``, ``eq_sym_q``
+     - in
+     - 16
+     - equalized symbol, two's complement, at the constellation scale below
+   * - ``eq_err_valid``
+     - out
+     - 1
+     - LMS error of one symbol
+   * - ``eq_err_i``, ``eq_err_q``
+     - out
+     - 14
+     - LMS error, two's complement, in ``eq_sym_`` LSBs, saturated
+   * - ``rs_data``
+     - out
+     - 8
+     - deinterleaved byte to the RS decoder
+   * - ``rs_sof``
+     - out
+     - 1
+     - high with the first byte of a frame (codeword 0, byte 0)
+   * - ``rs_valid``
+     - out
+     - 1
+     - ``rs_data`` and ``rs_sof`` are valid
+   * - ``rs_ready``
+     - in
+     - 1
+     - the RS decoder accepts the byte; a byte moves when both are high
+   * - ``clk_axi``
+     - in
+     - 1
+     - 68 MHz register clock, rising edges on every second ``clk_core`` rising edge
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - register port reset, active low, synchronous to ``clk_axi``
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan mode; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs; chains 0 to 6 on ``clk_core``, chain 7 on ``clk_axi``
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs; tied low in the RTL and connected by scan insertion
+
+Sample and symbol scales
+------------------------
+
+``eq_smp_`` carries the interpolated ADC signal times 4. The equalizer is
+expected to return ``eq_sym_`` with its gain set so that the constellation
+lies at its nominal scale. For a square constellation of :math:`M^2` points,
+:math:`M = 2^k`, :math:`k = 1 \ldots 6`, the coordinate of column
+:math:`i = 0 \ldots M-1` is
+
+.. math::
+
+   x_i = (2i - M + 1)\,\Delta_k, \qquad \Delta_k = 2^{14-k}
+
+in ``eq_sym_`` LSBs. The rows use the same values. The outermost points of
+every size therefore lie just inside :math:`\pm 2^{14}`. Rows and columns are
+numbered from the most negative coordinate.
+
+``eq_err_`` gives, for every symbol, the difference between the derotated
+symbol and its tentative decision, rotated back by the carrier phasor that
+derotated that symbol, in ``eq_sym_`` LSBs and saturated to 14 bits. It is the
+error to be used by the equalizer's LMS update.
+
+Data path timing
+----------------
+
+The interpolator emits one sample every two cycles without a gap:
+``eq_smp_valid`` is high in alternate cycles from the first sample after a
+restart. The equalizer returns each one as a symbol on ``eq_sym_``, one
+symbol every two cycles. The block takes the first symbol after a restart as
+the first symbol of a 4D pair, and the next one as the second.
+
+The latencies below are fixed and are measured at the ports. Cycle 0 is the
+cycle in which a symbol is in the ``eq_sym_`` input register, that is one
+cycle after the edge at which ``eq_sym_valid`` was sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - path
+     - cycles
+     - limit
+   * - ``eq_sym_`` input register to the error on ``eq_err_`` (both symbols)
+     - 13
+     - fixed, frozen at RTL freeze
+   * - first symbol of a pair to the first symbol derotated with the phase it caused
+     - 14
+     - at most 16
+   * - first symbol of a pair to the interpolator's updated fractional delay
+     - 12
+     - at most 15
+
+The error of the first symbol of a pair is on ``eq_err_`` in cycle 13 and
+that of the second symbol, which entered at cycle 2, in cycle 15, each for
+one cycle with ``eq_err_valid`` high. The carrier loop latency means that a
+symbol entering the input register in cycle 14 is the first whose derotation
+uses a phase that reflects the first symbol's phase error; the symbol of cycle
+12 does not. The timing loop latency means that the interpolation position
+used for the first sample whose computation starts after cycle 12 reflects
+the first symbol's timing error.
+
+Start of reception
+------------------
+
+After a core reset or a restart command the interpolator, both loops, the
+decoder, the byte packer and the deinterleaver start empty. Sample 0 is the
+value on ``adc_i`` and ``adc_q`` at a fixed edge:
+
+- after a core reset, at the fifth ``clk_core`` edge after the first edge at
+  which ``rst_core_n`` is sampled high (edge R+5 when that edge is R)
+- after a restart command, at the third ``clk_core`` edge after the
+  ``clk_axi`` edge at which the command's write handshake completes (edge A+3
+  when that edge is A).
+
+With the fractional delay :math:`\mu = 0` and the window in its starting
+position, symbol :math:`n` is interpolated at sample :math:`2n + 4`. The
+transmitted symbol whose ideal sampling instant is nearest to sample
+:math:`2n + 4` is therefore decoded as symbol :math:`n`, provided the timing
+offset lies within half a sample. Symbol 0 is the first symbol of pair 0,
+step 0 begins the bit stream at bit 0 of byte 0, and byte 0 is byte 0 of
+codeword 0 of a frame. Slip commands move these boundaries later.
+
+Register port
+-------------
+
+The register port is AXI4-Lite with a 12-bit byte address and 32-bit data.
+Address bits 1 and 0 are ignored. Write address and write data are accepted
+together: ``s_axi_awready`` and ``s_axi_wready`` are high together for one
+cycle once both valids are high and no write response is waiting. The write
+response follows in the next ``clk_axi`` cycle. A read address is accepted
+when no read data is waiting, and the read data follows in the next
+``clk_axi`` cycle. One write and one read can be in progress at once. Each
+byte lane of a register is written only when its ``s_axi_wstrb`` bit is set,
+and a command or clear bit acts only when its lane is strobed.
+
+Unmapped addresses return SLVERR (``2'b10``). A read of one returns zero and
+a write to one changes nothing. Mapped addresses return OKAY, including
+writes to read-only registers, which change nothing.
+
+A write takes effect in the register file at the first ``clk_core`` edge after
+its handshake. A read returns the register values at the ``clk_axi`` edge after
+its address handshake. A read whose handshake is at the same ``clk_axi`` edge
+as a write to the same register therefore returns the written value. A read
+and a write at different addresses do not interact.
+
+Registers
+---------
+
+All registers are in the ``clk_core`` domain and are reset by ``rst_core_n``.
+A configuration register (CONFIG, CARRIER_GAIN, TIMING_GAIN, CARRIER_FREQ_INIT)
+can be written at any time, but the datapath takes a new value only at the
+next restart command or core reset. Reading it returns the written value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53435452
+     - block identifier
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x00000006
+     - [2:0] QAM_K, bits per dimension: 1 to 6 select 4- to 4096-QAM. A write of 0 or 7 leaves the field unchanged. Other bits read 0.
+   * - 0x008
+     - CARRIER_GAIN
+     - RW
+     - 0x00000A04
+     - [3:0] KP_SHIFT, [11:8] KI_SHIFT: proportional and integral gains of the carrier loop as right shifts
+   * - 0x00C
+     - TIMING_GAIN
+     - RW
+     - 0x00000C06
+     - [3:0] KP_SHIFT, [11:8] KI_SHIFT: gains of the timing loop as right shifts
+   * - 0x010
+     - CARRIER_FREQ_INIT
+     - RW
+     - 0x00000000
+     - [23:0] signed carrier frequency loaded into the carrier loop integrator at restart, in units of :math:`2^{-24}` turn per symbol
+   * - 0x014
+     - COMMAND
+     - WO
+     - --
+     - bit 0 RESTART, bit 1 SLIP_PAIR, bit 2 SLIP_BYTE, bit 3 SLIP_FRAME, bit 4 CLEAR_COUNTERS. Writing 1 issues the command once. Reads 0.
+   * - 0x018
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 HISTORY_LOW, bit 1 HISTORY_HIGH: sticky, set when the interpolator window ran off the oldest or newest end of its history and was recentred; written 1 clears. Bit 2 LOCKED_FRAMES: at least one frame has been delivered since the last restart (read only).
+   * - 0x01C
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [31:0] frames delivered on ``rs_``, counted at the first byte's transfer, wrapping
+   * - 0x020
+     - OVERFLOW_COUNT
+     - RO
+     - 0
+     - [15:0] frames dropped because the draining bank was not empty, saturating at 0xFFFF
+   * - 0x024
+     - CARRIER_FREQ
+     - RO
+     - 0
+     - [23:0] carrier loop integrator, sign-extended to 32 bits, same units as CARRIER_FREQ_INIT
+   * - 0x028
+     - TIMING_FREQ
+     - RO
+     - 0
+     - [15:0] timing loop integrator, sign-extended to 32 bits, in units of :math:`2^{-16}` sample per symbol
+   * - 0x02C
+     - COMMAND_COUNT
+     - RO
+     - 0
+     - [7:0] restarts, [15:8] pair slips, [23:16] byte slips, [31:24] frame slips, each wrapping
+
+CLEAR_COUNTERS sets FRAME_COUNT, OVERFLOW_COUNT and the three slip counts of
+COMMAND_COUNT to zero. The restart count is cleared only by a core reset. An
+event in the same cycle as the clear is not counted. A restart command leaves
+the registers and all counters except the restart count unchanged, and clears
+LOCKED_FRAMES.
+
+Commands
+--------
+
+The register port issues each accepted write to the register file as a strobe
+one ``clk_axi`` cycle long. The core acts on the strobe's rising edge only,
+at the first ``clk_core`` edge after the handshake, so every command and every
+clear-on-write acts exactly once. A reset of either side can only end a strobe,
+which makes nothing act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - command
+     - effect
+   * - RESTART
+     - Flushes the interpolator, both loops, the decoder, the byte packer and
+       the deinterleaver, and loads QAM_K, the gains and CARRIER_FREQ_INIT
+       into the datapath. Reception starts as stated in "Start of reception".
+       Both deinterleaver banks are emptied and a frame being drained is
+       abandoned.
+   * - SLIP_PAIR
+     - The next symbol that arrives on ``eq_sym_`` is discarded, so the pair
+       boundary moves one symbol later.
+   * - SLIP_BYTE
+     - The next information bit from the decoder is discarded, so the byte
+       boundary moves one bit later.
+   * - SLIP_FRAME
+     - The byte that would start the next frame in the filling bank is
+       discarded, so that frame and every later one start one byte later.
+   * - CLEAR_COUNTERS
+     - As stated under Registers.
+
+Several commands written together act in the same cycle.
+
+Resets
+------
+
+Each reset input is synchronous to its own clock and is registered once
+before it drives the asynchronous clears of its domain.
+
+``rst_axi_n`` alone abandons the AXI transaction in progress (no response is
+given for it), issues no command and leaves the datapath and the register
+contents unchanged. While it is low, every ``s_axi_`` output is low. The
+readies can first be high one ``clk_axi`` cycle after the first ``clk_axi``
+edge at which ``rst_axi_n`` is sampled high.
+
+``rst_core_n`` resets the datapath, the loops, the decoder, the
+deinterleaver and the register file. When it is first sampled low at
+``clk_core`` edge E:
+
+- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low after the
+  first ``clk_axi`` edge after E. A handshake can complete at that edge, and
+  at no later edge while the core is in reset.
+- The core's clears act from edge E+4, so a write accepted at that last edge
+  lands in the register file first and is then cleared.
+- From edge E+4 until reception restarts, ``eq_smp_valid``, ``eq_err_valid``
+  and ``rs_valid`` are low. A read or write response already owed is still
+  given by the AXI side.
+
+When ``rst_core_n`` is first sampled high at edge R, the clears end at edge
+R+4 and the readies rise after the first ``clk_axi`` edge after R+4, so an
+access can first complete at the second ``clk_axi`` edge after R+4. Sample 0
+is taken at edge R+5.
+
+Deinterleaver and RS port
+-------------------------
+
+The decoded bytes fill one bank while the other drains to ``rs_``. Byte
+:math:`b` of the stream within a frame belongs to codeword :math:`b \bmod 8`
+and is its byte :math:`\lfloor b/8 \rfloor`. The draining bank delivers
+codeword 0, bytes 0 to 254, then codeword 1, and so on to codeword 7, 2,040
+bytes a frame, with ``rs_sof`` high on the first. The port can deliver one
+byte each cycle while ``rs_ready`` is high, so a frame drains in 2,040 cycles
+at the least. At 4096-QAM a frame fills in 2,838 cycles, which leaves the RS
+decoder about 790 cycles of ``rs_ready`` low per frame.
+
+When the filling bank completes a frame and the draining bank is still not
+empty, the completed frame is dropped, OVERFLOW_COUNT increments, and the
+filling bank starts the next frame. ``rs_data`` and ``rs_sof`` hold while
+``rs_valid`` is high and ``rs_ready`` is low.
