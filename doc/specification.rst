@@ -268,3 +268,557 @@ input register. The second symbol arrives at cycle 2.
 Symbols enter on even cycles only, so a phasor that landed on an odd cycle
 would act at the next even one. The table leaves one even step of margin in
 the carrier loop and three cycles in the timing loop.
+
+Clocks and resets
+-----------------
+
+The block has two clocks from one source. Both are created on their ports,
+are timed together as related clocks and have no synchronizer between them,
+because nothing in the block is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 12 48
+
+   * - clock
+     - port side
+     - period
+     - frequency
+     - domain
+   * - ``clk_core``
+     - west
+     - 7.353 ns
+     - 136 MHz
+     - datapath, loops, decoder, deinterleaver, register file, SRAMs
+   * - ``clk_axi``
+     - south
+     - 14.706 ns
+     - 68 MHz
+     - AXI4-Lite protocol logic
+
+The rising edges of ``clk_axi`` fall on every second rising edge of
+``clk_core``. A path between the domains has one ``clk_core`` period in
+either direction, from its launch edge to the next edge of the other clock. A
+port path launched or captured on the ``clk_core`` edge between two AXI edges
+would have the same 7.353 ns, less than the AXI budget, so the ``s_axi_``
+inputs are captured and the ``s_axi_`` outputs are driven by ``clk_axi``
+registers (see Port budgets). The chip must deliver ``clk_axi`` within 100 ps of
+``clk_core`` at the ports, and the constraints apply that window as a source
+latency on ``clk_axi``. The ``clk_axi`` tree is balanced to the insertion
+delay of the ``clk_core`` tree, so that crossings need no hold buffers beyond
+those that the 100 ps window costs.
+
+The clock tree keeps to a fanout of 8. Every clock net meets 0.7 ns
+transition in revision A already, because the revision B ECO cannot change
+the tree. Register groups with an enable are clocked through the
+``clock_gate`` wrapper (``sg13g2_slgcp_1``), and each SRAM clock is gated per
+bank.
+
+Resets
+~~~~~~
+
+Each reset input is synchronous to its own clock and has a port budget like
+any data input. It is registered once, and that register drives the
+asynchronous clears of its domain, so recovery and removal are timed from the
+register. In scan mode the clears are held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - returns to reset values
+     - left as it is
+   * - ``rst_axi_n``
+     - AXI protocol logic and the write strobe. The transaction in progress is
+       abandoned without a response, and no command is issued.
+     - datapath, loops, decoder, deinterleaver, register contents
+   * - ``rst_core_n``
+     - datapath, loops, decoder, deinterleaver, register file and counters.
+       ``eq_smp_valid``, ``eq_err_valid`` and ``rs_valid`` are low while it is
+       held.
+     - AXI protocol logic, apart from the readies, which are held low. A read
+       or write response already owed is given.
+
+No port accepts a transfer while the logic behind it is in reset. The
+``rst_core_n`` register drops ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` at the next ``clk_axi`` edge. That edge comes one or two
+core cycles after the reset register, and a handshake completed at it lands in
+the register file one core cycle later. The core clears are therefore driven
+from a copy of the reset register delayed by four core cycles, so that such a
+write lands first and is then cleared. On release the clears end first and
+the readies rise after them. The edges at the ports are given in the interface
+specification, section Resets.
+
+Commands and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI side issues each accepted write as a strobe one ``clk_axi`` cycle
+long. The core side registers the strobe and acts on its rising edge only
+(strobe high, its one-cycle-delayed copy low). A command (restart, slip,
+clear) or a write to a clear-on-write bit therefore acts once, and a reset of
+either side can only end a strobe, which acts on nothing. A toggle that is set
+in one domain and followed in the other is not used, because a reset of one
+side alone would leave the two halves different and issue a false command.
+Core events are counted in the ``clk_core`` domain and read whole by the AXI
+side.
+
+A constellation size, loop gain or NCO setting written while traffic runs is
+held in the register file and reaches the datapath only at the next restart
+command or core reset. Restart flushes the loops, the decoder and the
+deinterleaver. A size applied directly would reach the slicer and the
+re-slicer on the same edge, with about 96 steps between them, and those steps
+would be demapped at the wrong size. Hitless size changes are not supported.
+
+Memories
+--------
+
+The block contains six single-port SRAMs of the IHP SG13G2 kit, each behind a
+wrapper. The wrapper ties ``A_DLY`` to 1 and ties off the BIST pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 16 34
+
+   * - memory
+     - macro
+     - size (um)
+     - word
+   * - survivor banks 0 to 2
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - one step, 8 states x 2 decision bits, the other 16 bits masked off
+   * - symbol store
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - both derotated symbols of a step, 4 x 12 bits
+   * - deinterleaver banks 0 and 1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - row :math:`j` holds byte :math:`j` of codewords 0 to 7, codeword
+       :math:`c` in byte lane :math:`c`
+
+The survivor banks rotate through the write, traceback and decode roles every
+32 steps (128 cycles). Traceback reads its bank in LIFO order from the best
+state at the end of the block, and decode then reads its bank in LIFO order
+from the state that traceback found. The decoded subsets are reversed in a
+32-entry buffer and re-sliced in step order from the symbol store. The
+reversal buffer is written in the order in which it was last read, so
+successive blocks use it in alternate address order. Its last entry then has
+about three cycles of slack. The decoding delay is about three blocks (96
+steps), well inside the 256 steps of the symbol store.
+
+The deinterleaver writes each byte into the filling bank with the byte mask
+and reads one row for each output byte from the draining bank.
+
+A step is four core cycles. No bank needs more than one access per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - memory and role
+     - reads per step
+     - writes per step
+   * - survivor bank, write
+     - 0
+     - 1
+   * - survivor bank, traceback
+     - 1
+     - 0
+   * - survivor bank, decode
+     - 1
+     - 0
+   * - symbol store
+     - 1
+     - 1
+   * - deinterleaver, filling bank
+     - 0
+     - up to 3 (23 bits at 4096-QAM)
+   * - deinterleaver, draining bank
+     - up to 4 (one per cycle)
+     - 0
+
+Each bank's clock is gated in the cycles in which the bank is not accessed.
+
+Read timing and the early SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM read takes 5.1 to 5.4 ns from ``A_CLK`` to ``A_DOUT`` at the slow
+corner, over the slews and loads in the Liberty tables. Each ``A_DOUT`` bit
+therefore goes straight to a register placed at the pin, with no logic
+between. The inputs need up to about 1.05 ns of hold after ``A_CLK`` at the
+slow corner and 0.41 ns at the fast corner.
+
+Each SRAM clock pin is connected to the clock tree about 0.5 ns ahead of the
+registers at its pins. The early clock adds 0.5 ns of read margin and covers
+about half of the slow-corner input hold, which removes most SRAM input hold
+buffers. It costs 0.5 ns of input setup, where several nanoseconds are spare (see Sizes and
+margins).
+
+Scan and test
+-------------
+
+The block is full scan with 8 chains. Chains 0 to 6 are on ``clk_core`` and
+chain 7 is on ``clk_axi``, so no chain mixes clocks. Scan insertion connects
+chain :math:`n` from ``scan_in[n]`` to ``scan_out[n]``, and the chains are
+reordered by clock-tree leaf group once the tree is built, so that shift paths
+see little skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 24 40
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 7.353 ns and 14.706 ns
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+     - scan shift
+
+Both inputs are held for the whole of a mode and are constants to timing.
+With ``scan_mode`` at 1 the internal resets are held inactive, and the SRAM
+enables (``A_MEN``) are held off so that shifting does not write the arrays.
+With ``scan_en`` at 1 every clock gate is opened through
+its test enable. The scan ports are on the south edge with 20 ns of the 40 ns
+shift period.
+
+Floorplan
+---------
+
+The core is a rectangle of about 3:2. Signals route on Metal1 to Metal5, the
+power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+
+Macro groups
+~~~~~~~~~~~~
+
+The SRAMs are placed in two groups on the east side. An SRAM has all its
+signal pins on one long edge, with Metal1 to Metal4 blocked above them, so
+each macro faces its pin edge into a channel that it shares with one partner.
+A channel holding two pin edges is about 100 um wide. Its width is confirmed
+by a global route of the first floorplan with the interface registers placed,
+before the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - group
+     - macros
+     - size (um)
+     - channel
+   * - north-east
+     - survivor banks 0 and 1 as one facing pair, survivor bank 2 and the
+       symbol store as another, side by side
+     - about 1,030 x 340
+     - east to west across both pairs, mouth to the west toward the ACS.
+       Holds traceback, re-slice and SRAM interface registers.
+   * - south-east
+     - deinterleaver banks 0 and 1 as a facing pair
+     - about 785 x 340
+     - east to west, mouth at the RS pins on the east edge. Holds the
+       deinterleaver.
+
+The SRAMs are placed unrotated, in R0 or MX only, because their supply pins
+run upright on Metal4 and must be crossed by horizontal Metal5 stripes. In R0
+the pin edge is the south edge, so the upper macro of a pair is placed in R0
+and the lower one in MX. Each macro has a hard halo of 5 um. The deinterleaver
+channel carries up to 692 signal pins, the most of any channel.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+The logic fills the rest of the core in data-flow order. The interpolator and
+timing NCO lie against the west edge at the ADC pins. The derotator, carrier
+NCO, slicer and ACS lie in the band between the two macro groups and at the
+mouth of the decoder memories' channel. AXI and the register file lie in the
+south-west at the AXI pins. The sin/cos registers are duplicated so that each
+multiplier group has a copy placed beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - ports
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``adc_i``, ``adc_q``
+   * - north
+     - ``eq_smp_`` above the interpolator, then ``eq_sym_`` and ``eq_err_``
+       west of the north-east macro group
+   * - east
+     - ``rs_`` at the mouth of the deinterleaver channel
+   * - south
+     - ``clk_axi``, ``rst_axi_n``, ``s_axi_``, ``scan_``
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization is 56%, measured as
+
+.. math::
+
+   U = \frac{A_\mathrm{cells}}{W H - \sum_i (w_i + 2h)(h_i + 2h)}
+
+where :math:`A_\mathrm{cells}` is the standard-cell area of the synthesized
+netlist with scan flops, :math:`W \times H` is the core, :math:`w_i \times h_i`
+are the macro footprints and :math:`h` = 5 um is the halo. The requirement
+calls 56% the high end and expects it to fight setup, and only this measure
+gives that density. Sign-off's ``utilisation_pct`` counts the macros as used
+area, so for the same design it reads about 65%, nearly ten points higher. The
+project's floorplan check computes :math:`U` from the placed database, and the
+README reports both figures.
+
+Power
+-----
+
+The standard-cell rails are on Metal1. The grid has horizontal stripes on
+Metal5 and vertical stripes on TopMetal1. The TopMetal1 stripes are the
+block's supply pins, and TopMetal2 carries nothing of the block.
+
+Over each SRAM, Metal5 stripes cross the macro's Metal4 supply pins. ``VDD!``
+and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
+
+For IR drop the block is fed at the crossings of its TopMetal1 stripes with
+chip TopMetal2 straps, assumed horizontal at a 100 um pitch. These feed points
+are given to sign-off as ``power.sources``. The static drop is limited to 3%
+on each rail. This is the block's share only, because the chip's drop in
+TopMetal2 adds to it.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A trellis step carries 23 information bits at 4096-QAM and takes four
+``clk_core`` cycles, so the block delivers
+
+.. math::
+
+   23 \times 136\ \mathrm{MHz} / 4 = 782\ \mathrm{Mb/s}
+
+at 34 Msteps/s. The workload run of the testbench measures the cycles per
+step.
+
+Frame fill and drain
+~~~~~~~~~~~~~~~~~~~~
+
+A frame is 2,040 bytes, or 16,320 bits. At 23 bits a step it fills in 709.6
+steps, which is 2,838 cycles. The RS port drains a frame in 2,040 cycles at
+the least, so about 800 cycles a frame are left for ``rs_ready`` low. The read
+pipeline ahead of ``rs_`` takes a few of them, which gives the figure stated
+in the interface specification, section Deinterleaver and RS port. Smaller
+constellations fill more slowly and leave more time (a frame fills in 21,760
+cycles at 4-QAM).
+
+SRAM read
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - slow corner, ``A_CLK`` to the ``A_DOUT`` register
+     - short read (ns)
+     - long read (ns)
+   * - ``clk_core`` period
+     - 7.353
+     - 7.353
+   * - setup uncertainty
+     - -0.22
+     - -0.22
+   * - ``A_CLK`` to ``A_DOUT``
+     - -5.10
+     - -5.40
+   * - 5% OCV on the read
+     - -0.26
+     - -0.27
+   * - setup of the capturing scan flop
+     - -0.35
+     - -0.35
+   * - left for wire and clock variation
+     - 1.42
+     - 1.11
+   * - with ``A_CLK`` 0.5 ns early
+     - 1.92
+     - 1.61
+
+The SRAM inputs have a setup requirement of at most about 1 ns at the slow
+corner. With the early clock, the path from an interface register to an SRAM
+input still has more than 5 ns of the period.
+
+Port budgets
+~~~~~~~~~~~~
+
+All ports are registered inside the block. The time left inside is the period
+less the external delay and the setup uncertainty, and it holds the port
+buffer, the wire and the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 14 16
+
+   * - interface
+     - side
+     - period (ns)
+     - external (ns)
+     - inside (ns)
+     - includes
+   * - ADC
+     - west
+     - 7.353
+     - 2.9
+     - 4.23
+     - ``rst_core_n``
+   * - equalizer (three ports)
+     - north
+     - 7.353
+     - 3.3
+     - 3.83
+     -
+   * - RS decoder
+     - east
+     - 7.353
+     - 3.7
+     - 3.43
+     -
+   * - AXI4-Lite
+     - south
+     - 14.706
+     - 7.4
+     - 7.09
+     - ``rst_axi_n``
+   * - scan, in ``shift``
+     - south
+     - 40
+     - 20
+     - 19.78
+     -
+
+The AXI budget applies to ``clk_axi`` registers only. A ``clk_core`` register
+launched between two AXI edges would have 7.353 ns against 7.4 ns and fail by
+0.047 ns before uncertainty.
+
+Outline
+~~~~~~~
+
+The plan's estimate of the standard-cell area, with scan flops, is 0.65 mm2.
+At 56% it needs 1.16 mm2 of core outside the macros. The six macros cover
+0.41 mm2 and their 5 um halos another 0.04 mm2, so the core is about 1.61 mm2,
+which at 3:2 is about 1,550 x 1,040 um. The die is about 1,590 x 1,080 um. The
+two macro groups take 680 um of the core height and leave a band of about
+360 um between them. Where the groups need more height than 3:2 gives, the
+height is set by the groups and the width by the area. The outline is fixed
+from the first synthesis, with its measured cell area, and enters the limits
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - area (mm2)
+     - share of core
+   * - standard cells (estimate)
+     - 0.65
+     - 40%
+   * - macros
+     - 0.41
+     - 25%
+   * - macro halos
+     - 0.04
+     - 3%
+   * - free area between the cells
+     - 0.51
+     - 32%
+
+Hold buffers and revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers are limited to 8% of the standard-cell area in both revisions.
+On the estimate this is about 52,000 um2, or about 3,200
+``sg13g2_dlygate4sd3_1`` cells.
+
+Revision B raises the hold uncertainty to 60 ps and cuts the maximum
+transition to 0.7 ns. It is met by an ECO on the routed revision A database
+that adds or resizes at most 1,500 cells and moves none by more than 5 um.
+Its size is set by the endpoints whose hold slack at 40 ps of uncertainty is
+under 20 ps and by the nets whose transition lies between 0.7 and 1.0 ns. Revision A is
+repaired with a hold margin and a slew margin chosen to keep these two counts
+together well under 1,500. Each revision A run reports both counts at both
+corners, and the ECO script is tried on the first routed database. The three
+sources that would otherwise fill the budget are removed by design: the early
+SRAM clocks remove most SRAM input hold paths, the scan order follows the
+clock-tree leaves, and the clock nets already meet 0.7 ns. Placement keeps
+white space spread across the core for the ECO cells.
+
+Cell estimates
+~~~~~~~~~~~~~~
+
+The estimates count each unit's products, sums and held registers in IHP
+cells, which include no full adder. The first synthesis reports the cells of
+each module at 4, 6 and 8 taps, and ``INTERP_TAPS`` is then set to the value
+that comes nearest 32,000 cells. On these estimates that value is 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - ``INTERP_TAPS`` = 6
+     - ``INTERP_TAPS`` = 4
+   * - ``farrow_interp``
+     - 9,000
+     - 6,800
+   * - ``timing_loop``
+     - 1,200
+     - 1,200
+   * - ``derotator``
+     - 3,000
+     - 3,000
+   * - ``carrier_nco``
+     - 2,800
+     - 2,800
+   * - ``carrier_loop``
+     - 800
+     - 800
+   * - ``tcm_slicer``
+     - 6,000
+     - 6,000
+   * - ``tcm_acs``
+     - 2,600
+     - 2,600
+   * - ``tcm_traceback``
+     - 1,400
+     - 1,400
+   * - ``tcm_reslice``
+     - 1,900
+     - 1,900
+   * - ``lms_error``
+     - 1,600
+     - 1,600
+   * - ``deinterleaver``
+     - 1,100
+     - 1,100
+   * - ``axi_lite_slave``, ``ctr_regs``
+     - 2,600
+     - 2,600
+   * - wrappers and glue
+     - 600
+     - 600
+   * - total
+     - 34,600
+     - 32,400
+
+The interpolator accounts for about 1,100 cells a tap, so the accepted range of
+4 to 8 taps spans about 32,400 to 36,800 cells.

@@ -1,0 +1,135 @@
+Sulawesi-CTR design review
+==========================
+
+Before design work began, the plan (the block specification with its
+floorplan and clocking) was reviewed against the requirements by reviewers
+who had no part in writing it and were given only those two documents. Each
+worked concrete cases through the plan step by step, recomputed its budgets,
+and reported only faults that a failing case could show. The plan was then
+corrected, and the table gives each finding with the fix now in the design,
+or the reason for keeping the plan, and the test or run that covers it. A
+later change to the architecture is reviewed in the same way and added here.
+
+The data path rates, the SRAM accesses per cycle, the frame fill and drain
+times, the port budgets, the pin counts and a rough static IR estimate were
+worked through as well and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 35 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - A slip toggle set in the AXI domain and followed in the core domain.
+       After one slip both halves are 1. ``rst_axi_n`` alone clears the AXI
+       half, the core sees a difference and slips again, and every byte at
+       ``rs_`` is wrong from then on. ``rst_core_n`` alone issues the same
+       false command in the first cycle after release.
+     - serious
+     - Each accepted write is a strobe one ``clk_axi`` cycle long, and the
+       core acts on its rising edge only. A reset can only end a strobe, so
+       ``rst_axi_n`` alone issues no command.
+     - ``test=commands`` (planned): slip, clear and restart in traffic, then
+       ``rst_axi_n`` alone and ``rst_core_n`` alone, with every byte at
+       ``rs_`` and the counters checked
+   * - 2
+     - ``rst_core_n`` is captured at a core edge between two AXI edges and
+       clears the register file at once. The readies are ``clk_axi``
+       registers and fall only at the next AXI edge, so a write accepted there
+       is lost with an OKAY response. Driving the readies from the core reset
+       register instead misses the 7.4 ns output budget by 0.047 ns.
+     - serious
+     - The core reset register drops the readies at the next AXI edge, and
+       the core clears come from a copy four core cycles later, so an
+       accepted write lands first. On release the clears end before the
+       readies rise. Every ``s_axi_`` output is a ``clk_axi`` register.
+     - ``test=core_reset`` (planned): reset on an AXI-aligned core edge and
+       on one between, with AW, W and AR valid held high, and a write in the
+       first cycle after release read back
+   * - 3
+     - Six 118.78 um SRAMs in one east column, with channels shared by two
+       pin edges (up to 692 pins in the deinterleaver channel), need about
+       990 um of a 1,020 um core with 80 um channels, and 1,113 to 1,213 um
+       with the channel width that the kit's recorded results need.
+     - serious
+     - Two groups: the four decoder memories as two facing pairs in the
+       north-east, the deinterleaver pair in the south-east, channels about
+       100 um wide, and the core height set by the groups where 3:2 gives
+       less.
+     - global route of the first floorplan with the interface registers
+       placed, no overflow in the channels (planned). Floorplan check for
+       macro orientation and keep-outs (planned).
+   * - 4
+     - At 60 ps and 0.7 ns, the SRAM input hold paths (about 400 pins with
+       two delay cells each), more than 600 scan links across clock leaves
+       and the nets repaired only to 1.0 ns can each need several hundred
+       cells, together more than the 1,500 that revision B allows.
+     - serious
+     - SRAM clocks about 0.5 ns ahead of their interface registers, scan
+       order by clock leaf after the tree is built, and revision A repaired
+       with hold and slew margins. Endpoints under 20 ps of hold slack and
+       nets above 0.7 ns are counted together at each run.
+     - both counts at both corners in each revision A run, and the ECO script
+       tried on the first routed database, reporting cells added or resized,
+       largest move and hold-buffer area (planned)
+   * - 5
+     - Without a full-adder cell, the derotator's four 16 x 12 products alone
+       need about 2,700 cells against 2,000 planned, the LMS rotator's 2,400
+       against 1,300 and the slicer about 5,700 against 4,700.
+     - serious
+     - Estimates redone from each unit's arithmetic (34,600 cells at 6 taps,
+       32,400 at 4). One slicer pipeline and one LMS rotator serve both
+       symbols of a pair. ``INTERP_TAPS`` and the outline follow the first
+       synthesis.
+     - first synthesis, cells per module at 4, 6 and 8 taps in the run
+       records (planned), and sign-off's size check
+   * - 6
+     - 56% of cells over the core less the macros reads about 65% in
+       OpenROAD and sign-off, which count the macros.
+     - serious as raised, plan kept
+     - No change. The requirement calls 56% the high end and expects it to
+       fight setup, which only the standard-cell measure gives. Counting the
+       macros would leave a standard-cell density near 47%. The specification
+       now states the formula.
+     - floorplan check computes the standard-cell utilization of the placed
+       database, with sign-off's ``utilisation_pct`` recorded beside it
+       (planned)
+   * - 7
+     - Symbols enter on even cycles only. A phasor updated at cycle 15 acts
+       first on the symbol of cycle 16, which is the limit, and any added
+       stage moves it to 18.
+     - minor
+     - The NCO phase add is merged into the loop filter cycle, so the phasor
+       lands at cycle 14 of at most 16.
+     - ``test=latency`` (planned): a phase step on the first symbol of a pair,
+       measured at ``eq_err_`` against the frozen figure
+   * - 8
+     - On the chip ``clk_axi`` comes from a divider, 0.11 to 0.41 ns behind
+       ``clk_core``. A core-to-AXI path with 40 ps of hold margin inside the
+       block fails hold at the fast corner, unseen by block sign-off.
+     - minor
+     - The chip must deliver ``clk_axi`` within 100 ps of ``clk_core`` at the
+       ports, stated in the integration notes. The constraints apply the
+       window as a source latency on ``clk_axi``.
+     - sign-off timing in both modes at both corners with the window in the
+       SDC (planned)
+   * - 9
+     - A constellation size written in traffic reaches the slicer and the
+       re-slicer on the same edge, with about 96 steps between them, so those
+       steps are demapped at the wrong size and byte alignment is lost.
+     - minor
+     - Size, gain and NCO settings take effect only through the restart
+       command, which flushes the loops, the decoder and the deinterleaver.
+     - ``test=sizes`` (planned): a size change through restart in traffic,
+       with every byte checked after realignment
+   * - 10
+     - The port table gave ``rst_axi_n`` the AXI budget of 7.4 ns and the text
+       gave it 2.9 ns.
+     - minor
+     - ``rst_axi_n`` takes the AXI budget, and the locked limits name it with
+       ``s_axi_*``.
+     - ``signoff run --early``, sdc check (planned)

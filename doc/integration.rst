@@ -1,0 +1,228 @@
+Sulawesi-CTR integration notes
+==============================
+
+``sulawesi_ctr`` is delivered to the modem chip as one hard block in IHP
+SG13G2, with a power grid on Metal5 and TopMetal1 and signals on Metal1
+to Metal5. It sits between the ADC, the linear equalizer, the RS decoder and
+the chip's register bus. The ports and registers are specified in the
+interface specification. These notes state what the block assumes of the chip
+around it. Figures that have not been measured on a routed block yet are the
+plan's, and are marked as such.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - clock
+     - side
+     - period
+     - requirement on the chip
+   * - ``clk_core``
+     - west
+     - 7.353 ns
+     - 136 MHz, twice the transmit symbol rate by the radio's clock plan
+   * - ``clk_axi``
+     - south
+     - 14.706 ns
+     - 68 MHz from the same source as ``clk_core``, rising edges on every
+       second rising edge of ``clk_core``, within 100 ps of ``clk_core`` at
+       the block's ports
+
+The two clocks are synchronous and the block has no synchronizer between them.
+Paths between the domains are timed inside the block in one ``clk_core``
+period, and their hold is checked with ``clk_axi`` anywhere from 100 ps early
+to 100 ps late against ``clk_core`` (a source latency window in the
+constraints). A chip clock plan that derives ``clk_axi`` from a divider must
+balance the divider's delay so that the ports see this window. A larger skew
+is not covered by the block's sign-off, and it fails hold on the paths from
+``clk_core`` to ``clk_axi`` first.
+
+Resets
+------
+
+Each reset is active low and synchronous to its own clock, and each has a
+port budget like a data input. Either can be asserted alone at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - reset
+     - clock
+     - effect when asserted alone
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - Abandons the AXI transaction in progress without a response and holds
+       every ``s_axi_`` output low. The datapath keeps running, the register
+       contents are kept and no command is issued.
+   * - ``rst_core_n``
+     - ``clk_core``
+     - Resets the datapath, loops, decoder, deinterleaver, register file and
+       counters. ``eq_smp_valid``, ``eq_err_valid`` and ``rs_valid`` are low
+       while it is held. The AXI port stops accepting transfers and still
+       gives a response already owed.
+
+The edges at which the AXI port stops and starts again after ``rst_core_n``
+are given in the interface specification, section Resets. An access issued
+during a core reset waits for the readies and completes after the reset ends.
+The configuration registers return to their
+reset values after a core reset.
+
+Ports
+-----
+
+All ports are registered inside the block. The budgets below are the external
+delays in the block's constraints, and the chip's paths to and from the block
+must fit in them at the slow corner. The inputs are assumed to be driven by
+``sg13g2_buf_4`` cells and the outputs to drive 20 fF each. A weaker driver or a larger
+load takes time from the budget of the path outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 16 46
+
+   * - interface
+     - side
+     - budget
+     - ports
+   * - ADC
+     - west
+     - 2.9 ns of 7.353 ns
+     - ``adc_i``, ``adc_q``, ``rst_core_n``
+   * - equalizer
+     - north
+     - 3.3 ns of 7.353 ns
+     - ``eq_smp_``, ``eq_sym_``, ``eq_err_``
+   * - RS decoder
+     - east
+     - 3.7 ns of 7.353 ns
+     - ``rs_data``, ``rs_sof``, ``rs_valid``, ``rs_ready``
+   * - AXI4-Lite
+     - south
+     - 7.4 ns of 14.706 ns
+     - ``s_axi_``, ``rst_axi_n``
+   * - scan, in shift
+     - south
+     - 20 ns of 40 ns
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+``clk_core`` enters on the west edge and ``clk_axi`` on the south edge. On the
+north edge the ``eq_smp_`` pins lie furthest west, and the ``eq_sym_`` and
+``eq_err_`` pins east of them. The exact pin positions are in the LEF view.
+
+Equalizer
+---------
+
+The block sends one interpolated sample every two cycles on ``eq_smp_`` and
+expects the equalized symbols back on ``eq_sym_``, one every two cycles and
+not in two consecutive cycles. It returns the LMS error of each symbol on
+``eq_err_`` at a fixed latency. The scales of all three ports and the
+latencies are given in the interface specification, sections Sample and
+symbol scales and Data path timing.
+
+The equalizer is expected to return a symbol 16 cycles after the sample at its
+centre leaves on ``eq_smp_``. These 16 cycles are part of the timing loop but
+lie outside the block, and the block's part of the loop is at most 15
+cycles. The testbench models the equalizer as a 16-cycle return path. A longer
+return path adds delay to the timing loop and may need smaller timing loop
+gains (larger shifts in TIMING_GAIN). The latencies in the interface
+specification are the plan's figures until the testbench measures them at the
+ports, and they are frozen at RTL freeze. The equalizer must return symbols
+at the constellation scale of the interface specification, because the slicer
+has no gain control.
+
+RS decoder
+----------
+
+The RS port is an 8-bit valid/ready interface. A byte moves in a cycle in
+which ``rs_valid`` and ``rs_ready`` are both high, and ``rs_sof`` marks the
+first byte of each frame. The decoder may hold ``rs_ready`` low for part of
+every frame, up to the figure given in the interface specification, section
+Deinterleaver and RS port. If it holds it longer, frames are dropped whole and
+counted in OVERFLOW_COUNT.
+
+Supplies and IR drop
+--------------------
+
+The block's supply pins are its TopMetal1 stripes for ``VDD`` and ``VSS``,
+which run north to south. TopMetal2 carries nothing of the block and is left
+to the chip, which connects its TopMetal2 straps to the TopMetal1 stripes with
+vias at their crossings. The SRAM array supply (``VDDARRAY!``) is joined to
+``VDD`` inside the block.
+
+The block's static IR drop is checked at 3% of the supply on each rail, fed at
+the crossings of its TopMetal1 stripes with chip TopMetal2 straps assumed to
+run east to west at a 100 um pitch. The chip's drop down to those straps
+adds to the block's, so the chip's budget must leave room for it. A coarser
+strap pitch raises the block's drop. The block's measured drop and power are
+recorded with its sign-off runs. Until then the only figure is the plan's 3%
+limit.
+
+Scan
+----
+
+The block is full scan with 8 chains. Chains 0 to 6 are on ``clk_core`` and
+chain 7 on ``clk_axi``. Chain :math:`n` runs from ``scan_in[n]`` to
+``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - note
+   * - functional
+     - 0
+     - 0
+     - both must be tied or driven low in operation
+   * - scan shift
+     - 1
+     - 1
+     - both clocks at 40 ns, internal resets inactive, SRAM enables off
+
+The chain lengths and order are those of the delivered netlist, since the
+chains are reordered after the clock tree is built. The SRAMs are not in the
+chains. Their BIST pins are tied off inside the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each revision from its routed database
+into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``sulawesi_ctr.gds``
+     - layout with the SRAMs and standard cells merged
+   * - LEF
+     - ``sulawesi_ctr.lef``
+     - outline, pins and obstructions for the chip's floorplan and router
+   * - Liberty
+     - ``sulawesi_ctr_slow.lib``, ``sulawesi_ctr_fast.lib``
+     - timing model of the routed block at the slow (1.08 V, 125 C) and fast
+       corners
+   * - netlist
+     - ``sulawesi_ctr.v``
+     - final netlist with scan chains and clock tree
+   * - SPEF
+     - ``sulawesi_ctr.spef``
+     - parasitics extracted from the routed block
+   * - SDC
+     - ``sulawesi_ctr.sdc``
+     - the block's constraints in the functional and shift modes
+
+Revision A is delivered as it was signed off. Revision B is the same block
+after the timing ECO for 60 ps of hold uncertainty and 0.7 ns of maximum
+transition, with the same outline, pins, SRAMs and clock tree, so it replaces
+revision A without a change to the chip's floorplan.
