@@ -170,6 +170,9 @@ cycle after the edge at which ``eq_sym_valid`` was sampled high.
    * - first symbol of a pair to the interpolator's updated fractional delay
      - 12
      - at most 15
+   * - first symbol of a pair to the first ``eq_smp_`` sample interpolated with the updated fractional delay
+     - 20 when ``eq_smp_valid`` is high in even cycles, 21 when in odd cycles
+     - fixed
 
 The error of the first symbol of a pair is on ``eq_err_`` in cycle 13 and
 that of the second symbol, which entered at cycle 2, in cycle 15, each for

@@ -1,0 +1,390 @@
+Datapath arithmetic
+===================
+
+The loop core is a chain of fixed-point pipelines: the Farrow interpolator and
+timing loop on the sample side, and the derotator, slicer, add-compare-select
+(ACS), carrier loop, carrier NCO and LMS error rotator on the symbol side. All
+values are two's complement integers. In this section :math:`k` is QAM_K,
+:math:`M = 2^k` and :math:`\Delta = 2^{14-k}`. :math:`x \gg s` is the
+arithmetic right shift, that is :math:`\lfloor x / 2^s \rfloor`.
+:math:`\operatorname{sat}_n(x)` limits :math:`x` to
+:math:`[-(2^{n-1}-1),\ 2^{n-1}-1]`, so every saturation is symmetric.
+:math:`\operatorname{rnd}(x, s) = \lfloor x/2^s + 1/2 \rfloor` is rounding half
+up.
+
+Pipeline timing
+---------------
+
+Cycle 0 is the cycle in which the first symbol of a pair is in the ``eq_sym_``
+input register. A cycle number in the table is the cycle in which the register
+holds the value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - cycle
+     - unit
+     - registers
+   * - 0, 2
+     - ``derotator``
+     - input register, first and second symbol
+   * - 1, 3
+     - ``derotator``
+     - the four products
+   * - 2, 4
+     - ``derotator``
+     - derotated symbol :math:`z`
+   * - 3, 5
+     - ``tcm_slicer``
+     - stage A: nearest point and error of each index parity
+   * - 4, 6
+     - ``tcm_slicer``
+     - stage B: 2D distances and error products
+   * - 5
+     - ``tcm_slicer``
+     - first symbol held for its partner
+   * - 7
+     - ``tcm_slicer``
+     - 4D subset metrics and the candidate terms of the step
+   * - 8
+     - ``tcm_acs``
+     - path metrics and survivor decisions
+   * - 9
+     - ``tcm_acs``
+     - best state
+   * - 10
+     - ``tcm_acs``
+     - tentative decision, selected error terms, ``step_`` outputs
+   * - 11
+     - ``carrier_loop``, ``timing_loop``, ``lms_error``
+     - loop filter outputs, products of the first symbol's error
+   * - 12
+     - ``carrier_nco``, ``timing_loop``, ``lms_error``
+     - carrier phase, :math:`\mu` and window, sums of the first error
+   * - 13
+     - ``carrier_nco``, ``lms_error``
+     - table outputs, ``eq_err_`` of the first symbol, products of the second
+   * - 14
+     - ``carrier_nco``, ``lms_error``
+     - phasor copy at the derotator, sums of the second error
+   * - 15
+     - ``lms_error``
+     - ``eq_err_`` of the second symbol
+   * - 24
+     - ``carrier_nco``
+     - phasor copy at the error rotator
+
+Every stage is started by its own valid bit. A pair whose second symbol
+arrives later than cycle 2 (after SLIP_PAIR) is processed from the second
+symbol's arrival, so all its step events move by the same delay and the first
+symbol's error leaves two cycles later than 13 cycles after it entered.
+
+Derotator
+---------
+
+A symbol is accepted into the input register when ``eq_sym_valid`` is sampled
+high, unless SLIP_PAIR is pending. SLIP_PAIR is pending from the edge at which
+``slip_pair`` is sampled high, and that edge included, until the next edge at
+which ``eq_sym_valid`` is sampled high. That symbol is discarded and gets no
+``eq_err_`` output. Accepted symbols alternate between first and second of a
+pair, starting with a first symbol after reset or restart.
+
+The phasor at the derotator is :math:`(C, S)`, 12 bits each, the cosine and
+sine of the carrier phase at scale 2048. With the input symbol :math:`(y_i,
+y_q)`:
+
+.. math::
+
+   z_i = \operatorname{sat}_{16}\big((y_i C + y_q S + 1024) \gg 11\big), \qquad
+   z_q = \operatorname{sat}_{16}\big((y_q C - y_i S + 1024) \gg 11\big)
+
+The products are registered at full width (28 bits) before the sums.
+
+Slicer
+------
+
+Nearest point of each parity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each coordinate :math:`x` of :math:`z` (:math:`z_i` with column parity,
+:math:`z_q` with row parity) and each index parity :math:`p`, the slicer finds
+the nearest coordinate :math:`n\Delta` among the points whose index has parity
+:math:`p`, where :math:`n = 2i - M + 1` is odd. With
+:math:`v = x + 2^{14} + (1 - 2p)\Delta`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - condition
+     - :math:`n`
+     - error :math:`e`
+   * - :math:`v < 0`
+     - :math:`1 - M + 2p`
+     - :math:`\operatorname{sat}_{16}(x + 2^{14} - (1 + 2p)\Delta)`
+   * - :math:`v \ge 2^{15}`
+     - :math:`M - 3 + 2p`
+     - :math:`\operatorname{sat}_{16}(x - 2^{14} + (3 - 2p)\Delta)`
+   * - otherwise
+     - :math:`4\lfloor v / 4\Delta \rfloor + 2p + 1 - M`
+     - :math:`(v \bmod 4\Delta) - 2\Delta`
+
+In every case :math:`e = x - n\Delta` before saturation. A coordinate exactly
+half-way between two points of the parity takes the upper point. The 2D subset
+of index parities :math:`(p_i, p_j)` is A (0, 0), D (1, 0), C (0, 1) or
+B (1, 1), and its nearest point is :math:`(n_i(p_i), n_q(p_j))`, with errors
+:math:`(e_i(p_i), e_q(p_j))`.
+
+Squared distances
+~~~~~~~~~~~~~~~~~
+
+Each error is quantized to :math:`\Delta/8` and reconstructed at the
+interval's midpoint, which gives a squared distance in units of
+:math:`\Delta^2/64` less a constant that is the same for every candidate:
+
+.. math::
+
+   \bar e = \min(\max(e \gg (11 - k),\ -32),\ 31), \qquad
+   a = \begin{cases} \bar e & \bar e \ge 0 \\ -1 - \bar e & \bar e < 0 \end{cases},
+   \qquad D_1 = a(a+1)
+
+The 2D distance of a subset is :math:`D_2 = D_{1,i}(p_i) + D_{1,q}(p_j)` (11
+bits, at most 1984). The 4D metric of subset :math:`Y` adds the 2D distances of
+the first and second symbol for each of its two pairs (specification, section
+4D trellis code) and keeps the smaller sum, 12 bits, at most 3968. The pair
+select bit :math:`w_Y` is 1 only when the sum of pair 1 is strictly smaller.
+
+Candidate error terms
+~~~~~~~~~~~~~~~~~~~~~
+
+The error terms use :math:`z' = z \gg 3` (13 bits). For every 2D subset
+:math:`c = (p_i, p_j)` of a symbol the phase term is
+
+.. math::
+
+   P(c) = z'_q\, n_i(p_i) - z'_i\, n_q(p_j)
+
+which is :math:`\operatorname{Im}(z\,d^*)/8\Delta` for the candidate point
+:math:`d`. The timing terms pair the first symbol of the step with the second
+symbol of the previous step (primed):
+
+.. math::
+
+   T_0(c) = n_i(p_i)\, z'^{\prime}_i + n_q(p_j)\, z'^{\prime}_q, \qquad
+   T_{prev} = z'_{0,i}\, n'_i + z'_{0,q}\, n'_q
+
+where :math:`z'^{\prime}` is :math:`z'` of the previous second symbol,
+:math:`(n'_i, n'_q)` its tentative decision, and :math:`z'_0` is :math:`z'` of
+the first symbol. Both are zero after reset or restart. Products are 19 bits
+and the terms 20 bits.
+
+The two symbols of the step go to the decoder back end as
+:math:`z \gg 4` (12 bits).
+
+Add-compare-select
+------------------
+
+Path metrics are 15 bits wide and wrap modulo :math:`2^{15}`. The branch
+metrics are at most 3968 and any state is reached from any other in two steps,
+so the metrics in a step never differ by more than 11,904, which is below
+:math:`2^{14}`. A metric :math:`a` precedes :math:`b` when
+:math:`(a - b) \bmod 2^{15} \ge 2^{14}`. All path metrics are zero after reset
+or restart.
+
+For new state :math:`s = 4s_2 + 2s_1 + s_0` and the branch with survivor
+decision :math:`b = 2y_2 + y_1`, the candidate is
+:math:`(\mathrm{PM}[\mathrm{pred}(s, b)] + \mathrm{BM}[4y_2 + 2y_1 + s_2])
+\bmod 2^{15}`, with the predecessor of the specification, section 4D trellis
+code. The selection is a two-level tree in which a later candidate wins only
+when it strictly precedes:
+
+1. :math:`w_{01}` is 1 if candidate 1 precedes candidate 0, else 0.
+2. :math:`w_{23}` is 3 if candidate 3 precedes candidate 2, else 2.
+3. The survivor is :math:`w_{23}` if its candidate precedes that of
+   :math:`w_{01}`, else :math:`w_{01}`.
+
+The best state is found by the same rule on the new path metrics, over the
+pairs (0, 1), (2, 3), (4, 5), (6, 7), then over the two winners of 0 to 3 and
+of 4 to 7, then over the last two. Ties therefore go to the lower state number.
+
+The tentative decision of the step is the subset :math:`Y = 4y_2 + 2y_1 + s_2`
+on the surviving branch into the best state (:math:`s_2` is bit 2 of the best
+state), with its pair :math:`w_Y`. The pair gives the 2D subsets :math:`c_0` and
+:math:`c_1` of the first and second symbol, and the ACS registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - term
+     - value
+   * - phase error (21 bits)
+     - :math:`E_\varphi = P_0(c_0) + P_1(c_1)`
+   * - timing error (21 bits)
+     - :math:`E_\tau = T_{prev} - T_0(c_0)`
+   * - LMS errors
+     - :math:`(e_i, e_q)` of :math:`c_0` for the first symbol and of :math:`c_1` for the second
+   * - previous decision
+     - :math:`(n_i, n_q)` of :math:`c_1`, kept for the next step's :math:`T_{prev}`
+
+:math:`E_\tau` is the Mueller-Muller detector
+:math:`\operatorname{Re}(d'^{*} z_0 - d_0^{*} z')/8\Delta`. It is negative when
+the symbols are sampled late.
+
+Carrier loop
+------------
+
+The phase error is brought to :math:`2^{-24}` turn per unit of phase error,
+independent of the constellation size, and filtered with the shifts of
+CARRIER_GAIN:
+
+.. math::
+
+   N = E_\varphi \cdot 2^{10-k}, \qquad
+   P = \operatorname{sat}_{24}(\operatorname{rnd}(N, \mathrm{KP})), \qquad
+   I \leftarrow \operatorname{sat}_{24}(I + \operatorname{rnd}(N, \mathrm{KI}))
+
+:math:`I` is CARRIER_FREQ in :math:`2^{-24}` turn per symbol. It is zero after
+reset and CARRIER_FREQ_INIT after restart. :math:`N` is near
+:math:`2^{24}\varphi` for a small phase error of :math:`\varphi` turn, so
+the default shifts 4 and 10 give a damping near 0.7 and a natural frequency
+near 0.044 radian per step.
+
+Carrier NCO
+-----------
+
+The 24-bit phase :math:`\theta` (turn :math:`= 2^{24}`) is zero after reset
+and restart, and once a step
+
+.. math::
+
+   \theta \leftarrow (\theta + 2I + P) \bmod 2^{24}
+
+The phasor is computed from :math:`q = \theta[23:22]`,
+:math:`c = \theta[21:16]` and :math:`f = \theta[15:10] - 32`. The quarter-wave
+table has 64 entries at the interval midpoints (generated by
+``model/carrier_table.py`` into ``rtl/carrier_table_pkg.sv``):
+
+.. math::
+
+   T[c] = \operatorname{rnd}\big(2048 \sin(2\pi (c + 0.5)/256)\big), \qquad
+   G[c] = \operatorname{rnd}\big(16\pi \cos(2\pi (c + 0.5)/256)\big)
+
+with rnd to the nearest integer, half up. The first-order correction and the
+quadrant give
+
+.. math::
+
+   s = \operatorname{sat}_{12}\big(T[c] + ((f\,G[c] + 32) \gg 6)\big), \qquad
+   u = \operatorname{sat}_{12}\big(T[63-c] - ((f\,G[63-c] + 32) \gg 6)\big)
+
+.. list-table::
+   :header-rows: 1
+
+   * - :math:`q`
+     - 0
+     - 1
+     - 2
+     - 3
+   * - :math:`(C, S)`
+     - :math:`(u, s)`
+     - :math:`(-s, u)`
+     - :math:`(-u, -s)`
+     - :math:`(s, -u)`
+
+Phase 0 gives (2047, 0), which is also the reset value of both phasor copies.
+The largest error against the exact cosine and sine is 1.25 LSB. The copy at
+the derotator is loaded two cycles after the phase. The copy at the error
+rotator receives the same value exactly ten cycles later through a
+three-entry queue, so the error of a symbol is rotated back by the phasor that
+derotated it.
+
+LMS error
+---------
+
+With the error copy :math:`(C, S)` and the selected error :math:`(e_i, e_q)`:
+
+.. math::
+
+   \mathtt{eq\_err\_i} = \operatorname{sat}_{14}\big((e_i C - e_q S + 1024) \gg 11\big), \qquad
+   \mathtt{eq\_err\_q} = \operatorname{sat}_{14}\big((e_q C + e_i S + 1024) \gg 11\big)
+
+One rotator serves both symbols, the second two cycles after the first.
+
+Timing loop
+-----------
+
+The timing error is brought to :math:`2^{-16}` sample and filtered with the
+shifts of TIMING_GAIN:
+
+.. math::
+
+   N_t = 16 E_\tau, \qquad
+   P_t = \operatorname{sat}_{17}(\operatorname{rnd}(N_t, k - 1 + \mathrm{KP})), \qquad
+   I_t \leftarrow \operatorname{sat}_{16}(I_t + \operatorname{rnd}(N_t, k - 1 + \mathrm{KI}))
+
+:math:`I_t` is TIMING_FREQ in :math:`2^{-16}` sample per symbol, zero after
+reset and restart. Once a step, with :math:`A = \operatorname{sat}_{17}(2I_t +
+P_t)` and :math:`p = \mu + A`:
+
+.. math::
+
+   \mu \leftarrow p \bmod 2^{16}, \qquad
+   \omega = \lfloor p / 2^{16} \rfloor \in \{-1, 0, 1\}, \qquad
+   W \leftarrow W - \omega
+
+The window offset :math:`W` is 2 after reset and restart and stays within 0
+to 4. A result of -1 sets :math:`W` to 1 and pulses ``history_high`` (the
+window ran off the newest end), a result of 5 sets it to 3 and pulses
+``history_low``. Either recentring moves the interpolation position by one
+symbol, so one symbol is repeated or skipped.
+
+Interpolator
+------------
+
+The history holds ``INTERP_TAPS`` + 4 samples of each component, the newest
+first. Output :math:`n` interpolates at :math:`b + \mu_n/2^{16}` with
+:math:`b = 2n + 6 - W_n`, where :math:`\mu_n` and :math:`W_n` are the values
+in the timing loop's registers in the cycle in which the output's window is
+selected. With :math:`W = 2` and :math:`\mu = 0`, output :math:`n` is sample
+:math:`2n + 4`. With :math:`N` = ``INTERP_TAPS`` and
+:math:`x_j = x[b - N/2 + 1 + j]`, :math:`j = 0 \ldots N-1`:
+
+.. math::
+
+   v_m = \Big(\sum_{j=0}^{N-1} C_m[j]\, x_j\Big) \gg 9, \qquad m = 0 \ldots 3
+
+The coefficients :math:`C_m[j]` are integers at scale :math:`2^{13}`, written
+by ``model/farrow_design.py`` into ``rtl/farrow_coefficients_pkg.sv``. They are
+a least-squares fit of the ideal fractional delay over 0 to 0.32 cycle per
+sample and over :math:`\mu` in [0, 1). The largest error of the rounded
+coefficients in the band up to 0.3125 cycle per sample is -20 dB at 4 taps,
+-32 dB at 6 taps and -42 dB at 8 taps, at the band edge. The evaluation uses
+the upper 12 bits :math:`\mu_h = \lfloor \mu / 16 \rfloor`:
+
+.. math::
+
+   t_2 = ((v_3 \mu_h) \gg 12) + v_2, \quad
+   t_1 = ((t_2 \mu_h) \gg 12) + v_1, \quad
+   y = ((t_1 \mu_h) \gg 12) + v_0, \quad
+   \mathtt{eq\_smp} = \operatorname{sat}_{14}((y + 2) \gg 2)
+
+All of :math:`v_m`, :math:`t` and :math:`y` fit in 20 bits. The I and Q
+components share one pipeline, Q one cycle behind I. ``eq_smp_valid`` for
+output :math:`n` is high in the cycle after edge :math:`S + N/2 + 14 + 2n`,
+where :math:`S` is the edge that samples sample 0, so it is high in alternate
+cycles without a gap. The window of an output is selected eight cycles before
+its ``eq_smp_valid`` cycle, and a new :math:`\mu` is used by the first output
+whose window is selected in or after the cycle in which the timing loop's
+register holds it.
+
+Restart
+-------
+
+A restart returns the loop state to its reset values: the valid bits, the
+slip and pair state, path metrics, the previous-step terms, the loop
+integrators, phase, :math:`\mu`, window, phasor copies, the queue and the
+output registers. Pipeline data registers and the sample history are not
+cleared, because nothing reads them before new values arrive behind a valid
+bit.

@@ -1,0 +1,234 @@
+"""Loop datapath at symbol level, following the datapath arithmetic.
+
+The interpolator, derotator, slicer, add-compare-select, carrier loop and
+NCO, timing loop and LMS error rotator use the specified integer arithmetic.
+The model works symbol by symbol and takes the loop latencies as fixed step
+offsets. The phase of step s is first applied to the second symbol of step
+s + 3. The timing of step s first moves output 2s + j, where j follows from the
+equalizer's return delay (j = 19 for 17 cycles from the eq_smp_valid cycle to
+the eq_sym_ input register cycle). The NCO phase and the timing position
+are advanced with the integrator values that already include the step's own
+error. The equalizer returns eq_smp_ times 4. Samples outside the ADC record
+read as zero. Slips, resets in traffic and port timing are not modelled.
+"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import backend, carrier_table, farrow_design
+from .constellation import SUBSET_PARITY
+from .trellis import BRANCH_LABEL, PREDECESSOR, STATES, SUBSET_PAIRS
+
+METRIC_BITS = 15
+PHASE_TURN = 1 << 24
+MU_ONE = 1 << 16
+
+
+def sat(value, bits):
+    limit = (1 << (bits - 1)) - 1
+    return max(-limit, min(limit, value))
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift > 0 else value
+
+
+@dataclass
+class Settings:
+    k: int
+    taps: int = 6
+    carrier_kp: int = 4
+    carrier_ki: int = 10
+    timing_kp: int = 6
+    timing_ki: int = 12
+    carrier_freq_init: int = 0
+    return_delay: int = 17
+
+    def timing_offset(self):
+        return -(-(20 + self.return_delay) // 2)
+
+
+@dataclass
+class Trace:
+    eq_smp: list = field(default_factory=list)
+    derotated: list = field(default_factory=list)
+    eq_err: list = field(default_factory=list)
+    decisions: list = field(default_factory=list)
+    best_states: list = field(default_factory=list)
+    tentative: list = field(default_factory=list)
+    phase: list = field(default_factory=list)
+    carrier_freq: list = field(default_factory=list)
+    mu: list = field(default_factory=list)
+    window: list = field(default_factory=list)
+    timing_freq: list = field(default_factory=list)
+    history_events: list = field(default_factory=list)
+
+
+def interpolate(samples, output, mu, window, coefficients):
+    taps = coefficients.shape[1]
+    base = 2 * output + 6 - window
+    first = base - taps // 2 + 1
+    result = []
+    for component in (0, 1):
+        window_samples = [int(samples[first + j, component]) if 0 <= first + j < len(samples) else 0 for j in range(taps)]
+        branch = [sum(int(c) * x for c, x in zip(coefficients[m], window_samples)) >> 9 for m in range(4)]
+        fraction = mu >> 4
+        value = ((branch[3] * fraction) >> 12) + branch[2]
+        value = ((value * fraction) >> 12) + branch[1]
+        value = ((value * fraction) >> 12) + branch[0]
+        result.append(sat((value + 2) >> 2, 14))
+    return tuple(result)
+
+
+def derotate(symbol, phasor):
+    cosine, sine = phasor
+    y_i, y_q = symbol
+    return (sat((y_i * cosine + y_q * sine + 1024) >> 11, 16),
+            sat((y_q * cosine - y_i * sine + 1024) >> 11, 16))
+
+
+def nearest(x, parity, k):
+    """Odd coordinate n of the nearest point of index parity, and the error."""
+    size = 1 << k
+    delta = 1 << (14 - k)
+    v = x + (1 << 14) + (1 - 2 * parity) * delta
+    if v < 0:
+        return 1 - size + 2 * parity, sat(x + (1 << 14) - (1 + 2 * parity) * delta, 16)
+    if v >= 1 << 15:
+        return size - 3 + 2 * parity, sat(x - (1 << 14) + (3 - 2 * parity) * delta, 16)
+    return 4 * (v // (4 * delta)) + 2 * parity + 1 - size, v % (4 * delta) - 2 * delta
+
+
+def distance(error, k):
+    level = min(max(error >> (11 - k), -32), 31)
+    magnitude = level if level >= 0 else -1 - level
+    return magnitude * (magnitude + 1)
+
+
+def slice_symbol(z, k):
+    """Per 2D subset: (n_i, n_q), (e_i, e_q) and the 2D distance."""
+    columns = [nearest(z[0], parity, k) for parity in (0, 1)]
+    rows = [nearest(z[1], parity, k) for parity in (0, 1)]
+    subsets = []
+    for parity_i, parity_j in SUBSET_PARITY:
+        (n_i, e_i), (n_q, e_q) = columns[parity_i], rows[parity_j]
+        subsets.append(((n_i, n_q), (e_i, e_q), distance(e_i, k) + distance(e_q, k)))
+    return subsets
+
+
+def precedes(a, b):
+    return (a - b) % (1 << METRIC_BITS) >= 1 << (METRIC_BITS - 1)
+
+
+def select(candidates, indices):
+    """Tree selection over a power-of-two list: a later index wins only when it strictly precedes."""
+    while len(indices) > 1:
+        indices = [later if precedes(candidates[later], candidates[earlier]) else earlier
+                   for earlier, later in zip(indices[0::2], indices[1::2])]
+    return indices[0]
+
+
+def run(samples, settings, steps):
+    """Run the loops over ADC samples (N, 2) for the given number of steps."""
+    k = settings.k
+    coefficients = farrow_design.quantized(settings.taps)
+    trace = Trace()
+    path = [0] * STATES
+    phase = 0
+    carrier_freq = settings.carrier_freq_init
+    mu, window, timing_freq = 0, 2, 0
+    timing_after = []
+    phase_after = []
+    previous_scaled = (0, 0)
+    previous_decision = (0, 0)
+    offset = settings.timing_offset()
+
+    for step in range(steps):
+        derotated = []
+        sliced = []
+        phasors = []
+        for half in (0, 1):
+            output = 2 * step + half
+            source = (output - offset) // 2
+            output_mu, output_window = timing_after[source] if source >= 0 else (0, 2)
+            sample = interpolate(samples, output, output_mu, output_window, coefficients)
+            trace.eq_smp.append(sample)
+            symbol = (sample[0] * 4, sample[1] * 4)
+            source = step - 4 + half
+            phasor = carrier_table.phasor(phase_after[source] if source >= 0 else 0)
+            z = derotate(symbol, phasor)
+            phasors.append(phasor)
+            derotated.append(z)
+            sliced.append(slice_symbol(z, k))
+        trace.derotated += derotated
+
+        metrics = []
+        pair_select = []
+        for label in range(8):
+            sums = [sliced[0][first][2] + sliced[1][second][2] for first, second in SUBSET_PAIRS[label]]
+            metrics.append(min(sums))
+            pair_select.append(1 if sums[1] < sums[0] else 0)
+
+        decisions = []
+        new_path = []
+        for state in range(STATES):
+            candidates = [(path[PREDECESSOR[state][b]] + metrics[BRANCH_LABEL[state][b]]) % (1 << METRIC_BITS)
+                          for b in range(4)]
+            survivor = select(candidates, [0, 1, 2, 3])
+            decisions.append(survivor)
+            new_path.append(candidates[survivor])
+        path = new_path
+        best = select(path, list(range(STATES)))
+        label = BRANCH_LABEL[best][decisions[best]]
+        pair = pair_select[label]
+        chosen = SUBSET_PAIRS[label][pair]
+        trace.decisions.append(decisions)
+        trace.best_states.append(best)
+        trace.tentative.append((label, pair))
+
+        scaled = [(z[0] >> 3, z[1] >> 3) for z in derotated]
+        phase_error = 0
+        for half in (0, 1):
+            (n_i, n_q), (e_i, e_q), _ = sliced[half][chosen[half]]
+            phase_error += scaled[half][1] * n_i - scaled[half][0] * n_q
+            cosine, sine = phasors[half]
+            trace.eq_err.append((sat((e_i * cosine - e_q * sine + 1024) >> 11, 14),
+                                 sat((e_q * cosine + e_i * sine + 1024) >> 11, 14)))
+        first_decision = sliced[0][chosen[0]][0]
+        timing_error = (scaled[0][0] * previous_decision[0] + scaled[0][1] * previous_decision[1]
+                        - first_decision[0] * previous_scaled[0] - first_decision[1] * previous_scaled[1])
+        previous_scaled = scaled[1]
+        previous_decision = sliced[1][chosen[1]][0]
+
+        normalized = phase_error * (1 << (10 - k))
+        proportional = sat(rnd(normalized, settings.carrier_kp), 24)
+        carrier_freq = sat(carrier_freq + rnd(normalized, settings.carrier_ki), 24)
+        phase = (phase + 2 * carrier_freq + proportional) % PHASE_TURN
+        phase_after.append(phase)
+
+        normalized = 16 * timing_error
+        proportional = sat(rnd(normalized, k - 1 + settings.timing_kp), 17)
+        timing_freq = sat(timing_freq + rnd(normalized, k - 1 + settings.timing_ki), 16)
+        position = mu + sat(2 * timing_freq + proportional, 17)
+        mu = position % MU_ONE
+        window -= position // MU_ONE
+        if window == -1:
+            window = 1
+            trace.history_events.append((step, "high"))
+        elif window == 5:
+            window = 3
+            trace.history_events.append((step, "low"))
+        timing_after.append((mu, window))
+
+        trace.phase.append(phase)
+        trace.carrier_freq.append(carrier_freq)
+        trace.mu.append(mu)
+        trace.window.append(window)
+        trace.timing_freq.append(timing_freq)
+    return trace
+
+
+def decode(trace, k):
+    """Delivered bytes from a loop trace, through the bit-exact back end."""
+    return backend.decode(trace.decisions, trace.best_states, np.array(trace.derotated), k)

@@ -1,0 +1,390 @@
+module tcm_slicer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               flush,
+  input  logic [2:0]         cfg_qam_k,
+
+  input  logic               rotated_valid,
+  input  logic               rotated_second,
+  input  logic signed [15:0] rotated_i,
+  input  logic signed [15:0] rotated_q,
+
+  input  logic signed [6:0]  previous_index_i,
+  input  logic signed [6:0]  previous_index_q,
+
+  output logic               metric_valid,
+  output logic [11:0]        branch_metric [8],
+  output logic [7:0]         pair_select,
+  output logic signed [19:0] phase_term0 [4],
+  output logic signed [19:0] phase_term1 [4],
+  output logic signed [19:0] timing_term0 [4],
+  output logic signed [19:0] timing_term_previous,
+  output logic signed [15:0] error0_i [2],
+  output logic signed [15:0] error0_q [2],
+  output logic signed [15:0] error1_i [2],
+  output logic signed [15:0] error1_q [2],
+  output logic signed [6:0]  index1_i [2],
+  output logic signed [6:0]  index1_q [2],
+  output logic signed [11:0] symbol0_i,
+  output logic signed [11:0] symbol0_q,
+  output logic signed [11:0] symbol1_i,
+  output logic signed [11:0] symbol1_q
+);
+
+  // constellation constants
+  logic [2:0]         qam_k;
+  logic signed [16:0] delta;
+
+  assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
+  assign delta = 17'sd1 <<< (5'd14 - {2'b00, qam_k});
+
+  // stage a: nearest point of each parity
+  logic               a_valid;
+  logic               a_second;
+  logic signed [6:0]  a_index_i [2];
+  logic signed [6:0]  a_index_q [2];
+  logic signed [15:0] a_error_i [2];
+  logic signed [15:0] a_error_q [2];
+  logic signed [12:0] a_coarse_i;
+  logic signed [12:0] a_coarse_q;
+  logic signed [6:0]  next_index_i [2];
+  logic signed [6:0]  next_index_q [2];
+  logic signed [15:0] next_error_i [2];
+  logic signed [15:0] next_error_q [2];
+  logic               a_clock;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      nearest(rotated_i, p[0], next_index_i[p], next_error_i[p]);
+      nearest(rotated_q, p[0], next_index_q[p], next_error_q[p]);
+    end
+
+  clock_gate a_gate (
+    .clk(clk),
+    .enable(rotated_valid),
+    .test_enable(scan_en),
+    .gated_clk(a_clock)
+  );
+
+  always_ff @(posedge a_clock or negedge rst_n)
+    if (!rst_n) begin
+      a_second <= 1'b0;
+      a_coarse_i <= '0;
+      a_coarse_q <= '0;
+      for (int p = 0; p < 2; p++) begin
+        a_index_i[p] <= '0;
+        a_index_q[p] <= '0;
+        a_error_i[p] <= '0;
+        a_error_q[p] <= '0;
+      end
+    end else begin
+      a_second <= rotated_second;
+      a_coarse_i <= rotated_i[15:3];
+      a_coarse_q <= rotated_q[15:3];
+      for (int p = 0; p < 2; p++) begin
+        a_index_i[p] <= next_index_i[p];
+        a_index_q[p] <= next_index_q[p];
+        a_error_i[p] <= next_error_i[p];
+        a_error_q[p] <= next_error_q[p];
+      end
+    end
+
+  // stage b: squared distances and error products
+  logic               b_valid;
+  logic               b_second;
+  logic [10:0]        b_distance [4];
+  logic signed [18:0] b_phase_a [2];
+  logic signed [18:0] b_phase_b [2];
+  logic signed [18:0] b_timing_a [2];
+  logic signed [18:0] b_timing_b [2];
+  logic signed [6:0]  b_index_i [2];
+  logic signed [6:0]  b_index_q [2];
+  logic signed [15:0] b_error_i [2];
+  logic signed [15:0] b_error_q [2];
+  logic signed [12:0] b_coarse_i;
+  logic signed [12:0] b_coarse_q;
+  logic [9:0]         square_i [2];
+  logic [9:0]         square_q [2];
+  logic signed [12:0] previous_coarse_i;
+  logic signed [12:0] previous_coarse_q;
+  logic signed [12:0] hold_coarse_i;
+  logic signed [12:0] hold_coarse_q;
+  logic               b_clock;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      square_i[p] = quantized_square(a_error_i[p]);
+      square_q[p] = quantized_square(a_error_q[p]);
+    end
+
+  clock_gate b_gate (
+    .clk(clk),
+    .enable(a_valid),
+    .test_enable(scan_en),
+    .gated_clk(b_clock)
+  );
+
+  always_ff @(posedge b_clock or negedge rst_n)
+    if (!rst_n) begin
+      b_second <= 1'b0;
+      b_coarse_i <= '0;
+      b_coarse_q <= '0;
+      for (int c = 0; c < 4; c++)
+        b_distance[c] <= '0;
+      for (int p = 0; p < 2; p++) begin
+        b_phase_a[p] <= '0;
+        b_phase_b[p] <= '0;
+        b_timing_a[p] <= '0;
+        b_timing_b[p] <= '0;
+        b_index_i[p] <= '0;
+        b_index_q[p] <= '0;
+        b_error_i[p] <= '0;
+        b_error_q[p] <= '0;
+      end
+    end else begin
+      b_second <= a_second;
+      b_coarse_i <= a_coarse_i;
+      b_coarse_q <= a_coarse_q;
+      for (int c = 0; c < 4; c++)
+        b_distance[c] <= square_i[c % 2] + square_q[c / 2];
+      for (int p = 0; p < 2; p++) begin
+        b_phase_a[p] <= a_coarse_q * a_index_i[p];
+        b_phase_b[p] <= a_coarse_i * a_index_q[p];
+        b_timing_a[p] <= previous_coarse_i * a_index_i[p];
+        b_timing_b[p] <= previous_coarse_q * a_index_q[p];
+        b_index_i[p] <= a_index_i[p];
+        b_index_q[p] <= a_index_q[p];
+        b_error_i[p] <= a_error_i[p];
+        b_error_q[p] <= a_error_q[p];
+      end
+    end
+
+  // first symbol held for its partner
+  logic [10:0]        hold_distance [4];
+  logic signed [19:0] hold_phase [4];
+  logic signed [19:0] hold_timing [4];
+  logic signed [15:0] hold_error_i [2];
+  logic signed [15:0] hold_error_q [2];
+  logic               hold_clock;
+  logic               previous_clock;
+
+  clock_gate hold_gate (
+    .clk(clk),
+    .enable(b_valid & ~b_second),
+    .test_enable(scan_en),
+    .gated_clk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge rst_n)
+    if (!rst_n) begin
+      hold_coarse_i <= '0;
+      hold_coarse_q <= '0;
+      for (int c = 0; c < 4; c++) begin
+        hold_distance[c] <= '0;
+        hold_phase[c] <= '0;
+        hold_timing[c] <= '0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        hold_error_i[p] <= '0;
+        hold_error_q[p] <= '0;
+      end
+    end else begin
+      hold_coarse_i <= b_coarse_i;
+      hold_coarse_q <= b_coarse_q;
+      for (int c = 0; c < 4; c++) begin
+        hold_distance[c] <= b_distance[c];
+        hold_phase[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
+        hold_timing[c] <= b_timing_a[c % 2] + b_timing_b[c / 2];
+      end
+      for (int p = 0; p < 2; p++) begin
+        hold_error_i[p] <= b_error_i[p];
+        hold_error_q[p] <= b_error_q[p];
+      end
+    end
+
+  // second symbol kept for the next step's timing term
+  clock_gate previous_gate (
+    .clk(clk),
+    .enable((b_valid & b_second) | flush),
+    .test_enable(scan_en),
+    .gated_clk(previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge rst_n)
+    if (!rst_n) begin
+      previous_coarse_i <= '0;
+      previous_coarse_q <= '0;
+    end else if (flush) begin
+      previous_coarse_i <= '0;
+      previous_coarse_q <= '0;
+    end else begin
+      previous_coarse_i <= b_coarse_i;
+      previous_coarse_q <= b_coarse_q;
+    end
+
+  // 4d subset metrics and candidate terms
+  logic [11:0]        pair_metric [8][2];
+  logic [3:0]         subsets [8][2];
+  logic signed [18:0] previous_product_i;
+  logic signed [18:0] previous_product_q;
+  logic               metric_clock;
+
+  // The previous step's decision lands at cycle 6, too late for stage b of the
+  // second symbol, so its timing term is multiplied here.
+  assign previous_product_i = hold_coarse_i * previous_index_i;
+  assign previous_product_q = hold_coarse_q * previous_index_q;
+
+  always_comb
+    for (int y = 0; y < 8; y++)
+      for (int w = 0; w < 2; w++) begin
+        subsets[y][w] = pair_subsets(y[2:0], w[0]);
+        pair_metric[y][w] = hold_distance[subsets[y][w][3:2]] + b_distance[subsets[y][w][1:0]];
+      end
+
+  clock_gate metric_gate (
+    .clk(clk),
+    .enable(b_valid & b_second),
+    .test_enable(scan_en),
+    .gated_clk(metric_clock)
+  );
+
+  always_ff @(posedge metric_clock or negedge rst_n)
+    if (!rst_n) begin
+      pair_select <= '0;
+      timing_term_previous <= '0;
+      symbol0_i <= '0;
+      symbol0_q <= '0;
+      symbol1_i <= '0;
+      symbol1_q <= '0;
+      for (int y = 0; y < 8; y++)
+        branch_metric[y] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        phase_term0[c] <= '0;
+        phase_term1[c] <= '0;
+        timing_term0[c] <= '0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        error0_i[p] <= '0;
+        error0_q[p] <= '0;
+        error1_i[p] <= '0;
+        error1_q[p] <= '0;
+        index1_i[p] <= '0;
+        index1_q[p] <= '0;
+      end
+    end else begin
+      for (int y = 0; y < 8; y++) begin
+        pair_select[y] <= pair_metric[y][1] < pair_metric[y][0];
+        branch_metric[y] <= (pair_metric[y][1] < pair_metric[y][0]) ? pair_metric[y][1] : pair_metric[y][0];
+      end
+      for (int c = 0; c < 4; c++) begin
+        phase_term0[c] <= hold_phase[c];
+        phase_term1[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
+        timing_term0[c] <= hold_timing[c];
+      end
+      timing_term_previous <= previous_product_i + previous_product_q;
+      for (int p = 0; p < 2; p++) begin
+        error0_i[p] <= hold_error_i[p];
+        error0_q[p] <= hold_error_q[p];
+        error1_i[p] <= b_error_i[p];
+        error1_q[p] <= b_error_q[p];
+        index1_i[p] <= b_index_i[p];
+        index1_q[p] <= b_index_q[p];
+      end
+      symbol0_i <= hold_coarse_i[12:1];
+      symbol0_q <= hold_coarse_q[12:1];
+      symbol1_i <= b_coarse_i[12:1];
+      symbol1_q <= b_coarse_q[12:1];
+    end
+
+  // stage valids
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      metric_valid <= 1'b0;
+    end else if (flush) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      metric_valid <= 1'b0;
+    end else begin
+      a_valid <= rotated_valid;
+      b_valid <= a_valid;
+      metric_valid <= b_valid & b_second;
+    end
+
+  // nearest point of one parity in one dimension
+  task automatic nearest(input logic signed [15:0] x, input logic parity,
+                         output logic signed [6:0] index, output logic signed [15:0] error);
+    logic signed [16:0] offset;
+    logic signed [16:0] position;
+    logic signed [16:0] low_error;
+    logic signed [16:0] high_error;
+    logic signed [16:0] inner_error;
+    logic [14:0]        quotient;
+    logic signed [7:0]  edge_low;
+    logic signed [7:0]  edge_high;
+    logic signed [8:0]  inner_index;
+    offset = parity ? -delta : delta;
+    position = x + 17'sd16384 + offset;
+    low_error = x + 17'sd16384 - (parity ? 3 * delta : delta);
+    high_error = x - 17'sd16384 + (parity ? delta : 3 * delta);
+    quotient = position[14:0] >> (5'd16 - {2'b00, qam_k});
+    inner_index = 9'sd1 + (parity ? 9'sd2 : 9'sd0) - (9'sd1 <<< qam_k) + $signed({1'b0, quotient[5:0], 2'b00});
+    inner_error = (position & ((delta <<< 2) - 17'sd1)) - (delta <<< 1);
+    edge_low = 8'sd1 + (parity ? 8'sd2 : 8'sd0) - (8'sd1 <<< qam_k);
+    edge_high = (8'sd1 <<< qam_k) - 8'sd3 + (parity ? 8'sd2 : 8'sd0);
+    if (position < 0) begin
+      index = edge_low[6:0];
+      error = saturate16(low_error);
+    end else if (position >= 17'sd32768) begin
+      index = edge_high[6:0];
+      error = saturate16(high_error);
+    end else begin
+      index = inner_index[6:0];
+      error = inner_error[15:0];
+    end
+  endtask
+
+  function automatic logic signed [15:0] saturate16(input logic signed [16:0] value);
+    if (value > 17'sd32767)
+      return 16'sd32767;
+    else if (value < -17'sd32767)
+      return -16'sd32767;
+    else
+      return value[15:0];
+  endfunction
+
+  // squared distance in units of delta squared over 64
+  function automatic logic [9:0] quantized_square(input logic signed [15:0] error);
+    logic signed [15:0] scaled;
+    logic signed [5:0]  clipped;
+    logic [4:0]         magnitude;
+    scaled = error >>> (4'd11 - qam_k);
+    if (scaled > 16'sd31)
+      clipped = 6'sd31;
+    else if (scaled < -16'sd32)
+      clipped = -6'sd32;
+    else
+      clipped = scaled[5:0];
+    magnitude = clipped[4:0] ^ {5{clipped[5]}};
+    return {5'd0, magnitude} * ({5'd0, magnitude} + 10'd1);
+  endfunction
+
+  // 2d subsets (a=0, d=1, c=2, b=3) of the pair w of 4d subset y
+  function automatic logic [3:0] pair_subsets(input logic [2:0] y, input logic w);
+    logic [3:0] pair;
+    case (y)
+      3'd0: pair = {2'd0, 2'd0};
+      3'd1: pair = {2'd0, 2'd2};
+      3'd2: pair = {2'd0, 2'd3};
+      3'd3: pair = {2'd2, 2'd0};
+      3'd4: pair = {2'd1, 2'd2};
+      3'd5: pair = {2'd0, 2'd1};
+      3'd6: pair = {2'd1, 2'd1};
+      default: pair = {2'd1, 2'd0};
+    endcase
+    return w ? pair ^ 4'b1111 : pair;
+  endfunction
+
+endmodule
