@@ -224,8 +224,15 @@ writes to read-only registers, which change nothing.
 A write takes effect in the register file at the first ``clk_core`` edge after
 its handshake. A read returns the register values at the ``clk_axi`` edge after
 its address handshake. A read whose handshake is at the same ``clk_axi`` edge
-as a write to the same register therefore returns the written value. A read
-and a write at different addresses do not interact.
+as a write to the same register therefore returns the written value. A read of
+a counter or of STATUS at the same edge as a command write likewise returns the
+value after the command has acted. A read and a write of two configuration
+registers do not interact.
+
+The readies are high for one ``clk_axi`` cycle once both write valids (or the
+read valid) are seen with no response owed, and a response whose handshake
+completes at that same edge counts as no longer owed. ``s_axi_bvalid`` and
+``s_axi_rvalid`` rise at the ``clk_axi`` edge after the address handshake.
 
 Registers
 ---------
@@ -305,6 +312,10 @@ next restart command or core reset. Reading it returns the written value.
      - 0
      - [7:0] restarts, [15:8] pair slips, [23:16] byte slips, [31:24] frame slips, each wrapping
 
+Bits that no field names read 0. CARRIER_FREQ_INIT is not sign-extended on
+reading. A history event in the same cycle as a write of 1 to its STATUS bit
+leaves the bit set, so the event is not lost.
+
 CLEAR_COUNTERS sets FRAME_COUNT, OVERFLOW_COUNT and the three slip counts of
 COMMAND_COUNT to zero. The restart count is cleared only by a core reset. An
 event in the same cycle as the clear is not counted. A restart command leaves
@@ -344,7 +355,16 @@ which makes nothing act.
    * - CLEAR_COUNTERS
      - As stated under Registers.
 
-Several commands written together act in the same cycle.
+Several commands written together act in the same cycle. A byte offered on
+``rs_`` in the cycle before the flush edge of a restart still transfers at that
+edge if ``rs_ready`` is high, and is not counted in FRAME_COUNT if it is the
+first byte of a frame. After a SLIP_PAIR the discarded symbol gets no error on
+``eq_err_``, and the first symbol of the pair that follows it has its error two
+cycles later than stated in the latency table, because it waits for its partner.
+
+At power-up, with the clocks running, ``rst_core_n`` must be held low for at
+least five ``clk_core`` cycles and ``rst_axi_n`` for at least one ``clk_axi``
+cycle, because the reset registers have no clear of their own.
 
 Resets
 ------
@@ -354,8 +374,8 @@ before it drives the asynchronous clears of its domain.
 
 ``rst_axi_n`` alone abandons the AXI transaction in progress (no response is
 given for it), issues no command and leaves the datapath and the register
-contents unchanged. While it is low, every ``s_axi_`` output is low. The
-readies can first be high one ``clk_axi`` cycle after the first ``clk_axi``
+contents unchanged. Every ``s_axi_`` output is low from the first ``clk_axi``
+edge at which ``rst_axi_n`` is sampled low until it is released. The readies can first be high one ``clk_axi`` cycle after the first ``clk_axi``
 edge at which ``rst_axi_n`` is sampled high.
 
 ``rst_core_n`` resets the datapath, the loops, the decoder, the
@@ -368,7 +388,8 @@ deinterleaver and the register file. When it is first sampled low at
 - The core's clears act from edge E+4, so a write accepted at that last edge
   lands in the register file first and is then cleared.
 - From edge E+4 until reception restarts, ``eq_smp_valid``, ``eq_err_valid``
-  and ``rs_valid`` are low. A read or write response already owed is still
+  and ``rs_valid`` are low. A byte already offered on ``rs_`` transfers at
+  edge E+4 if ``rs_ready`` is high there. A read or write response already owed is still
   given by the AXI side.
 
 When ``rst_core_n`` is first sampled high at edge R, the clears end at edge

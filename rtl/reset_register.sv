@@ -1,0 +1,44 @@
+module reset_register #(
+  parameter int DELAY = 0
+) (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic active,
+  output logic rst_n
+);
+
+  // the reset port is synchronous to clk and is registered once, so recovery
+  // and removal of the domain's clears are timed from that register. These
+  // flops have no clear of their own, and the port must be held low for at
+  // least DELAY + 1 cycles after power-up.
+  logic [DELAY:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage[0] <= reset_in_n;
+  end
+
+  for (genvar i = 1; i <= DELAY; i++) begin : delay_line
+    always_ff @(posedge clk) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign rst_n = stage[DELAY] | scan_mode;
+
+  if (DELAY == 0) begin : immediate
+    assign active = stage[0];
+  end else begin : held
+    logic released;
+
+    // low from the first edge that samples the port low until the delayed
+    // clears have ended. Every stage is included so that a pulse shorter than
+    // the delay still holds it low throughout.
+    always_ff @(posedge clk) begin
+      released <= reset_in_n & (&stage[DELAY-1:0]);
+    end
+
+    assign active = released;
+  end
+
+endmodule
