@@ -355,7 +355,11 @@ which makes nothing act.
    * - CLEAR_COUNTERS
      - As stated under Registers.
 
-Several commands written together act in the same cycle. A byte offered on
+Several commands written together act in the same cycle. A restart whose
+handshake is at edge A flushes the datapath at edge A+2. Reception of the old
+stream goes on until that edge, so ``eq_smp_valid``, ``eq_err_valid`` and
+``rs_valid`` may still be high in the two cycles after A. From edge A+2 they
+are low until the new stream produces output. A byte offered on
 ``rs_`` in the cycle before the flush edge of a restart still transfers at that
 edge if ``rs_ready`` is high, and is not counted in FRAME_COUNT if it is the
 first byte of a frame. After a SLIP_PAIR the discarded symbol gets no error on

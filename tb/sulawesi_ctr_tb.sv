@@ -1,0 +1,1770 @@
+module sulawesi_ctr_tb;
+
+  // register map
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CONFIG_ADDR = 12'h004;
+  localparam logic [11:0] CARRIER_GAIN_ADDR = 12'h008;
+  localparam logic [11:0] TIMING_GAIN_ADDR = 12'h00c;
+  localparam logic [11:0] CARRIER_FREQ_INIT_ADDR = 12'h010;
+  localparam logic [11:0] COMMAND_ADDR = 12'h014;
+  localparam logic [11:0] STATUS_ADDR = 12'h018;
+  localparam logic [11:0] FRAME_COUNT_ADDR = 12'h01c;
+  localparam logic [11:0] OVERFLOW_COUNT_ADDR = 12'h020;
+  localparam logic [11:0] CARRIER_FREQ_ADDR = 12'h024;
+  localparam logic [11:0] TIMING_FREQ_ADDR = 12'h028;
+  localparam logic [11:0] COMMAND_COUNT_ADDR = 12'h02c;
+  localparam int REGISTERS = 12;
+
+  localparam logic [31:0] ID_VALUE = 32'h5343_5452;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0006;
+  localparam logic [31:0] CARRIER_GAIN_RESET = 32'h0000_0a04;
+  localparam logic [31:0] TIMING_GAIN_RESET = 32'h0000_0c06;
+
+  localparam logic [31:0] RESTART = 32'h01;
+  localparam logic [31:0] SLIP_PAIR = 32'h02;
+  localparam logic [31:0] SLIP_BYTE = 32'h04;
+  localparam logic [31:0] SLIP_FRAME = 32'h08;
+  localparam logic [31:0] CLEAR_COUNTERS = 32'h10;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // interface figures
+  localparam int FRAME_BYTES = 2040;
+  localparam int FRAME_BITS = 16320;
+  localparam int EQ_DELAY = 16;
+  localparam int ERR_LATENCY = 13;
+  localparam int CARRIER_LATENCY = 14;
+  localparam int FIRST_SAMPLE_AFTER_RESET = 5;
+  localparam int FIRST_SAMPLE_AFTER_RESTART = 3;
+  localparam int CLEAR_DELAY = 4;
+  localparam int RESTART_FLUSH = 2;
+  localparam int TIMING_LATENCY_AT_SMP = 20;
+  localparam int RESPONSE_CYCLES = 2;
+
+  // after a restart handshake at edge A, eq_smp_valid sampled from A+3 to this many edges later can only be a
+  // sample that the flush missed, since the first new sample needs ADC samples that arrive after A+8
+  localparam int STALE_WINDOW = 4;
+
+  // bench sizes
+  localparam int ADC_DEPTH = 65536;
+  localparam int SYM_DEPTH = 32768;
+  localparam int BYTE_DEPTH = 65536;
+  localparam int MAX_FRAMES = 64;
+  localparam int AXI_TIMEOUT = 64;
+  localparam int SLACK_PERIOD = 2838;
+  localparam int SLACK_LOW = 700;
+  localparam int RECORD_DEPTH = 512;
+  localparam int NEVER = 32'h3fff_ffff;
+
+  // clocks
+  real period_ns;
+  logic clk_core;
+  logic clk_axi;
+  int core_edge;
+
+  initial begin
+    period_ns = 7.353;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    clk_axi = 1'b0;
+    core_edge = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_edge = core_edge + 1;
+      clk_core = 1'b1;
+      clk_axi = !clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // design ports
+  logic        rst_core_n;
+  logic [11:0] adc_i;
+  logic [11:0] adc_q;
+  logic        eq_smp_valid;
+  logic [13:0] eq_smp_i;
+  logic [13:0] eq_smp_q;
+  logic        eq_sym_valid;
+  logic [15:0] eq_sym_i;
+  logic [15:0] eq_sym_q;
+  logic        eq_err_valid;
+  logic [13:0] eq_err_i;
+  logic [13:0] eq_err_q;
+  logic [7:0]  rs_data;
+  logic        rs_sof;
+  logic        rs_valid;
+  logic        rs_ready;
+  logic        rst_axi_n;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  sulawesi_ctr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .adc_i(adc_i),
+    .adc_q(adc_q),
+    .eq_smp_valid(eq_smp_valid),
+    .eq_smp_i(eq_smp_i),
+    .eq_smp_q(eq_smp_q),
+    .eq_sym_valid(eq_sym_valid),
+    .eq_sym_i(eq_sym_i),
+    .eq_sym_q(eq_sym_q),
+    .eq_err_valid(eq_err_valid),
+    .eq_err_i(eq_err_i),
+    .eq_err_q(eq_err_q),
+    .rs_data(rs_data),
+    .rs_sof(rs_sof),
+    .rs_valid(rs_valid),
+    .rs_ready(rs_ready),
+    .clk_axi(clk_axi),
+    .rst_axi_n(rst_axi_n),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // verdict bookkeeping
+  string test_name;
+  string group_name;
+  int group_errors;
+  int group_count;
+  int failed_groups;
+  int total_errors;
+  int printed_errors;
+  bit finishing;
+
+  int repeats [string];
+
+  function automatic void fail(string message);
+    if (finishing) return;
+    total_errors++;
+    group_errors++;
+    if (printed_errors < 40) $display("ERROR at clk_core edge %0d: %s", core_edge, message);
+    printed_errors++;
+  endfunction
+
+  // for monitors that would repeat one message every cycle; the first occurrence may say more
+  function automatic void fail_repeated(string message, string first = "");
+    if (!repeats.exists(message)) repeats[message] = 0;
+    repeats[message]++;
+    if (repeats[message] <= 3) fail(repeats[message] == 1 && first.len() != 0 ? first : message);
+    else if (!finishing) begin
+      total_errors++;
+      group_errors++;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("  %s", message);
+  endfunction
+
+  function automatic void group_begin(string name);
+    group_name = name;
+    group_errors = 0;
+  endfunction
+
+  function automatic void group_end(string detail);
+    group_count++;
+    if (group_errors != 0) failed_groups++;
+    $display("%-44s %s%s", group_name, group_errors == 0 ? "pass" : $sformatf("FAIL, %0d errors", group_errors),
+             detail.len() != 0 ? $sformatf(" (%s)", detail) : "");
+    group_errors = 0;
+  endfunction
+
+  task automatic finish_bench();
+    finishing = 1'b1;
+    foreach (repeats[message])
+      if (repeats[message] > 3) $display("ERROR repeated %0d times in all: %s", repeats[message], message);
+    $display("summary: test %s, %0d check groups, %0d failed, %0d errors; %0d frames and %0d bytes checked on rs_",
+             test_name, group_count, failed_groups, total_errors, total_frames_checked, total_bytes_checked);
+    if (total_errors == 0 && group_count != 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", total_errors, test_name);
+      $finish;
+    end
+  endtask
+
+  task automatic fatal(string message);
+    fail(message);
+    if (group_name.len() != 0) group_end("stopped");
+    finish_bench();
+  endtask
+
+  // random numbers (xorshift, the same sequence in every simulator)
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // test cases from the reference model
+  string case_folder;
+  string case_name;
+  logic [23:0] case_adc [0:ADC_DEPTH-1];
+  logic [31:0] case_sym [0:SYM_DEPTH-1];
+  logic [7:0]  case_bytes [0:BYTE_DEPTH-1];
+  logic [31:0] case_info [0:15];
+  int case_k;
+  int case_samples;
+  int case_frames;
+  int case_symbols;
+  int case_acquisition;
+  int frame_limit;
+
+  task automatic load_case(string name);
+    string path;
+    int handle;
+    foreach (case_info[index]) case_info[index] = '0;
+    foreach (case_adc[index]) case_adc[index] = '0;
+    foreach (case_bytes[index]) case_bytes[index] = '0;
+    foreach (case_sym[index]) case_sym[index] = '0;
+    for (int kind = 0; kind < 4; kind++) begin
+      string suffix;
+      suffix = kind == 0 ? "info" : kind == 1 ? "adc" : kind == 2 ? "sym" : "bytes";
+      path = $sformatf("%s/%s.%s.hex", case_folder, name, suffix);
+      handle = $fopen(path, "r");
+      if (handle == 0) fatal($sformatf("case file %s is missing", path));
+      $fclose(handle);
+      case (kind)
+        0: $readmemh(path, case_info);
+        1: $readmemh(path, case_adc);
+        2: $readmemh(path, case_sym);
+        default: $readmemh(path, case_bytes);
+      endcase
+    end
+    case_name = name;
+    case_k = int'(case_info[0]);
+    case_samples = int'(case_info[1]);
+    case_frames = int'(case_info[2]);
+    case_symbols = int'(case_info[3]);
+    case_acquisition = int'(case_info[9]);
+    if (case_k < 1 || case_k > 6 || case_samples > ADC_DEPTH || case_symbols > SYM_DEPTH
+        || case_frames * FRAME_BYTES > BYTE_DEPTH || case_frames > MAX_FRAMES)
+      fatal($sformatf("case %s does not fit the bench: k %0d, %0d samples, %0d symbols, %0d frames",
+                      name, case_k, case_samples, case_symbols, case_frames));
+    if (frame_limit > 0 && case_frames > frame_limit) case_frames = frame_limit;
+  endtask
+
+  // reset and start of reception as seen at the ports
+  int core_low_edge;
+  int core_high_edge;
+  bit core_in_reset;
+  bit core_reset_seen;
+  int sample_base;
+  int restart_edge;
+
+  function automatic bit core_clear_active(int edge_number);
+    return core_reset_seen && edge_number >= core_low_edge + CLEAR_DELAY
+           && (core_in_reset || edge_number < core_high_edge + CLEAR_DELAY);
+  endfunction
+
+  // clk_axi rises with the odd clk_core edges
+  function automatic bit is_axi_edge(int edge_number);
+    return edge_number % 2 == 1;
+  endfunction
+
+  function automatic int axi_edge_after(int edge_number);
+    return is_axi_edge(edge_number) ? edge_number + 2 : edge_number + 1;
+  endfunction
+
+  // ADC stimulus
+  typedef enum {ADC_ZERO, ADC_CASE, ADC_RAMP, ADC_NOISE} adc_mode_t;
+  adc_mode_t adc_mode;
+
+  function automatic logic [23:0] ramp_sample(int index);
+    logic [11:0] in_phase;
+    logic [11:0] quadrature;
+    in_phase = 12'(4 * index - 1536);
+    quadrature = 12'(1536 - 4 * index);
+    return {in_phase, quadrature};
+  endfunction
+
+  always @(posedge clk_core) begin : adc_driver
+    int index;
+    logic [23:0] sample;
+    index = core_edge + 1 - sample_base;
+    sample = '0;
+    case (adc_mode)
+      ADC_CASE: if (index >= 0 && index < case_samples) sample = case_adc[index];
+      ADC_RAMP: if (index >= 0) sample = ramp_sample(index);
+      ADC_NOISE: sample = 24'(next_random());
+      default: sample = '0;
+    endcase
+    adc_i <= sample[23:12];
+    adc_q <= sample[11:0];
+  end
+
+  // equalizer model: a 16-cycle return path, or the ideal symbols of the case
+  typedef enum {EQ_LOOP, EQ_IDEAL} eq_mode_t;
+  eq_mode_t eq_mode;
+  logic [32:0] eq_pipe [0:31];
+  bit err_expected [0:63];
+  int err_quiet_until;
+  int symbol_count;
+  int perturbed_symbol;
+  int record_pass;
+  int pass_base [0:3];
+  int recorded_symbols [0:3];
+  int recorded_errors [0:3];
+  int recorded_samples [0:3];
+  int symbol_edge [0:3][0:RECORD_DEPTH-1];
+  logic [27:0] error_value [0:3][0:RECORD_DEPTH-1];
+  int error_edge [0:3][0:RECORD_DEPTH-1];
+  logic [27:0] sample_value [0:3][0:RECORD_DEPTH-1];
+  int sample_edge [0:3][0:RECORD_DEPTH-1];
+
+  function automatic bit stale_sample(int edge_number);
+    return edge_number > restart_edge + RESTART_FLUSH && edge_number <= restart_edge + RESTART_FLUSH + 1 + STALE_WINDOW;
+  endfunction
+
+  function automatic void flush_equalizer();
+    foreach (eq_pipe[index]) eq_pipe[index] = '0;
+    foreach (err_expected[index]) err_expected[index] = 1'b0;
+    symbol_count = 0;
+  endfunction
+
+  // rotated by about 20 degrees and grown by 1.17
+  function automatic logic [31:0] perturb(logic [31:0] symbol);
+    int in_phase;
+    int quadrature;
+    in_phase = int'($signed(symbol[31:16]));
+    quadrature = int'($signed(symbol[15:0]));
+    return {16'((in_phase * 1203 - quadrature * 438) >>> 10), 16'((in_phase * 438 + quadrature * 1203) >>> 10)};
+  endfunction
+
+  always @(posedge clk_core) begin : equalizer
+    logic [32:0] returned;
+    logic [31:0] symbol;
+    eq_pipe[(core_edge + EQ_DELAY - 1) % 32] = eq_smp_valid && !stale_sample(core_edge) ? {1'b1, eq_smp_i, 2'b00, eq_smp_q, 2'b00} : '0;
+    if (!rst_core_n || core_edge == restart_edge + RESTART_FLUSH) flush_equalizer();
+    returned = eq_pipe[core_edge % 32];
+    eq_pipe[core_edge % 32] = '0;
+    if (returned[32]) begin
+      symbol = returned[31:0];
+      if (eq_mode == EQ_IDEAL) begin
+        symbol = symbol_count < case_symbols ? case_sym[symbol_count] : '0;
+        if (symbol_count == perturbed_symbol) symbol = perturb(symbol);
+      end
+      if (record_pass >= 0 && symbol_count < RECORD_DEPTH) begin
+        symbol_edge[record_pass][symbol_count] = core_edge;
+        recorded_symbols[record_pass] = symbol_count + 1;
+      end
+      err_expected[(core_edge + ERR_LATENCY + 2) % 64] = 1'b1;
+      symbol_count++;
+      eq_sym_valid <= 1'b1;
+      eq_sym_i <= symbol[31:16];
+      eq_sym_q <= symbol[15:0];
+    end else begin
+      eq_sym_valid <= 1'b0;
+      eq_sym_i <= 16'(next_random());
+      eq_sym_q <= 16'(next_random());
+    end
+  end
+
+  // eq_err_: one error per symbol, 13 cycles after the symbol is in the input register
+  int error_count;
+
+  always @(posedge clk_core) begin : error_monitor
+    bit expected;
+    expected = err_expected[core_edge % 64];
+    err_expected[core_edge % 64] = 1'b0;
+    if (core_edge >= err_quiet_until && eq_err_valid !== expected)
+      fail_repeated($sformatf("eq_err_valid is %b where a symbol's error is%s due", eq_err_valid, expected ? "" : " not"));
+    if (eq_err_valid && core_edge >= err_quiet_until) begin
+      if (record_pass >= 0 && error_count < RECORD_DEPTH) begin
+        error_value[record_pass][error_count] = {eq_err_i, eq_err_q};
+        error_edge[record_pass][error_count] = core_edge;
+        recorded_errors[record_pass] = error_count + 1;
+      end
+      error_count++;
+    end
+  end
+
+  // eq_smp_: alternate cycles without a gap once the first sample is out
+  bit sample_started;
+  bit sample_previous;
+  int sample_count;
+  int sample_from;
+
+  always @(posedge clk_core) begin : sample_monitor
+    if (stale_sample(core_edge) && eq_smp_valid !== 1'b0)
+      fail($sformatf("eq_smp_valid is high in cycle A+%0d of a restart handshaken at A, after the flush",
+                     core_edge - 1 - restart_edge));
+    if (core_edge >= sample_from && !core_in_reset) begin
+      if (sample_started && eq_smp_valid === sample_previous)
+        fail_repeated($sformatf("eq_smp_valid is %b in two cycles in a row", eq_smp_valid));
+      if (eq_smp_valid) begin
+        if (record_pass >= 0 && sample_count < RECORD_DEPTH) begin
+          sample_value[record_pass][sample_count] = {eq_smp_i, eq_smp_q};
+          sample_edge[record_pass][sample_count] = core_edge;
+          recorded_samples[record_pass] = sample_count + 1;
+        end
+        sample_count++;
+        sample_started = 1'b1;
+      end
+      sample_previous = eq_smp_valid;
+    end
+  end
+
+  // rs_ready patterns
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_SLACK} ready_mode_t;
+  ready_mode_t ready_mode;
+  int ready_percent;
+  bit slack_low [0:SLACK_PERIOD-1];
+
+  function automatic void make_slack_pattern();
+    int segment;
+    int start;
+    segment = SLACK_PERIOD / 5;
+    foreach (slack_low[index]) slack_low[index] = 1'b0;
+    for (int burst = 0; burst < 5; burst++) begin
+      start = burst * segment + int'(next_random() % (segment - SLACK_LOW / 5));
+      for (int offset = 0; offset < SLACK_LOW / 5; offset++) slack_low[start + offset] = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : ready_driver
+    case (ready_mode)
+      READY_LOW: rs_ready <= 1'b0;
+      READY_RANDOM: rs_ready <= int'(next_random() % 100) < ready_percent;
+      READY_SLACK: rs_ready <= !slack_low[(core_edge + 1) % SLACK_PERIOD];
+      default: rs_ready <= 1'b1;
+    endcase
+  end
+
+  // rs_ byte checker
+  int armed_frames;
+  int armed_skip;
+  int armed_acquisition;
+  int stream_switch_edge;
+  bit stream_on;
+  int stream_frames;
+  int stream_skip;
+  int stream_acquisition;
+  int next_frame;
+  int frame_byte;
+  bit in_frame;
+  bit [15:0] candidates;
+  int frames_checked;
+  int frames_dropped;
+  int frames_delivered;
+  int extra_bytes;
+  int sof_transfers;
+  int sof_edge [0:MAX_FRAMES-1];
+  int total_frames_checked;
+  int total_bytes_checked;
+  bit previous_stall;
+  logic [8:0] previous_byte;
+  string stream_reason;
+  int stream_event_edge;
+
+  // the leading frames that the loops may spoil while they acquire are checked for framing only
+  function automatic void arm_stream(int frames, int skip);
+    armed_frames = frames;
+    armed_skip = skip;
+    armed_acquisition = case_acquisition;
+  endfunction
+
+  function automatic void stop_stream_check();
+    stream_on = 1'b0;
+  endfunction
+
+  function automatic void switch_stream(int edge_number, string reason);
+    stream_switch_edge = edge_number;
+    stream_event_edge = core_edge;
+    stream_reason = reason;
+  endfunction
+
+  always @(posedge clk_core) begin : byte_checker
+    int chosen;
+    if (core_edge == stream_switch_edge) begin
+      stream_on = armed_frames > 0;
+      stream_frames = armed_frames;
+      stream_skip = armed_skip;
+      stream_acquisition = armed_acquisition;
+      next_frame = 0;
+      frame_byte = 0;
+      in_frame = 1'b0;
+      frames_checked = 0;
+      frames_dropped = 0;
+      frames_delivered = 0;
+      extra_bytes = 0;
+    end
+    if (previous_stall && rs_valid && {rs_sof, rs_data} !== previous_byte)
+      fail_repeated("rs_data or rs_sof changed while rs_valid was high and rs_ready low");
+    previous_stall = rs_valid && !rs_ready && core_edge >= stream_switch_edge;
+    previous_byte = {rs_sof, rs_data};
+    if (rs_valid && rs_ready && core_edge >= stream_switch_edge) begin
+      if (rs_sof) sof_transfers++;
+      if (core_edge < stream_switch_edge + 64)
+        fail_repeated($sformatf("rs_ transfer within 64 cycles after the %s", stream_reason),
+                        $sformatf("rs_ transfer at edge %0d, %0d cycles after the %s handshake or reset sample at %0d", core_edge,
+                                  core_edge - stream_event_edge, stream_reason, stream_event_edge));
+      else if (stream_on && (in_frame || next_frame < stream_frames)) begin
+        if (!in_frame) begin
+          if (!rs_sof) fail($sformatf("first byte of frame %0d without rs_sof", next_frame));
+          in_frame = 1'b1;
+          frame_byte = 0;
+          candidates = '0;
+          for (int skip = 0; skip <= stream_skip; skip++)
+            if (next_frame + skip < stream_frames) candidates[skip] = 1'b1;
+          if (frames_delivered < MAX_FRAMES) sof_edge[frames_delivered] = core_edge;
+          frames_delivered++;
+        end else if (rs_sof) begin
+          fail($sformatf("rs_sof on byte %0d of frame %0d", frame_byte, next_frame));
+        end
+        for (int skip = 0; skip <= stream_skip; skip++)
+          if (candidates[skip] && next_frame + skip >= stream_acquisition
+              && case_bytes[(next_frame + skip) * FRAME_BYTES + frame_byte] != rs_data) candidates[skip] = 1'b0;
+        if (candidates == 0) begin
+          fatal($sformatf("%s: frame %0d byte %0d (codeword %0d byte %0d) is %02h, expected %02h",
+                          case_name, next_frame, frame_byte, frame_byte / 255, frame_byte % 255, rs_data,
+                          case_bytes[next_frame * FRAME_BYTES + frame_byte]));
+        end
+        frame_byte++;
+        if (next_frame >= stream_acquisition) total_bytes_checked++;
+        if (frame_byte == FRAME_BYTES) begin
+          chosen = 0;
+          while (!candidates[chosen]) chosen++;
+          frames_dropped += chosen;
+          if (next_frame + chosen >= stream_acquisition) total_frames_checked++;
+          next_frame += chosen + 1;
+          frames_checked++;
+          in_frame = 1'b0;
+        end
+      end else begin
+        extra_bytes++;
+      end
+    end
+  end
+
+  // core reset, clears and the outputs held low
+  always @(posedge clk_core) begin : core_reset_monitor
+    if (!rst_core_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_reset_seen = 1'b1;
+      core_low_edge = core_edge;
+      switch_stream(core_edge + CLEAR_DELAY + 1, "core reset");
+      err_quiet_until = NEVER;
+      sample_base = NEVER;
+      sample_from = NEVER;
+    end else if (rst_core_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_high_edge = core_edge;
+      sample_base = core_edge + FIRST_SAMPLE_AFTER_RESET;
+      err_quiet_until = core_edge + 1;
+      sample_from = core_edge;
+      sample_started = 1'b0;
+      sample_count = 0;
+      error_count = 0;
+    end
+    if (core_reset_seen && core_edge > core_low_edge + CLEAR_DELAY
+        && (core_in_reset || core_edge <= core_high_edge + FIRST_SAMPLE_AFTER_RESET)) begin
+      if (eq_smp_valid !== 1'b0) fail_repeated("eq_smp_valid is not low in core reset");
+      if (eq_err_valid !== 1'b0) fail_repeated("eq_err_valid is not low in core reset");
+      if (rs_valid !== 1'b0) fail_repeated("rs_valid is not low in core reset");
+    end
+  end
+
+  // register model, updated at clk_core edges as the interface states
+  logic [31:0] shadow [0:REGISTERS-1];
+  typedef struct {
+    int handshake;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+  } access_t;
+  access_t writes_to_land [$];
+  access_t reads_to_value [$];
+  typedef struct {
+    logic [31:0] data;
+    logic [31:0] known;
+    logic [1:0] response;
+    bit checked;
+  } expected_read_t;
+  expected_read_t read_results [$];
+  int explicit_reads;
+
+  function automatic bit is_mapped(logic [11:0] address);
+    return address[11:6] == 6'd0 && address[5:2] < 4'(REGISTERS);
+  endfunction
+
+  function automatic logic [31:0] lane_mask(logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // bits whose read value the bench predicts
+  function automatic logic [31:0] known_bits(int index);
+    case (index)
+      0, 1, 2, 3, 4, 5, 11: return '1;
+      6: return 32'hffff_fff8;
+      8: return 32'hffff_0000;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void reset_shadow();
+    foreach (shadow[index]) shadow[index] = '0;
+    shadow[0] = ID_VALUE;
+    shadow[1] = CONFIG_RESET;
+    shadow[2] = CARRIER_GAIN_RESET;
+    shadow[3] = TIMING_GAIN_RESET;
+  endfunction
+
+  function automatic void land_write(access_t access);
+    int index;
+    logic [31:0] lanes;
+    logic [7:0] count;
+    if (!is_mapped(access.address)) return;
+    index = int'(access.address[5:2]);
+    lanes = lane_mask(access.strobe);
+    case (index)
+      1: if (access.strobe[0] && access.data[2:0] != 3'd0 && access.data[2:0] != 3'd7) shadow[1] = {29'd0, access.data[2:0]};
+      2, 3: shadow[index] = (shadow[index] & ~(lanes & 32'h0f0f)) | (access.data & lanes & 32'h0f0f);
+      4: shadow[4] = (shadow[4] & ~(lanes & 32'hff_ffff)) | (access.data & lanes & 32'hff_ffff);
+      5: if (access.strobe[0]) begin
+        if (access.data[0]) shadow[11][7:0] = shadow[11][7:0] + 8'd1;
+        if (access.data[4]) shadow[11][31:8] = '0;
+        else begin
+          for (int slip = 1; slip <= 3; slip++) begin
+            count = shadow[11][8 * slip +: 8];
+            if (access.data[slip]) shadow[11][8 * slip +: 8] = count + 8'd1;
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin : register_model
+    expected_read_t result;
+    int index;
+    while (writes_to_land.size() != 0 && writes_to_land[0].handshake < core_edge) land_write(writes_to_land.pop_front());
+    if (core_clear_active(core_edge)) reset_shadow();
+    while (reads_to_value.size() != 0 && reads_to_value[0].handshake < core_edge) begin
+      access_t access;
+      access = reads_to_value.pop_front();
+      index = int'(access.address[5:2]);
+      result.checked = 1'b0;
+      if (is_mapped(access.address)) begin
+        result.data = index == 5 ? '0 : shadow[index];
+        result.known = known_bits(index);
+        result.response = OKAY;
+      end else begin
+        result.data = '0;
+        result.known = '1;
+        result.response = SLVERR;
+      end
+      read_results.push_back(result);
+    end
+  end
+
+  // AXI4-Lite master signals driven by the tests
+  typedef enum {HANDSHAKE_HIGH, HANDSHAKE_LOW, HANDSHAKE_RANDOM} response_ready_t;
+  response_ready_t bready_mode;
+  response_ready_t rready_mode;
+
+  always @(posedge clk_axi) begin : response_ready_driver
+    s_axi_bready <= bready_mode == HANDSHAKE_HIGH || (bready_mode == HANDSHAKE_RANDOM && next_random() % 3 != 0);
+    s_axi_rready <= rready_mode == HANDSHAKE_HIGH || (rready_mode == HANDSHAKE_RANDOM && next_random() % 3 != 0);
+  end
+
+  // AXI4-Lite protocol monitor
+  int axi_low_edge;
+  int axi_high_edge;
+  bit axi_in_reset;
+  bit axi_reset_seen;
+  bit axi_judged;
+  int writes_owed;
+  int reads_owed;
+  int write_due;
+  int read_due;
+  int last_write_edge;
+  int last_read_edge;
+  int write_handshakes;
+  int read_handshakes;
+  bit previous_b_stall;
+  bit previous_r_stall;
+  logic [1:0] previous_bresp;
+  logic [33:0] previous_rbeat;
+  logic [1:0] write_response_expected;
+
+  always @(posedge clk_axi) begin : axi_monitor
+    bit write_handshake;
+    bit read_handshake;
+    bit readies_barred;
+    int allowed_from;
+    access_t access;
+    expected_read_t result;
+
+    // AXI reset
+    if (!rst_axi_n) begin
+      if (!axi_in_reset) begin
+        axi_low_edge = core_edge;
+        axi_reset_seen = 1'b1;
+      end
+    end
+    if (axi_judged && core_edge > axi_low_edge && (axi_in_reset || !rst_axi_n)) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'd0
+          || {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== '0)
+        fail_repeated("an s_axi_ output is not low in AXI reset");
+    end
+
+    // core reset holds the readies low
+    if (axi_judged && !axi_in_reset && core_reset_seen && core_edge > axi_edge_after(core_low_edge)) begin
+      allowed_from = axi_edge_after(core_high_edge + CLEAR_DELAY) + 2;
+      if ((core_in_reset || core_edge < allowed_from) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("a ready is high %0d cycles after the core reset was sampled at %0d%s", core_edge - core_low_edge,
+                       core_low_edge, core_in_reset ? "" : $sformatf(" and before the edge %0d after its release", allowed_from)));
+    end
+    if (axi_judged && !axi_in_reset && core_edge <= axi_high_edge + 2 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      fail($sformatf("a ready is high %0d cycles after the AXI reset ended", core_edge - axi_high_edge));
+
+    if (axi_judged && !(axi_in_reset && !rst_axi_n)) begin
+      write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+      read_handshake = s_axi_arvalid && s_axi_arready;
+
+      // write channel
+      if (s_axi_awready !== s_axi_wready) fail_repeated("s_axi_awready and s_axi_wready differ");
+      if ((s_axi_awready || s_axi_wready) && !(s_axi_awvalid && s_axi_wvalid)) fail_repeated("a write ready is high without both valids");
+      if ((s_axi_awready || s_axi_wready) && s_axi_bvalid) fail_repeated("a write ready is high while a write response waits");
+      if (previous_b_stall && (!s_axi_bvalid || s_axi_bresp !== previous_bresp)) fail_repeated("the write response changed before it was taken");
+      if (s_axi_bvalid) begin
+        if (writes_owed == 0) fail_repeated("s_axi_bvalid without a write");
+        else if (s_axi_bready) begin
+          writes_owed--;
+          if (s_axi_bresp !== write_response_expected)
+            fail($sformatf("write response %b, expected %b", s_axi_bresp, write_response_expected));
+        end
+      end else if (writes_owed != 0 && core_edge == write_due) begin
+        fail_repeated("no write response in the clk_axi cycle after the handshake");
+      end
+      previous_b_stall = s_axi_bvalid && !s_axi_bready;
+      previous_bresp = s_axi_bresp;
+      if (write_handshake) begin
+        writes_owed++;
+        write_handshakes++;
+        write_due = core_edge + 2 * RESPONSE_CYCLES;
+        last_write_edge = core_edge;
+        write_response_expected = is_mapped(s_axi_awaddr) ? OKAY : SLVERR;
+        access.handshake = core_edge;
+        access.address = s_axi_awaddr;
+        access.data = s_axi_wdata;
+        access.strobe = s_axi_wstrb;
+        writes_to_land.push_back(access);
+        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[0]
+            && !core_in_reset && !core_clear_active(core_edge + 1)) begin
+          restart_edge = core_edge;
+          sample_base = core_edge + FIRST_SAMPLE_AFTER_RESTART;
+          switch_stream(core_edge + RESTART_FLUSH + 1, "restart");
+          err_quiet_until = core_edge + RESTART_FLUSH + 1;
+          sample_from = core_edge + RESTART_FLUSH + 2 + STALE_WINDOW;
+          sample_started = 1'b0;
+          sample_count = 0;
+          error_count = 0;
+        end
+        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[1])
+          err_quiet_until = core_edge + 48;
+      end
+
+      // read channel
+      if (s_axi_arready && s_axi_rvalid) fail_repeated("s_axi_arready is high while read data waits");
+      if (s_axi_arready && !s_axi_arvalid) fail_repeated("s_axi_arready is high without s_axi_arvalid");
+      if (previous_r_stall && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== previous_rbeat))
+        fail_repeated("the read data changed before it was taken");
+      if (s_axi_rvalid) begin
+        if (reads_owed == 0) fail_repeated("s_axi_rvalid without a read");
+        else if (s_axi_rready) begin
+          reads_owed--;
+          if (read_results.size() != 0) begin
+            result = read_results.pop_front();
+            if (s_axi_rresp !== result.response)
+              fail($sformatf("read response %b, expected %b", s_axi_rresp, result.response));
+            if (explicit_reads != 0) explicit_reads--;
+            else if (((s_axi_rdata ^ result.data) & result.known) != 0)
+              fail($sformatf("read data %08h, expected %08h in the bits %08h", s_axi_rdata, result.data, result.known));
+          end
+        end
+      end else if (reads_owed != 0 && core_edge == read_due) begin
+        fail_repeated("no read data in the clk_axi cycle after the handshake");
+      end
+      previous_r_stall = s_axi_rvalid && !s_axi_rready;
+      previous_rbeat = {s_axi_rresp, s_axi_rdata};
+      if (read_handshake) begin
+        reads_owed++;
+        read_handshakes++;
+        read_due = core_edge + 2 * RESPONSE_CYCLES;
+        last_read_edge = core_edge;
+        access.handshake = core_edge;
+        access.address = s_axi_araddr;
+        access.data = '0;
+        access.strobe = '0;
+        reads_to_value.push_back(access);
+      end
+    end
+
+    // a reset abandons what is owed
+    if (!rst_axi_n && !axi_in_reset) begin
+      axi_in_reset = 1'b1;
+      writes_owed = 0;
+      reads_owed = 0;
+      read_results.delete();
+      reads_to_value.delete();
+      explicit_reads = 0;
+      previous_b_stall = 1'b0;
+      previous_r_stall = 1'b0;
+    end else if (rst_axi_n && axi_in_reset) begin
+      axi_in_reset = 1'b0;
+      axi_high_edge = core_edge;
+      axi_judged = 1'b1;
+    end
+  end
+
+  // AXI4-Lite master
+  // tests sample at the clock edge and drive a quarter period later, because Verilator applies a non-blocking
+  // write that a waiting process makes at the edge before the design's own registers are evaluated
+  task automatic settle();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic sync_axi();
+    @(posedge clk_axi);
+    settle();
+  endtask
+
+  task automatic write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    int waited;
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= address;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    waited = 0;
+    do begin
+      @(posedge clk_axi);
+      waited++;
+    end while (!(s_axi_awready && s_axi_wready) && waited < AXI_TIMEOUT);
+    if (!(s_axi_awready && s_axi_wready)) fatal($sformatf("no write handshake for %03h in %0d clk_axi cycles", address, AXI_TIMEOUT));
+    settle();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+  endtask
+
+  task automatic write_finish(output logic [1:0] response);
+    int waited;
+    waited = 0;
+    while (!(s_axi_bvalid && s_axi_bready) && waited < AXI_TIMEOUT) begin
+      @(posedge clk_axi);
+      waited++;
+    end
+    if (!(s_axi_bvalid && s_axi_bready)) fatal($sformatf("no write response in %0d clk_axi cycles", AXI_TIMEOUT));
+    response = s_axi_bresp;
+    sync_axi();
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    write_start(address, data, strobe);
+    @(posedge clk_axi);
+    write_finish(response);
+  endtask
+
+  task automatic read_start(logic [11:0] address);
+    int waited;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= address;
+    waited = 0;
+    do begin
+      @(posedge clk_axi);
+      waited++;
+    end while (!s_axi_arready && waited < AXI_TIMEOUT);
+    if (!s_axi_arready) fatal($sformatf("no read handshake for %03h in %0d clk_axi cycles", address, AXI_TIMEOUT));
+    settle();
+    s_axi_arvalid <= 1'b0;
+  endtask
+
+  task automatic read_finish(output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_axi);
+      waited++;
+    end while (!(s_axi_rvalid && s_axi_rready) && waited < AXI_TIMEOUT);
+    if (!(s_axi_rvalid && s_axi_rready)) fatal($sformatf("no read data in %0d clk_axi cycles", AXI_TIMEOUT));
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    settle();
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_start(address);
+    read_finish(data, response);
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    explicit_reads++;
+    axi_read(address, data, response);
+  endtask
+
+  task automatic read_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    read_value(address, data);
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("%s: read %08h at %03h, expected %08h in the bits %08h", what, data, address, expected, mask));
+  endtask
+
+  task automatic issue(logic [31:0] command);
+    write_ok(COMMAND_ADDR, command, 4'h1);
+  endtask
+
+  // waiting
+  int deadline;
+
+  always @(posedge clk_core) begin : watchdog
+    if (core_edge > deadline) fatal($sformatf("watchdog: test %s still running at clk_core edge %0d", test_name, core_edge));
+  end
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+    settle();
+  endtask
+
+  task automatic wait_frames(int frames, int cycles);
+    int limit;
+    limit = core_edge + cycles;
+    while (frames_checked < frames && core_edge < limit) @(posedge clk_core);
+    if (frames_checked < frames)
+      fatal($sformatf("%s: %0d of %0d frames checked after %0d cycles", case_name, frames_checked, frames, cycles));
+    settle();
+  endtask
+
+  task automatic reset_both(int cycles);
+    sync_axi();
+    rst_core_n <= 1'b0;
+    rst_axi_n <= 1'b0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    repeat (cycles) sync_axi();
+    rst_core_n <= 1'b1;
+    rst_axi_n <= 1'b1;
+    sync_axi();
+  endtask
+
+  task automatic restart_case(string name, int frames, int skip);
+    load_case(name);
+    arm_stream(frames < 0 ? case_frames : frames, skip);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    issue(RESTART);
+  endtask
+
+  // the step that holds the last bit of a frame, with no slip since the start
+  function automatic int steps_to_frame_end(int frame, int k);
+    return ((frame + 1) * FRAME_BITS - 1) / (4 * k - 1);
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    int first;
+    int last;
+    int steps;
+    real cycles_per_step;
+    group_begin("sustained 4096-QAM workload");
+    load_case("workload_4096");
+    arm_stream(case_frames, 0);
+    adc_mode = ADC_CASE;
+    deadline = core_edge + case_samples + 20000;
+    reset_both(8);
+    wait_frames(case_frames, case_samples + 12000);
+    if (case_frames < 3) fail("the workload has under three frames, too few to time");
+    first = 0;
+    last = case_frames - 1;
+    steps = steps_to_frame_end(last, case_k) - steps_to_frame_end(first, case_k);
+    cycles_per_step = real'(sof_edge[last] - sof_edge[first]) / real'(steps);
+    $display("FIGURE cycles_per_step %.3f", cycles_per_step);
+    read_check(FRAME_COUNT_ADDR, 32'(case_frames), '1, "FRAME_COUNT");
+    read_check(OVERFLOW_COUNT_ADDR, 0, '1, "OVERFLOW_COUNT");
+    read_check(STATUS_ADDR, 32'h4, '1, "STATUS");
+    group_end($sformatf("%0d frames, %0d cycles for %0d steps, %.3f cycles a step", case_frames,
+                        sof_edge[last] - sof_edge[first], steps, cycles_per_step));
+  endtask
+
+  task automatic test_sizes();
+    string names [5];
+    names = '{"size_1024", "size_256", "size_64", "size_16", "size_4"};
+    adc_mode = ADC_CASE;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    deadline = core_edge + 100000;
+    reset_both(8);
+    foreach (names[index]) begin
+      group_begin($sformatf("%s through a restart in traffic", names[index]));
+      restart_case(names[index], -1, 0);
+      deadline = core_edge + case_samples + 20000;
+      note($sformatf("QAM_K %0d, %0d samples, %0d frames", case_k, case_samples, case_frames));
+      wait_frames(case_frames, case_samples + 12000);
+      read_check(CONFIG_ADDR, 32'(case_k), '1, "CONFIG");
+      group_end($sformatf("%0d frames, %0d compared after %0d for acquisition", frames_checked,
+                          frames_checked - case_acquisition, case_acquisition));
+    end
+  endtask
+
+  task automatic test_offsets();
+    logic [31:0] frequency;
+    logic [31:0] timing;
+    int stated;
+    int found;
+    group_begin("timing and carrier offsets");
+    adc_mode = ADC_CASE;
+    deadline = core_edge + 60000;
+    reset_both(8);
+    restart_case("offsets_16", -1, 0);
+    deadline = core_edge + case_samples + 20000;
+    note($sformatf("tau %0d/256 sample, phase %0d/65536 turn, frequency %0d, drift %0d", $signed(case_info[4]),
+                   case_info[5], $signed(case_info[6]), $signed(case_info[8])));
+    wait_frames(case_frames, case_samples + 12000);
+    read_value(CARRIER_FREQ_ADDR, frequency);
+    read_value(TIMING_FREQ_ADDR, timing);
+    stated = int'($signed(case_info[6]));
+    found = int'($signed(frequency));
+    if (frequency[31:24] !== {8{frequency[23]}}) fail($sformatf("CARRIER_FREQ %08h is not sign-extended", frequency));
+    if (timing[31:16] !== {16{timing[15]}}) fail($sformatf("TIMING_FREQ %08h is not sign-extended", timing));
+    if (stated != 0 && 2 * (found > stated ? found - stated : stated - found) > (stated > 0 ? stated : -stated))
+      fail($sformatf("CARRIER_FREQ %0d is not near the channel's %0d", found, stated));
+    group_end($sformatf("%0d frames, CARRIER_FREQ %0d for %0d, TIMING_FREQ %0d", frames_checked, found, stated,
+                        int'($signed(timing))));
+  endtask
+
+  task automatic latency_pass(int pass, int perturbed, int symbols);
+    record_pass = pass;
+    perturbed_symbol = perturbed;
+    recorded_symbols[pass] = 0;
+    recorded_errors[pass] = 0;
+    recorded_samples[pass] = 0;
+    issue(RESTART);
+    pass_base[pass] = sample_base;
+    wait_core(2 * symbols + 120);
+    record_pass = -1;
+    perturbed_symbol = -1;
+    if (recorded_errors[pass] < symbols) fatal($sformatf("latency pass %0d: %0d errors for %0d symbols", pass, recorded_errors[pass], symbols));
+  endtask
+
+  // pass 1 is the unperturbed reference of passes 2 and 3
+  function automatic int first_change(int pass, int from, bit errors);
+    int count;
+    count = errors ? recorded_errors[pass] : recorded_samples[pass];
+    for (int index = from; index < count; index++)
+      if (errors ? error_value[pass][index] !== error_value[1][index] : sample_value[pass][index] !== sample_value[1][index])
+        return index;
+    return -1;
+  endfunction
+
+  task automatic check_ramp_start(int pass, string start);
+    logic signed [13:0] value;
+    int expected;
+    for (int index = 2; index < 10; index++) begin
+      value = sample_value[pass][index][27:14];
+      expected = 4 * int'($signed(ramp_sample(2 * index + 4)[23:12]));
+      if (int'(value) - expected > 7 || expected - int'(value) > 7)
+        fail($sformatf("after a %s, sample %0d is %0d on eq_smp_i, expected %0d from ADC sample %0d", start, index, value,
+                       expected, 2 * index + 4));
+    end
+  endtask
+
+  task automatic test_latency();
+    int pair;
+    int first;
+    int changed;
+    int latency;
+    int measured;
+    int worst;
+    int total;
+    pair = 40;
+    first = 2 * pair;
+    adc_mode = ADC_RAMP;
+    eq_mode = EQ_IDEAL;
+    deadline = core_edge + 40000;
+    load_case("size_4");
+    arm_stream(0, 0);
+    record_pass = 0;
+    reset_both(8);
+    pass_base[0] = sample_base;
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    wait_core(2 * first + 120);
+    latency_pass(1, -1, first + 48);
+    latency_pass(2, first, first + 48);
+    latency_pass(3, first + 1, first + 48);
+
+    group_begin("eq_err_ latency");
+    worst = 0;
+    total = 0;
+    for (int pass = 1; pass < 4; pass++)
+      for (int index = 0; index < recorded_errors[pass] && index < recorded_symbols[pass]; index++) begin
+        latency = error_edge[pass][index] - symbol_edge[pass][index] - 2;
+        total++;
+        if (latency != ERR_LATENCY) begin
+          if (worst == 0) fail($sformatf("pass %0d: error of symbol %0d leaves %0d cycles after the symbol is in the input register",
+                                         pass, index, latency));
+          worst++;
+        end
+      end
+    if (first_change(2, 0, 1) != first) fail($sformatf("the error of the perturbed first symbol %0d is not the first to change (%0d)",
+                                                        first, first_change(2, 0, 1)));
+    if (first_change(3, 0, 1) != first + 1) fail($sformatf("the error of the perturbed second symbol %0d is not the first to change (%0d)",
+                                                            first + 1, first_change(3, 0, 1)));
+    group_end($sformatf("%0d symbols, %0d at another latency than %0d", total, worst, ERR_LATENCY));
+
+    group_begin("carrier loop latency");
+    changed = first_change(2, first + 1, 1);
+    measured = changed < 0 ? -1 : symbol_edge[2][changed] - symbol_edge[2][first];
+    if (measured != CARRIER_LATENCY) fail($sformatf("first symbol of a pair: the first symbol derotated with its phase enters %0d cycles later, not %0d",
+                                                    measured, CARRIER_LATENCY));
+    changed = first_change(3, first + 2, 1);
+    latency = changed < 0 ? -1 : symbol_edge[3][changed] - symbol_edge[3][first];
+    if (latency != CARRIER_LATENCY) fail($sformatf("second symbol of a pair: the first symbol derotated with its phase enters %0d cycles after the pair, not %0d",
+                                                   latency, CARRIER_LATENCY));
+    group_end($sformatf("%0d cycles from the first symbol, %0d from the pair for the second", measured, latency));
+
+    group_begin("sample 0 and symbol n at sample 2n+4");
+    check_ramp_start(0, "core reset");
+    check_ramp_start(1, "restart");
+    group_end($sformatf("eq_smp_ sample 4 leaves %0d cycles after the edge that takes ADC sample 12",
+                        sample_edge[1][4] - 1 - (pass_base[1] + 12)));
+
+    group_begin("timing loop latency");
+    changed = first_change(2, 0, 0);
+    measured = changed < 0 ? -1 : sample_edge[2][changed] - 1 - (symbol_edge[2][first] + 1);
+    // the stated figure is for eq_smp_valid in even cycles counted from cycle 0, one more in odd ones
+    if (changed < 0) fail("the perturbed symbol moved no later eq_smp_ sample");
+    else if (measured != TIMING_LATENCY_AT_SMP + measured % 2)
+      fail($sformatf("the first eq_smp_ sample that moved is in cycle %0d after the perturbed symbol was in the input register, not %0d",
+                     measured, TIMING_LATENCY_AT_SMP + measured % 2));
+    group_end($sformatf("sample %0d moved, in cycle %0d", changed, measured));
+    eq_mode = EQ_LOOP;
+  endtask
+
+  task automatic test_backpressure();
+    int stall_edge;
+    group_begin("RS back-pressure within the slack");
+    make_slack_pattern();
+    ready_mode = READY_SLACK;
+    adc_mode = ADC_CASE;
+    load_case("workload_4096");
+    arm_stream(case_frames, 0);
+    deadline = core_edge + 2 * case_samples + 40000;
+    reset_both(8);
+    wait_frames(case_frames, case_samples + 12000);
+    read_check(OVERFLOW_COUNT_ADDR, 0, '1, "OVERFLOW_COUNT");
+    read_check(FRAME_COUNT_ADDR, 32'(case_frames), '1, "FRAME_COUNT");
+    group_end($sformatf("%0d frames, rs_ready low %0d of every %0d cycles", frames_checked, SLACK_LOW, SLACK_PERIOD));
+
+    group_begin("RS back-pressure beyond the slack");
+    ready_mode = READY_HIGH;
+    arm_stream(case_frames, 8);
+    issue(RESTART);
+    while (frames_delivered == 0 && core_edge < deadline) @(posedge clk_core);
+    wait_core(500);
+    stall_edge = core_edge;
+    ready_mode = READY_LOW;
+    wait_core(3000);
+    ready_mode = READY_HIGH;
+    while (frames_checked + frames_dropped < case_frames && core_edge < deadline) @(posedge clk_core);
+    settle();
+    if (frames_dropped == 0) fail("a 3000-cycle stall dropped no frame");
+    if (frames_checked + frames_dropped != case_frames)
+      fail($sformatf("%0d frames checked and %0d dropped of %0d", frames_checked, frames_dropped, case_frames));
+    read_check(OVERFLOW_COUNT_ADDR, 32'(frames_dropped), '1, "OVERFLOW_COUNT");
+    read_check(FRAME_COUNT_ADDR, 32'(2 * case_frames - frames_dropped), '1, "FRAME_COUNT");
+    group_end($sformatf("stall of 3000 cycles at edge %0d, %0d frames dropped, %0d checked", stall_edge, frames_dropped, frames_checked));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [11:0] address;
+    logic [11:0] unmapped [5];
+    logic [11:0] read_only [6];
+    logic [11:0] writable [4];
+    logic [31:0] fields [4];
+    int same_edge;
+
+    group_begin("reset values, read in the first cycle");
+    adc_mode = ADC_ZERO;
+    deadline = core_edge + 40000;
+    reset_both(8);
+    read_check(ID_ADDR, ID_VALUE, '1, "ID");
+    if (last_read_edge != axi_edge_after(core_high_edge + CLEAR_DELAY) + 2)
+      fail($sformatf("the first read completed %0d cycles after the reset ended, the interface gives %0d",
+                     last_read_edge - core_high_edge, axi_edge_after(core_high_edge + CLEAR_DELAY) + 2 - core_high_edge));
+    read_check(CONFIG_ADDR, CONFIG_RESET, '1, "CONFIG");
+    read_check(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET, '1, "CARRIER_GAIN");
+    read_check(TIMING_GAIN_ADDR, TIMING_GAIN_RESET, '1, "TIMING_GAIN");
+    read_check(CARRIER_FREQ_INIT_ADDR, 0, '1, "CARRIER_FREQ_INIT");
+    read_check(COMMAND_ADDR, 0, '1, "COMMAND");
+    read_check(STATUS_ADDR, 0, '1, "STATUS");
+    read_check(FRAME_COUNT_ADDR, 0, '1, "FRAME_COUNT");
+    read_check(OVERFLOW_COUNT_ADDR, 0, '1, "OVERFLOW_COUNT");
+    read_check(CARRIER_FREQ_ADDR, 0, '1, "CARRIER_FREQ");
+    read_check(TIMING_FREQ_ADDR, 0, '1, "TIMING_FREQ");
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT");
+    group_end("");
+
+    group_begin("read-write fields and byte strobes");
+    writable = '{CONFIG_ADDR, CARRIER_GAIN_ADDR, TIMING_GAIN_ADDR, CARRIER_FREQ_INIT_ADDR};
+    fields = '{32'h0000_0007, 32'h0000_0f0f, 32'h0000_0f0f, 32'h00ff_ffff};
+    for (int index = 1; index <= 3; index++) begin
+      write_ok(writable[index], '1);
+      read_check(writable[index], fields[index], '1, "all ones");
+      write_ok(writable[index], '0);
+      read_check(writable[index], 0, '1, "all zeros");
+      written = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        data = next_random();
+        write_ok(writable[index], data, 4'(1 << lane));
+        written = (written & ~lane_mask(4'(1 << lane))) | (data & lane_mask(4'(1 << lane)) & fields[index]);
+        read_check(writable[index], written, '1, $sformatf("lane %0d alone", lane));
+      end
+    end
+    write_ok(CONFIG_ADDR, 32'hffff_fff3);
+    read_check(CONFIG_ADDR, 32'h3, '1, "CONFIG, other bits");
+    write_ok(CONFIG_ADDR, 32'h0);
+    read_check(CONFIG_ADDR, 32'h3, '1, "CONFIG after a write of 0");
+    write_ok(CONFIG_ADDR, 32'h7);
+    read_check(CONFIG_ADDR, 32'h3, '1, "CONFIG after a write of 7");
+    write_ok(CONFIG_ADDR, 32'h5, 4'b1110);
+    read_check(CONFIG_ADDR, 32'h3, '1, "CONFIG with its lane not strobed");
+    write_ok(CONFIG_ADDR, 32'h5, 4'b0001);
+    read_check(CONFIG_ADDR, 32'h5, '1, "CONFIG with lane 0");
+    for (int k = 1; k <= 6; k++) begin
+      write_ok(CONFIG_ADDR, 32'(k));
+      read_check(CONFIG_ADDR, 32'(k), '1, "CONFIG");
+    end
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    write_ok(TIMING_GAIN_ADDR, TIMING_GAIN_RESET);
+    write_ok(CARRIER_FREQ_INIT_ADDR, 0);
+    group_end("");
+
+    group_begin("read-only registers and COMMAND");
+    read_only = '{ID_ADDR, FRAME_COUNT_ADDR, OVERFLOW_COUNT_ADDR, CARRIER_FREQ_ADDR, TIMING_FREQ_ADDR, COMMAND_COUNT_ADDR};
+    foreach (read_only[index]) begin
+      read_value(read_only[index], data);
+      axi_write(read_only[index], '1, 4'hf, response);
+      if (response !== OKAY) fail($sformatf("write to read-only %03h answered %b", read_only[index], response));
+      read_value(read_only[index], written);
+      // frames go on being decoded from the idle input, so the two counters may step once in between
+      if (written !== data && !((read_only[index] == FRAME_COUNT_ADDR || read_only[index] == OVERFLOW_COUNT_ADDR)
+                                && written == data + 1))
+        fail($sformatf("read-only %03h read %08h before a write of ones and %08h after it", read_only[index], data, written));
+    end
+    write_ok(COMMAND_ADDR, 32'h0);
+    read_check(COMMAND_ADDR, 0, '1, "COMMAND");
+    write_ok(COMMAND_ADDR, 32'hffff_ffe0);
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after undefined command bits");
+    write_ok(COMMAND_ADDR, SLIP_PAIR | SLIP_BYTE | SLIP_FRAME, 4'b1110);
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after slips with lane 0 not strobed");
+    write_ok(COMMAND_ADDR, SLIP_PAIR | SLIP_BYTE | SLIP_FRAME, 4'b0001);
+    read_check(COMMAND_COUNT_ADDR, 32'h0101_0100, '1, "COMMAND_COUNT after three slips together");
+    write_ok(COMMAND_ADDR, CLEAR_COUNTERS | SLIP_BYTE, 4'b0001);
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after a clear with a slip");
+    read_check(COMMAND_ADDR, 0, '1, "COMMAND");
+    group_end("");
+
+    group_begin("STATUS history bits, write one to clear");
+    write_ok(CONFIG_ADDR, 32'h6);
+    write_ok(TIMING_GAIN_ADDR, 32'h0);
+    adc_mode = ADC_NOISE;
+    issue(RESTART);
+
+    // the interface does not say what eq_smp_ does when the window is recentred, so the sample and error
+    // cadence are not judged until the restart that ends the overrun
+    sample_from = NEVER;
+    err_quiet_until = NEVER;
+    wait_core(4000);
+    read_value(STATUS_ADDR, status);
+    write_ok(TIMING_GAIN_ADDR, TIMING_GAIN_RESET);
+    adc_mode = ADC_ZERO;
+    issue(RESTART);
+    wait_core(200);
+    if (status[1:0] == 2'b00) begin
+      note("noise at full timing gain set neither history bit, so clearing them was not exercised");
+      read_check(STATUS_ADDR, 0, 32'h3, "STATUS");
+      group_end("not exercised");
+    end else begin
+      read_check(STATUS_ADDR, {30'd0, status[1:0]}, 32'h3, "STATUS kept over a restart");
+      write_ok(STATUS_ADDR, 32'h3, 4'b1110);
+      read_check(STATUS_ADDR, {30'd0, status[1:0]}, 32'h3, "STATUS after a write with lane 0 not strobed");
+      write_ok(STATUS_ADDR, 32'h1);
+      read_check(STATUS_ADDR, {30'd0, status[1], 1'b0}, 32'h3, "STATUS after clearing bit 0");
+      write_ok(STATUS_ADDR, 32'h2);
+      read_check(STATUS_ADDR, 0, 32'h3, "STATUS after clearing bit 1");
+      group_end($sformatf("history bits %b set by noise", status[1:0]));
+    end
+
+    group_begin("unmapped addresses and address bits 1 and 0");
+    unmapped = '{12'h030, 12'h03c, 12'h100, 12'h804, 12'hffc};
+    foreach (unmapped[index]) begin
+      axi_read(unmapped[index], data, response);
+      if (response !== SLVERR || data !== 0) fail($sformatf("read of %03h gave %08h with %b", unmapped[index], data, response));
+      axi_write(unmapped[index], '1, 4'hf, response);
+      if (response !== SLVERR) fail($sformatf("write to %03h answered %b", unmapped[index], response));
+    end
+    axi_write(12'h404, 32'h2, 4'hf, response);
+    if (response !== SLVERR) fail($sformatf("write to 404 answered %b", response));
+    read_check(CONFIG_ADDR, 32'h6, '1, "CONFIG after a write to 404");
+    read_check(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET, '1, "CARRIER_GAIN after unmapped writes");
+    read_check(12'h002, ID_VALUE, '1, "ID at 002");
+    write_ok(12'h007, 32'h4);
+    read_check(12'h005, 32'h4, '1, "CONFIG written at 007 and read at 005");
+    group_end("");
+
+    group_begin("read and write at one clk_axi edge");
+    same_edge = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      logic [31:0] value;
+      logic [11:0] read_address;
+      value = 32'((attempt + 1) * 32'h010203);
+      read_address = attempt % 2 == 0 ? CARRIER_FREQ_INIT_ADDR : TIMING_GAIN_ADDR;
+      fork
+        begin
+          logic [1:0] write_response;
+          axi_write(CARRIER_FREQ_INIT_ADDR, value, 4'hf, write_response);
+        end
+        begin
+          repeat (attempt / 2) sync_axi();
+          read_value(read_address, data);
+        end
+      join
+      if (last_read_edge == last_write_edge) begin
+        same_edge++;
+        if (read_address == CARRIER_FREQ_INIT_ADDR && data[23:0] !== value[23:0])
+          fail($sformatf("read at the edge of a write to the same register gave %08h, not the written %08h", data, value));
+        if (read_address == TIMING_GAIN_ADDR && (data & 32'h0f0f) !== TIMING_GAIN_RESET)
+          fail($sformatf("read of another register at the edge of a write gave %08h", data));
+      end
+      repeat (2) sync_axi();
+    end
+    if (same_edge == 0) fail("no read and write could be made to meet at one clk_axi edge");
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      fork
+        begin
+          logic [1:0] write_response;
+          axi_write(COMMAND_ADDR, SLIP_BYTE, 4'h1, write_response);
+        end
+        begin
+          logic [1:0] read_response;
+          logic [31:0] read_data;
+          repeat (attempt / 2) sync_axi();
+          axi_read(COMMAND_COUNT_ADDR, read_data, read_response);
+        end
+      join
+      if (last_read_edge == last_write_edge) same_edge++;
+      repeat (2) sync_axi();
+    end
+    group_end($sformatf("%0d of 10 attempts met at one edge", same_edge));
+
+    group_begin("write and read traffic with slow ready");
+    bready_mode = HANDSHAKE_RANDOM;
+    rready_mode = HANDSHAKE_RANDOM;
+    fork
+      for (int index = 0; index < 40; index++) begin
+        logic [1:0] write_response;
+        address = writable[next_random() % 4];
+        axi_write(address, next_random(), 4'(next_random()), write_response);
+      end
+      for (int index = 0; index < 60; index++) begin
+        logic [1:0] read_response;
+        logic [31:0] read_data;
+        address = next_random() % 8 == 0 ? 12'(next_random()) : 12'(4 * (next_random() % REGISTERS));
+        axi_read(address, read_data, read_response);
+      end
+    join
+    bready_mode = HANDSHAKE_HIGH;
+    rready_mode = HANDSHAKE_HIGH;
+    group_end($sformatf("%0d writes and %0d reads in all", write_handshakes, read_handshakes));
+  endtask
+
+  task automatic test_commands();
+    logic [31:0] data;
+    logic [31:0] frames_before;
+    logic [1:0] response;
+    int handshake;
+    int axi_released;
+    int core_released;
+    int allowed;
+
+    group_begin("slips, clear and restart in traffic");
+    adc_mode = ADC_CASE;
+    load_case("workload_4096");
+    arm_stream(case_frames, 0);
+    deadline = core_edge + 80000;
+    reset_both(8);
+    wait_frames(case_acquisition + 1, case_samples);
+    stop_stream_check();
+    issue(SLIP_PAIR);
+    read_check(COMMAND_COUNT_ADDR, 32'h0000_0100, '1, "COMMAND_COUNT after SLIP_PAIR");
+    issue(SLIP_BYTE);
+    read_check(COMMAND_COUNT_ADDR, 32'h0001_0100, '1, "COMMAND_COUNT after SLIP_BYTE");
+    issue(SLIP_FRAME);
+    read_check(COMMAND_COUNT_ADDR, 32'h0101_0100, '1, "COMMAND_COUNT after SLIP_FRAME");
+    ready_mode = READY_LOW;
+    wait_core(4);
+    read_check(FRAME_COUNT_ADDR, 32'(sof_transfers), '1, "FRAME_COUNT before the clear");
+    issue(CLEAR_COUNTERS);
+    read_check(FRAME_COUNT_ADDR, 0, '1, "FRAME_COUNT after CLEAR_COUNTERS");
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after CLEAR_COUNTERS");
+    ready_mode = READY_HIGH;
+
+    // restart while a frame is being drained, which abandons it
+    frames_before = sof_transfers;
+    while (sof_transfers == frames_before && core_edge < deadline) @(posedge clk_core);
+    wait_core(300);
+    if (!rs_valid) fail("no frame was being drained when the restart was issued");
+    arm_stream(case_frames, 0);
+    issue(RESTART);
+    read_check(COMMAND_COUNT_ADDR, 32'h1, '1, "COMMAND_COUNT after RESTART");
+    read_check(STATUS_ADDR, 0, 32'h4, "LOCKED_FRAMES after RESTART");
+    wait_frames(case_acquisition + 1, case_samples);
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after a frame");
+    write_ok(STATUS_ADDR, 32'h4);
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after writing it");
+    group_end("");
+
+    group_begin("AXI reset alone in traffic");
+    bready_mode = HANDSHAKE_LOW;
+    rready_mode = HANDSHAKE_LOW;
+    sync_axi();
+    write_start(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 4'hf);
+    read_start(CARRIER_GAIN_ADDR);
+    sync_axi();
+    if (!s_axi_bvalid || !s_axi_rvalid) fail("a write response and read data should be owed before the AXI reset");
+    rst_axi_n <= 1'b0;
+    repeat (4) sync_axi();
+    rst_axi_n <= 1'b1;
+    bready_mode = HANDSHAKE_HIGH;
+    rready_mode = HANDSHAKE_HIGH;
+    sync_axi();
+    axi_released = core_edge;
+    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0305);
+    note($sformatf("write in the first cycle after the AXI reset completed %0d cycles after it ended", last_write_edge - axi_released));
+    read_check(CARRIER_GAIN_ADDR, 32'h0305, 32'h0f0f, "CARRIER_GAIN written after the AXI reset");
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 32'hff_ffff, "CARRIER_FREQ_INIT written before the AXI reset");
+    read_check(COMMAND_COUNT_ADDR, 32'h1, '1, "COMMAND_COUNT after the AXI reset");
+    read_check(CONFIG_ADDR, 32'h6, '1, "CONFIG after the AXI reset");
+    wait_frames(frames_checked + 1, 2 * SLACK_PERIOD + 4000);
+    group_end($sformatf("%0d frames checked in this stream", frames_checked));
+
+    group_begin("core reset alone in traffic");
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    write_ok(CARRIER_FREQ_INIT_ADDR, 0);
+    arm_stream(case_frames, 0);
+    sync_axi();
+    rst_core_n <= 1'b0;
+    wait_core(40);
+    rst_core_n <= 1'b1;
+    wait_core(1);
+    core_released = core_edge;
+    fork
+      write_ok(CARRIER_FREQ_INIT_ADDR, 32'h0000_0055);
+      read_value(TIMING_GAIN_ADDR, data);
+    join
+    allowed = axi_edge_after(core_high_edge + CLEAR_DELAY) + 2;
+    if (last_write_edge != allowed)
+      fail($sformatf("the write held from the first cycle after the core reset completed at %0d cycles after it ended, not %0d",
+                     last_write_edge - core_high_edge, allowed - core_high_edge));
+    if (data !== TIMING_GAIN_RESET) fail($sformatf("TIMING_GAIN read %08h just after the core reset", data));
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h55, 32'hff_ffff, "CARRIER_FREQ_INIT written in the first cycle");
+    read_check(CONFIG_ADDR, CONFIG_RESET, '1, "CONFIG after the core reset");
+    read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after the core reset");
+    read_check(FRAME_COUNT_ADDR, 0, '1, "FRAME_COUNT after the core reset");
+    read_check(STATUS_ADDR, 0, '1, "STATUS after the core reset");
+    wait_frames(case_acquisition + 1, case_samples);
+    group_end($sformatf("released at edge %0d, %0d frames checked after it", core_released, frames_checked));
+  endtask
+
+  // AW, W and AR held valid through a core reset
+  bit stream_stop;
+  access_t held_writes [$];
+
+  task automatic held_write_stream();
+    int index;
+    int waited;
+    access_t access;
+    index = 0;
+    forever begin
+      access.address = index % 2 == 0 ? CARRIER_GAIN_ADDR : TIMING_GAIN_ADDR;
+      access.data = {20'd0, 4'(1 + index % 3), 4'd0, 4'(1 + index % 5)};
+      access.strobe = 4'hf;
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+      s_axi_awaddr <= access.address;
+      s_axi_wdata <= access.data;
+      s_axi_wstrb <= access.strobe;
+      waited = 0;
+      do begin
+        @(posedge clk_axi);
+        waited++;
+      end while (!(s_axi_awready && s_axi_wready) && waited < AXI_TIMEOUT);
+      if (!(s_axi_awready && s_axi_wready)) fatal("held write: no handshake");
+      access.handshake = core_edge;
+      held_writes.push_back(access);
+      index++;
+      settle();
+      if (stream_stop) break;
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+  endtask
+
+  task automatic held_read_stream();
+    int waited;
+    forever begin
+      s_axi_arvalid <= 1'b1;
+      s_axi_araddr <= ID_ADDR;
+      waited = 0;
+      do begin
+        @(posedge clk_axi);
+        waited++;
+      end while (!s_axi_arready && waited < AXI_TIMEOUT);
+      if (!s_axi_arready) fatal("held read: no handshake");
+      settle();
+      if (stream_stop) break;
+    end
+    s_axi_arvalid <= 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    int low_edge;
+    int limit;
+    int allowed;
+    access_t last_before;
+    access_t first_after;
+    adc_mode = ADC_ZERO;
+    deadline = core_edge + 20000;
+    reset_both(8);
+    for (int aligned = 1; aligned >= 0; aligned--) begin
+      group_begin(aligned ? "core reset at a clk_axi edge, AW, W, AR held" : "core reset between clk_axi edges, AW, W, AR held");
+      held_writes.delete();
+      stream_stop = 1'b0;
+      sync_axi();
+      fork
+        held_write_stream();
+        held_read_stream();
+        begin
+          repeat (12) sync_axi();
+          if (aligned) wait_core(1);
+          rst_core_n <= 1'b0;
+          wait_core(24);
+          rst_core_n <= 1'b1;
+          wait_core(1);
+          stream_stop = 1'b1;
+        end
+      join
+      repeat (4) sync_axi();
+      low_edge = core_low_edge;
+      limit = axi_edge_after(low_edge);
+      allowed = axi_edge_after(core_high_edge + CLEAR_DELAY) + 2;
+      if (is_axi_edge(low_edge) != aligned)
+        fail($sformatf("the reset was first sampled low at edge %0d, %s a clk_axi edge", low_edge, aligned ? "not at" : "at"));
+      last_before.handshake = -1;
+      first_after.handshake = -1;
+      foreach (held_writes[index]) begin
+        if (held_writes[index].handshake < core_high_edge) last_before = held_writes[index];
+        else if (first_after.handshake < 0) first_after = held_writes[index];
+      end
+      if (last_before.handshake > limit)
+        fail($sformatf("a write completed at edge %0d, after the limit %0d for a reset sampled at %0d", last_before.handshake, limit, low_edge));
+      if (first_after.handshake != allowed)
+        fail($sformatf("the held write completed at edge %0d after the release at %0d, the interface gives %0d",
+                       first_after.handshake, core_high_edge, allowed));
+      if (last_read_edge != allowed)
+        fail($sformatf("the held read completed at edge %0d after the release at %0d, the interface gives %0d",
+                       last_read_edge, core_high_edge, allowed));
+      read_check(first_after.address, first_after.data, 32'h0f0f, "the write held through the reset");
+      if (last_before.address != first_after.address)
+        read_check(last_before.address, last_before.address == CARRIER_GAIN_ADDR ? CARRIER_GAIN_RESET : TIMING_GAIN_RESET,
+                   32'h0f0f, "the last write before the reset, cleared");
+      group_end($sformatf("reset sampled low at %0d, last write before it at %0d, first after the release at %0d",
+                          low_edge, last_before.handshake, first_after.handshake));
+      repeat (8) sync_axi();
+    end
+  endtask
+
+  initial begin
+    // both resets start high so that the clears see a falling edge: a clear
+    // that is low from time zero never resets a flop behind a closed clock gate
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    adc_i = '0;
+    adc_q = '0;
+    eq_sym_valid = 1'b0;
+    eq_sym_i = '0;
+    eq_sym_q = '0;
+    rs_ready = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    group_errors = 0;
+    group_count = 0;
+    failed_groups = 0;
+    total_errors = 0;
+    printed_errors = 0;
+    finishing = 1'b0;
+    group_name = "";
+    core_low_edge = 0;
+    core_high_edge = 0;
+    core_in_reset = 1'b0;
+    core_reset_seen = 1'b0;
+    sample_base = NEVER;
+    restart_edge = -NEVER;
+    adc_mode = ADC_ZERO;
+    eq_mode = EQ_LOOP;
+    err_quiet_until = NEVER;
+    symbol_count = 0;
+    perturbed_symbol = -1;
+    record_pass = -1;
+    error_count = 0;
+    sample_started = 1'b0;
+    sample_previous = 1'b0;
+    sample_count = 0;
+    sample_from = NEVER;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    armed_frames = 0;
+    armed_skip = 0;
+    armed_acquisition = 0;
+    case_acquisition = 0;
+    stream_switch_edge = NEVER;
+    stream_on = 1'b0;
+    stream_frames = 0;
+    stream_skip = 0;
+    stream_acquisition = 0;
+    next_frame = 0;
+    frame_byte = 0;
+    in_frame = 1'b0;
+    candidates = '0;
+    frames_checked = 0;
+    frames_dropped = 0;
+    frames_delivered = 0;
+    extra_bytes = 0;
+    sof_transfers = 0;
+    total_frames_checked = 0;
+    total_bytes_checked = 0;
+    previous_stall = 1'b0;
+    previous_byte = '0;
+    stream_reason = "start";
+    stream_event_edge = 0;
+    explicit_reads = 0;
+    bready_mode = HANDSHAKE_HIGH;
+    rready_mode = HANDSHAKE_HIGH;
+    axi_low_edge = 0;
+    axi_high_edge = 0;
+    axi_in_reset = 1'b0;
+    axi_reset_seen = 1'b0;
+    axi_judged = 1'b0;
+    writes_owed = 0;
+    reads_owed = 0;
+    write_due = 0;
+    read_due = 0;
+    last_write_edge = 0;
+    last_read_edge = 0;
+    write_handshakes = 0;
+    read_handshakes = 0;
+    previous_b_stall = 1'b0;
+    previous_r_stall = 1'b0;
+    write_response_expected = OKAY;
+    stream_stop = 1'b0;
+    reset_shadow();
+    flush_equalizer();
+    foreach (recorded_symbols[pass]) begin
+      recorded_symbols[pass] = 0;
+      recorded_errors[pass] = 0;
+      recorded_samples[pass] = 0;
+    end
+    deadline = 400000;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", random_state)) random_state = 32'h5eed_c0de;
+    if (random_state == 0) random_state = 1;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("frames=%d", frame_limit)) frame_limit = 0;
+    $display("test %s, clk_core period %.3f ns, clk_axi %.3f ns", test_name, period_ns, 2.0 * period_ns);
+
+    repeat (8) @(posedge clk_axi);
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "offsets": test_offsets();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "commands": test_commands();
+      "core_reset": test_core_reset();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (4) sync_axi();
+    finish_bench();
+  end
+
+endmodule
