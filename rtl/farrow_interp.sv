@@ -258,8 +258,12 @@ module farrow_interp
 
   function automatic logic signed [19:0] horner_step(input logic signed [19:0] value, input logic [11:0] delay,
                                                      input logic signed [19:0] addend);
+    logic signed [12:0] factor;
     logic signed [32:0] product;
-    product = value * $signed({1'b0, delay});
+    // the zero-extended delay is held in its own variable, because Verilator 5.046 turns an inline
+    // $signed({1'b0, delay}) operand into a negative factor for delays of 2048 and above
+    factor = {1'b0, delay};
+    product = value * factor;
     return 20'(product >>> 12) + addend;
   endfunction
 
