@@ -1,5 +1,5 @@
 module sulawesi_ctr #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
