@@ -43,7 +43,7 @@
   "model": "model/__init__.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["flow/constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_step", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -31,7 +31,7 @@ holds the value.
      - input register, first and second symbol
    * - 1, 3
      - ``derotator``
-     - the four products
+     - products as sum and carry words
    * - 2, 4
      - ``derotator``
      - derotated symbol :math:`z`
@@ -99,7 +99,9 @@ y_q)`:
    z_i = \operatorname{sat}_{16}\big((y_i C + y_q S + 1024) \gg 11\big), \qquad
    z_q = \operatorname{sat}_{16}\big((y_q C - y_i S + 1024) \gg 11\big)
 
-The products are registered at full width (28 bits) before the sums.
+The two products of each output and the rounding constant are registered as
+a sum word and a carry word of 29 bits, which the next stage adds. The error
+rotator is built the same way.
 
 Slicer
 ------

@@ -1,4 +1,6 @@
-module carrier_loop (
+module carrier_loop
+  import ctr_address_map::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -17,24 +19,69 @@ module carrier_loop (
 );
 
   logic [2:0]         qam_k;
-  logic signed [30:0] normalized;
-  logic signed [31:0] proportional_half;
-  logic signed [31:0] integral_half;
-  logic signed [30:0] proportional;
-  logic signed [30:0] integral;
-  logic signed [31:0] integrator_sum;
+  logic [4:0]         proportional_shift;
+  logic [4:0]         integral_shift;
+  logic signed [30:0] extended;
+  logic signed [30:0] proportional_shifted;
+  logic signed [30:0] integral_shifted;
+  logic signed [29:0] proportional_floor;
+  logic signed [29:0] integral_floor;
+  logic               integral_large;
+  logic [26:0]        integrator_carry;
+  logic signed [25:0] integrator_sum;
+  logic signed [23:0] integrator_next;
+  logic signed [23:0] proportional;
   logic               loop_clock;
 
+  // The scaling by 2^(10-k) and the gain shift are one right shift by
+  // gain + k - 1 of the error placed 9 bits up. The shift amounts are
+  // registered from the settings, which are stable from the edge before the
+  // flush.
   assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
 
-  // error scaled to 2^-24 turn, then the gain shifts
-  assign normalized = 31'(phase_error) <<< (4'd10 - {1'b0, qam_k});
-  // the shifts round half up, so that small errors do not bias the integrator
-  assign proportional_half = $signed({normalized, 1'b0}) >>> cfg_carrier_kp;
-  assign integral_half = $signed({normalized, 1'b0}) >>> cfg_carrier_ki;
-  assign proportional = 31'((proportional_half + 32'sd1) >>> 1);
-  assign integral = 31'((integral_half + 32'sd1) >>> 1);
-  assign integrator_sum = 32'(carrier_freq) + 32'(integral);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      proportional_shift <= 5'(CARRIER_KP_RESET) + 5'(QAM_K_RESET) - 5'd1;
+      integral_shift <= 5'(CARRIER_KI_RESET) + 5'(QAM_K_RESET) - 5'd1;
+    end else begin
+      proportional_shift <= 5'(cfg_carrier_kp) + 5'(qam_k) - 5'd1;
+      integral_shift <= 5'(cfg_carrier_ki) + 5'(qam_k) - 5'd1;
+    end
+
+  // gain shifts
+  // One more bit at the bottom catches the bit below the cut, and adding it
+  // rounds half up, so that small errors do not bias the integrator.
+  assign extended = {phase_error, 10'd0};
+  assign proportional_shifted = extended >>> proportional_shift;
+  assign integral_shifted = extended >>> integral_shift;
+  assign proportional_floor = proportional_shifted[30:1];
+  assign integral_floor = integral_shifted[30:1];
+
+  // An integral step outside 25 bits saturates the integrator whatever its
+  // value, so the adder is only 26 bits wide. The rounding bit enters as its
+  // carry.
+  assign integral_large = (integral_floor[29:24] != {6{integral_floor[29]}});
+  assign integrator_carry = {26'(carrier_freq), 1'b1} + {integral_floor[25:0], integral_shifted[0]};
+  assign integrator_sum = integrator_carry[26:1];
+
+  always_comb
+    if (integral_large)
+      integrator_next = integral_floor[29] ? -24'sd8388607 : 24'sd8388607;
+    else if (integrator_sum > 26'sd8388607)
+      integrator_next = 24'sd8388607;
+    else if (integrator_sum < -26'sd8388607)
+      integrator_next = -24'sd8388607;
+    else
+      integrator_next = integrator_sum[23:0];
+
+  // saturation is decided on the floor, so the rounding bit only increments
+  always_comb
+    if (proportional_floor >= 30'sd8388607)
+      proportional = 24'sd8388607;
+    else if (proportional_floor <= -30'sd8388608)
+      proportional = -24'sd8388607;
+    else
+      proportional = proportional_floor[23:0] + 24'(proportional_shifted[0]);
 
   clock_gate loop_gate (
     .clk(clk),
@@ -51,8 +98,8 @@ module carrier_loop (
       carrier_freq <= cfg_carrier_freq_init;
       carrier_step <= '0;
     end else begin
-      carrier_freq <= saturate24(integrator_sum);
-      carrier_step <= saturate24(32'(proportional));
+      carrier_freq <= integrator_next;
+      carrier_step <= proportional;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -62,14 +109,5 @@ module carrier_loop (
       loop_valid <= 1'b0;
     else
       loop_valid <= decision_valid;
-
-  function automatic logic signed [23:0] saturate24(input logic signed [31:0] value);
-    if (value > 32'sd8388607)
-      return 24'sd8388607;
-    else if (value < -32'sd8388607)
-      return -24'sd8388607;
-    else
-      return value[23:0];
-  endfunction
 
 endmodule

@@ -20,14 +20,16 @@ module carrier_nco
   localparam logic signed [11:0] UnitCos = 12'sd2047;
 
   logic [23:0]        phase;
+  logic [23:0]        step_sum;
+  logic [23:0]        step_carry;
   logic               phase_valid;
   logic               table_valid;
-  logic [11:0]        table_sin;
-  logic [11:0]        table_cos;
-  logic [5:0]         slope_sin;
-  logic [5:0]         slope_cos;
-  logic signed [5:0]  fine;
-  logic [1:0]         quadrant;
+  logic signed [12:0] base_cos;
+  logic signed [12:0] base_sin;
+  logic signed [6:0]  correction_cos;
+  logic signed [6:0]  correction_sin;
+  logic               subtract_cos;
+  logic               subtract_sin;
   logic               phase_clock;
   logic               table_clock;
   logic               rotator_clock;
@@ -46,14 +48,45 @@ module carrier_nco
     else if (flush)
       phase <= '0;
     else
-      phase <= phase + {carrier_freq[22:0], 1'b0} + carrier_step;
+      phase <= step_sum + step_carry;
+
+  // three operands, so one carry-save level ahead of the adder
+  assign step_sum = phase ^ {carrier_freq[22:0], 1'b0} ^ carrier_step;
+  assign step_carry = ((phase & {carrier_freq[22:0], 1'b0}) | (phase & carrier_step) | ({carrier_freq[22:0], 1'b0} & carrier_step)) << 1;
 
   // quarter-wave table at the interval midpoints
-  logic [17:0] entry_sin;
-  logic [17:0] entry_cos;
+  // The quadrant is applied here: it picks the entry and the signs of the
+  // entry and of its correction, since sat(-x) = -sat(x) with the symmetric
+  // limit. The correction is complete in this stage, so the next one only adds.
+  logic [1:0]         quadrant;
+  logic [5:0]         coarse;
+  logic signed [5:0]  fine;
+  logic [5:0]         index_cos;
+  logic [5:0]         index_sin;
+  logic [17:0]        entry_cos;
+  logic [17:0]        entry_sin;
+  logic               negative_cos;
+  logic               negative_sin;
+  logic signed [12:0] next_base_cos;
+  logic signed [12:0] next_base_sin;
+  logic signed [12:0] product_cos;
+  logic signed [12:0] product_sin;
 
-  assign entry_sin = carrier_table(phase[21:16]);
-  assign entry_cos = carrier_table(~phase[21:16]);
+  assign quadrant = phase[23:22];
+  assign coarse = phase[21:16];
+  assign fine = {~phase[15], phase[14:10]};
+
+  // cos is u in quadrants 0 and 2, s in 1 and 3, sin the other one
+  assign index_cos = quadrant[0] ? coarse : ~coarse;
+  assign index_sin = quadrant[0] ? ~coarse : coarse;
+  assign entry_cos = carrier_table(index_cos);
+  assign entry_sin = carrier_table(index_sin);
+  assign negative_cos = quadrant[0] ^ quadrant[1];
+  assign negative_sin = quadrant[1];
+  assign next_base_cos = negative_cos ? -$signed({1'b0, entry_cos[17:6]}) : $signed({1'b0, entry_cos[17:6]});
+  assign next_base_sin = negative_sin ? -$signed({1'b0, entry_sin[17:6]}) : $signed({1'b0, entry_sin[17:6]});
+  assign product_cos = fine * $signed({1'b0, entry_cos[5:0]}) + 13'sd32;
+  assign product_sin = fine * $signed({1'b0, entry_sin[5:0]}) + 13'sd32;
 
   clock_gate table_gate (
     .clk(clk),
@@ -64,57 +97,36 @@ module carrier_nco
 
   always_ff @(posedge table_clock or negedge rst_n)
     if (!rst_n) begin
-      table_sin <= '0;
-      table_cos <= '0;
-      slope_sin <= '0;
-      slope_cos <= '0;
-      fine <= '0;
-      quadrant <= '0;
+      base_cos <= '0;
+      base_sin <= '0;
+      correction_cos <= '0;
+      correction_sin <= '0;
+      subtract_cos <= 1'b0;
+      subtract_sin <= 1'b0;
     end else begin
-      table_sin <= entry_sin[17:6];
-      table_cos <= entry_cos[17:6];
-      slope_cos <= entry_sin[5:0];
-      slope_sin <= entry_cos[5:0];
-      fine <= {~phase[15], phase[14:10]};
-      quadrant <= phase[23:22];
+      base_cos <= next_base_cos;
+      base_sin <= next_base_sin;
+      correction_cos <= 7'(product_cos >>> 6);
+      correction_sin <= 7'(product_sin >>> 6);
+      subtract_cos <= ~quadrant[1];
+      subtract_sin <= quadrant[0] ^ quadrant[1];
     end
 
-  // first-order correction and quadrant
-  logic signed [12:0] correction_sin;
-  logic signed [12:0] correction_cos;
-  logic signed [13:0] fine_sin;
-  logic signed [13:0] fine_cos;
-  logic signed [11:0] limited_sin;
-  logic signed [11:0] limited_cos;
+  // first-order correction and limit
+  logic [14:0]        carry_cos;
+  logic [14:0]        carry_sin;
+  logic signed [13:0] next_cos_full;
+  logic signed [13:0] next_sin_full;
   logic signed [11:0] next_cos;
   logic signed [11:0] next_sin;
 
-  assign correction_sin = fine * $signed({1'b0, slope_cos}) + 13'sd32;
-  assign correction_cos = fine * $signed({1'b0, slope_sin}) + 13'sd32;
-  assign fine_sin = $signed({2'b00, table_sin}) + (correction_sin >>> 6);
-  assign fine_cos = $signed({2'b00, table_cos}) - (correction_cos >>> 6);
-  assign limited_sin = limit(fine_sin);
-  assign limited_cos = limit(fine_cos);
-
-  always_comb
-    case (quadrant)
-      2'd0: begin
-        next_cos = limited_cos;
-        next_sin = limited_sin;
-      end
-      2'd1: begin
-        next_cos = -limited_sin;
-        next_sin = limited_cos;
-      end
-      2'd2: begin
-        next_cos = -limited_cos;
-        next_sin = -limited_sin;
-      end
-      default: begin
-        next_cos = limited_sin;
-        next_sin = -limited_cos;
-      end
-    endcase
+  // a subtraction is the inverted correction with a carry in
+  assign carry_cos = {14'(base_cos), 1'b1} + {14'(correction_cos) ^ {14{subtract_cos}}, subtract_cos};
+  assign carry_sin = {14'(base_sin), 1'b1} + {14'(correction_sin) ^ {14{subtract_sin}}, subtract_sin};
+  assign next_cos_full = carry_cos[14:1];
+  assign next_sin_full = carry_sin[14:1];
+  assign next_cos = limit(next_cos_full);
+  assign next_sin = limit(next_sin_full);
 
   // phasor copy at the derotator
   clock_gate rotator_gate (

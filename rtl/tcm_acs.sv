@@ -50,7 +50,10 @@ module tcm_acs (
   logic                   best_valid;
 
   // add, compare, select
+  // The four candidates of a state are compared pairwise in parallel, and the
+  // two-level selection is then a function of the six results.
   logic [MetricWidth-1:0] candidate [8][4];
+  logic                   beats [8][4][4];
   logic [1:0]             winner_low [8];
   logic [1:0]             winner_high [8];
   logic [1:0]             winner [8];
@@ -61,10 +64,15 @@ module tcm_acs (
     for (int s = 0; s < 8; s++) begin
       for (int b = 0; b < 4; b++)
         candidate[s][b] = path_metric[predecessor(s[2:0], b[1:0])] + {3'd0, branch_metric[{b[1:0], s[2]}]};
-      winner_low[s] = precedes(candidate[s][1], candidate[s][0]) ? 2'd1 : 2'd0;
-      winner_high[s] = precedes(candidate[s][3], candidate[s][2]) ? 2'd3 : 2'd2;
-      winner[s] = precedes(candidate[s][winner_high[s]], candidate[s][winner_low[s]]) ? winner_high[s] : winner_low[s];
-      next_metric[s] = candidate[s][winner[s]];
+      for (int x = 0; x < 4; x++)
+        for (int y = 0; y < 4; y++)
+          beats[s][x][y] = (x > y) ? precedes(candidate[s][x], candidate[s][y]) : 1'b0;
+      winner_low[s] = beats[s][1][0] ? 2'd1 : 2'd0;
+      winner_high[s] = beats[s][3][2] ? 2'd3 : 2'd2;
+      winner[s] = beats[s][winner_high[s]][winner_low[s]] ? winner_high[s] : winner_low[s];
+      next_metric[s] = '0;
+      for (int b = 0; b < 4; b++)
+        next_metric[s] = next_metric[s] | (candidate[s][b] & {MetricWidth{winner[s] == b[1:0]}});
     end
 
   clock_gate path_gate (
@@ -92,17 +100,22 @@ module tcm_acs (
       end
 
   // best state, ties to the lower state number
+  // every pair of states is compared at once, the tree only selects results
+  logic       state_beats [8][8];
   logic [2:0] best_of_two [4];
   logic [2:0] best_of_four [2];
   logic [2:0] next_best;
   logic       best_clock;
 
   always_comb begin
+    for (int x = 0; x < 8; x++)
+      for (int y = 0; y < 8; y++)
+        state_beats[x][y] = (x > y) ? precedes(path_metric[x], path_metric[y]) : 1'b0;
     for (int i = 0; i < 4; i++)
-      best_of_two[i] = precedes(path_metric[2*i+1], path_metric[2*i]) ? 3'(2*i+1) : 3'(2*i);
+      best_of_two[i] = state_beats[2*i+1][2*i] ? 3'(2*i+1) : 3'(2*i);
     for (int i = 0; i < 2; i++)
-      best_of_four[i] = precedes(path_metric[best_of_two[2*i+1]], path_metric[best_of_two[2*i]]) ? best_of_two[2*i+1] : best_of_two[2*i];
-    next_best = precedes(path_metric[best_of_four[1]], path_metric[best_of_four[0]]) ? best_of_four[1] : best_of_four[0];
+      best_of_four[i] = state_beats[best_of_two[2*i+1]][best_of_two[2*i]] ? best_of_two[2*i+1] : best_of_two[2*i];
+    next_best = state_beats[best_of_four[1]][best_of_four[0]] ? best_of_four[1] : best_of_four[0];
   end
 
   clock_gate best_gate (
@@ -112,22 +125,35 @@ module tcm_acs (
     .gated_clk(best_clock)
   );
 
+  // The 2d subsets that each state would decide are registered with the best
+  // state, so that the decision stage only selects them. The slicer holds
+  // pair_select until the metrics of the next step, at least four cycles on.
+  logic [2:0] state_subset [8];
+  logic [3:0] state_pair [8];
+
+  always_comb
+    for (int s = 0; s < 8; s++)
+      state_subset[s] = {survivor[s], s[2]};
+
   always_ff @(posedge best_clock or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       best_state <= '0;
-    else
+      for (int s = 0; s < 8; s++)
+        state_pair[s] <= '0;
+    end else begin
       best_state <= next_best;
+      for (int s = 0; s < 8; s++)
+        state_pair[s] <= pair_subsets(state_subset[s], pair_select[state_subset[s]]);
+    end
 
   // tentative decision and its error terms
-  logic [2:0] decided_subset;
   logic [3:0] decided_pair;
   logic [1:0] subset0;
   logic [1:0] subset1;
   logic       decision_clock;
   logic       previous_clock;
 
-  assign decided_subset = {survivor[best_state], best_state[2]};
-  assign decided_pair = pair_subsets(decided_subset, pair_select[decided_subset]);
+  assign decided_pair = state_pair[best_state];
   assign subset0 = decided_pair[3:2];
   assign subset1 = decided_pair[1:0];
 

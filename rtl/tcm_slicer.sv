@@ -1,4 +1,6 @@
-module tcm_slicer (
+module tcm_slicer
+  import ctr_address_map::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -33,10 +35,17 @@ module tcm_slicer (
 );
 
   // constellation constants
+  // The size is copied every cycle, so the copy is already current at the
+  // flush edge, and the decoding below starts next to its own register.
   logic [2:0]         qam_k;
   logic signed [16:0] delta;
 
-  assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      qam_k <= QAM_K_RESET;
+    else
+      qam_k <= (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
+
   assign delta = 17'sd1 <<< (5'd14 - {2'b00, qam_k});
 
   // stage a: nearest point of each parity
@@ -226,14 +235,15 @@ module tcm_slicer (
   // 4d subset metrics and candidate terms
   logic [11:0]        pair_metric [8][2];
   logic [3:0]         subsets [8][2];
-  logic signed [18:0] previous_product_i;
-  logic signed [18:0] previous_product_q;
+  logic [19:0]        previous_sum;
+  logic [19:0]        previous_carry;
   logic               metric_clock;
 
   // The previous step's decision lands at cycle 6, too late for stage b of the
-  // second symbol, so its timing term is multiplied here.
-  assign previous_product_i = hold_coarse_i * previous_index_i;
-  assign previous_product_q = hold_coarse_q * previous_index_q;
+  // second symbol, so its timing term is multiplied here, both products in
+  // one carry-save tree.
+  always_comb
+    timing_sum(hold_coarse_i, previous_index_i, hold_coarse_q, previous_index_q, previous_sum, previous_carry);
 
   always_comb
     for (int y = 0; y < 8; y++)
@@ -282,7 +292,7 @@ module tcm_slicer (
         phase_term1[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
         timing_term0[c] <= hold_timing[c];
       end
-      timing_term_previous <= previous_product_i + previous_product_q;
+      timing_term_previous <= previous_sum + previous_carry;
       for (int p = 0; p < 2; p++) begin
         error0_i[p] <= hold_error_i[p];
         error0_q[p] <= hold_error_q[p];
@@ -354,6 +364,66 @@ module tcm_slicer (
     else
       return value[15:0];
   endfunction
+
+  // x * m + y * n as a sum and a carry word modulo 2^20: radix-4 booth digits
+  // of the indices, the +1 of each negative row placed in the free low bits
+  // of the next row
+  task automatic timing_sum(input logic signed [12:0] x, input logic signed [6:0] m,
+                            input logic signed [12:0] y, input logic signed [6:0] n,
+                            output logic [19:0] sum, output logic [19:0] carry);
+    logic [19:0] rows [9];
+    logic [7:0]  extended_m;
+    logic [7:0]  extended_n;
+    logic [3:0]  negative_m;
+    logic [3:0]  negative_n;
+    logic [19:0] level1 [6];
+    logic [19:0] level2 [4];
+    logic [19:0] level3 [3];
+    extended_m = {m[6], m};
+    extended_n = {n[6], n};
+    for (int j = 0; j < 4; j++) begin
+      booth_row(x, {extended_m[2*j+1], extended_m[2*j], (j == 0) ? 1'b0 : extended_m[2*j-1]}, 2*j, rows[j], negative_m[j]);
+      booth_row(y, {extended_n[2*j+1], extended_n[2*j], (j == 0) ? 1'b0 : extended_n[2*j-1]}, 2*j, rows[4+j], negative_n[j]);
+    end
+    for (int j = 1; j < 4; j++) begin
+      rows[j][2*j-2] = negative_m[j-1];
+      rows[4+j][2*j-2] = negative_n[j-1];
+    end
+    rows[8] = '0;
+    rows[8][6] = negative_m[3] ^ negative_n[3];
+    rows[8][7] = negative_m[3] & negative_n[3];
+
+    // carry-save tree, 9 rows to 2
+    for (int g = 0; g < 3; g++)
+      compress(rows[3*g], rows[3*g+1], rows[3*g+2], level1[2*g], level1[2*g+1]);
+    for (int g = 0; g < 2; g++)
+      compress(level1[3*g], level1[3*g+1], level1[3*g+2], level2[2*g], level2[2*g+1]);
+    compress(level2[0], level2[1], level2[2], level3[0], level3[1]);
+    level3[2] = level2[3];
+    compress(level3[0], level3[1], level3[2], sum, carry);
+  endtask
+
+  // one booth row, shifted to its weight, without the +1 of a negative row
+  task automatic booth_row(input logic signed [12:0] multiplicand, input logic [2:0] triple, input int weight,
+                           output logic [19:0] row, output logic negative);
+    logic        single;
+    logic        double;
+    logic [19:0] extended;
+    logic [19:0] magnitude;
+    single = triple[1] ^ triple[0];
+    double = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+    negative = triple[2];
+    extended = 20'(multiplicand);
+    magnitude = single ? extended : (double ? extended << 1 : '0);
+    row = (negative ? ~magnitude : magnitude) << weight;
+  endtask
+
+  // 3:2 carry-save adder
+  task automatic compress(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                          output logic [19:0] sum, output logic [19:0] carry);
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endtask
 
   // squared distance in units of delta squared over 64
   function automatic logic [9:0] quantized_square(input logic signed [15:0] error);
