@@ -305,7 +305,7 @@ next restart command or core reset. Reading it returns the written value.
      - TIMING_FREQ
      - RO
      - 0
-     - [15:0] timing loop integrator, sign-extended to 32 bits, in units of :math:`2^{-16}` sample per symbol
+     - [15:0] timing loop integrator, sign-extended to 32 bits, in units of :math:`2^{-16}` sample per symbol; positive when the ideal sampling instants drift later
    * - 0x02C
      - COMMAND_COUNT
      - RO
@@ -345,7 +345,9 @@ which makes nothing act.
        abandoned.
    * - SLIP_PAIR
      - The next symbol that arrives on ``eq_sym_`` is discarded, so the pair
-       boundary moves one symbol later.
+       boundary moves one symbol later. With the handshake at edge A, the
+       first symbol sampled on ``eq_sym_`` at edge A+2 or later is discarded,
+       and one sampled at A+1 is kept.
    * - SLIP_BYTE
      - The next information bit from the decoder is discarded, so the byte
        boundary moves one bit later.
@@ -377,7 +379,8 @@ Each reset input is synchronous to its own clock and is registered once
 before it drives the asynchronous clears of its domain.
 
 ``rst_axi_n`` alone abandons the AXI transaction in progress (no response is
-given for it), issues no command and leaves the datapath and the register
+given for it, and a write whose handshake is at the first ``clk_axi`` edge that
+samples ``rst_axi_n`` low does not land), issues no command and leaves the datapath and the register
 contents unchanged. Every ``s_axi_`` output is low from the first ``clk_axi``
 edge at which ``rst_axi_n`` is sampled low until it is released. The readies can first be high one ``clk_axi`` cycle after the first ``clk_axi``
 edge at which ``rst_axi_n`` is sampled high.

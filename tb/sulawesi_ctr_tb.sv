@@ -54,6 +54,7 @@ module sulawesi_ctr_tb;
   localparam int AXI_TIMEOUT = 64;
   localparam int SLACK_PERIOD = 2838;
   localparam int SLACK_LOW = 700;
+  localparam int STALL_CYCLES = 6000;
   localparam int RECORD_DEPTH = 512;
   localparam int NEVER = 32'h3fff_ffff;
 
@@ -216,6 +217,8 @@ module sulawesi_ctr_tb;
       if (repeats[message] > 3) $display("ERROR repeated %0d times in all: %s", repeats[message], message);
     $display("summary: test %s, %0d check groups, %0d failed, %0d errors; %0d frames and %0d bytes checked on rs_",
              test_name, group_count, failed_groups, total_errors, total_frames_checked, total_bytes_checked);
+    $display("summary: %0d eq_err_ values and %0d eq_smp_ positions compared with the datapath arithmetic",
+             errors_compared, positions_checked);
     if (total_errors == 0 && group_count != 0) begin
       $display("BENCH PASS");
       $finish;
@@ -316,11 +319,21 @@ module sulawesi_ctr_tb;
   typedef enum {ADC_ZERO, ADC_CASE, ADC_RAMP, ADC_NOISE} adc_mode_t;
   adc_mode_t adc_mode;
 
+  // a sawtooth of 32 LSB a sample, rising through zero at sample 0 and wrapping every 128 samples, so
+  // that a move of mu by 1/32 sample shifts eq_smp_ by 4 LSB; the windows of samples 2 to 9 and of the
+  // timing loop pass lie inside one tooth
+  localparam int RAMP_SLOPE = 32;
+  localparam int POSITION_TOLERANCE = 12;
+
+  function automatic bit on_one_tooth(int first, int last);
+    return (first + 320) / 128 == (last + 320) / 128;
+  endfunction
+
   function automatic logic [23:0] ramp_sample(int index);
     logic [11:0] in_phase;
     logic [11:0] quadrature;
-    in_phase = 12'(4 * index - 1536);
-    quadrature = 12'(1536 - 4 * index);
+    in_phase = 12'(RAMP_SLOPE * index);
+    quadrature = 12'(-RAMP_SLOPE * index);
     return {in_phase, quadrature};
   endfunction
 
@@ -344,8 +357,19 @@ module sulawesi_ctr_tb;
   eq_mode_t eq_mode;
   logic [32:0] eq_pipe [0:31];
   bit err_expected [0:63];
+  bit err_predicted [0:63];
+  logic [27:0] err_prediction [0:63];
+  typedef struct {
+    int edge_number;
+    logic [31:0] value;
+  } driven_t;
+  driven_t symbols_driven [$];
+  int pair_slips [$];
+  bit second_due;
+  int first_symbol_edge;
   int err_quiet_until;
   int symbol_count;
+  int delayed_pairs;
   int perturbed_symbol;
   int record_pass;
   int pass_base [0:3];
@@ -365,10 +389,15 @@ module sulawesi_ctr_tb;
   function automatic void flush_equalizer();
     foreach (eq_pipe[index]) eq_pipe[index] = '0;
     foreach (err_expected[index]) err_expected[index] = 1'b0;
+    foreach (err_predicted[index]) err_predicted[index] = 1'b0;
+    symbols_driven.delete();
+    pair_slips.delete();
+    second_due = 1'b0;
+    reference_restart();
     symbol_count = 0;
   endfunction
 
-  // rotated by about 20 degrees and grown by 1.17
+  // rotated by 20 degrees and grown by 1.25
   function automatic logic [31:0] perturb(logic [31:0] symbol);
     int in_phase;
     int quadrature;
@@ -377,11 +406,34 @@ module sulawesi_ctr_tb;
     return {16'((in_phase * 1203 - quadrature * 438) >>> 10), 16'((in_phase * 438 + quadrature * 1203) >>> 10)};
   endfunction
 
+  // a quarter of the previous symbol added to a first symbol reads as a timing error of one sign to the
+  // Mueller-Muller detector, whatever the data
+  int timing_push;
+  bit spin;
+
+  function automatic logic [31:0] push(logic [31:0] symbol, logic [31:0] previous);
+    return {16'($signed(symbol[31:16]) + timing_push * ($signed(previous[31:16]) >>> 2)),
+            16'($signed(symbol[15:0]) + timing_push * ($signed(previous[15:0]) >>> 2))};
+  endfunction
+
+  // turned by 1/64 turn a symbol, so that the carrier phasor changes at every step
+  function automatic logic [31:0] turn(logic [31:0] symbol, int index);
+    real angle;
+    real in_phase;
+    real quadrature;
+    angle = 2.0 * 3.141592653589793 * real'(index % 64) / 64.0;
+    in_phase = real'($signed(symbol[31:16]));
+    quadrature = real'($signed(symbol[15:0]));
+    return {16'(int'($floor(in_phase * $cos(angle) - quadrature * $sin(angle) + 0.5))),
+            16'(int'($floor(in_phase * $sin(angle) + quadrature * $cos(angle) + 0.5)))};
+  endfunction
+
   always @(posedge clk_core) begin : equalizer
     logic [32:0] returned;
     logic [31:0] symbol;
     eq_pipe[(core_edge + EQ_DELAY - 1) % 32] = eq_smp_valid && !stale_sample(core_edge) ? {1'b1, eq_smp_i, 2'b00, eq_smp_q, 2'b00} : '0;
     if (!rst_core_n || core_edge == restart_edge + RESTART_FLUSH) flush_equalizer();
+    expect_errors();
     returned = eq_pipe[core_edge % 32];
     eq_pipe[core_edge % 32] = '0;
     if (returned[32]) begin
@@ -389,12 +441,15 @@ module sulawesi_ctr_tb;
       if (eq_mode == EQ_IDEAL) begin
         symbol = symbol_count < case_symbols ? case_sym[symbol_count] : '0;
         if (symbol_count == perturbed_symbol) symbol = perturb(symbol);
+        if (timing_push != 0 && symbol_count % 2 == 0 && symbol_count > 0 && symbol_count <= case_symbols)
+          symbol = push(symbol, case_sym[symbol_count - 1]);
+        if (spin) symbol = turn(symbol, symbol_count);
       end
       if (record_pass >= 0 && symbol_count < RECORD_DEPTH) begin
         symbol_edge[record_pass][symbol_count] = core_edge;
         recorded_symbols[record_pass] = symbol_count + 1;
       end
-      err_expected[(core_edge + ERR_LATENCY + 2) % 64] = 1'b1;
+      symbols_driven.push_back('{core_edge, symbol});
       symbol_count++;
       eq_sym_valid <= 1'b1;
       eq_sym_i <= symbol[31:16];
@@ -408,13 +463,22 @@ module sulawesi_ctr_tb;
 
   // eq_err_: one error per symbol, 13 cycles after the symbol is in the input register
   int error_count;
+  int errors_compared;
 
   always @(posedge clk_core) begin : error_monitor
     bit expected;
     expected = err_expected[core_edge % 64];
     err_expected[core_edge % 64] = 1'b0;
     if (core_edge >= err_quiet_until && eq_err_valid !== expected)
-      fail_repeated($sformatf("eq_err_valid is %b where a symbol's error is%s due", eq_err_valid, expected ? "" : " not"));
+      fail_repeated(expected ? "eq_err_valid is low where a symbol's error is due" : "eq_err_valid is high where no error is due");
+    if (core_edge >= err_quiet_until && eq_err_valid && expected && err_predicted[core_edge % 64]) begin
+      errors_compared++;
+      if ({eq_err_i, eq_err_q} !== err_prediction[core_edge % 64])
+        fail_repeated("eq_err_ differs from the datapath arithmetic",
+                      $sformatf("eq_err_ is (%0d, %0d), the datapath arithmetic gives (%0d, %0d)", $signed(eq_err_i), $signed(eq_err_q),
+                                $signed(err_prediction[core_edge % 64][27:14]), $signed(err_prediction[core_edge % 64][13:0])));
+    end
+    err_predicted[core_edge % 64] = 1'b0;
     if (eq_err_valid && core_edge >= err_quiet_until) begin
       if (record_pass >= 0 && error_count < RECORD_DEPTH) begin
         error_value[record_pass][error_count] = {eq_err_i, eq_err_q};
@@ -439,6 +503,7 @@ module sulawesi_ctr_tb;
       if (sample_started && eq_smp_valid === sample_previous)
         fail_repeated($sformatf("eq_smp_valid is %b in two cycles in a row", eq_smp_valid));
       if (eq_smp_valid) begin
+        if (adc_mode == ADC_RAMP) check_position(sample_count, eq_smp_i);
         if (record_pass >= 0 && sample_count < RECORD_DEPTH) begin
           sample_value[record_pass][sample_count] = {eq_smp_i, eq_smp_q};
           sample_edge[record_pass][sample_count] = core_edge;
@@ -503,11 +568,53 @@ module sulawesi_ctr_tb;
   string stream_reason;
   int stream_event_edge;
 
+  // frames of the case after a byte or frame slip: shifted by whole bits and bytes of the stream, or
+  // framing only for the frame that was filling when a byte slip acted
+  int bit_shift [0:MAX_FRAMES-1];
+  int byte_shift [0:MAX_FRAMES-1];
+  bit framing_only [0:MAX_FRAMES-1];
+
   // the leading frames that the loops may spoil while they acquire are checked for framing only
   function automatic void arm_stream(int frames, int skip);
     armed_frames = frames;
     armed_skip = skip;
     armed_acquisition = case_acquisition;
+    foreach (bit_shift[frame]) begin
+      bit_shift[frame] = 0;
+      byte_shift[frame] = 0;
+      framing_only[frame] = 1'b0;
+    end
+  endfunction
+
+  function automatic void shift_frames(int from, int bits, int bytes);
+    for (int frame = from; frame < MAX_FRAMES; frame++) begin
+      bit_shift[frame] += bits;
+      byte_shift[frame] += bytes;
+    end
+  endfunction
+
+  // byte n of the transmitted stream, with the bits that lie beyond the case unknown
+  function automatic logic [7:0] stream_byte(int n, output logic [7:0] known);
+    int position;
+    known = n >= 0 && n < case_frames * FRAME_BYTES ? 8'hff : 8'h00;
+    if (known == 0) return '0;
+    position = n % FRAME_BYTES;
+    return case_bytes[n - position + (position % 8) * 255 + position / 8];
+  endfunction
+
+  // byte of a frame in delivery order, codeword by codeword
+  function automatic logic [7:0] expected_byte(int frame, int index, output logic [7:0] known);
+    int first;
+    logic [15:0] pair;
+    logic [15:0] pair_known;
+    logic [7:0] low_known;
+    logic [7:0] high_known;
+    first = frame * FRAME_BYTES + 8 * (index % 255) + index / 255 + byte_shift[frame] + bit_shift[frame] / 8;
+    pair[7:0] = stream_byte(first, low_known);
+    pair[15:8] = stream_byte(first + 1, high_known);
+    pair_known = {high_known, low_known} >> (bit_shift[frame] % 8);
+    known = framing_only[frame] ? 8'h00 : pair_known[7:0];
+    return 8'(pair >> (bit_shift[frame] % 8));
   endfunction
 
   function automatic void stop_stream_check();
@@ -522,6 +629,8 @@ module sulawesi_ctr_tb;
 
   always @(posedge clk_core) begin : byte_checker
     int chosen;
+    logic [7:0] expected;
+    logic [7:0] known;
     if (core_edge == stream_switch_edge) begin
       stream_on = armed_frames > 0;
       stream_frames = armed_frames;
@@ -558,13 +667,15 @@ module sulawesi_ctr_tb;
         end else if (rs_sof) begin
           fail($sformatf("rs_sof on byte %0d of frame %0d", frame_byte, next_frame));
         end
-        for (int skip = 0; skip <= stream_skip; skip++)
-          if (candidates[skip] && next_frame + skip >= stream_acquisition
-              && case_bytes[(next_frame + skip) * FRAME_BYTES + frame_byte] != rs_data) candidates[skip] = 1'b0;
+        for (int skip = 0; skip <= stream_skip; skip++) begin
+          expected = expected_byte(next_frame + skip, frame_byte, known);
+          if (candidates[skip] && next_frame + skip >= stream_acquisition && ((rs_data ^ expected) & known) != 0)
+            candidates[skip] = 1'b0;
+        end
         if (candidates == 0) begin
-          fatal($sformatf("%s: frame %0d byte %0d (codeword %0d byte %0d) is %02h, expected %02h",
-                          case_name, next_frame, frame_byte, frame_byte / 255, frame_byte % 255, rs_data,
-                          case_bytes[next_frame * FRAME_BYTES + frame_byte]));
+          expected = expected_byte(next_frame, frame_byte, known);
+          fatal($sformatf("%s: frame %0d byte %0d (codeword %0d byte %0d) is %02h, expected %02h in the bits %02h",
+                          case_name, next_frame, frame_byte, frame_byte / 255, frame_byte % 255, rs_data, expected, known));
         end
         frame_byte++;
         if (next_frame >= stream_acquisition) total_bytes_checked++;
@@ -704,6 +815,340 @@ module sulawesi_ctr_tb;
     end
   end
 
+  // datapath reference: every symbol pair as the datapath arithmetic specifies, from the symbols
+  // driven on eq_sym_, with the configuration that the last restart or core reset loaded
+  localparam int STATES = 8;
+  localparam int METRIC_MODULO = 1 << 15;
+  localparam int MU_ONE = 1 << 16;
+  localparam int SUBSET_I [0:3] = '{0, 1, 1, 0};
+  localparam int SUBSET_Q [0:3] = '{0, 0, 1, 1};
+  localparam int SUBSET_PAIRS [0:7][0:1][0:1] = '{
+    '{'{0, 0}, '{2, 2}}, '{'{0, 3}, '{2, 1}}, '{'{0, 2}, '{2, 0}}, '{'{3, 0}, '{1, 2}},
+    '{'{1, 3}, '{3, 1}}, '{'{0, 1}, '{2, 3}}, '{'{1, 1}, '{3, 3}}, '{'{1, 0}, '{3, 2}}};
+
+  typedef struct {
+    int n_i [0:3];
+    int n_q [0:3];
+    int e_i [0:3];
+    int e_q [0:3];
+    int distance [0:3];
+    int z_i;
+    int z_q;
+    logic [23:0] phasor;
+  } sliced_t;
+
+  typedef struct {
+    int edge_number;
+    int mu;
+    int window;
+  } timing_update_t;
+
+  int table_value [0:63];
+  int table_slope [0:63];
+  int reference_k;
+  int carrier_kp;
+  int carrier_ki;
+  int timing_kp;
+  int timing_ki;
+  int path_metric [0:STATES-1];
+  longint carrier_integral;
+  longint carrier_phase;
+  longint timing_integral;
+  int mu;
+  int window;
+  int previous_scaled_i;
+  int previous_scaled_q;
+  int previous_decision_i;
+  int previous_decision_q;
+  logic [23:0] phasor_now;
+  logic [24+31:0] phasor_updates [$];
+  timing_update_t timing_updates [$];
+  timing_update_t timing_now;
+  sliced_t first_sliced;
+  int position_errors;
+  int positions_checked;
+
+  function automatic longint saturate(longint value, int bits);
+    longint limit;
+    limit = (longint'(1) << (bits - 1)) - 1;
+    return value > limit ? limit : value < -limit ? -limit : value;
+  endfunction
+
+  function automatic longint round_shift(longint value, int shift);
+    return shift > 0 ? (value + (longint'(1) << (shift - 1))) >>> shift : value;
+  endfunction
+
+  function automatic void make_table();
+    real angle;
+    for (int entry = 0; entry < 64; entry++) begin
+      angle = 2.0 * 3.141592653589793 * (real'(entry) + 0.5) / 256.0;
+      table_value[entry] = int'($floor(2048.0 * $sin(angle) + 0.5));
+      table_slope[entry] = int'($floor(16.0 * 3.141592653589793 * $cos(angle) + 0.5));
+    end
+  endfunction
+
+  function automatic logic [23:0] phasor_of(longint phase);
+    int quadrant;
+    int coarse;
+    int fine;
+    int sine;
+    int cosine;
+    quadrant = int'((phase >> 22) & 3);
+    coarse = int'((phase >> 16) & 63);
+    fine = int'((phase >> 10) & 63) - 32;
+    sine = int'(saturate(table_value[coarse] + ((fine * table_slope[coarse] + 32) >>> 6), 12));
+    cosine = int'(saturate(table_value[63 - coarse] - ((fine * table_slope[63 - coarse] + 32) >>> 6), 12));
+    case (quadrant)
+      0: return {12'(cosine), 12'(sine)};
+      1: return {12'(-sine), 12'(cosine)};
+      2: return {12'(-cosine), 12'(-sine)};
+      default: return {12'(sine), 12'(-cosine)};
+    endcase
+  endfunction
+
+  function automatic void reference_restart();
+    logic [31:0] config_value;
+    config_value = core_in_reset ? CONFIG_RESET : shadow[1];
+    reference_k = int'(config_value[2:0]);
+    carrier_kp = int'(core_in_reset ? CARRIER_GAIN_RESET[3:0] : shadow[2][3:0]);
+    carrier_ki = int'(core_in_reset ? CARRIER_GAIN_RESET[11:8] : shadow[2][11:8]);
+    timing_kp = int'(core_in_reset ? TIMING_GAIN_RESET[3:0] : shadow[3][3:0]);
+    timing_ki = int'(core_in_reset ? TIMING_GAIN_RESET[11:8] : shadow[3][11:8]);
+    carrier_integral = core_in_reset ? 0 : longint'($signed(shadow[4][23:0]));
+    carrier_phase = 0;
+    timing_integral = 0;
+    mu = 0;
+    window = 2;
+    foreach (path_metric[state]) path_metric[state] = 0;
+    previous_scaled_i = 0;
+    previous_scaled_q = 0;
+    previous_decision_i = 0;
+    previous_decision_q = 0;
+    phasor_now = {12'd2047, 12'd0};
+    phasor_updates.delete();
+    timing_updates.delete();
+    timing_now = '{0, 0, 2};
+  endfunction
+
+  function automatic void nearest(int x, int parity, output int n, output int error);
+    int size;
+    int delta;
+    int v;
+    size = 1 << reference_k;
+    delta = 1 << (14 - reference_k);
+    v = x + (1 << 14) + (1 - 2 * parity) * delta;
+    if (v < 0) begin
+      n = 1 - size + 2 * parity;
+      error = int'(saturate(x + (1 << 14) - (1 + 2 * parity) * delta, 16));
+    end else if (v >= 1 << 15) begin
+      n = size - 3 + 2 * parity;
+      error = int'(saturate(x - (1 << 14) + (3 - 2 * parity) * delta, 16));
+    end else begin
+      n = 4 * (v / (4 * delta)) + 2 * parity + 1 - size;
+      error = v % (4 * delta) - 2 * delta;
+    end
+  endfunction
+
+  function automatic int distance_of(int error);
+    int level;
+    level = error >>> (11 - reference_k);
+    level = level < -32 ? -32 : level > 31 ? 31 : level;
+    level = level >= 0 ? level : -1 - level;
+    return level * (level + 1);
+  endfunction
+
+  function automatic sliced_t slice(logic [31:0] symbol, logic [23:0] phasor);
+    sliced_t result;
+    int y_i;
+    int y_q;
+    int cosine;
+    int sine;
+    int n [0:1][0:1];
+    int error [0:1][0:1];
+    y_i = int'($signed(symbol[31:16]));
+    y_q = int'($signed(symbol[15:0]));
+    cosine = int'($signed(phasor[23:12]));
+    sine = int'($signed(phasor[11:0]));
+    result.phasor = phasor;
+    result.z_i = int'(saturate((y_i * cosine + y_q * sine + 1024) >>> 11, 16));
+    result.z_q = int'(saturate((y_q * cosine - y_i * sine + 1024) >>> 11, 16));
+    for (int parity = 0; parity < 2; parity++) begin
+      nearest(result.z_i, parity, n[0][parity], error[0][parity]);
+      nearest(result.z_q, parity, n[1][parity], error[1][parity]);
+    end
+    for (int subset = 0; subset < 4; subset++) begin
+      result.n_i[subset] = n[0][SUBSET_I[subset]];
+      result.e_i[subset] = error[0][SUBSET_I[subset]];
+      result.n_q[subset] = n[1][SUBSET_Q[subset]];
+      result.e_q[subset] = error[1][SUBSET_Q[subset]];
+      result.distance[subset] = distance_of(result.e_i[subset]) + distance_of(result.e_q[subset]);
+    end
+    return result;
+  endfunction
+
+  function automatic bit precedes(int a, int b);
+    return ((a - b) % METRIC_MODULO + METRIC_MODULO) % METRIC_MODULO >= METRIC_MODULO / 2;
+  endfunction
+
+  function automatic int predecessor(int state, int decision);
+    return 4 * (((state >> 1) & 1) ^ (decision >> 1)) + 2 * ((state & 1) ^ (decision & 1)) + (state >> 2);
+  endfunction
+
+  function automatic int branch_label(int state, int decision);
+    return 4 * (decision >> 1) + 2 * (decision & 1) + (state >> 2);
+  endfunction
+
+  function automatic logic [27:0] lms_error(int e_i, int e_q, logic [23:0] phasor);
+    int cosine;
+    int sine;
+    cosine = int'($signed(phasor[23:12]));
+    sine = int'($signed(phasor[11:0]));
+    return {14'(saturate((e_i * cosine - e_q * sine + 1024) >>> 11, 14)), 14'(saturate((e_q * cosine + e_i * sine + 1024) >>> 11, 14))};
+  endfunction
+
+  function automatic logic [23:0] phasor_for(int edge_number);
+    while (phasor_updates.size() != 0 && int'(phasor_updates[0][55:24]) <= edge_number) phasor_now = phasor_updates.pop_front()[23:0];
+    return phasor_now;
+  endfunction
+
+  // one trellis step; the first symbol's cycle 0 is its driven edge, or two edges before a late partner
+  function automatic void reference_step(sliced_t first, sliced_t second, int step_edge);
+    int metric [0:7];
+    bit pair_select [0:7];
+    int sums [0:1];
+    int candidates [0:3];
+    int decisions [0:STATES-1];
+    int new_metric [0:STATES-1];
+    int winner_low;
+    int winner_high;
+    int best;
+    int label;
+    int chosen [0:1];
+    int scaled_i [0:1];
+    int scaled_q [0:1];
+    longint phase_error;
+    longint timing_error;
+    longint normalized;
+    longint proportional;
+    longint position;
+    logic [27:0] errors [0:1];
+
+    for (int label_index = 0; label_index < 8; label_index++) begin
+      for (int w = 0; w < 2; w++)
+        sums[w] = first.distance[SUBSET_PAIRS[label_index][w][0]] + second.distance[SUBSET_PAIRS[label_index][w][1]];
+      metric[label_index] = sums[1] < sums[0] ? sums[1] : sums[0];
+      pair_select[label_index] = sums[1] < sums[0];
+    end
+
+    for (int state = 0; state < STATES; state++) begin
+      for (int decision = 0; decision < 4; decision++)
+        candidates[decision] = (path_metric[predecessor(state, decision)] + metric[branch_label(state, decision)]) % METRIC_MODULO;
+      winner_low = precedes(candidates[1], candidates[0]) ? 1 : 0;
+      winner_high = precedes(candidates[3], candidates[2]) ? 3 : 2;
+      decisions[state] = precedes(candidates[winner_high], candidates[winner_low]) ? winner_high : winner_low;
+      new_metric[state] = candidates[decisions[state]];
+    end
+    path_metric = new_metric;
+    begin
+      int round [0:3];
+      for (int index = 0; index < 4; index++)
+        round[index] = precedes(path_metric[2 * index + 1], path_metric[2 * index]) ? 2 * index + 1 : 2 * index;
+      winner_low = precedes(path_metric[round[1]], path_metric[round[0]]) ? round[1] : round[0];
+      winner_high = precedes(path_metric[round[3]], path_metric[round[2]]) ? round[3] : round[2];
+      best = precedes(path_metric[winner_high], path_metric[winner_low]) ? winner_high : winner_low;
+    end
+    label = branch_label(best, decisions[best]);
+    chosen[0] = SUBSET_PAIRS[label][pair_select[label]][0];
+    chosen[1] = SUBSET_PAIRS[label][pair_select[label]][1];
+
+    // error terms
+    scaled_i[0] = first.z_i >>> 3;
+    scaled_q[0] = first.z_q >>> 3;
+    scaled_i[1] = second.z_i >>> 3;
+    scaled_q[1] = second.z_q >>> 3;
+    phase_error = longint'(scaled_q[0]) * first.n_i[chosen[0]] - longint'(scaled_i[0]) * first.n_q[chosen[0]]
+                  + longint'(scaled_q[1]) * second.n_i[chosen[1]] - longint'(scaled_i[1]) * second.n_q[chosen[1]];
+    timing_error = longint'(scaled_i[0]) * previous_decision_i + longint'(scaled_q[0]) * previous_decision_q
+                   - longint'(first.n_i[chosen[0]]) * previous_scaled_i - longint'(first.n_q[chosen[0]]) * previous_scaled_q;
+    previous_scaled_i = scaled_i[1];
+    previous_scaled_q = scaled_q[1];
+    previous_decision_i = second.n_i[chosen[1]];
+    previous_decision_q = second.n_q[chosen[1]];
+    errors[0] = lms_error(first.e_i[chosen[0]], first.e_q[chosen[0]], first.phasor);
+    errors[1] = lms_error(second.e_i[chosen[1]], second.e_q[chosen[1]], second.phasor);
+    err_prediction[(step_edge + ERR_LATENCY + 2) % 64] = errors[0];
+    err_predicted[(step_edge + ERR_LATENCY + 2) % 64] = 1'b1;
+    err_prediction[(step_edge + ERR_LATENCY + 4) % 64] = errors[1];
+    err_predicted[(step_edge + ERR_LATENCY + 4) % 64] = 1'b1;
+
+    // carrier loop and NCO
+    normalized = phase_error * (longint'(1) << (10 - reference_k));
+    proportional = saturate(round_shift(normalized, carrier_kp), 24);
+    carrier_integral = saturate(carrier_integral + round_shift(normalized, carrier_ki), 24);
+    carrier_phase = (carrier_phase + 2 * carrier_integral + proportional) & 64'hff_ffff;
+    phasor_updates.push_back({32'(step_edge + CARRIER_LATENCY), phasor_of(carrier_phase)});
+
+    // timing loop
+    normalized = 16 * timing_error;
+    proportional = saturate(round_shift(normalized, reference_k - 1 + timing_kp), 17);
+    timing_integral = saturate(timing_integral + round_shift(normalized, reference_k - 1 + timing_ki), 16);
+    position = mu + saturate(2 * timing_integral + proportional, 17);
+    mu = int'(position & (MU_ONE - 1));
+    window = window - int'(position >>> 16);
+    if (window == -1) window = 1;
+    else if (window == 5) window = 3;
+    timing_updates.push_back('{step_edge + TIMING_LATENCY_AT_SMP + 2, mu, window});
+  endfunction
+
+  // errors due for the symbols driven two or more edges ago, by which time a SLIP_PAIR handshake that
+  // reaches them is known; the first symbol of a pair has its error two cycles before its partner's.
+  // a SLIP_PAIR handshaken at edge A acts at A+1 and discards the first symbol sampled after that edge,
+  // so one sampled at A+1 itself is kept
+  function automatic void expect_errors();
+    driven_t driven;
+    sliced_t sliced;
+    while (symbols_driven.size() != 0 && symbols_driven[0].edge_number <= core_edge - 2) begin
+      driven = symbols_driven.pop_front();
+      if (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) begin
+        while (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) void'(pair_slips.pop_front());
+        continue;
+      end
+      sliced = slice(driven.value, phasor_for(driven.edge_number));
+      if (!second_due) begin
+        second_due = 1'b1;
+        first_symbol_edge = driven.edge_number;
+        first_sliced = sliced;
+      end else begin
+        second_due = 1'b0;
+        if (driven.edge_number != first_symbol_edge + 2) delayed_pairs++;
+        err_expected[(driven.edge_number + ERR_LATENCY) % 64] = 1'b1;
+        err_expected[(driven.edge_number + ERR_LATENCY + 2) % 64] = 1'b1;
+        reference_step(first_sliced, sliced, driven.edge_number - 2);
+      end
+    end
+  endfunction
+
+  // on the sawtooth, output n lies at sample 2n + 6 - W + mu of the stream, with mu and W those of the
+  // last step whose update had reached the timing loop register when the output's window was selected;
+  // only outputs with mu within 1/64 sample of a whole sample are judged, because away from it the
+  // interpolator's own gain and delay error on the ramp reaches 1.7 samples at 4 taps
+  function automatic void check_position(int index, logic [13:0] value);
+    int base;
+    int expected;
+    while (timing_updates.size() != 0 && timing_updates[0].edge_number <= core_edge) timing_now = timing_updates.pop_front();
+    base = 2 * index + 6 - timing_now.window;
+    if (!on_one_tooth(base - 5, base + 6)) return;
+    if (timing_now.mu > MU_ONE / 64 && timing_now.mu < MU_ONE - MU_ONE / 64) return;
+    expected = 4 * int'($signed(ramp_sample(base)[23:12])) + (4 * RAMP_SLOPE * timing_now.mu) / MU_ONE;
+    positions_checked++;
+    if (int'($signed(value)) - expected > POSITION_TOLERANCE || expected - int'($signed(value)) > POSITION_TOLERANCE) begin
+      position_errors++;
+      fail_repeated("eq_smp_i is off the ramp at the position of the timing loop",
+                    $sformatf("eq_smp_i sample %0d is %0d, the timing loop gives sample %0d + %0d/65536 of the ramp, %0d",
+                              index, $signed(value), base, timing_now.mu, expected));
+    end
+  endfunction
+
   // AXI4-Lite master signals driven by the tests
   typedef enum {HANDSHAKE_HIGH, HANDSHAKE_LOW, HANDSHAKE_RANDOM} response_ready_t;
   response_ready_t bready_mode;
@@ -766,8 +1211,9 @@ module sulawesi_ctr_tb;
       fail($sformatf("a ready is high %0d cycles after the AXI reset ended", core_edge - axi_high_edge));
 
     if (axi_judged && !(axi_in_reset && !rst_axi_n)) begin
-      write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
-      read_handshake = s_axi_arvalid && s_axi_arready;
+      // a handshake at the edge that first samples the AXI reset low is abandoned
+      write_handshake = rst_axi_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+      read_handshake = rst_axi_n && s_axi_arvalid && s_axi_arready;
 
       // write channel
       if (s_axi_awready !== s_axi_wready) fail_repeated("s_axi_awready and s_axi_wready differ");
@@ -808,8 +1254,10 @@ module sulawesi_ctr_tb;
           sample_count = 0;
           error_count = 0;
         end
-        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[1])
-          err_quiet_until = core_edge + 48;
+        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[1]
+            && !core_in_reset && !core_clear_active(core_edge + 1)) begin
+          pair_slips.push_back(core_edge);
+        end
       end
 
       // read channel
@@ -1064,6 +1512,10 @@ module sulawesi_ctr_tb;
     logic [31:0] timing;
     int stated;
     int found;
+    int reads;
+    int timing_sum;
+    real timing_mean;
+    real drift;
     group_begin("timing and carrier offsets");
     adc_mode = ADC_CASE;
     deadline = core_edge + 60000;
@@ -1072,7 +1524,29 @@ module sulawesi_ctr_tb;
     deadline = core_edge + case_samples + 20000;
     note($sformatf("tau %0d/256 sample, phase %0d/65536 turn, frequency %0d, drift %0d", $signed(case_info[4]),
                    case_info[5], $signed(case_info[6]), $signed(case_info[8])));
-    wait_frames(case_frames, case_samples + 12000);
+
+    // TIMING_FREQ wanders by several units about the drift from step to step in the noise of the case,
+    // so it is averaged over every read from the end of acquisition to the last frame
+    reads = 0;
+    timing_sum = 0;
+    fork
+      wait_frames(case_frames, case_samples + 12000);
+      begin
+        while (frames_checked < case_acquisition && core_edge < deadline) @(posedge clk_core);
+        settle();
+        while (frames_checked < case_frames && core_edge < deadline) begin
+          read_value(TIMING_FREQ_ADDR, timing);
+          if (timing[31:16] !== {16{timing[15]}}) fail_repeated("TIMING_FREQ is not sign-extended");
+          timing_sum += int'($signed(timing));
+          reads++;
+        end
+      end
+    join
+    drift = real'($signed(case_info[8])) / 65536.0;
+    timing_mean = reads == 0 ? 0.0 : real'(timing_sum) / real'(reads);
+    if (timing_mean <= 0.0 || 2.0 * (timing_mean > drift ? timing_mean - drift : drift - timing_mean) > drift)
+      fail($sformatf("TIMING_FREQ averages %.2f over %0d reads, not near the drift of %.2f", timing_mean, reads, drift));
+
     read_value(CARRIER_FREQ_ADDR, frequency);
     read_value(TIMING_FREQ_ADDR, timing);
     stated = int'($signed(case_info[6]));
@@ -1081,8 +1555,8 @@ module sulawesi_ctr_tb;
     if (timing[31:16] !== {16{timing[15]}}) fail($sformatf("TIMING_FREQ %08h is not sign-extended", timing));
     if (stated != 0 && 2 * (found > stated ? found - stated : stated - found) > (stated > 0 ? stated : -stated))
       fail($sformatf("CARRIER_FREQ %0d is not near the channel's %0d", found, stated));
-    group_end($sformatf("%0d frames, CARRIER_FREQ %0d for %0d, TIMING_FREQ %0d", frames_checked, found, stated,
-                        int'($signed(timing))));
+    group_end($sformatf("%0d frames, CARRIER_FREQ %0d for %0d, TIMING_FREQ %.2f in %0d reads for %.2f", frames_checked,
+                        found, stated, timing_mean, reads, drift));
   endtask
 
   task automatic latency_pass(int pass, int perturbed, int symbols);
@@ -1129,6 +1603,8 @@ module sulawesi_ctr_tb;
     int measured;
     int worst;
     int total;
+    int moved;
+    int checked;
     pair = 40;
     first = 2 * pair;
     adc_mode = ADC_RAMP;
@@ -1140,6 +1616,10 @@ module sulawesi_ctr_tb;
     reset_both(8);
     pass_base[0] = sample_base;
     write_ok(CONFIG_ADDR, 32'(case_k));
+
+    // at the reset gain the perturbed step moves mu by 1/300 sample at most, which the first sample after
+    // the update need not show; KP_SHIFT 0 makes it 1/11 to 1/5 sample at 4-QAM
+    write_ok(TIMING_GAIN_ADDR, 32'h0000_0c00);
     wait_core(2 * first + 120);
     latency_pass(1, -1, first + 48);
     latency_pass(2, first, first + 48);
@@ -1181,20 +1661,65 @@ module sulawesi_ctr_tb;
     group_end($sformatf("eq_smp_ sample 4 leaves %0d cycles after the edge that takes ADC sample 12",
                         sample_edge[1][4] - 1 - (pass_base[1] + 12)));
 
+    // the ideal symbols keep mu dithering about zero at KP_SHIFT 0, so in passes 1 to 3 it wraps both
+    // ways, and the window must move with it
+    group_begin("eq_smp_ position against the timing loop");
+    if (positions_checked < 200) fail($sformatf("only %0d eq_smp_ positions could be judged", positions_checked));
+    group_end($sformatf("%0d positions judged, %0d off the ramp", positions_checked, position_errors));
+
     group_begin("timing loop latency");
     changed = first_change(2, 0, 0);
     measured = changed < 0 ? -1 : sample_edge[2][changed] - 1 - (symbol_edge[2][first] + 1);
+    moved = changed < 0 ? 0 : int'($signed(sample_value[2][changed][27:14])) - int'($signed(sample_value[1][changed][27:14]));
     // the stated figure is for eq_smp_valid in even cycles counted from cycle 0, one more in odd ones
     if (changed < 0) fail("the perturbed symbol moved no later eq_smp_ sample");
     else if (measured != TIMING_LATENCY_AT_SMP + measured % 2)
       fail($sformatf("the first eq_smp_ sample that moved is in cycle %0d after the perturbed symbol was in the input register, not %0d",
                      measured, TIMING_LATENCY_AT_SMP + measured % 2));
-    group_end($sformatf("sample %0d moved, in cycle %0d", changed, measured));
+    group_end($sformatf("sample %0d moved by %0d LSB on eq_smp_i, in cycle %0d", changed, moved, measured));
+
+    // at KP_SHIFT 0 the push moves mu by about 1/8 sample a step, so the window runs off one end of the
+    // history about every 16 steps; the positions on the ramp are judged as before
+    group_begin("window recentred at each end of the history");
+    checked = positions_checked;
+    write_ok(STATUS_ADDR, 32'h3);
+    read_check(STATUS_ADDR, 0, 32'h3, "STATUS before the timing pushes");
+    timing_push = 1;
+    issue(RESTART);
+    wait_core(200);
+    timing_push = 0;
+    read_check(STATUS_ADDR, 32'h2, 32'h3, "STATUS after mu was pushed upward");
+    write_ok(STATUS_ADDR, 32'h2);
+    timing_push = -1;
+    issue(RESTART);
+    wait_core(200);
+    timing_push = 0;
+    read_check(STATUS_ADDR, 32'h1, 32'h3, "STATUS after mu was pushed downward");
+    write_ok(STATUS_ADDR, 32'h1);
+    read_check(STATUS_ADDR, 0, 32'h3, "STATUS after both bits were cleared");
+    group_end($sformatf("%0d positions judged", positions_checked - checked));
+
+    // the error rotator's phasor queue must restart with the derotator's after a core reset in traffic,
+    // which shows only when the phasor changes from step to step
+    group_begin("core resets with the carrier phase turning");
+    checked = errors_compared;
+    spin = 1'b1;
+    issue(RESTART);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_core(150 + 2 * attempt);
+      rst_core_n <= 1'b0;
+      wait_core(12);
+      rst_core_n <= 1'b1;
+    end
+    wait_core(150);
+    spin = 1'b0;
+    group_end($sformatf("%0d errors compared", errors_compared - checked));
     eq_mode = EQ_LOOP;
   endtask
 
   task automatic test_backpressure();
     int stall_edge;
+    int dropped;
     group_begin("RS back-pressure within the slack");
     make_slack_pattern();
     ready_mode = READY_SLACK;
@@ -1208,6 +1733,7 @@ module sulawesi_ctr_tb;
     read_check(FRAME_COUNT_ADDR, 32'(case_frames), '1, "FRAME_COUNT");
     group_end($sformatf("%0d frames, rs_ready low %0d of every %0d cycles", frames_checked, SLACK_LOW, SLACK_PERIOD));
 
+    // the stall outlasts the fill of two frames, and the drain of the first frame ends before a third completes
     group_begin("RS back-pressure beyond the slack");
     ready_mode = READY_HIGH;
     arm_stream(case_frames, 8);
@@ -1216,16 +1742,29 @@ module sulawesi_ctr_tb;
     wait_core(500);
     stall_edge = core_edge;
     ready_mode = READY_LOW;
-    wait_core(3000);
+    wait_core(STALL_CYCLES);
     ready_mode = READY_HIGH;
     while (frames_checked + frames_dropped < case_frames && core_edge < deadline) @(posedge clk_core);
     settle();
-    if (frames_dropped == 0) fail("a 3000-cycle stall dropped no frame");
+    if (frames_dropped != 2) fail($sformatf("a stall of %0d cycles dropped %0d frames, not 2", STALL_CYCLES, frames_dropped));
     if (frames_checked + frames_dropped != case_frames)
       fail($sformatf("%0d frames checked and %0d dropped of %0d", frames_checked, frames_dropped, case_frames));
     read_check(OVERFLOW_COUNT_ADDR, 32'(frames_dropped), '1, "OVERFLOW_COUNT");
     read_check(FRAME_COUNT_ADDR, 32'(2 * case_frames - frames_dropped), '1, "FRAME_COUNT");
-    group_end($sformatf("stall of 3000 cycles at edge %0d, %0d frames dropped, %0d checked", stall_edge, frames_dropped, frames_checked));
+    group_end($sformatf("stall of %0d cycles at edge %0d, %0d frames dropped, %0d checked", STALL_CYCLES, stall_edge,
+                        frames_dropped, frames_checked));
+
+    group_begin("counters over a restart and a clear");
+    dropped = frames_dropped;
+    arm_stream(0, 0);
+    issue(RESTART);
+    read_check(OVERFLOW_COUNT_ADDR, 32'(dropped), '1, "OVERFLOW_COUNT after RESTART");
+    read_check(FRAME_COUNT_ADDR, 32'(2 * case_frames - dropped), '1, "FRAME_COUNT after RESTART");
+    issue(CLEAR_COUNTERS);
+    read_check(OVERFLOW_COUNT_ADDR, 0, '1, "OVERFLOW_COUNT after CLEAR_COUNTERS");
+    read_check(FRAME_COUNT_ADDR, 0, '1, "FRAME_COUNT after CLEAR_COUNTERS");
+    read_check(COMMAND_COUNT_ADDR, 32'h2, '1, "COMMAND_COUNT after CLEAR_COUNTERS");
+    group_end("");
   endtask
 
   task automatic test_registers();
@@ -1238,6 +1777,7 @@ module sulawesi_ctr_tb;
     logic [11:0] read_only [6];
     logic [11:0] writable [4];
     logic [31:0] fields [4];
+    logic [31:0] alias_data [1:4];
     int same_edge;
 
     group_begin("reset values, read in the first cycle");
@@ -1353,6 +1893,7 @@ module sulawesi_ctr_tb;
     end
 
     group_begin("unmapped addresses and address bits 1 and 0");
+    alias_data = '{32'h0000_0002, 32'h0000_0305, 32'h0000_0207, 32'h0000_1234};
     unmapped = '{12'h030, 12'h03c, 12'h100, 12'h804, 12'hffc};
     foreach (unmapped[index]) begin
       axi_read(unmapped[index], data, response);
@@ -1365,6 +1906,16 @@ module sulawesi_ctr_tb;
     read_check(CONFIG_ADDR, 32'h6, '1, "CONFIG after a write to 404");
     read_check(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET, '1, "CARRIER_GAIN after unmapped writes");
     read_check(12'h002, ID_VALUE, '1, "ID at 002");
+
+    // every register offset with one address bit above the map set, then every register read back
+    for (int bit_index = 6; bit_index < 12; bit_index++)
+      for (int index = 1; index <= 5; index++) begin
+        axi_write(12'(4 * index) | 12'(1 << bit_index), index == 5 ? SLIP_PAIR | SLIP_BYTE | SLIP_FRAME : alias_data[index],
+                  4'hf, response);
+        if (response !== SLVERR) fail($sformatf("write to %03h answered %b", 12'(4 * index) | 12'(1 << bit_index), response));
+      end
+    for (int index = 0; index < REGISTERS; index++) axi_read(12'(4 * index), data, response);
+
     write_ok(12'h007, 32'h4);
     read_check(12'h005, 32'h4, '1, "CONFIG written at 007 and read at 005");
     group_end("");
@@ -1443,21 +1994,55 @@ module sulawesi_ctr_tb;
     int axi_released;
     int core_released;
     int allowed;
+    int slipped;
+    int fill_position;
+    int pairs_before;
+    int pair_slips_issued;
+    bit coincided;
 
-    group_begin("slips, clear and restart in traffic");
+    group_begin("byte and frame slips in traffic");
     adc_mode = ADC_CASE;
     load_case("workload_4096");
     arm_stream(case_frames, 0);
     deadline = core_edge + 80000;
     reset_both(8);
     wait_frames(case_acquisition + 1, case_samples);
-    stop_stream_check();
-    issue(SLIP_PAIR);
-    read_check(COMMAND_COUNT_ADDR, 32'h0000_0100, '1, "COMMAND_COUNT after SLIP_PAIR");
+
+    // each slip is issued well inside the fill of a frame, which with rs_ready high is the frame after
+    // the last one delivered; a byte slip spoils that frame, a frame slip acts from the next one
+    slipped = frames_delivered;
+    fill_position = core_edge - sof_edge[slipped - 1];
     issue(SLIP_BYTE);
-    read_check(COMMAND_COUNT_ADDR, 32'h0001_0100, '1, "COMMAND_COUNT after SLIP_BYTE");
+    framing_only[slipped] = 1'b1;
+    shift_frames(slipped + 1, 1, 0);
+    read_check(COMMAND_COUNT_ADDR, 32'h0001_0000, '1, "COMMAND_COUNT after SLIP_BYTE");
+    while (frames_delivered < slipped + 2 && core_edge < deadline) @(posedge clk_core);
+    wait_core(SLACK_PERIOD / 2);
     issue(SLIP_FRAME);
-    read_check(COMMAND_COUNT_ADDR, 32'h0101_0100, '1, "COMMAND_COUNT after SLIP_FRAME");
+    shift_frames(slipped + 3, 0, 1);
+    read_check(COMMAND_COUNT_ADDR, 32'h0101_0000, '1, "COMMAND_COUNT after SLIP_FRAME");
+    if (slipped + 3 >= case_frames) fail($sformatf("the case has %0d frames, too few to check both slips", case_frames));
+    wait_frames(case_frames, 4 * SLACK_PERIOD);
+    group_end($sformatf("byte slip %0d cycles into the fill of frame %0d, frames %0d to %0d checked shifted",
+                        fill_position, slipped, slipped + 1, case_frames - 1));
+
+    // a slip may discard the first or the second symbol of a pair, and only the second makes its partner
+    // wait, so slips go on one clk_axi cycle later each time until one has done so
+    group_begin("pair slips, eq_err_ of the pair that waits");
+    stop_stream_check();
+    pairs_before = delayed_pairs;
+    pair_slips_issued = 0;
+    for (int attempt = 0; attempt < 4 && delayed_pairs == pairs_before; attempt++) begin
+      repeat (attempt) sync_axi();
+      issue(SLIP_PAIR);
+      pair_slips_issued++;
+      wait_core(40);
+    end
+    if (delayed_pairs == pairs_before) fail($sformatf("none of %0d pair slips made a first symbol wait", pair_slips_issued));
+    read_check(COMMAND_COUNT_ADDR, {16'h0101, 8'(pair_slips_issued), 8'h00}, '1, "COMMAND_COUNT after SLIP_PAIR");
+    group_end($sformatf("%0d pair slips, %0d of them with the first symbol waiting", pair_slips_issued, delayed_pairs - pairs_before));
+
+    group_begin("clear and restart in traffic");
     ready_mode = READY_LOW;
     wait_core(4);
     read_check(FRAME_COUNT_ADDR, 32'(sof_transfers), '1, "FRAME_COUNT before the clear");
@@ -1502,6 +2087,26 @@ module sulawesi_ctr_tb;
     read_check(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 32'hff_ffff, "CARRIER_FREQ_INIT written before the AXI reset");
     read_check(COMMAND_COUNT_ADDR, 32'h1, '1, "COMMAND_COUNT after the AXI reset");
     read_check(CONFIG_ADDR, 32'h6, '1, "CONFIG after the AXI reset");
+
+    // a write handshaken at the edge that first samples the AXI reset low
+    sync_axi();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= CARRIER_FREQ_INIT_ADDR;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= 32'h0000_0abc;
+    s_axi_wstrb <= 4'hf;
+    sync_axi();
+    rst_axi_n <= 1'b0;
+    @(posedge clk_axi);
+    coincided = s_axi_awready && s_axi_wready;
+    settle();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    repeat (3) sync_axi();
+    rst_axi_n <= 1'b1;
+    sync_axi();
+    if (!coincided) fail("the write handshake missed the edge that first sampled the AXI reset low");
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 32'hff_ffff, "CARRIER_FREQ_INIT after a write at the AXI reset edge");
     wait_frames(frames_checked + 1, 2 * SLACK_PERIOD + 4000);
     group_end($sformatf("%0d frames checked in this stream", frames_checked));
 
@@ -1682,7 +2287,12 @@ module sulawesi_ctr_tb;
     eq_mode = EQ_LOOP;
     err_quiet_until = NEVER;
     symbol_count = 0;
+    delayed_pairs = 0;
+    second_due = 1'b0;
+    first_symbol_edge = 0;
     perturbed_symbol = -1;
+    timing_push = 0;
+    spin = 1'b0;
     record_pass = -1;
     error_count = 0;
     sample_started = 1'b0;
@@ -1735,7 +2345,11 @@ module sulawesi_ctr_tb;
     previous_r_stall = 1'b0;
     write_response_expected = OKAY;
     stream_stop = 1'b0;
+    make_table();
     reset_shadow();
+    errors_compared = 0;
+    position_errors = 0;
+    positions_checked = 0;
     flush_equalizer();
     foreach (recorded_symbols[pass]) begin
       recorded_symbols[pass] = 0;
