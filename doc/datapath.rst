@@ -43,16 +43,17 @@ holds the value.
      - stage B: 2D distances and error products
    * - 5
      - ``tcm_slicer``
-     - first symbol held for its partner
+     - first symbol held for its partner, with its phase and timing terms
    * - 7
      - ``tcm_slicer``
-     - 4D subset metrics and the candidate terms of the step
+     - 4D subset metrics and the second symbol's candidate terms
    * - 8
      - ``tcm_acs``
-     - path metrics and survivor decisions
+     - path metrics and survivor decisions, phase error of every 4D subset,
+       timing error of every 2D subset of the first symbol
    * - 9
      - ``tcm_acs``
-     - best state
+     - best state, decision selects, path metric differences
    * - 10
      - ``tcm_acs``
      - tentative decision, selected error terms, ``step_`` outputs
@@ -210,6 +211,14 @@ The best state is found by the same rule on the new path metrics, over the
 pairs (0, 1), (2, 3), (4, 5), (6, 7), then over the two winners of 0 to 3 and
 of 4 to 7, then over the last two. Ties therefore go to the lower state number.
 
+The hardware forms the same results in a shorter way. A compare of two
+candidates takes the difference of their predecessor metrics, registered in
+the cycle after the previous step's ACS, adds the difference of their branch
+metrics modulo :math:`2^{15}` and keeps the top bit. Because the metrics of a
+step lie within :math:`2^{14}` of each other, the modulo order is a total
+order among them, so the best state is also the lowest-numbered state that no
+other state strictly precedes, and it is computed that way.
+
 The tentative decision of the step is the subset :math:`Y = 4y_2 + 2y_1 + s_2`
 on the surviving branch into the best state (:math:`s_2` is bit 2 of the best
 state), with its pair :math:`w_Y`. The pair gives the 2D subsets :math:`c_0` and
@@ -229,6 +238,10 @@ state), with its pair :math:`w_Y`. The pair gives the 2D subsets :math:`c_0` and
      - :math:`(e_i, e_q)` of :math:`c_0` for the first symbol and of :math:`c_1` for the second
    * - previous decision
      - :math:`(n_i, n_q)` of :math:`c_1`, kept for the next step's :math:`T_{prev}`
+
+The phase error is formed for every 4D subset with its own pair, and
+:math:`T_{prev} - T_0(c)` for every 2D subset :math:`c`, while the ACS runs.
+The decision then only selects them.
 
 :math:`E_\tau` is the Mueller-Muller detector
 :math:`\operatorname{Re}(d'^{*} z_0 - d_0^{*} z')/8\Delta`. It is negative when

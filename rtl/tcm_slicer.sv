@@ -170,9 +170,10 @@ module tcm_slicer
     end
 
   // first symbol held for its partner
+  // The phase and timing terms of the first symbol leave from here. The ACS
+  // uses them only in the cycle of its metrics, before the next pair's first
+  // symbol replaces them.
   logic [10:0]        hold_distance [4];
-  logic signed [19:0] hold_phase [4];
-  logic signed [19:0] hold_timing [4];
   logic signed [15:0] hold_error_i [2];
   logic signed [15:0] hold_error_q [2];
   logic               hold_clock;
@@ -191,8 +192,8 @@ module tcm_slicer
       hold_coarse_q <= '0;
       for (int c = 0; c < 4; c++) begin
         hold_distance[c] <= '0;
-        hold_phase[c] <= '0;
-        hold_timing[c] <= '0;
+        phase_term0[c] <= '0;
+        timing_term0[c] <= '0;
       end
       for (int p = 0; p < 2; p++) begin
         hold_error_i[p] <= '0;
@@ -203,8 +204,8 @@ module tcm_slicer
       hold_coarse_q <= b_coarse_q;
       for (int c = 0; c < 4; c++) begin
         hold_distance[c] <= b_distance[c];
-        hold_phase[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
-        hold_timing[c] <= b_timing_a[c % 2] + b_timing_b[c / 2];
+        phase_term0[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
+        timing_term0[c] <= b_timing_a[c % 2] + b_timing_b[c / 2];
       end
       for (int p = 0; p < 2; p++) begin
         hold_error_i[p] <= b_error_i[p];
@@ -269,11 +270,8 @@ module tcm_slicer
       symbol1_q <= '0;
       for (int y = 0; y < 8; y++)
         branch_metric[y] <= '0;
-      for (int c = 0; c < 4; c++) begin
-        phase_term0[c] <= '0;
+      for (int c = 0; c < 4; c++)
         phase_term1[c] <= '0;
-        timing_term0[c] <= '0;
-      end
       for (int p = 0; p < 2; p++) begin
         error0_i[p] <= '0;
         error0_q[p] <= '0;
@@ -287,11 +285,8 @@ module tcm_slicer
         pair_select[y] <= pair_metric[y][1] < pair_metric[y][0];
         branch_metric[y] <= (pair_metric[y][1] < pair_metric[y][0]) ? pair_metric[y][1] : pair_metric[y][0];
       end
-      for (int c = 0; c < 4; c++) begin
-        phase_term0[c] <= hold_phase[c];
+      for (int c = 0; c < 4; c++)
         phase_term1[c] <= b_phase_a[c % 2] - b_phase_b[c / 2];
-        timing_term0[c] <= hold_timing[c];
-      end
       timing_term_previous <= previous_sum + previous_carry;
       for (int p = 0; p < 2; p++) begin
         error0_i[p] <= hold_error_i[p];
