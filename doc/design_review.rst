@@ -33,7 +33,7 @@ worked through as well and held.
      - Each accepted write is a strobe one ``clk_axi`` cycle long, and the
        core acts on its rising edge only. A reset can only end a strobe, so
        ``rst_axi_n`` alone issues no command.
-     - ``test=commands`` (planned): slip, clear and restart in traffic, then
+     - ``test=commands``: slip, clear and restart in traffic, then
        ``rst_axi_n`` alone and ``rst_core_n`` alone, with every byte at
        ``rs_`` and the counters checked
    * - 2
@@ -47,7 +47,7 @@ worked through as well and held.
        the core clears come from a copy four core cycles later, so an
        accepted write lands first. On release the clears end before the
        readies rise. Every ``s_axi_`` output is a ``clk_axi`` register.
-     - ``test=core_reset`` (planned): reset on an AXI-aligned core edge and
+     - ``test=core_reset``: reset on an AXI-aligned core edge and
        on one between, with AW, W and AR valid held high, and a write in the
        first cycle after release read back
    * - 3
@@ -60,9 +60,10 @@ worked through as well and held.
        north-east, the deinterleaver pair in the south-east, channels about
        100 um wide, and the core height set by the groups where 3:2 gives
        less.
-     - global route of the first floorplan with the interface registers
-       placed, no overflow in the channels (planned). Floorplan check for
-       macro orientation and keep-outs (planned).
+     - global route of the placed full design with the interface registers
+       placed: no overflow in the channels or at their mouths (run records,
+       placement runs 2 to 4). ``flow/check_floorplan.py`` holds macro
+       orientation, keep-outs and channel widths in CI.
    * - 4
      - At 60 ps and 0.7 ns, the SRAM input hold paths (about 400 pins with
        two delay cells each), more than 600 scan links across clock leaves
@@ -73,9 +74,9 @@ worked through as well and held.
        order by clock leaf after the tree is built, and revision A repaired
        with hold and slew margins. Endpoints under 20 ps of hold slack and
        nets above 0.7 ns are counted together at each run.
-     - both counts at both corners in each revision A run, and the ECO script
-       tried on the first routed database, reporting cells added or resized,
-       largest move and hold-buffer area (planned)
+     - planned with the first routed database: both counts at both corners
+       in each revision A run, and the ECO script tried on that database,
+       reporting cells added or resized, largest move and hold-buffer area
    * - 5
      - Without a full-adder cell, the derotator's four 16 x 12 products alone
        need about 2,700 cells against 2,000 planned, the LMS rotator's 2,400
@@ -85,8 +86,10 @@ worked through as well and held.
        32,400 at 4). One slicer pipeline and one LMS rotator serve both
        symbols of a pair. ``INTERP_TAPS`` and the outline follow the first
        synthesis.
-     - first synthesis, cells per module at 4, 6 and 8 taps in the run
-       records (planned), and sign-off's size check
+     - first synthesis, cells per module at 4, 6 and 8 taps
+       (``runs/synthesis_sizes.rst``). The units came out well above even the
+       redone estimates (55,325 cells at 4 taps). Sign-off's size check runs
+       with the first whole sign-off run.
    * - 6
      - 56% of cells over the core less the macros reads about 65% in
        OpenROAD and sign-off, which count the macros.
@@ -96,8 +99,8 @@ worked through as well and held.
        macros would leave a standard-cell density near 47%. The specification
        now states the formula.
      - floorplan check computes the standard-cell utilization of the placed
-       database, with sign-off's ``utilisation_pct`` recorded beside it
-       (planned)
+       database in CI. Sign-off's ``utilisation_pct`` is recorded beside it
+       from the first whole sign-off run.
    * - 7
      - Symbols enter on even cycles only. A phasor updated at cycle 15 acts
        first on the symbol of cycle 16, which is the limit, and any added
@@ -105,7 +108,7 @@ worked through as well and held.
      - minor
      - The NCO phase add is merged into the loop filter cycle, so the phasor
        lands at cycle 14 of at most 16.
-     - ``test=latency`` (planned): a phase step on the first symbol of a pair,
+     - ``test=latency``: a phase step on the first symbol of a pair,
        measured at ``eq_err_`` against the frozen figure
    * - 8
      - On the chip ``clk_axi`` comes from a divider, 0.11 to 0.41 ns behind
@@ -115,8 +118,9 @@ worked through as well and held.
      - The chip must deliver ``clk_axi`` within 100 ps of ``clk_core`` at the
        ports, stated in the integration notes. The constraints apply the
        window as a source latency on ``clk_axi``.
-     - sign-off timing in both modes at both corners with the window in the
-       SDC (planned)
+     - the window is in the SDC and ``signoff run --early`` accepts it in
+       both modes. Sign-off timing at both corners comes with the first routed
+       database.
    * - 9
      - A constellation size written in traffic reaches the slicer and the
        re-slicer on the same edge, with about 96 steps between them, so those
@@ -124,7 +128,7 @@ worked through as well and held.
      - minor
      - Size, gain and NCO settings take effect only through the restart
        command, which flushes the loops, the decoder and the deinterleaver.
-     - ``test=sizes`` (planned): a size change through restart in traffic,
+     - ``test=sizes``: a size change through restart in traffic,
        with every byte checked after realignment
    * - 10
      - The port table gave ``rst_axi_n`` the AXI budget of 7.4 ns and the text
@@ -132,4 +136,4 @@ worked through as well and held.
      - minor
      - ``rst_axi_n`` takes the AXI budget, and the locked limits name it with
        ``s_axi_*``.
-     - ``signoff run --early``, sdc check (planned)
+     - ``signoff run --early``, sdc check, in CI

@@ -20,9 +20,15 @@ module farrow_interp
 );
 
   localparam int Taps = INTERP_TAPS;
-  localparam int Half = INTERP_TAPS / 2;
   localparam int History = INTERP_TAPS + 4;
   localparam int FirstStart = INTERP_TAPS / 2 + 7;
+  localparam int Width = 29;
+  localparam int Digits = 16;
+  localparam int ProductWidth = 32;
+  localparam int MaxRows = 8 * INTERP_TAPS;
+  localparam logic [ProductWidth-1:0] RoundingRow = 32'd2 << 12;
+
+  typedef logic [1:0][ProductWidth-1:0] carry_save_t;
 
   // sample history, q one cycle behind i so that both lanes share the filters
   logic signed [11:0] history_i [History];
@@ -91,46 +97,76 @@ module farrow_interp
     .gated_clk(pipeline_clock)
   );
 
-  // branch filters, split in two halves
-  logic                      half_valid;
-  logic                      half_lane;
-  logic [11:0]               half_mu;
-  logic signed [27:0]        half_low [4];
-  logic signed [27:0]        half_high [4];
-  logic signed [27:0]        next_low [4];
-  logic signed [27:0]        next_high [4];
+  // branch filters in carry-save form
+  // Each coefficient is split into its canonical signed digits, so a product is
+  // a few shifted copies of the sample. A sample enters with its sign bit
+  // inverted as a 12-bit unsigned field, and the bias of all fields of a branch
+  // is one constant row. The carry-propagate add is left to the next stage.
+  logic                      partial_valid;
+  logic                      partial_lane;
+  logic [11:0]               partial_mu;
+  logic [Width-1:0]          partial_sum [4];
+  logic [Width-1:0]          partial_carry [4];
+  logic [Width-1:0]          next_sum [4];
+  logic [Width-1:0]          next_carry [4];
+  logic [11:0]               offset_tap [Taps];
+  logic [11:0]               inverted_tap [Taps];
 
   always_comb
-    for (int m = 0; m < 4; m++) begin
-      next_low[m] = '0;
-      next_high[m] = '0;
-      for (int j = 0; j < Half; j++) begin
-        next_low[m] = next_low[m] + select_tap[j] * 28'sd1 * farrow_coefficient(Taps, m, j);
-        next_high[m] = next_high[m] + select_tap[j + Half] * 28'sd1 * farrow_coefficient(Taps, m, j + Half);
+    for (int j = 0; j < Taps; j++) begin
+      offset_tap[j] = select_tap[j] ^ 12'h800;
+      inverted_tap[j] = ~offset_tap[j];
+    end
+
+  for (genvar m = 0; m < 4; m++) begin : filter
+    localparam int Terms = term_count(Taps, m);
+    logic [ProductWidth-1:0] rows [MaxRows];
+    carry_save_t             words;
+
+    for (genvar r = 0; r < MaxRows; r++) begin : term
+      localparam int Tap = term_tap(Taps, m, r);
+      localparam int Shift = term_shift(Taps, m, r);
+      localparam bit Negative = term_negative(Taps, m, r);
+      if (r < Terms) begin : sample
+        assign rows[r] = ProductWidth'(Negative ? inverted_tap[Tap] : offset_tap[Tap]) << Shift;
+      end else if (r == Terms) begin : bias
+        assign rows[r] = ProductWidth'(term_bias(Taps, m));
+      end else begin : unused
+        assign rows[r] = '0;
       end
     end
 
-  // horner evaluation
+    assign words = compress(rows, Terms + 1);
+    assign next_sum[m] = words[0][Width-1:0];
+    assign next_carry[m] = words[1][Width-1:0];
+  end
+
+  // horner evaluation in carry-save form
+  // Each step leaves its product as a sum and a carry word, and the next step
+  // multiplies both words, so the only carry-propagate add of the chain comes
+  // after the last step.
   logic                      branch_valid;
   logic                      branch_lane;
   logic [11:0]               branch_mu;
   logic signed [19:0]        branch [4];
-  logic signed [28:0]        branch_sum [4];
+  logic [Width-1:0]          branch_sum [4];
   logic                      horner1_valid;
   logic                      horner1_lane;
   logic [11:0]               horner1_mu;
-  logic signed [19:0]        horner1 [3];
+  carry_save_t               horner1;
+  logic signed [19:0]        horner1_branch [2];
   logic                      horner2_valid;
   logic                      horner2_lane;
   logic [11:0]               horner2_mu;
-  logic signed [19:0]        horner2 [2];
+  carry_save_t               horner2;
+  logic signed [19:0]        horner2_branch;
   logic                      horner3_valid;
   logic                      horner3_lane;
-  logic signed [19:0]        horner3;
+  carry_save_t               horner3;
 
   always_comb
     for (int m = 0; m < 4; m++)
-      branch_sum[m] = half_low[m] + half_high[m];
+      branch_sum[m] = partial_sum[m] + partial_carry[m];
 
   always_ff @(posedge pipeline_clock or negedge rst_n)
     if (!rst_n) begin
@@ -138,9 +174,9 @@ module farrow_interp
       select_lane <= 1'b0;
       select_window <= '0;
       select_mu <= '0;
-      half_valid <= 1'b0;
-      half_lane <= 1'b0;
-      half_mu <= '0;
+      partial_valid <= 1'b0;
+      partial_lane <= 1'b0;
+      partial_mu <= '0;
       branch_valid <= 1'b0;
       branch_lane <= 1'b0;
       branch_mu <= '0;
@@ -152,21 +188,22 @@ module farrow_interp
       horner2_mu <= '0;
       horner3_valid <= 1'b0;
       horner3_lane <= 1'b0;
+      horner1 <= '0;
+      horner2 <= '0;
+      horner2_branch <= '0;
       horner3 <= '0;
       for (int j = 0; j < Taps; j++)
         select_tap[j] <= '0;
       for (int m = 0; m < 4; m++) begin
-        half_low[m] <= '0;
-        half_high[m] <= '0;
+        partial_sum[m] <= '0;
+        partial_carry[m] <= '0;
         branch[m] <= '0;
       end
-      for (int m = 0; m < 3; m++)
-        horner1[m] <= '0;
       for (int m = 0; m < 2; m++)
-        horner2[m] <= '0;
+        horner1_branch[m] <= '0;
     end else if (flush) begin
       select_valid <= 1'b0;
-      half_valid <= 1'b0;
+      partial_valid <= 1'b0;
       branch_valid <= 1'b0;
       horner1_valid <= 1'b0;
       horner2_valid <= 1'b0;
@@ -179,36 +216,36 @@ module farrow_interp
       for (int j = 0; j < Taps; j++)
         select_tap[j] <= next_tap[j];
 
-      half_valid <= select_valid;
-      half_lane <= select_lane;
-      half_mu <= select_mu;
+      partial_valid <= select_valid;
+      partial_lane <= select_lane;
+      partial_mu <= select_mu;
       for (int m = 0; m < 4; m++) begin
-        half_low[m] <= next_low[m];
-        half_high[m] <= next_high[m];
+        partial_sum[m] <= next_sum[m];
+        partial_carry[m] <= next_carry[m];
       end
 
-      branch_valid <= half_valid;
-      branch_lane <= half_lane;
-      branch_mu <= half_mu;
+      branch_valid <= partial_valid;
+      branch_lane <= partial_lane;
+      branch_mu <= partial_mu;
       for (int m = 0; m < 4; m++)
         branch[m] <= branch_sum[m][28:9];
 
       horner1_valid <= branch_valid;
       horner1_lane <= branch_lane;
       horner1_mu <= branch_mu;
-      horner1[0] <= horner_step(branch[3], branch_mu, branch[2]);
-      horner1[1] <= branch[1];
-      horner1[2] <= branch[0];
+      horner1 <= horner_first(branch[3], branch_mu, branch[2]);
+      horner1_branch[0] <= branch[1];
+      horner1_branch[1] <= branch[0];
 
       horner2_valid <= horner1_valid;
       horner2_lane <= horner1_lane;
       horner2_mu <= horner1_mu;
-      horner2[0] <= horner_step(horner1[0], horner1_mu, horner1[1]);
-      horner2[1] <= horner1[2];
+      horner2 <= horner_next(horner1, horner1_mu, horner1_branch[0], '0);
+      horner2_branch <= horner1_branch[1];
 
       horner3_valid <= horner2_valid;
       horner3_lane <= horner2_lane;
-      horner3 <= horner_step(horner2[0], horner2_mu, horner2[1]);
+      horner3 <= horner_next(horner2, horner2_mu, horner2_branch, RoundingRow);
     end
 
   // output, i held one cycle for its q
@@ -256,27 +293,169 @@ module farrow_interp
     else
       eq_smp_valid <= horner3_valid & horner3_lane;
 
-  function automatic logic signed [19:0] horner_step(input logic signed [19:0] value, input logic [11:0] delay,
-                                                     input logic signed [19:0] addend);
-    logic signed [12:0] factor;
-    logic signed [32:0] product;
-    // the zero-extended delay is held in its own variable, because Verilator 5.046 turns an inline
-    // $signed({1'b0, delay}) operand into a negative factor for delays of 2048 and above
-    factor = {1'b0, delay};
-    product = value * factor;
-    return 20'(product >>> 12) + addend;
+  // The first step takes the branch value whole. Its sign bit is inverted,
+  // which adds 2^19, and the product is corrected by a row of -mu * 2^19. The
+  // addend enters 12 bits up, which equals adding it after the shift.
+  function automatic carry_save_t horner_first(input logic signed [19:0] value, input logic [11:0] delay,
+                                               input logic signed [19:0] addend);
+    logic [ProductWidth-1:0] rows [MaxRows];
+    logic [19:0]             offset_value;
+    offset_value = value ^ 20'h80000;
+    for (int r = 0; r < MaxRows; r++)
+      rows[r] = '0;
+    for (int i = 0; i < 12; i++)
+      rows[i] = delay[i] ? ProductWidth'(offset_value) << i : '0;
+    rows[12] = {addend, 12'd0};
+    rows[13] = {1'b1, ~delay, 19'd0};
+    rows[14] = ProductWidth'(1) << 19;
+    return compress(rows, 15);
   endfunction
 
-  // four fractional bits to two, rounded half up, saturated
-  function automatic logic signed [13:0] output_scale(input logic signed [19:0] value);
-    logic signed [18:0] rounded;
-    rounded = 19'((value + 20'sd2) >>> 2);
-    if (rounded > 19'sd8191)
+  // A later step takes the value in carry-save form: the two words above bit
+  // 12, plus the carry out of the bits below, less 2^20 for the wrap of that
+  // sum and again for its sign. Both corrections come from a short carry chain
+  // beside the adder tree and enter it as rows of -mu * 2^20.
+  function automatic carry_save_t horner_next(input carry_save_t value, input logic [11:0] delay,
+                                              input logic signed [19:0] addend, input logic [ProductWidth-1:0] constant);
+    logic [ProductWidth-1:0] rows [MaxRows];
+    logic [12:0]             low;
+    logic [20:0]             high;
+    for (int r = 0; r < MaxRows; r++)
+      rows[r] = '0;
+    low = 13'(value[0][11:0]) + 13'(value[1][11:0]);
+    high = 21'(value[0][31:12]) + 21'(value[1][31:12]) + 21'(low[12]);
+    for (int i = 0; i < 12; i++) begin
+      rows[i] = delay[i] ? ProductWidth'(value[0][31:12]) << i : '0;
+      rows[12+i] = delay[i] ? ProductWidth'(value[1][31:12]) << i : '0;
+    end
+    rows[24] = low[12] ? ProductWidth'(delay) : '0;
+    rows[25] = {addend, 12'd0};
+    rows[26] = constant + (ProductWidth'(1) << 21);
+    rows[27] = {~(high[19] ? delay : 12'd0), 20'd0};
+    rows[28] = {~(high[20] ? delay : 12'd0), 20'd0};
+    return compress(rows, 29);
+  endfunction
+
+  // rows reduced in place by levels of 3:2 adders to a sum and a carry word
+  function automatic carry_save_t compress(input logic [ProductWidth-1:0] rows [MaxRows], input int count);
+    logic [ProductWidth-1:0] tree [MaxRows];
+    logic [ProductWidth-1:0] a;
+    logic [ProductWidth-1:0] b;
+    logic [ProductWidth-1:0] c;
+    tree = rows;
+    for (int l = 0; l < level_count(count); l++) begin
+      for (int g = 0; g < level_size(count, l) / 3; g++) begin
+        a = tree[3*g];
+        b = tree[3*g+1];
+        c = tree[3*g+2];
+        tree[2*g] = a ^ b ^ c;
+        tree[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int r = 3 * (level_size(count, l) / 3); r < level_size(count, l); r++)
+        tree[r-level_size(count, l)/3] = tree[r];
+    end
+    return {tree[1], tree[0]};
+  endfunction
+
+  // the one carry-propagate add of the chain, then four fractional bits to
+  // two, saturated (the last step has already added the rounding half)
+  function automatic logic signed [13:0] output_scale(input carry_save_t value);
+    logic [ProductWidth-1:0] total;
+    logic signed [17:0]      rounded;
+    total = value[0] + value[1];
+    rounded = total[31:14];
+    if (rounded > 18'sd8191)
       return 14'sd8191;
-    else if (rounded < -19'sd8191)
+    else if (rounded < -18'sd8191)
       return -14'sd8191;
     else
       return rounded[13:0];
+  endfunction
+
+  // signed digit of a coefficient at one bit position (non-adjacent form)
+  function automatic int signed_digit(input int value, input int position);
+    int rest;
+    int digit;
+    rest = value;
+    digit = 0;
+    for (int b = 0; b <= position; b++) begin
+      digit = (rest & 1) != 0 ? 2 - (rest & 3) : 0;
+      rest = (rest - digit) >>> 1;
+    end
+    return digit;
+  endfunction
+
+  function automatic int term_count(input int taps, input int order);
+    int count;
+    count = 0;
+    for (int j = 0; j < taps; j++)
+      for (int b = 0; b < Digits; b++)
+        if (signed_digit(farrow_coefficient(taps, order, j), b) != 0)
+          count++;
+    return count;
+  endfunction
+
+  // tap, shift and sign of the nth nonzero digit of a branch filter
+  function automatic int term_field(input int taps, input int order, input int term, input int field);
+    int count;
+    int digit;
+    count = 0;
+    for (int j = 0; j < taps; j++)
+      for (int b = 0; b < Digits; b++) begin
+        digit = signed_digit(farrow_coefficient(taps, order, j), b);
+        if (digit != 0) begin
+          if (count == term)
+            return field == 0 ? j : field == 1 ? b : int'(digit < 0);
+          count++;
+        end
+      end
+    return 0;
+  endfunction
+
+  function automatic int term_tap(input int taps, input int order, input int term);
+    return term_field(taps, order, term, 0);
+  endfunction
+
+  function automatic int term_shift(input int taps, input int order, input int term);
+    return term_field(taps, order, term, 1);
+  endfunction
+
+  function automatic bit term_negative(input int taps, input int order, input int term);
+    return term_field(taps, order, term, 2) != 0;
+  endfunction
+
+  // a sample x enters as x + 2048, so a term +x << b carries a bias of
+  // -2048 << b and a term -x << b, taken as 4095 - (x + 2048), one of -2047 << b
+  function automatic logic [Width-1:0] term_bias(input int taps, input int order);
+    logic [Width-1:0] bias;
+    int digit;
+    bias = '0;
+    for (int j = 0; j < taps; j++)
+      for (int b = 0; b < Digits; b++) begin
+        digit = signed_digit(farrow_coefficient(taps, order, j), b);
+        if (digit > 0)
+          bias = bias - (Width'(2048) << b);
+        else if (digit < 0)
+          bias = bias - (Width'(2047) << b);
+      end
+    return bias;
+  endfunction
+
+  // rows left after each level of 3:2 adders
+  function automatic int level_size(input int rows, input int level);
+    int size;
+    size = rows;
+    for (int l = 0; l < level; l++)
+      size = 2 * (size / 3) + size % 3;
+    return size;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int count;
+    count = 0;
+    while (level_size(rows, count) > 2)
+      count++;
+    return count;
   endfunction
 
 endmodule

@@ -1,4 +1,6 @@
-module timing_loop (
+module timing_loop
+  import ctr_address_map::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -20,30 +22,68 @@ module timing_loop (
   localparam logic [2:0] StartWindow = 3'd2;
 
   logic [2:0]         qam_k;
-  logic [4:0]         shift_p;
-  logic [4:0]         shift_i;
-  logic signed [24:0] normalized;
-  logic signed [25:0] proportional_half;
-  logic signed [25:0] integral_half;
-  logic signed [24:0] proportional;
-  logic signed [24:0] integral;
-  logic signed [25:0] integrator_sum;
+  logic [4:0]         proportional_shift;
+  logic [4:0]         integral_shift;
+  logic signed [25:0] extended;
+  logic signed [25:0] proportional_shifted;
+  logic signed [25:0] integral_shifted;
+  logic signed [24:0] proportional_floor;
+  logic signed [24:0] integral_floor;
+  logic               integral_high;
+  logic               integral_low;
+  logic signed [19:0] integrator_carry;
+  logic signed [18:0] integrator_sum;
+  logic signed [15:0] integrator;
+  logic signed [16:0] proportional;
   logic signed [16:0] timing_step;
   logic               loop_valid;
   logic               loop_clock;
   logic               position_clock;
 
+  // The gain shifts are summed from a local copy of the settings, which are
+  // stable from the edge before the flush and are not read at the flush edge.
   assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
 
-  // error scaled to 2^-16 sample, then the gain shifts
-  assign normalized = 25'(timing_error) <<< 4;
-  assign shift_p = {2'b00, qam_k} - 5'd1 + {1'b0, cfg_timing_kp};
-  assign shift_i = {2'b00, qam_k} - 5'd1 + {1'b0, cfg_timing_ki};
-  assign proportional_half = $signed({normalized, 1'b0}) >>> shift_p;
-  assign integral_half = $signed({normalized, 1'b0}) >>> shift_i;
-  assign proportional = 25'((proportional_half + 26'sd1) >>> 1);
-  assign integral = 25'((integral_half + 26'sd1) >>> 1);
-  assign integrator_sum = 26'(timing_freq) + 26'(integral);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      proportional_shift <= 5'(TIMING_KP_RESET) + 5'(QAM_K_RESET) - 5'd1;
+      integral_shift <= 5'(TIMING_KI_RESET) + 5'(QAM_K_RESET) - 5'd1;
+    end else begin
+      proportional_shift <= 5'(cfg_timing_kp) + 5'(qam_k) - 5'd1;
+      integral_shift <= 5'(cfg_timing_ki) + 5'(qam_k) - 5'd1;
+    end
+
+  // error scaled to 2^-16 sample, then the gain shifts, rounding half up
+  // The error sits one bit up, so the bit below the cut comes out in bit 0.
+  assign extended = {timing_error, 5'd0};
+  assign proportional_shifted = extended >>> proportional_shift;
+  assign integral_shifted = extended >>> integral_shift;
+  assign proportional_floor = proportional_shifted[25:1];
+  assign integral_floor = integral_shifted[25:1];
+
+  // The rounding bit enters as the carry into a two-operand add. A step beyond
+  // 18 bits saturates the integrator whatever its value, so the add is 19 bits
+  // wide and the upper bits of the step are tested beside it.
+  assign integral_high = !integral_floor[24] && integral_floor[23:17] != '0;
+  assign integral_low = integral_floor[24] && integral_floor[23:17] != '1;
+  assign integrator_carry = {19'(timing_freq), 1'b1} + {integral_floor[18:0], integral_shifted[0]};
+  assign integrator_sum = integrator_carry[19:1];
+
+  always_comb
+    if (integral_high || (!integral_low && integrator_sum > 19'sd32767))
+      integrator = 16'sd32767;
+    else if (integral_low || integrator_sum < -19'sd32767)
+      integrator = -16'sd32767;
+    else
+      integrator = integrator_sum[15:0];
+
+  always_comb
+    if (proportional_floor >= 25'sd65535)
+      proportional = 17'sd65535;
+    else if (proportional_floor <= -25'sd65536)
+      proportional = -17'sd65535;
+    else
+      proportional = proportional_floor[16:0] + 17'(proportional_shifted[0]);
 
   clock_gate loop_gate (
     .clk(clk),
@@ -60,20 +100,44 @@ module timing_loop (
       timing_freq <= '0;
       timing_step <= '0;
     end else begin
-      timing_freq <= 16'(saturate(integrator_sum, 32767));
-      timing_step <= 17'(saturate(26'(proportional), 65535));
+      timing_freq <= integrator;
+      timing_step <= proportional;
     end
 
   // fractional delay and window offset
+  // The three outcomes of the saturated step are added to mu side by side,
+  // each with its window move, and the saturation test only selects among them.
+  logic signed [17:0] doubled_freq;
   logic signed [17:0] advance;
-  logic signed [17:0] limited_advance;
+  logic signed [18:0] position_free;
+  logic signed [18:0] position_high;
+  logic signed [18:0] position_low;
   logic signed [18:0] position;
-  logic signed [3:0]  moved_window;
+  logic [4:0]         move_free;
+  logic [4:0]         move_high;
+  logic [4:0]         move_low;
+  logic [4:0]         move;
 
-  assign advance = {timing_freq[15], timing_freq, 1'b0} + 18'(timing_step);
-  assign limited_advance = 18'(saturate(26'(advance), 65535));
-  assign position = $signed({3'b000, mu}) + 19'(limited_advance);
-  assign moved_window = $signed({1'b0, window}) - $signed({position[18], position[18:16]});
+  assign doubled_freq = {timing_freq[15], timing_freq, 1'b0};
+  assign advance = doubled_freq + 18'(timing_step);
+  assign position_free = 19'(mu) + 19'(doubled_freq) + 19'(timing_step);
+  assign position_high = 19'(mu) + 19'sd65535;
+  assign position_low = 19'(mu) - 19'sd65535;
+  assign move_free = window_move(window, position_free[18:16]);
+  assign move_high = window_move(window, position_high[18:16]);
+  assign move_low = window_move(window, position_low[18:16]);
+
+  always_comb
+    if (advance > 18'sd65535) begin
+      position = position_high;
+      move = move_high;
+    end else if (advance < -18'sd65535) begin
+      position = position_low;
+      move = move_low;
+    end else begin
+      position = position_free;
+      move = move_free;
+    end
 
   clock_gate position_gate (
     .clk(clk),
@@ -91,12 +155,7 @@ module timing_loop (
       window <= StartWindow;
     end else begin
       mu <= position[15:0];
-      if (moved_window < 0)
-        window <= 3'd1;
-      else if (moved_window > 4'sd4)
-        window <= 3'd3;
-      else
-        window <= moved_window[2:0];
+      window <= move[2:0];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -110,17 +169,21 @@ module timing_loop (
       history_high <= 1'b0;
     end else begin
       loop_valid <= decision_valid;
-      history_low <= loop_valid & (moved_window > 4'sd4);
-      history_high <= loop_valid & (moved_window < 0);
+      history_low <= loop_valid & move[4];
+      history_high <= loop_valid & move[3];
     end
 
-  function automatic logic signed [25:0] saturate(input logic signed [25:0] value, input int limit);
-    if (value > 26'(limit))
-      return 26'(limit);
-    else if (value < -26'(limit))
-      return -26'(limit);
+  // window after a move by the whole samples of the position, recentred when
+  // it runs off either end, with the low and high flags
+  function automatic logic [4:0] window_move(input logic [2:0] current, input logic [2:0] whole);
+    logic signed [3:0] moved;
+    moved = $signed({1'b0, current}) - $signed({whole[2], whole});
+    if (moved < 0)
+      return {2'b01, 3'd1};
+    else if (moved > 4'sd4)
+      return {2'b10, 3'd3};
     else
-      return value;
+      return {2'b00, moved[2:0]};
   endfunction
 
 endmodule
