@@ -1,0 +1,6 @@
+run,record,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,note
+placement 1,placement_rebuffer_chains.rst,detail_place,-3.750,-1000.0,,,,,"first full RTL; rebuffer chains on side paths"
+placement 2,placement_rebuffer_chains.rst,detail_place,-3.159,-499.8,,0,,843482,"chains removed after setup repair, RTL a few edits later; global route trial read -4.149 ns"
+placement 3,,detail_place,-1.343,-58.9,,0,,760680,"later RTL; global route trial read -2.877 ns"
+placement 4,,detail_place,-0.736,-14.4,,0,,731227,"later RTL; global route trial read -1.758 ns"
+placement 5,placement_timing.rst,detail_place,-0.351,-1.5,,0,,815598,"later RTL; global route trial read -0.884 ns"
