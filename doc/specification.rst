@@ -822,3 +822,29 @@ that comes nearest 32,000 cells. On these estimates that value is 4.
 
 The interpolator accounts for about 1,100 cells a tap, so the accepted range of
 4 to 8 taps spans about 32,400 to 36,800 cells.
+
+The first synthesis came out far above these estimates: 55,325 cells without
+buffers at 4 taps, 59,302 at 6 and 62,257 at 8 (hierarchical synthesis,
+``runs/synthesis_sizes.rst``). Every unit with arithmetic exceeds its estimate,
+the interpolator by about 1,800 cells a tap. ``INTERP_TAPS`` is set to 4, the
+value nearest 32,000 cells, and the outline follows the synthesized area.
+
+Interpolator accuracy and acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 4 taps the interpolator's own error is large at the larger sizes. At
+:math:`\mu = 0.5` and without noise the reference model gives an rms error of
+1.07 :math:`\Delta` at 4096-QAM (0.28 with 6 taps, 0.09 with 8), and it falls
+towards zero as :math:`\mu` approaches a whole sample. 4096-QAM therefore
+decodes only while the sampling phase lies near a sample or the equalizer
+removes the residual error. The testbench's 4096-QAM workload runs with a timing
+offset of 3/256 sample.
+
+Both loops are decision directed, so their pull-in range shrinks with the
+constellation. In the reference model's datapath, run closed-loop on the
+generated cases, they lock from about 0.003 turn and 0.02 sample at
+4096-QAM and from about 0.005 turn and 0.03 sample at 1024-QAM, and the first
+frame after a restart is not decoded cleanly from 64-QAM up. Apart from a
+carrier frequency loaded from CARRIER_FREQ_INIT the block has no acquisition
+aid, and a restart flushes both loops, so larger phase or timing offsets are
+not acquired at the largest sizes.

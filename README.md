@@ -13,15 +13,69 @@ over AXI4-Lite. The block is one flat level, `sulawesi_ctr`, in IHP SG13G2 at
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the detailed placement of run PLACEMENT_RUN (commit COMMIT).
+The picture is the detailed placement of run placement 5 (commit 13cce5a):
+memories dark grey, flip-flops coloured by unit (interpolator orange, derotator
+light blue, NCO blue, slicer green, ACS pink, LMS rotator red, traceback and
+re-slice purple, deinterleaver olive, registers grey), other logic light grey.
 
 ## Targets and results
 
-TABLE
+Figures come from the runs named in the last column, on commit 13cce5a
+unless stated. The testbench runs are those of `design.json`; `placement 5` is
+in `runs/runs.csv` and `runs/placement_timing.rst`.
+
+| target | requirement | measured | run |
+| --- | --- | --- | --- |
+| `clk_core` setup, slow corner, OCV | 7.353 ns (136 MHz), WNS within 5% at placement | WNS -0.351 ns, TNS -1.52 ns, ideal clocks, placement parasitics | placement 5 |
+| hold, 40 ps, both corners | no violation | not run: no clock tree yet | none |
+| max transition | 1.0 ns | not judged yet | none |
+| throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | `test=workload` |
+| carrier loop latency | at most 16 cycles | 14 | `test=latency` |
+| timing loop latency | at most 15 cycles | 12 (the updated fractional delay is first used by the `eq_smp_` sample of cycle 21) | `test=latency` |
+| LMS error latency | fixed, stated | 13 cycles for both symbols | `test=latency` |
+| size | about 32,000 cells, `INTERP_TAPS` 4 to 8 | 56,841 cells without buffers at `INTERP_TAPS` = 4 (flat synthesis) | placement 5 |
+| standard-cell utilization | 56% | 56.0% | placement 5, floorplan check |
+| outline | about 3:2 | core 1,657.44 x 1,111.32 um, die 1,697.76 x 1,156.68 um | placement 5 |
+| global route | no overflow in the memory channels | no overflow anywhere | placement 5, global route trial |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
+| coverage, hold buffers, IR drop, DRC, LVS | see the requirements | not run yet | none |
 
 ## Status
 
-STATUS
+Closed:
+- The whole RTL at full size with all six SRAMs, the reference model and the
+  testbench. `signoff run signoff/sulawesi_ctr.toml --only lock,design,bench,mutants`
+  passes: every byte on `rs_` and every `eq_err_` value is checked in eight
+  runs, and the mutant bars are met.
+- Synthesis, floorplan, scan insertion (8 chains, 7 on `clk_core`, 1 on
+  `clk_axi`), power grid and placement, with placed setup timing within 5% of
+  the period at the slow corner. `signoff run --early` passes on the placed
+  database in both modes.
+
+Open (the design is not signed off; no whole `signoff run` has been made):
+- Clock tree, routing, GDS, hold, slew, power, IR drop, DRC and LVS have not
+  been run. The SRAMs' Liberty views in the flow platform give `A_DOUT` an
+  unmeetable capacitance limit, so the sign-off configuration names the kit's
+  own views.
+- The design is 56,841 cells against the requirement's 32,000. Every
+  arithmetic unit came out well above its estimate (`runs/synthesis_sizes.rst`).
+- At 4 taps the interpolator's error at a half-sample phase is about one
+  constellation step at 4096-QAM, and both decision-directed loops pull in
+  only from about 0.003 turn and 0.02 sample there (specification, section
+  Interpolator accuracy and acquisition). The workload run keeps the timing
+  offset at 3/256 sample.
+- The power grid has Metal5 straps only over the SRAMs, where they cross the
+  memories' supply pins. Straps over the rows stopped the grid generator
+  (`runs/power_grid_metal5.rst`).
+- The 100 ps `clk_axi` source-latency window adds 0.2 ns of hold pessimism to
+  every `clk_axi` path (`runs/clk_axi_window_hold.rst`).
+- Survivors of the last mutant draw (a lost reset on the AXI write strobe and
+  on a timing-loop valid flag, an ACS bit, the traceback job parity, and two
+  window-move conditions) have no test yet that catches them.
+- Coverage is not measured yet.
+
+The design is one flat level, so flat timing across a hierarchy does not
+apply to it.
 
 ## Using the repository
 
