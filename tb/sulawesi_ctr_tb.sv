@@ -410,6 +410,14 @@ module sulawesi_ctr_tb;
   // Mueller-Muller detector, whatever the data
   int timing_push;
   bit spin;
+  bit scatter;
+
+  // a coordinate within six steps of the outermost points at 4096-QAM, on either side
+  function automatic logic [15:0] edge_coordinate();
+    int value;
+    value = 16384 + int'(next_random() % 3072) - 1536;
+    return 16'(next_random() % 2 == 0 ? value : -value);
+  endfunction
 
   function automatic logic [31:0] push(logic [31:0] symbol, logic [31:0] previous);
     return {16'($signed(symbol[31:16]) + timing_push * ($signed(previous[31:16]) >>> 2)),
@@ -444,6 +452,7 @@ module sulawesi_ctr_tb;
         if (timing_push != 0 && symbol_count % 2 == 0 && symbol_count > 0 && symbol_count <= case_symbols)
           symbol = push(symbol, case_sym[symbol_count - 1]);
         if (spin) symbol = turn(symbol, symbol_count);
+        if (scatter) symbol = {edge_coordinate(), edge_coordinate()};
       end
       if (record_pass >= 0 && symbol_count < RECORD_DEPTH) begin
         symbol_edge[record_pass][symbol_count] = core_edge;
@@ -990,6 +999,18 @@ module sulawesi_ctr_tb;
     return ((a - b) % METRIC_MODULO + METRIC_MODULO) % METRIC_MODULO >= METRIC_MODULO / 2;
   endfunction
 
+  // ACS compares decided by a margin of 1 to 4, and timing steps saturated at one sample
+  int close_compares;
+  int saturated_up;
+  int saturated_up_at_one;
+  int saturated_down;
+
+  function automatic bit close_call(int a, int b);
+    int difference;
+    difference = ((a - b) % METRIC_MODULO + METRIC_MODULO) % METRIC_MODULO;
+    return difference != 0 && (difference <= 4 || difference >= METRIC_MODULO - 4);
+  endfunction
+
   function automatic int predecessor(int state, int decision);
     return 4 * (((state >> 1) & 1) ^ (decision >> 1)) + 2 * ((state & 1) ^ (decision & 1)) + (state >> 2);
   endfunction
@@ -1047,6 +1068,8 @@ module sulawesi_ctr_tb;
       winner_high = precedes(candidates[3], candidates[2]) ? 3 : 2;
       decisions[state] = precedes(candidates[winner_high], candidates[winner_low]) ? winner_high : winner_low;
       new_metric[state] = candidates[decisions[state]];
+      close_compares += close_call(candidates[1], candidates[0]) + close_call(candidates[3], candidates[2])
+                        + close_call(candidates[winner_high], candidates[winner_low]);
     end
     path_metric = new_metric;
     begin
@@ -1093,6 +1116,11 @@ module sulawesi_ctr_tb;
     proportional = saturate(round_shift(normalized, reference_k - 1 + timing_kp), 17);
     timing_integral = saturate(timing_integral + round_shift(normalized, reference_k - 1 + timing_ki), 16);
     position = mu + saturate(2 * timing_integral + proportional, 17);
+    if (2 * timing_integral + proportional > MU_ONE - 1) begin
+      saturated_up++;
+      if (window == 1) saturated_up_at_one++;
+    end
+    if (2 * timing_integral + proportional < 1 - MU_ONE) saturated_down++;
     mu = int'(position & (MU_ONE - 1));
     window = window - int'(position >>> 16);
     if (window == -1) window = 1;
@@ -1699,6 +1727,56 @@ module sulawesi_ctr_tb;
     read_check(STATUS_ADDR, 0, 32'h3, "STATUS after both bits were cleared");
     group_end($sformatf("%0d positions judged", positions_checked - checked));
 
+    // with both timing shifts 0, a push of eleven quarter symbols saturates the timing step at one sample
+    // and the window moves at every step, upward through 0 before it is recentred to 1, downward up to 4
+    // before it is recentred to 3. the carrier loop is slowed so that the decisions hold
+    group_begin("window at a timing step saturated each way");
+    checked = positions_checked;
+    saturated_up = 0;
+    saturated_up_at_one = 0;
+    saturated_down = 0;
+    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0f0f);
+    write_ok(TIMING_GAIN_ADDR, 32'h0000_0000);
+    timing_push = 11;
+    issue(RESTART);
+    wait_core(200);
+    timing_push = 0;
+    read_check(STATUS_ADDR, 32'h2, 32'h3, "STATUS after saturated steps upward");
+
+    // the upward run goes on until the flush, so its flags are cleared after the restart, well before
+    // the first step of the new stream
+    timing_push = -11;
+    issue(RESTART);
+    write_ok(STATUS_ADDR, 32'h3);
+    wait_core(200);
+    timing_push = 0;
+    read_check(STATUS_ADDR, 32'h1, 32'h3, "STATUS after saturated steps downward");
+    write_ok(STATUS_ADDR, 32'h3);
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    write_ok(TIMING_GAIN_ADDR, 32'h0000_0c00);
+    if (saturated_up_at_one == 0 || saturated_down == 0)
+      fail($sformatf("the pushes saturated %0d steps upward with the window at 1 and %0d downward", saturated_up_at_one,
+                     saturated_down));
+    group_end($sformatf("%0d steps saturated upward, %0d of them from window 1, %0d downward, %0d positions judged",
+                        saturated_up, saturated_up_at_one, saturated_down, positions_checked - checked));
+
+    // inside the constellation every branch metric of a step is the same modulo 16, and so is every ACS
+    // candidate. about the outermost points the distance level of one parity clamps and the other's does
+    // not, so candidates into a state can also come within 1 to 4 of each other
+    group_begin("eq_err_ about the outermost points");
+    checked = errors_compared;
+    close_compares = 0;
+    write_ok(CONFIG_ADDR, 32'h6);
+    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0f0f);
+    scatter = 1'b1;
+    issue(RESTART);
+    wait_core(2000);
+    scatter = 1'b0;
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    if (close_compares == 0) fail("no ACS compare was decided by a margin of 4 or less");
+    group_end($sformatf("%0d errors compared, %0d ACS compares decided by 1 to 4", errors_compared - checked, close_compares));
+
     // the error rotator's phasor queue must restart with the derotator's after a core reset in traffic,
     // which shows only when the phasor changes from step to step
     group_begin("core resets with the carrier phase turning");
@@ -2293,6 +2371,11 @@ module sulawesi_ctr_tb;
     perturbed_symbol = -1;
     timing_push = 0;
     spin = 1'b0;
+    scatter = 1'b0;
+    close_compares = 0;
+    saturated_up = 0;
+    saturated_up_at_one = 0;
+    saturated_down = 0;
     record_pass = -1;
     error_count = 0;
     sample_started = 1'b0;
