@@ -129,8 +129,10 @@ lie outside the block, and the block's part of the loop is at most 15
 cycles. The testbench models the equalizer as a 16-cycle return path. A longer
 return path adds delay to the timing loop and may need smaller timing loop
 gains (larger shifts in TIMING_GAIN). The latencies in the interface
-specification are the plan's figures until the testbench measures them at the
-ports, and they are frozen at RTL freeze. The equalizer must return symbols
+specification are measured at the ports by the testbench (run
+``test=latency``), and they are frozen at RTL freeze. The equalizer must also
+be flushed when the block is restarted or reset, because the block takes the
+first symbol it receives after that as symbol 0. The equalizer must return symbols
 at the constellation scale of the interface specification, because the slicer
 has no gain control.
 
@@ -192,8 +194,9 @@ chains. Their BIST pins are tied off inside the block.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each revision from its routed database
-into ``build/handoff/``.
+The views of each revision are built from its routed database into
+``build/handoff/`` by a ``make handoff`` target. The flow reaches detailed
+placement so far, so the target and the views below do not exist yet.
 
 .. list-table::
    :header-rows: 1

@@ -4,3 +4,5 @@ placement 2,placement_rebuffer_chains.rst,detail_place,-3.159,-499.8,,0,,843482,
 placement 3,,detail_place,-1.343,-58.9,,0,,760680,"later RTL; global route trial read -2.877 ns"
 placement 4,,detail_place,-0.736,-14.4,,0,,731227,"later RTL; global route trial read -1.758 ns"
 placement 5,placement_timing.rst,detail_place,-0.351,-1.5,,0,,815598,"later RTL; global route trial read -0.884 ns"
+placement 6,placement_counter_ripple.rst,detail_place,-0.939,-2.7,,,,,"trial of a carrier-loop and LMS change in a copy of the tree; FRAME_COUNT mapped as a ripple chain; change not kept"
+placement 7,placement_timing.rst,detail_place,-0.351,-1.5,,,,,"placement 5 repeated from a clean build folder on commit 8145064; same global placement database and the same timing"

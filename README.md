@@ -21,7 +21,8 @@ re-slice purple, deinterleaver olive, registers grey), other logic light grey.
 ## Targets and results
 
 Figures come from the runs named in the last column, on commit 13cce5a
-unless stated. The testbench runs are those of `design.json`; `placement 5` is
+unless stated; placement 5 was repeated on commit 8145064 with the same result
+(placement 7). The testbench runs are those of `design.json`; `placement 5` is
 in `runs/runs.csv` and `runs/placement_timing.rst`.
 
 | target | requirement | measured | run |
@@ -37,7 +38,7 @@ in `runs/runs.csv` and `runs/placement_timing.rst`.
 | standard-cell utilization | 56% | 56.0% | placement 5, floorplan check |
 | outline | about 3:2 | core 1,657.44 x 1,111.32 um, die 1,697.76 x 1,156.68 um | placement 5 |
 | global route | no overflow in the memory channels | no overflow anywhere | placement 5, global route trial |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants` |
 | coverage, hold buffers, IR drop, DRC, LVS | see the requirements | not run yet | none |
 
 ## Status
@@ -69,9 +70,21 @@ Open (the design is not signed off; no whole `signoff run` has been made):
   (`runs/power_grid_metal5.rst`).
 - The 100 ps `clk_axi` source-latency window adds 0.2 ns of hold pessimism to
   every `clk_axi` path (`runs/clk_axi_window_hold.rst`).
-- Survivors of the last mutant draw (a lost reset on the AXI write strobe and
-  on a timing-loop valid flag, an ACS bit, the traceback job parity, and two
-  window-move conditions) have no test yet that catches them.
+- Four mutants of the last draw survive. Three change nothing at the ports
+  in any case that was worked through: the AXI write strobe without its reset
+  (the same clear empties the held write), the timing loop's valid flag
+  without its reset (the registers it clocks are held by the same clear), and
+  the reversal buffer's order bit inverted (write and read order flip
+  together). The fourth, an ACS compare bit, changes a decision only at a
+  near-tie that arises when one index parity clamps at the constellation edge,
+  and no test catches it yet.
+- Synthesis maps logic off the critical path for area, because ABC's delay
+  target is not the clock period in the flow's script. In a trial placement
+  with a later carrier-loop change, the 32-bit FRAME_COUNT increment came out
+  as a ripple chain and missed setup by 0.94 ns, so placed slack can move by
+  that much with unrelated RTL edits until the synthesis script is fixed.
+- The testbench checks the decoder through the decoded bytes of the cases,
+  so a wrong survivor decision at a near-tie shows only on a transmitted path.
 - Coverage is not measured yet.
 
 The design is one flat level, so flat timing across a hierarchy does not
