@@ -20,10 +20,12 @@ re-slice purple, deinterleaver olive, registers grey), other logic light grey.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit 13cce5a
-unless stated; placement 5 was repeated on commit 8145064 with the same result
-(placement 7). The testbench runs are those of `design.json`; `placement 5` is
-in `runs/runs.csv` and `runs/placement_timing.rst`.
+Figures come from the runs named in the last column. Placement 5 ran on the
+RTL and flow of commit 13cce5a and was repeated on commit 8145064 with the same
+result (placement 7); both are in `runs/runs.csv` and
+`runs/placement_timing.rst`. The testbench runs are those of `design.json`,
+and their figures and the mutant counts come from `make test` in a fresh clone
+of commit 39b920b.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
