@@ -52,7 +52,8 @@ Survivor memory
 
 The survivor memory follows the trace-back organization with LIFO addressing
 and idle-bank clock gating described in "Efficient Implementation of
-Trace-back Unit in a Reconfigurable Viterbi Decoder Fabric".
+Trace-back Unit in a Reconfigurable Viterbi Decoder Fabric", section III.D
+(Trace-back Unit).
 
 Block :math:`b` is steps :math:`32b` to :math:`32b+31`. It is written into
 bank :math:`b \bmod 3`, step :math:`32b + j` at address :math:`j`, with
