@@ -87,10 +87,13 @@ Open (the design is not signed off; no whole `signoff run` has been made):
   that much with unrelated RTL edits until the synthesis script is fixed.
 - The testbench checks the decoder through the decoded bytes of the cases,
   so a wrong survivor decision at a near-tie shows only on a transmitted path.
-- The four-state reset simulation in Icarus is not written yet, and the RTL
-  does not compile in Icarus 13 as it stands: ``farrow_interp``'s ``compress``
-  function takes an unpacked array argument, which Icarus does not support
-  (Verilator and Yosys accept it).
+- The four-state reset simulation in Icarus is not in place, because Icarus 13
+  cannot run this RTL yet. It does not compile `farrow_interp`, whose
+  `compress` function takes an unpacked array argument, and with that argument
+  packed the whole design compiles but `vvp` crashes at time 0 in
+  `derotator`, `lms_error` and `tcm_slicer`, where an automatic task passes an
+  element of its own local array, picked by the loop variable, as an output
+  argument. Verilator and Yosys accept both forms.
 - Coverage is not measured yet.
 
 The design is one flat level, so flat timing across a hierarchy does not
