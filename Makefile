@@ -2,16 +2,20 @@ CONFIG := signoff/sulawesi_ctr.toml
 
 include flow/flow.mk
 
-.PHONY: test model-check function cases
+.PHONY: test model-check function reset-xcheck cases
 
 # what CI runs
-test: model-check function ci-place
+test: model-check function reset-xcheck ci-place
 
 model-check:
 	python3 -m model.check
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+# four-state simulation in Icarus: no control output unknown after reset
+reset-xcheck:
+	tests/reset_xcheck/run.sh
 
 cases:
 	python3 -m model.generate

@@ -29,6 +29,7 @@ module farrow_interp
   localparam logic [ProductWidth-1:0] RoundingRow = 32'd2 << 12;
 
   typedef logic [1:0][ProductWidth-1:0] carry_save_t;
+  typedef logic [MaxRows-1:0][ProductWidth-1:0] row_set_t;
 
   // sample history, q one cycle behind i so that both lanes share the filters
   logic signed [11:0] history_i [History];
@@ -120,7 +121,7 @@ module farrow_interp
 
   for (genvar m = 0; m < 4; m++) begin : filter
     localparam int Terms = term_count(Taps, m);
-    logic [ProductWidth-1:0] rows [MaxRows];
+    row_set_t                rows;
     carry_save_t             words;
 
     for (genvar r = 0; r < MaxRows; r++) begin : term
@@ -298,11 +299,10 @@ module farrow_interp
   // addend enters 12 bits up, which equals adding it after the shift.
   function automatic carry_save_t horner_first(input logic signed [19:0] value, input logic [11:0] delay,
                                                input logic signed [19:0] addend);
-    logic [ProductWidth-1:0] rows [MaxRows];
+    row_set_t                rows;
     logic [19:0]             offset_value;
     offset_value = value ^ 20'h80000;
-    for (int r = 0; r < MaxRows; r++)
-      rows[r] = '0;
+    rows = '0;
     for (int i = 0; i < 12; i++)
       rows[i] = delay[i] ? ProductWidth'(offset_value) << i : '0;
     rows[12] = {addend, 12'd0};
@@ -317,11 +317,10 @@ module farrow_interp
   // beside the adder tree and enter it as rows of -mu * 2^20.
   function automatic carry_save_t horner_next(input carry_save_t value, input logic [11:0] delay,
                                               input logic signed [19:0] addend, input logic [ProductWidth-1:0] constant);
-    logic [ProductWidth-1:0] rows [MaxRows];
+    row_set_t                rows;
     logic [12:0]             low;
     logic [20:0]             high;
-    for (int r = 0; r < MaxRows; r++)
-      rows[r] = '0;
+    rows = '0;
     low = 13'(value[0][11:0]) + 13'(value[1][11:0]);
     high = 21'(value[0][31:12]) + 21'(value[1][31:12]) + 21'(low[12]);
     for (int i = 0; i < 12; i++) begin
@@ -337,8 +336,8 @@ module farrow_interp
   endfunction
 
   // rows reduced in place by levels of 3:2 adders to a sum and a carry word
-  function automatic carry_save_t compress(input logic [ProductWidth-1:0] rows [MaxRows], input int count);
-    logic [ProductWidth-1:0] tree [MaxRows];
+  function automatic carry_save_t compress(input row_set_t rows, input int count);
+    row_set_t                tree;
     logic [ProductWidth-1:0] a;
     logic [ProductWidth-1:0] b;
     logic [ProductWidth-1:0] c;

@@ -149,9 +149,18 @@ module lms_error (
     logic [28:0] level2 [6];
     logic [28:0] level3 [4];
     logic [28:0] level4 [3];
+    // icarus loses task outputs bound to a local array element, so these take them first
+    logic [28:0] row;
+    logic        negative;
+    logic [28:0] partial_sum;
+    logic [28:0] partial_carry;
     for (int j = 0; j < 6; j++) begin
-      booth_row(x, {c[2*j+1], c[2*j], (j == 0) ? 1'b0 : c[2*j-1]}, 1'b0, 2*j, rows[j], negative_c[j]);
-      booth_row(y, {s[2*j+1], s[2*j], (j == 0) ? 1'b0 : s[2*j-1]}, negate, 2*j, rows[6+j], negative_s[j]);
+      booth_row(x, {c[2*j+1], c[2*j], (j == 0) ? 1'b0 : c[2*j-1]}, 1'b0, 2*j, row, negative);
+      rows[j] = row;
+      negative_c[j] = negative;
+      booth_row(y, {s[2*j+1], s[2*j], (j == 0) ? 1'b0 : s[2*j-1]}, negate, 2*j, row, negative);
+      rows[6+j] = row;
+      negative_s[j] = negative;
     end
     for (int j = 1; j < 6; j++) begin
       rows[j][2*j-2] = negative_c[j-1];
@@ -162,13 +171,22 @@ module lms_error (
     rows[12][11] = negative_c[5] | negative_s[5];
 
     // carry-save tree, 13 rows to 2
-    for (int g = 0; g < 4; g++)
-      compress(rows[3*g], rows[3*g+1], rows[3*g+2], level1[2*g], level1[2*g+1]);
+    for (int g = 0; g < 4; g++) begin
+      compress(rows[3*g], rows[3*g+1], rows[3*g+2], partial_sum, partial_carry);
+      level1[2*g] = partial_sum;
+      level1[2*g+1] = partial_carry;
+    end
     level1[8] = rows[12];
-    for (int g = 0; g < 3; g++)
-      compress(level1[3*g], level1[3*g+1], level1[3*g+2], level2[2*g], level2[2*g+1]);
-    for (int g = 0; g < 2; g++)
-      compress(level2[3*g], level2[3*g+1], level2[3*g+2], level3[2*g], level3[2*g+1]);
+    for (int g = 0; g < 3; g++) begin
+      compress(level1[3*g], level1[3*g+1], level1[3*g+2], partial_sum, partial_carry);
+      level2[2*g] = partial_sum;
+      level2[2*g+1] = partial_carry;
+    end
+    for (int g = 0; g < 2; g++) begin
+      compress(level2[3*g], level2[3*g+1], level2[3*g+2], partial_sum, partial_carry);
+      level3[2*g] = partial_sum;
+      level3[2*g+1] = partial_carry;
+    end
     compress(level3[0], level3[1], level3[2], level4[0], level4[1]);
     level4[2] = level3[3];
     compress(level4[0], level4[1], level4[2], sum, carry);

@@ -374,11 +374,20 @@ module tcm_slicer
     logic [19:0] level1 [6];
     logic [19:0] level2 [4];
     logic [19:0] level3 [3];
+    // icarus loses task outputs bound to a local array element, so these take them first
+    logic [19:0] row;
+    logic        negative;
+    logic [19:0] partial_sum;
+    logic [19:0] partial_carry;
     extended_m = {m[6], m};
     extended_n = {n[6], n};
     for (int j = 0; j < 4; j++) begin
-      booth_row(x, {extended_m[2*j+1], extended_m[2*j], (j == 0) ? 1'b0 : extended_m[2*j-1]}, 2*j, rows[j], negative_m[j]);
-      booth_row(y, {extended_n[2*j+1], extended_n[2*j], (j == 0) ? 1'b0 : extended_n[2*j-1]}, 2*j, rows[4+j], negative_n[j]);
+      booth_row(x, {extended_m[2*j+1], extended_m[2*j], (j == 0) ? 1'b0 : extended_m[2*j-1]}, 2*j, row, negative);
+      rows[j] = row;
+      negative_m[j] = negative;
+      booth_row(y, {extended_n[2*j+1], extended_n[2*j], (j == 0) ? 1'b0 : extended_n[2*j-1]}, 2*j, row, negative);
+      rows[4+j] = row;
+      negative_n[j] = negative;
     end
     for (int j = 1; j < 4; j++) begin
       rows[j][2*j-2] = negative_m[j-1];
@@ -389,10 +398,16 @@ module tcm_slicer
     rows[8][7] = negative_m[3] & negative_n[3];
 
     // carry-save tree, 9 rows to 2
-    for (int g = 0; g < 3; g++)
-      compress(rows[3*g], rows[3*g+1], rows[3*g+2], level1[2*g], level1[2*g+1]);
-    for (int g = 0; g < 2; g++)
-      compress(level1[3*g], level1[3*g+1], level1[3*g+2], level2[2*g], level2[2*g+1]);
+    for (int g = 0; g < 3; g++) begin
+      compress(rows[3*g], rows[3*g+1], rows[3*g+2], partial_sum, partial_carry);
+      level1[2*g] = partial_sum;
+      level1[2*g+1] = partial_carry;
+    end
+    for (int g = 0; g < 2; g++) begin
+      compress(level1[3*g], level1[3*g+1], level1[3*g+2], partial_sum, partial_carry);
+      level2[2*g] = partial_sum;
+      level2[2*g+1] = partial_carry;
+    end
     compress(level2[0], level2[1], level2[2], level3[0], level3[1]);
     level3[2] = level2[3];
     compress(level3[0], level3[1], level3[2], sum, carry);

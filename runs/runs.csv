@@ -6,3 +6,4 @@ placement 4,,detail_place,-0.736,-14.4,,0,,731227,"later RTL; global route trial
 placement 5,placement_timing.rst,detail_place,-0.351,-1.5,,0,,815598,"later RTL; global route trial read -0.884 ns"
 placement 6,placement_counter_ripple.rst,detail_place,-0.939,-2.7,,,,,"trial of a carrier-loop and LMS change in a copy of the tree; FRAME_COUNT mapped as a ripple chain; change not kept"
 placement 7,placement_timing.rst,detail_place,-0.351,-1.5,,,,,"placement 5 repeated from a clean build folder on commit 8145064; same global placement database and the same timing"
+placement 8,reset_xcheck.rst,detail_place,-0.273,-1.7,,,,,"RTL with the Icarus workarounds (same cells, 56,841 without buffers); same outline and chains"

@@ -13,34 +13,35 @@ over AXI4-Lite. The block is one flat level, `sulawesi_ctr`, in IHP SG13G2 at
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the detailed placement of run placement 5 (commit 13cce5a):
+The picture is the detailed placement of run placement 8:
 memories dark grey, flip-flops coloured by unit (interpolator orange, derotator
 light blue, NCO blue, slicer green, ACS pink, LMS rotator red, traceback and
 re-slice purple, deinterleaver olive, registers grey), other logic light grey.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Placement 5 ran on the
-RTL and flow of commit 13cce5a and was repeated on commit 8145064 with the same
-result (placement 7); both are in `runs/runs.csv` and
-`runs/placement_timing.rst`. The testbench runs are those of `design.json`,
-and their figures and the mutant counts come from `make test` in a fresh clone
-of commit 39b920b.
+Figures come from the runs named in the last column, all on the RTL and flow
+of the commit that adds this sentence. Placement 8 is in `runs/runs.csv`; the
+earlier placements of the same floorplan, down to -0.351 ns (placement 5), are
+recorded in `runs/placement_timing.rst`. The testbench runs are those of
+`design.json`, and their figures and the mutant counts come from
+`signoff run --only lock,design,bench,mutants` on the same tree.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, OCV | 7.353 ns (136 MHz), WNS within 5% at placement | WNS -0.351 ns, TNS -1.52 ns, ideal clocks, placement parasitics | placement 5 |
+| `clk_core` setup, slow corner, OCV | 7.353 ns (136 MHz), WNS within 5% at placement | WNS -0.273 ns, TNS -1.68 ns, ideal clocks, placement parasitics | placement 8 |
 | hold, 40 ps, both corners | no violation | not run: no clock tree yet | none |
 | max transition | 1.0 ns | not judged yet | none |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | `test=latency` |
 | timing loop latency | at most 15 cycles | 12 (the updated fractional delay is first used by the `eq_smp_` sample of cycle 21) | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | `test=latency` |
-| size | about 32,000 cells, `INTERP_TAPS` 4 to 8 | 56,841 cells without buffers at `INTERP_TAPS` = 4 (flat synthesis) | placement 5 |
-| standard-cell utilization | 56% | 56.0% | placement 5, floorplan check |
-| outline | about 3:2 | core 1,657.44 x 1,111.32 um, die 1,697.76 x 1,156.68 um | placement 5 |
+| size | about 32,000 cells, `INTERP_TAPS` 4 to 8 | 56,841 cells without buffers at `INTERP_TAPS` = 4 (flat synthesis) | placement 8 |
+| standard-cell utilization | 56% | 56.0% | placement 8, floorplan check |
+| outline | about 3:2 | core 1,657.44 x 1,111.32 um, die 1,697.76 x 1,156.68 um | placement 8 |
 | global route | no overflow in the memory channels | no overflow anywhere | placement 5, global route trial |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants` |
+| no control output unknown after reset | four-state simulation | 10 outputs known from the fifth reset cycle on | `make reset-xcheck` |
 | coverage, hold buffers, IR drop, DRC, LVS | see the requirements | not run yet | none |
 
 ## Status
@@ -54,6 +55,9 @@ Closed:
   `clk_axi`), power grid and placement, with placed setup timing within 5% of
   the period at the slow corner. `signoff run --early` passes on the placed
   database in both modes.
+- The four-state reset check in Icarus (`make reset-xcheck`): no control
+  output is unknown from the fifth reset cycle on. It fails on its bad input
+  (`+keep_reset`).
 
 Open (the design is not signed off; no whole `signoff run` has been made):
 - Clock tree, routing, GDS, hold, slew, power, IR drop, DRC and LVS have not
@@ -87,13 +91,9 @@ Open (the design is not signed off; no whole `signoff run` has been made):
   that much with unrelated RTL edits until the synthesis script is fixed.
 - The testbench checks the decoder through the decoded bytes of the cases,
   so a wrong survivor decision at a near-tie shows only on a transmitted path.
-- The four-state reset simulation in Icarus is not in place, because Icarus 13
-  cannot run this RTL yet. It does not compile `farrow_interp`, whose
-  `compress` function takes an unpacked array argument, and with that argument
-  packed the whole design compiles but `vvp` crashes at time 0 in
-  `derotator`, `lms_error` and `tcm_slicer`, where an automatic task passes an
-  element of its own local array, picked by the loop variable, as an output
-  argument. Verilator and Yosys accept both forms.
+- The four-state reset check runs once, from time 0, with no traffic, and
+  Icarus treats an unknown condition optimistically, so it does not replace a
+  gate-level X simulation (`runs/reset_xcheck.rst`).
 - Coverage is not measured yet.
 
 The design is one flat level, so flat timing across a hierarchy does not
