@@ -21,7 +21,7 @@ re-slice purple, deinterleaver olive, registers grey), other logic light grey.
 ## Targets and results
 
 Figures come from the runs named in the last column, all on the RTL and flow
-of the commit that adds this sentence. Placement 8 is in `runs/runs.csv`; the
+of commit 138fc58. Placement 8 is in `runs/runs.csv`; the
 earlier placements of the same floorplan, down to -0.351 ns (placement 5), are
 recorded in `runs/placement_timing.rst`. The testbench runs are those of
 `design.json`, and their figures and the mutant counts come from
