@@ -37,7 +37,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=sizes", "+test=offsets", "+test=latency",
-                 "+test=backpressure", "+test=registers", "+test=commands", "+test=core_reset"]
+                 "+test=backpressure", "+test=registers", "+test=commands", "+test=core_reset",
+                 "+test=axi_back_to_back", "+test=reset_edges", "+test=gear_shift", "+test=restart_drain"]
   },
   "spec": "doc/specification.rst",
   "model": "model/__init__.py",

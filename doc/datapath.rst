@@ -89,7 +89,7 @@ high, unless SLIP_PAIR is pending. SLIP_PAIR is pending from the edge at which
 ``slip_pair`` is sampled high, and that edge included, until the next edge at
 which ``eq_sym_valid`` is sampled high. That symbol is discarded and gets no
 ``eq_err_`` output. Accepted symbols alternate between first and second of a
-pair, starting with a first symbol after reset or restart.
+pair, starting with a first symbol after reset, RESTART or RESYNC.
 
 The phasor at the derotator is :math:`(C, S)`, 12 bits each, the cosine and
 sine of the carrier phase at scale 2048. With the input symbol :math:`(y_i,
@@ -179,7 +179,7 @@ symbol of the previous step (primed):
 
 where :math:`z'^{\prime}` is :math:`z'` of the previous second symbol,
 :math:`(n'_i, n'_q)` its tentative decision, and :math:`z'_0` is :math:`z'` of
-the first symbol. Both are zero after reset or restart. Products are 19 bits
+the first symbol. Both are zero after reset, RESTART or RESYNC. Products are 19 bits
 and the terms 20 bits.
 
 The two symbols of the step go to the decoder back end as
@@ -192,8 +192,8 @@ Path metrics are 15 bits wide and wrap modulo :math:`2^{15}`. The branch
 metrics are at most 3968 and any state is reached from any other in two steps,
 so the metrics in a step never differ by more than 11,904, which is below
 :math:`2^{14}`. A metric :math:`a` precedes :math:`b` when
-:math:`(a - b) \bmod 2^{15} \ge 2^{14}`. All path metrics are zero after reset
-or restart.
+:math:`(a - b) \bmod 2^{15} \ge 2^{14}`. All path metrics are zero after reset,
+RESTART or RESYNC.
 
 For new state :math:`s = 4s_2 + 2s_1 + s_0` and the branch with survivor
 decision :math:`b = 2y_2 + y_1`, the candidate is
@@ -403,3 +403,12 @@ integrators, phase, :math:`\mu`, window, phasor copies, the queue and the
 output registers. Pipeline data registers and the sample history are not
 cleared, because nothing reads them before new values arrive behind a valid
 bit.
+
+A RESYNC returns only the derotator and the decoder's part of this state to
+its reset values: the valid bits, the slip and pair state, path metrics and
+the previous-step terms. The loop integrators, phase, :math:`\mu`, window,
+phasor copies, the queue and the LMS error pipeline keep running, and the
+datapath takes the new QAM_K for the first symbol of pair 0. The gain shifts
+KP and KI of both loops are the values in force for the step's loop update
+(interface specification, section Loop gains), so they can change between
+two steps without any other effect.

@@ -19,8 +19,8 @@ in which it is read or written.
 Timing convention
 -----------------
 
-Steps are numbered 0, 1, 2, ... from the first step after a core reset or a
-restart. In this section :math:`S_n` is the ``clk_core`` edge at which
+Steps are numbered 0, 1, 2, ... from the first step after a core reset, a
+RESTART or a RESYNC. In this section :math:`S_n` is the ``clk_core`` edge at which
 ``step_valid`` is sampled high for step :math:`n`, and "edge :math:`S_n + c`"
 is the :math:`c`-th edge after it. Steps are at least four cycles apart
 (:math:`S_{n+1} \ge S_n + 4`) and may be further apart by any amount. Every
@@ -224,7 +224,7 @@ and the orbit index :math:`o = i_A/2 + (M/2)(j_A/2)`. With
    q = 2w + y_2, \qquad \delta = (q - q_{prev}) \bmod 4, \qquad t = y_1 \oplus y_2,
 
 after which :math:`q_{prev}` takes :math:`q`. :math:`q_{prev}` is zero after
-a core reset or a restart. The :math:`4k - 1` bits of the step are, in stream
+a core reset, a RESTART or a RESYNC. The :math:`4k - 1` bits of the step are, in stream
 order: :math:`\delta` bit 0, :math:`\delta` bit 1, :math:`t`, the
 :math:`2k - 2` bits of :math:`o_1` and then of :math:`o_2`, each least
 significant bit first (block specification, section Bit mapping).
@@ -233,8 +233,8 @@ Byte packing
 ------------
 
 The bits of each decoded step are appended to the byte packer at edge
-:math:`A_m = S_{m+96} + 9`. The first bit of the stream after a reset or a
-restart, bit 0 of :math:`\delta` of step 0, is bit 0 of the first byte, and
+:math:`A_m = S_{m+96} + 9`. The first bit of the stream after a reset, a
+RESTART or a RESYNC, bit 0 of :math:`\delta` of step 0, is bit 0 of the first byte, and
 each later bit fills the next bit of the byte, from bit 0 to bit 7. Whole bytes
 leave one per cycle at edges :math:`A_m + 1` to :math:`A_m + 3`, so
 ``byte_valid`` is sampled high by the deinterleaver at edges :math:`A_m + 2`
@@ -268,8 +268,8 @@ complete, and then:
   byte 0.
 
 The draining bank is empty when the last byte of its frame transferred on
-``rs_`` at an edge before :math:`B`. Both banks are empty after a core reset or
-a restart. Frame boundaries in the byte stream do not move when a frame is
+``rs_`` at an edge before :math:`B`. Both banks are empty after a core reset.
+Frame boundaries in the byte stream do not move when a frame is
 dropped.
 
 The draining bank delivers codeword 0 bytes 0 to 254, then codeword 1, and so
@@ -321,15 +321,24 @@ dropped frame. Both go to the register file.
 Restart and reset
 -----------------
 
-At the edge at which ``flush`` is high, and while ``core_rst_n`` is low, every
-unit of the back end returns to its reset state: step, block and address
-counters to zero, trace state and :math:`q_{prev}` to zero, the byte packer
-empty, both deinterleaver banks empty, the buffer empty, pending slips cleared
-and ``rs_valid`` low. A frame being drained is abandoned. A byte that
-``rs_valid`` offered in the cycle before that edge still transfers if
-``rs_ready`` is high at it. The SRAM contents are not cleared, because no word
-is read before it has been written again. Decoding restarts with step 0, whose
-subset leaves 96 steps later.
+RESTART and RESYNC both raise ``decoder_flush`` for one cycle. At the edge
+at which it is high, every unit of the back end up to the deinterleaver's
+filling side returns to its reset state: step, block and address counters to
+zero, trace state and :math:`q_{prev}` to zero, the byte packer empty,
+pending slips cleared, and the filling bank back to row 0, lane 0 of a new
+frame. The filling bank keeps its role. A byte arriving at that edge is
+dropped. The draining side is not touched: a frame whose last byte was
+accepted at an earlier edge drains whole under valid/ready. The
+deinterleaver marks such a frame as one of the previous stream, so its first
+byte's transfer counts in FRAME_COUNT but does not set LOCKED_FRAMES.
+
+While ``core_rst_n`` holds the clears, every unit returns to its reset state,
+both banks are empty and a frame being drained is abandoned. ``rs_valid`` and
+``rs_sof`` are reset through their D inputs one edge after the core reset is
+sampled, so a byte that ``rs_valid`` offered in the cycle before that edge
+still transfers if ``rs_ready`` is high at it. The SRAM contents are not
+cleared, because no word is read before it has been written again. Decoding
+restarts with step 0, whose subset leaves 96 steps later.
 
 Latency
 -------

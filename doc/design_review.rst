@@ -9,6 +9,8 @@ and reported only faults that a failing case could show. The plan was then
 corrected, and the table gives each finding with the fix now in the design,
 or the reason for keeping the plan, and the test or run that covers it. A
 later change to the architecture is reviewed in the same way and added here.
+Findings 11 to 14 come from a second reading of the plan against the
+requirements, with nothing run, and each was then tested on the design.
 
 The data path rates, the SRAM accesses per cycle, the frame fill and drain
 times, the port budgets, the pin counts and a rough static IR estimate were
@@ -31,8 +33,8 @@ worked through as well and held.
        false command in the first cycle after release.
      - serious
      - Each accepted write is a strobe one ``clk_axi`` cycle long, and the
-       core acts on its rising edge only. A reset can only end a strobe, so
-       ``rst_axi_n`` alone issues no command.
+       core acts on its rising edge only. A reset never cuts a strobe short
+       (finding 12), so ``rst_axi_n`` alone issues no command of its own.
      - ``test=commands``: slip, clear and restart in traffic, then
        ``rst_axi_n`` alone and ``rst_core_n`` alone, with every byte at
        ``rs_`` and the counters checked
@@ -44,9 +46,10 @@ worked through as well and held.
        register instead misses the 7.4 ns output budget by 0.047 ns.
      - serious
      - The core reset register drops the readies at the next AXI edge, and
-       the core clears come from a copy four core cycles later, so an
-       accepted write lands first. On release the clears end before the
-       readies rise. Every ``s_axi_`` output is a ``clk_axi`` register.
+       the core clears come from a delayed copy (five core cycles since
+       finding 12), so an accepted write lands first. On release the clears
+       end before the readies rise. Every ``s_axi_`` output is a ``clk_axi``
+       register.
      - ``test=core_reset``: reset on an AXI-aligned core edge and
        on one between, with AW, W and AR valid held high, and a write in the
        first cycle after release read back
@@ -126,8 +129,9 @@ worked through as well and held.
        re-slicer on the same edge, with about 96 steps between them, so those
        steps are demapped at the wrong size and byte alignment is lost.
      - minor
-     - Size, gain and NCO settings take effect only through the restart
-       command, which flushes the loops, the decoder and the deinterleaver.
+     - The size reaches the datapath only through RESTART or RESYNC, which
+       flush the decoder, and the NCO setting only through RESTART. Gains
+       apply without a command since finding 13.
      - ``test=sizes``: a size change through restart in traffic,
        with every byte checked after realignment
    * - 10
@@ -137,3 +141,70 @@ worked through as well and held.
      - ``rst_axi_n`` takes the AXI budget, and the locked limits name it with
        ``s_axi_*``.
      - ``signoff run --early``, sdc check, in CI
+   * - 11
+     - A master that keeps ``s_axi_awvalid``, ``s_axi_wvalid`` and
+       ``s_axi_bready`` high presents a new write in the cycle after each
+       handshake. Two adjacent one-cycle strobes would give the core one
+       rising edge, and the second write would get OKAY without acting.
+     - serious as raised, design kept
+     - No change. After a handshake at edge A the strobe and then the
+       response hold the readies low at A+1 and A+2, so the next handshake is
+       at A+3 and the strobe is low for two ``clk_axi`` cycles between
+       writes. The interface specification now states the spacing.
+     - ``test=axi_back_to_back``: that master, with every write
+       read back and two SLIP_BYTE commands back to back counted twice in
+       COMMAND_COUNT
+   * - 12
+     - Only recovery and removal of an asynchronous clear are timed.
+       ``rst_axi_n`` cleared every ``s_axi_`` output and the write strobe,
+       address, data and byte enables through their clear pins, and the core
+       clears changed the register file at edge E+4, the edge at which the
+       AXI side samples it for a read accepted at the last edge. Those
+       changes reached a port or the other clock domain on untimed paths.
+     - serious
+     - No port output register and no register read by the other domain has
+       an asynchronous clear. The ``s_axi_`` outputs are reset through their
+       D inputs from the ``rst_axi_n`` port and its register, the write
+       strobe from the register, and the write's address, data and byte
+       enables have no reset. ``eq_smp_valid``, ``eq_err_valid``,
+       ``rs_valid`` and ``rs_sof`` are reset through D one edge after the
+       core reset is sampled, and the other port data has no reset. The core
+       clears, and the synchronous reset of all that the register port
+       reads, act at E+5, after the last read in flight has taken its data.
+       A write whose handshake completes at the first edge that samples
+       ``rst_axi_n`` low keeps its whole strobe and lands.
+     - ``test=reset_edges``: each reset alone in traffic with
+       ``rs_valid`` high and ``rs_ready`` low and high, and with a strobe
+       starting at the edge that samples the reset, against the edges of the
+       interface specification. The asynchronous-clear structure check
+       (``flow/check_clear_paths.py``, planned) on the synthesized netlist.
+   * - 13
+     - Gains, size and CARRIER_FREQ_INIT reached the datapath only through
+       the restart command, which flushes the loops. Acquiring with wide
+       gains and then narrowing them, the usual gear shift, lost the acquired
+       phase, frequency and :math:`\mu`, and so did a size change.
+     - serious
+     - CARRIER_GAIN and TIMING_GAIN reach the loop filters without a command,
+       nine edges after the write lands: a pair whose first symbol was
+       sampled up to the handshake edge keeps the old shifts, and every later
+       pair gets the new ones. The new command RESYNC (COMMAND bit 5) loads
+       QAM_K and flushes only the derotator, the decoder and the frame being
+       filled, keeping the interpolator, both loop integrators,
+       :math:`\mu` and the NCO. CARRIER_FREQ_INIT still needs RESTART.
+     - ``test=gear_shift``: both gains narrowed by register writes
+       in traffic with every byte and the CARRIER_FREQ and TIMING_FREQ
+       readings checked, and a size change through RESYNC with the loops
+       kept locked and every byte checked after realignment
+   * - 14
+     - The restart command emptied both deinterleaver banks. A byte offered
+       with ``rs_valid`` high and ``rs_ready`` low was withdrawn while the RS
+       decoder was not in reset, and the decoder was left with part of a
+       codeword.
+     - serious
+     - RESTART and RESYNC discard only the frame being filled and the data
+       upstream of it. A frame already complete drains whole under
+       valid/ready. It counts in FRAME_COUNT but does not set LOCKED_FRAMES.
+       Only ``rst_core_n`` abandons a frame being drained.
+     - ``test=restart_drain``: RESTART and RESYNC while a frame
+       drains with a byte held by ``rs_ready`` low, with the whole frame and
+       the later frames of the new stream checked

@@ -56,8 +56,8 @@ port budget like a data input. Either can be asserted alone at any time.
    * - ``rst_axi_n``
      - ``clk_axi``
      - Abandons the AXI transaction in progress without a response and holds
-       every ``s_axi_`` output low. The datapath keeps running, the register
-       contents are kept and no command is issued.
+       every ``s_axi_`` output low. The datapath keeps running and the
+       register contents are kept. A write already accepted still lands.
    * - ``rst_core_n``
      - ``clk_core``
      - Resets the datapath, loops, decoder, deinterleaver, register file and
@@ -132,7 +132,9 @@ gains (larger shifts in TIMING_GAIN). The latencies in the interface
 specification are measured at the ports by the testbench (run
 ``test=latency``), and they are frozen at RTL freeze. The equalizer must also
 be flushed when the block is restarted or reset, because the block takes the
-first symbol it receives after that as symbol 0. The equalizer must return symbols
+first symbol it receives after that as symbol 0. RESYNC does not need this,
+because the interpolator and the loops run on and pair 0 begins at a stated
+edge. The equalizer must return symbols
 at the constellation scale of the interface specification, because the slicer
 has no gain control.
 

@@ -147,8 +147,9 @@ Data path timing
 The interpolator emits one sample every two cycles without a gap:
 ``eq_smp_valid`` is high in alternate cycles from the first sample after a
 restart. The equalizer returns each one as a symbol on ``eq_sym_``, one
-symbol every two cycles. The block takes the first symbol after a restart as
-the first symbol of a 4D pair, and the next one as the second.
+symbol every two cycles. The block takes the first symbol after a restart or
+a resync as the first symbol of a 4D pair, and the next one as the second
+(section Start of reception).
 
 The latencies below are fixed and are measured at the ports. Cycle 0 is the
 cycle in which a symbol is in the ``eq_sym_`` input register, that is one
@@ -186,13 +187,13 @@ the first symbol's timing error.
 Start of reception
 ------------------
 
-After a core reset or a restart command the interpolator, both loops, the
-decoder, the byte packer and the deinterleaver start empty. Sample 0 is the
-value on ``adc_i`` and ``adc_q`` at a fixed edge:
+After a core reset or a RESTART command the interpolator, both loops, the
+decoder, the byte packer and the filling side of the deinterleaver start
+empty. Sample 0 is the value on ``adc_i`` and ``adc_q`` at a fixed edge:
 
-- after a core reset, at the fifth ``clk_core`` edge after the first edge at
-  which ``rst_core_n`` is sampled high (edge R+5 when that edge is R)
-- after a restart command, at the third ``clk_core`` edge after the
+- after a core reset, at the sixth ``clk_core`` edge after the first edge at
+  which ``rst_core_n`` is sampled high (edge R+6 when that edge is R)
+- after a RESTART command, at the third ``clk_core`` edge after the
   ``clk_axi`` edge at which the command's write handshake completes (edge A+3
   when that edge is A).
 
@@ -203,6 +204,27 @@ transmitted symbol whose ideal sampling instant is nearest to sample
 offset lies within half a sample. Symbol 0 is the first symbol of pair 0,
 step 0 begins the bit stream at bit 0 of byte 0, and byte 0 is byte 0 of
 codeword 0 of a frame. Slip commands move these boundaries later.
+
+A RESYNC command restarts the decoder on the symbols that keep arriving,
+while the interpolator, both loops and the NCO run on. With its write
+handshake at ``clk_axi`` edge A:
+
+- a pair whose second symbol was sampled on ``eq_sym_`` at edge A-7 or
+  earlier is completed. Its loop update is made and both its errors leave on
+  ``eq_err_``. With symbols every two cycles, these are the pairs whose first
+  symbol was sampled at edge A-9 or earlier.
+- every other symbol sampled at edge A+2 or earlier is discarded. It makes no
+  loop update and gets no error on ``eq_err_``.
+- the first symbol sampled at edge A+3 or later is the first symbol of pair 0
+  and is sliced at the QAM_K of the command. Step 0 begins the bit stream at
+  bit 0 of byte 0, and byte 0 is byte 0 of codeword 0 of a new frame, exactly
+  as after a RESTART. The trellis state, :math:`q_{prev}` and the path
+  metrics start from zero.
+
+The loops are not updated while symbols are discarded, so the NCO phase does
+not advance for those steps (about three). The phase then lags by twice
+CARRIER_FREQ for each such step, and the carrier loop removes this like any
+other phase error.
 
 Register port
 -------------
@@ -220,6 +242,15 @@ and a command or clear bit acts only when its lane is strobed.
 Unmapped addresses return SLVERR (``2'b10``). A read of one returns zero and
 a write to one changes nothing. Mapped addresses return OKAY, including
 writes to read-only registers, which change nothing.
+
+After a write handshake at ``clk_axi`` edge A, ``s_axi_awready`` and
+``s_axi_wready`` are low at least until edge A+2, so the next write handshake
+is at edge A+3 at the earliest, even for a master that keeps
+``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_bready`` high. Read handshakes
+are spaced the same way. The strobe of each write (section Commands) is
+therefore followed by at least two ``clk_axi`` cycles with the strobe low, and
+every accepted write acts, including two identical commands written back to
+back.
 
 A write takes effect in the register file at the first ``clk_core`` edge after
 its handshake. A read returns the register values at the ``clk_axi`` edge after
@@ -239,8 +270,24 @@ Registers
 
 All registers are in the ``clk_core`` domain and are reset by ``rst_core_n``.
 A configuration register (CONFIG, CARRIER_GAIN, TIMING_GAIN, CARRIER_FREQ_INIT)
-can be written at any time, but the datapath takes a new value only at the
-next restart command or core reset. Reading it returns the written value.
+can be written at any time, and reading it returns the written value from the
+first ``clk_core`` edge after the handshake. The datapath takes the value as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - register
+     - reaches the datapath
+   * - CONFIG (QAM_K)
+     - at the next RESTART or RESYNC command
+   * - CARRIER_GAIN, TIMING_GAIN
+     - without a command, at a pair boundary (section Loop gains)
+   * - CARRIER_FREQ_INIT
+     - at the next RESTART command
+
+After a core reset the datapath uses the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -280,12 +327,12 @@ next restart command or core reset. Reading it returns the written value.
      - COMMAND
      - WO
      - --
-     - bit 0 RESTART, bit 1 SLIP_PAIR, bit 2 SLIP_BYTE, bit 3 SLIP_FRAME, bit 4 CLEAR_COUNTERS. Writing 1 issues the command once. Reads 0.
+     - bit 0 RESTART, bit 1 SLIP_PAIR, bit 2 SLIP_BYTE, bit 3 SLIP_FRAME, bit 4 CLEAR_COUNTERS, bit 5 RESYNC. Writing 1 issues the command once. Reads 0.
    * - 0x018
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 HISTORY_LOW, bit 1 HISTORY_HIGH: sticky, set when the interpolator window ran off the oldest or newest end of its history and was recentred; written 1 clears. Bit 2 LOCKED_FRAMES: at least one frame has been delivered since the last restart (read only).
+     - bit 0 HISTORY_LOW, bit 1 HISTORY_HIGH: sticky, set when the interpolator window ran off the oldest or newest end of its history and was recentred; written 1 clears. Bit 2 LOCKED_FRAMES: at least one frame of the current stream has been delivered since the last RESTART or RESYNC (read only).
    * - 0x01C
      - FRAME_COUNT
      - RO
@@ -318,9 +365,28 @@ leaves the bit set, so the event is not lost.
 
 CLEAR_COUNTERS sets FRAME_COUNT, OVERFLOW_COUNT and the three slip counts of
 COMMAND_COUNT to zero. The restart count is cleared only by a core reset. An
-event in the same cycle as the clear is not counted. A restart command leaves
-the registers and all counters except the restart count unchanged, and clears
+event in the same cycle as the clear is not counted. A RESTART or RESYNC
+command leaves the registers and the counters unchanged, apart from the
+restart count of a RESTART, and clears LOCKED_FRAMES. RESYNC commands are not
+counted. A frame that was already complete when the command acted and is
+delivered after it (section Deinterleaver and RS port) is counted in
+FRAME_COUNT at its first byte's transfer, as any frame, but does not set
 LOCKED_FRAMES.
+
+Loop gains
+~~~~~~~~~~
+
+A write to CARRIER_GAIN or TIMING_GAIN changes the shifts of the loop filters
+without a command and without touching the loop state (phase, both
+integrators, :math:`\mu`, window and NCO). With the write handshake at
+``clk_axi`` edge A and symbols arriving every two cycles, the loop update of
+every pair whose first symbol is sampled on ``eq_sym_`` at edge A+1 or later
+uses the new shifts, and that of every pair whose first symbol was sampled at
+edge A or earlier uses the old ones. A pair has one loop update, which serves
+both of its symbols. The update is made eight cycles after the pair's second
+symbol is sampled, so in general the new shifts apply from the pair whose
+second symbol is sampled at edge A+3 or later. Gains can therefore be
+narrowed after acquisition (gear shifting) while the block keeps lock.
 
 Commands
 --------
@@ -328,8 +394,8 @@ Commands
 The register port issues each accepted write to the register file as a strobe
 one ``clk_axi`` cycle long. The core acts on the strobe's rising edge only,
 at the first ``clk_core`` edge after the handshake, so every command and every
-clear-on-write acts exactly once. A reset of either side can only end a strobe,
-which makes nothing act.
+clear-on-write acts exactly once. A reset never cuts a strobe short, so a
+write either acts whole or not at all (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +404,12 @@ which makes nothing act.
    * - command
      - effect
    * - RESTART
-     - Flushes the interpolator, both loops, the decoder, the byte packer and
-       the deinterleaver, and loads QAM_K, the gains and CARRIER_FREQ_INIT
-       into the datapath. Reception starts as stated in "Start of reception".
-       Both deinterleaver banks are emptied and a frame being drained is
-       abandoned.
+     - Flushes the interpolator, both loops, the NCO, the derotator, the
+       decoder, the byte packer and the filling side of the deinterleaver,
+       and loads QAM_K and CARRIER_FREQ_INIT into the datapath. Reception
+       starts as stated in "Start of reception". A frame being drained is
+       completed (section Deinterleaver and RS port). Used for first
+       acquisition.
    * - SLIP_PAIR
      - The next symbol that arrives on ``eq_sym_`` is discarded, so the pair
        boundary moves one symbol later. With the handshake at edge A, the
@@ -356,53 +423,80 @@ which makes nothing act.
        discarded, so that frame and every later one start one byte later.
    * - CLEAR_COUNTERS
      - As stated under Registers.
+   * - RESYNC
+     - Loads QAM_K into the datapath and flushes the derotator, the decoder
+       (slicer pipeline, add-compare-select path metrics, traceback, re-slice,
+       differential decoder and byte packer) and the filling side of the
+       deinterleaver. The interpolator, the timing loop (integrator,
+       :math:`\mu` and window), the carrier loop integrator, the NCO phase
+       and the LMS error output run on untouched. The pair, byte and frame
+       boundaries restart as stated in "Start of reception". A frame being
+       drained is completed. Used to change the constellation size without
+       losing lock.
 
-Several commands written together act in the same cycle. A restart whose
-handshake is at edge A flushes the datapath at edge A+2. Reception of the old
-stream goes on until that edge, so ``eq_smp_valid``, ``eq_err_valid`` and
-``rs_valid`` may still be high in the two cycles after A. From edge A+2 they
-are low until the new stream produces output. A byte offered on
-``rs_`` in the cycle before the flush edge of a restart still transfers at that
-edge if ``rs_ready`` is high, and is not counted in FRAME_COUNT if it is the
-first byte of a frame. After a SLIP_PAIR the discarded symbol gets no error on
+Several commands written together act in the same cycle. RESTART and RESYNC
+written together act as RESTART, and a slip written together with either is
+cleared by it, as is a slip still pending. A RESTART or RESYNC whose
+handshake is at edge A flushes at edge A+2. After a RESTART, reception of the
+old stream goes on until that edge, so ``eq_smp_valid`` and ``eq_err_valid``
+may still be high in the two cycles after A, and from edge A+2 they are low
+until the new stream produces output. After a RESYNC ``eq_smp_valid`` keeps
+its cadence and ``eq_err_valid`` is missing only for the discarded symbols.
+After either command ``rs_valid`` goes on with the frame being drained, if
+there is one. After a SLIP_PAIR the discarded symbol gets no error on
 ``eq_err_``, and the first symbol of the pair that follows it has its error two
 cycles later than stated in the latency table, because it waits for its partner.
 
 At power-up, with the clocks running, ``rst_core_n`` must be held low for at
-least five ``clk_core`` cycles and ``rst_axi_n`` for at least one ``clk_axi``
+least six ``clk_core`` cycles and ``rst_axi_n`` for at least one ``clk_axi``
 cycle, because the reset registers have no clear of their own.
 
 Resets
 ------
 
-Each reset input is synchronous to its own clock and is registered once
-before it drives the asynchronous clears of its domain.
+Each reset input is synchronous to its own clock. Port outputs fall through
+their own registers at a clock edge, never through an asynchronous clear, so
+every edge below is a ``clk_core`` or ``clk_axi`` rising edge.
 
-``rst_axi_n`` alone abandons the AXI transaction in progress (no response is
-given for it, and a write whose handshake is at the first ``clk_axi`` edge that
-samples ``rst_axi_n`` low does not land), issues no command and leaves the datapath and the register
-contents unchanged. Every ``s_axi_`` output is low from the first ``clk_axi``
-edge at which ``rst_axi_n`` is sampled low until it is released. The readies can first be high one ``clk_axi`` cycle after the first ``clk_axi``
-edge at which ``rst_axi_n`` is sampled high.
+``rst_axi_n`` alone abandons the AXI transaction in progress, issues no
+command of its own and leaves the datapath and the register contents
+unchanged. When it is first sampled low at ``clk_axi`` edge E:
+
+- every ``s_axi_`` output is low after edge E until the port restarts. No
+  handshake completes after edge E while ``rst_axi_n`` is low, and no response
+  is given, neither one already owed nor one for a handshake at edge E.
+- a write whose handshake completes at edge E or earlier keeps its whole
+  strobe and takes effect in the register file at the first ``clk_core`` edge
+  after its handshake, like any write. A command in it is issued.
+
+When ``rst_axi_n`` is first sampled high at ``clk_axi`` edge R, the readies
+can be high from the next ``clk_axi`` edge on, so a handshake can first
+complete at the second ``clk_axi`` edge after R.
 
 ``rst_core_n`` resets the datapath, the loops, the decoder, the
 deinterleaver and the register file. When it is first sampled low at
 ``clk_core`` edge E:
 
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low after the
-  first ``clk_axi`` edge after E. A handshake can complete at that edge, and
-  at no later edge while the core is in reset.
-- The core's clears act from edge E+4, so a write accepted at that last edge
-  lands in the register file first and is then cleared.
-- From edge E+4 until reception restarts, ``eq_smp_valid``, ``eq_err_valid``
-  and ``rs_valid`` are low. A byte already offered on ``rs_`` transfers at
-  edge E+4 if ``rs_ready`` is high there. A read or write response already owed is still
-  given by the AXI side.
+  first ``clk_axi`` edge after E (E+1 or E+2). A handshake can complete at
+  that edge, and at no later edge while the core is in reset.
+- ``eq_smp_valid``, ``eq_err_valid`` and ``rs_valid`` are low from edge E+1
+  until reception restarts. A byte offered on ``rs_`` in the cycle before
+  edge E+1 transfers at E+1 if ``rs_ready`` is high there. A frame being
+  drained is abandoned.
+- a write accepted at that last ``clk_axi`` edge takes effect in the register
+  file at the next ``clk_core`` edge. A read accepted there takes its data at
+  the next ``clk_axi`` edge, E+4 at the latest, and returns the values from
+  before the reset, including that of such a write. A read or write response
+  already owed is given by the AXI side.
+- the core is held in reset from edge E+5, after the last read that can be in
+  flight has taken its data, and the registers and counters return to their
+  reset values there.
 
-When ``rst_core_n`` is first sampled high at edge R, the clears end at edge
-R+4 and the readies rise after the first ``clk_axi`` edge after R+4, so an
-access can first complete at the second ``clk_axi`` edge after R+4. Sample 0
-is taken at edge R+5.
+When ``rst_core_n`` is first sampled high at edge R, the core leaves reset at
+edge R+5 and the readies rise after the first ``clk_axi`` edge after R+5, so
+an access can first complete at the second ``clk_axi`` edge after R+5. Sample
+0 is taken at edge R+6.
 
 Deinterleaver and RS port
 -------------------------
@@ -420,3 +514,12 @@ When the filling bank completes a frame and the draining bank is still not
 empty, the completed frame is dropped, OVERFLOW_COUNT increments, and the
 filling bank starts the next frame. ``rs_data`` and ``rs_sof`` hold while
 ``rs_valid`` is high and ``rs_ready`` is low.
+
+RESTART and RESYNC discard only the frame being filled and the data upstream
+of it. A frame whose last byte entered the deinterleaver before the flush edge
+(A+2 for a handshake at edge A) is complete and is delivered whole after the
+command under the valid/ready rule: ``rs_valid`` does not fall while a byte is
+offered and not accepted, and ``rs_data`` and ``rs_sof`` hold. This holds
+whether or not the frame's first byte has already left. The filling bank
+keeps its role and starts the new stream's first frame from its byte 0. Only
+``rst_core_n`` abandons a frame being drained.

@@ -318,9 +318,13 @@ Resets
 ~~~~~~
 
 Each reset input is synchronous to its own clock and has a port budget like
-any data input. It is registered once, and that register drives the
-asynchronous clears of its domain, so recovery and removal are timed from the
-register. In scan mode the clears are held inactive.
+any data input. It is registered once, and recovery and removal of any
+asynchronous clear are timed from that register or a delayed copy of it. The
+assertion of a clear is not timed, so no register that drives a port or is
+read by the other clock domain has an asynchronous clear. Those registers are
+reset through their D inputs, or hold data qualified by a valid and have no
+reset. In scan mode every internal reset, synchronous or asynchronous, is
+held inactive.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +335,8 @@ register. In scan mode the clears are held inactive.
      - left as it is
    * - ``rst_axi_n``
      - AXI protocol logic and the write strobe. The transaction in progress is
-       abandoned without a response, and no command is issued.
+       abandoned without a response. A write already accepted keeps its
+       strobe and lands.
      - datapath, loops, decoder, deinterleaver, register contents
    * - ``rst_core_n``
      - datapath, loops, decoder, deinterleaver, register file and counters.
@@ -340,15 +345,26 @@ register. In scan mode the clears are held inactive.
      - AXI protocol logic, apart from the readies, which are held low. A read
        or write response already owed is given.
 
-No port accepts a transfer while the logic behind it is in reset. The
-``rst_core_n`` register drops ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` at the next ``clk_axi`` edge. That edge comes one or two
-core cycles after the reset register, and a handshake completed at it lands in
-the register file one core cycle later. The core clears are therefore driven
-from a copy of the reset register delayed by four core cycles, so that such a
-write lands first and is then cleared. On release the clears end first and
-the readies rise after them. The edges at the ports are given in the interface
-specification, section Resets.
+No port accepts a transfer while the logic behind it is in reset. The AXI
+side has no asynchronous clear. Its ``s_axi_`` outputs are driven low through
+their D inputs by the ``rst_axi_n`` port and its register, so no handshake
+completes after the first edge that samples the port low. The write strobe is
+driven low from the register, so a strobe that has begun runs its whole cycle,
+and the registers that hold the write's address, data and byte enables have
+no reset.
+
+The ``rst_core_n`` register drops ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` at the next ``clk_axi`` edge, and drives
+``eq_smp_valid``, ``eq_err_valid`` and ``rs_valid`` low at the next
+``clk_core`` edge. A handshake can still complete at that ``clk_axi`` edge,
+which comes one or two core cycles after the reset register. Its write lands
+in the register file one core cycle later, and its read takes the register
+file's values one AXI cycle later, at most four core cycles after the reset
+register. The core's asynchronous clears, and the synchronous reset of the
+registers that the AXI side reads, are therefore driven from a copy of the
+reset register delayed by five core cycles. On release the core leaves reset
+first and the readies rise after it. The edges at the ports are given in the
+interface specification, section Resets.
 
 Commands and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,19 +372,32 @@ Commands and register writes
 The AXI side issues each accepted write as a strobe one ``clk_axi`` cycle
 long. The core side registers the strobe and acts on its rising edge only
 (strobe high, its one-cycle-delayed copy low). A command (restart, slip,
-clear) or a write to a clear-on-write bit therefore acts once, and a reset of
-either side can only end a strobe, which acts on nothing. A toggle that is set
+clear) or a write to a clear-on-write bit therefore acts once. Write
+handshakes are at least three AXI cycles apart, so the strobe is low for at
+least two AXI cycles between any two writes. A reset never cuts a strobe
+short, because the strobe is driven low synchronously and the core's clears
+wait for it. A toggle that is set
 in one domain and followed in the other is not used, because a reset of one
 side alone would leave the two halves different and issue a false command.
 Core events are counted in the ``clk_core`` domain and read whole by the AXI
 side.
 
-A constellation size, loop gain or NCO setting written while traffic runs is
-held in the register file and reaches the datapath only at the next restart
-command or core reset. Restart flushes the loops, the decoder and the
-deinterleaver. A size applied directly would reach the slicer and the
-re-slicer on the same edge, with about 96 steps between them, and those steps
-would be demapped at the wrong size. Hitless size changes are not supported.
+Loop gains written while traffic runs reach the loop filters without a
+command, at the pair boundary stated in the interface specification (section
+Loop gains). They pass through a short delay so that every pair still in the
+pipeline when the write lands is filtered with the old shifts. Gains can
+therefore be narrowed after acquisition without losing the acquired phase,
+frequency and :math:`\mu`.
+
+A constellation size is held in the register file and reaches the datapath
+only with a RESTART or RESYNC command, and the NCO setting only with RESTART.
+A size applied directly would reach the slicer and the re-slicer on the same
+edge, with about 96 steps between them, and those steps would be demapped at
+the wrong size. RESTART flushes the interpolator, the loops, the NCO and the
+decoder, for first acquisition. RESYNC flushes only the derotator and the
+decoder and keeps the loops running, so a size can be changed while the loops
+stay locked. Both discard the frame being filled and let a frame being
+drained finish, so the RS port keeps its valid/ready rule.
 
 Memories
 --------
@@ -847,4 +876,6 @@ generated cases, they lock from about 0.003 turn and 0.02 sample at
 frame after a restart is not decoded cleanly from 64-QAM up. Apart from a
 carrier frequency loaded from CARRIER_FREQ_INIT the block has no acquisition
 aid, and a restart flushes both loops, so larger phase or timing offsets are
-not acquired at the largest sizes.
+not acquired at the largest sizes. Acquiring at a smaller size and moving to
+the larger one with RESYNC, and narrowing the gains once locked, keeps the
+loops' state.

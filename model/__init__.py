@@ -15,7 +15,8 @@ specification for the interpolator, derotator, slicer, add-compare-select,
 both loops, the NCO and the LMS error. It runs symbol by symbol, with the loop
 latencies as fixed step offsets, so its values match the block's only while
 symbols arrive without gaps and as long as those offsets hold. It does not
-model slips, resets in traffic or port timing.
+model slips, resets in traffic or port timing, and it models a resync only at
+step level.
 
 The reference receiver (receive) decides with exact distances, ties to the
 smaller decision and state, and a traceback over the whole stream. It proves

@@ -111,6 +111,23 @@ def signed(values, bits):
     return np.where(values >= 1 << (bits - 1), values - (1 << bits), values)
 
 
+def streams(info):
+    """(QAM_K, first symbol, first frame, frames) of each stream of a case."""
+    k, _, frames, symbol_total = (int(v) for v in info[:4])
+    if len(info) <= 10:
+        return [(k, 0, 0, frames)]
+    second_k, switch, first_frames = (int(v) for v in info[10:13])
+    return [(k, 0, 0, first_frames), (second_k, switch, first_frames, frames - first_frames)]
+
+
+def decode_streams(symbols, info, decoder):
+    """Delivered bytes of every stream, each decoded on its own symbols."""
+    parts = streams(info)
+    bounds = [first for _, first, _, _ in parts[1:]] + [len(symbols)]
+    return np.concatenate([decoder(symbols[first:end], k, frames)
+                           for (k, first, _, frames), end in zip(parts, bounds)])
+
+
 def check_case(name):
     """Decode a case's symbols, and its ADC samples with the channel known."""
     info = signed(read_hex(CASES / f"{name}.info.hex"), 32)
@@ -129,12 +146,10 @@ def check_case(name):
         problems.append("counts in .info.hex disagree with the files")
     if len(expected) != frames * transmit.FRAME_BYTES:
         problems.append("byte count is not the expected frames")
-    from_symbols = receive.deliver(receive.decode_bits(symbols, k), frames)
+    from_symbols = decode_streams(symbols, info, reference_bytes)
     if not np.array_equal(from_symbols, expected):
         problems.append(f"symbols decode with {np.count_nonzero(from_symbols != expected)} byte errors")
-    metrics, _ = receive.subset_metrics(symbols, k)
-    decisions, best = receive.add_compare_select(metrics)
-    from_back_end = backend.decode(decisions, best, symbols, k)
+    from_back_end = decode_streams(symbols, info, back_end_bytes)
     if not np.array_equal(from_back_end, expected):
         problems.append(f"back end delivers {len(from_back_end)} bytes, "
                         f"{np.count_nonzero(from_back_end[:len(expected)] != expected[:len(from_back_end)])} wrong")
@@ -144,27 +159,52 @@ def check_case(name):
     rotation = np.exp(-2j * np.pi * turns)
     derotated = (received[:, 0] + 1j * received[:, 1]) * rotation
     scaled = np.stack([derotated.real, derotated.imag], axis=1) * (1 << constellation.ADC_SCALE_SHIFT)
-    worst = float(np.abs(scaled - symbols).max() / constellation.delta(k))
-    from_samples = receive.deliver(receive.decode_bits(scaled, k), frames)
+    worst = float(np.abs(scaled - symbols).max() / constellation.delta(max(part[0] for part in streams(info))))
+    from_samples = decode_streams(scaled, info, reference_bytes)
     if not np.array_equal(from_samples, expected):
         problems.append(f"ADC samples decode with {np.count_nonzero(from_samples != expected)} byte errors")
     return problems, worst
 
 
+def reference_bytes(symbols, k, frames):
+    return receive.deliver(receive.decode_bits(symbols, k), frames)
+
+
+def back_end_bytes(symbols, k, frames):
+    metrics, _ = receive.subset_metrics(symbols, k)
+    decisions, best = receive.add_compare_select(metrics)
+    return backend.decode(decisions, best, symbols, k)[:frames * transmit.FRAME_BYTES]
+
+
 def check_loops(name):
-    """Run the datapath model on a case's ADC samples and decode through the back end."""
+    """Run the datapath model on a case's ADC samples and decode through the back end.
+
+    In a case with a second stream the loops are resynchronized at its first
+    step, and its frames must all be right because the loops keep their lock.
+    """
     info = signed(read_hex(CASES / f"{name}.info.hex"), 32)
     k, _, frames, symbol_total = (int(v) for v in info[:4])
     acquisition = int(info[9])
     adc = read_hex(CASES / f"{name}.adc.hex")
     samples = np.stack([signed(adc >> 12, 12), signed(adc & 0xFFF, 12)], axis=1)
     expected = read_hex(CASES / f"{name}.bytes.hex").reshape(frames, -1)
-    trace = datapath.run(samples, datapath.Settings(k), symbol_total // 2)
-    delivered = datapath.decode(trace, k)
+    parts = streams(info)
+    settings = datapath.Settings(k)
+    if len(parts) > 1:
+        settings.resync_k = parts[1][0]
+        settings.resync_step = parts[1][1] // 2
+    trace = datapath.run(samples, settings, symbol_total // 2)
     problems = []
-    if len(delivered) < expected.size:
-        problems.append(f"{len(delivered) // transmit.FRAME_BYTES} of {frames} frames delivered")
-    delivered = np.resize(delivered, expected.shape)
+    delivered = []
+    bounds = [first // 2 for _, first, _, _ in parts[1:]] + [symbol_total // 2]
+    for (part_k, first, _, part_frames), end in zip(parts, bounds):
+        steps = slice(first // 2, end)
+        part = backend.decode(trace.decisions[steps], trace.best_states[steps],
+                              np.array(trace.derotated[2 * steps.start:2 * steps.stop]), part_k)
+        if len(part) < part_frames * transmit.FRAME_BYTES:
+            problems.append(f"{len(part) // transmit.FRAME_BYTES} of {part_frames} frames delivered at k={part_k}")
+        delivered.append(np.resize(part, part_frames * transmit.FRAME_BYTES))
+    delivered = np.concatenate(delivered).reshape(frames, -1)
     wrong = np.count_nonzero(delivered != expected, axis=1)
     if wrong[acquisition:].any():
         problems.append(f"wrong bytes per frame {wrong.tolist()} with {acquisition} for acquisition")

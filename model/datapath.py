@@ -9,7 +9,14 @@ equalizer's return delay (j = 19 for 17 cycles from the eq_smp_valid cycle to
 the eq_sym_ input register cycle). The NCO phase and the timing position
 are advanced with the integrator values that already include the step's own
 error. The equalizer returns eq_smp_ times 4. Samples outside the ADC record
-read as zero. Slips, resets in traffic and port timing are not modelled.
+read as zero. Gain writes in traffic are given as the first step whose loop
+update uses the new shifts. Slips, resets in traffic and port timing are not
+modelled.
+
+A resync is modelled at step level: the loop updates of the steps just before
+it are left out, and from its step on the path metrics and the previous-step
+terms start from zero and the slicer uses the new size, while the
+interpolator, both loop integrators, the NCO and mu run on.
 """
 
 from dataclasses import dataclass, field
@@ -44,6 +51,11 @@ class Settings:
     timing_ki: int = 12
     carrier_freq_init: int = 0
     return_delay: int = 17
+    # step -> (carrier_kp, carrier_ki, timing_kp, timing_ki) from that step's loop update on
+    gain_changes: dict = field(default_factory=dict)
+    resync_step: int = -1
+    resync_k: int = 0
+    resync_skipped: int = 3
 
     def timing_offset(self):
         return -(-(20 + self.return_delay) // 2)
@@ -143,8 +155,18 @@ def run(samples, settings, steps):
     previous_scaled = (0, 0)
     previous_decision = (0, 0)
     offset = settings.timing_offset()
+    carrier_kp, carrier_ki = settings.carrier_kp, settings.carrier_ki
+    timing_kp, timing_ki = settings.timing_kp, settings.timing_ki
 
     for step in range(steps):
+        if step in settings.gain_changes:
+            carrier_kp, carrier_ki, timing_kp, timing_ki = settings.gain_changes[step]
+        if step == settings.resync_step:
+            k = settings.resync_k
+            path = [0] * STATES
+            previous_scaled = (0, 0)
+            previous_decision = (0, 0)
+        skipped = settings.resync_step - settings.resync_skipped <= step < settings.resync_step
         derotated = []
         sliced = []
         phasors = []
@@ -195,6 +217,15 @@ def run(samples, settings, steps):
             cosine, sine = phasors[half]
             trace.eq_err.append((sat((e_i * cosine - e_q * sine + 1024) >> 11, 14),
                                  sat((e_q * cosine + e_i * sine + 1024) >> 11, 14)))
+        if skipped:
+            phase_after.append(phase)
+            timing_after.append((mu, window))
+            trace.phase.append(phase)
+            trace.carrier_freq.append(carrier_freq)
+            trace.mu.append(mu)
+            trace.window.append(window)
+            trace.timing_freq.append(timing_freq)
+            continue
         first_decision = sliced[0][chosen[0]][0]
         timing_error = (scaled[0][0] * previous_decision[0] + scaled[0][1] * previous_decision[1]
                         - first_decision[0] * previous_scaled[0] - first_decision[1] * previous_scaled[1])
@@ -202,14 +233,14 @@ def run(samples, settings, steps):
         previous_decision = sliced[1][chosen[1]][0]
 
         normalized = phase_error * (1 << (10 - k))
-        proportional = sat(rnd(normalized, settings.carrier_kp), 24)
-        carrier_freq = sat(carrier_freq + rnd(normalized, settings.carrier_ki), 24)
+        proportional = sat(rnd(normalized, carrier_kp), 24)
+        carrier_freq = sat(carrier_freq + rnd(normalized, carrier_ki), 24)
         phase = (phase + 2 * carrier_freq + proportional) % PHASE_TURN
         phase_after.append(phase)
 
         normalized = 16 * timing_error
-        proportional = sat(rnd(normalized, k - 1 + settings.timing_kp), 17)
-        timing_freq = sat(timing_freq + rnd(normalized, k - 1 + settings.timing_ki), 16)
+        proportional = sat(rnd(normalized, k - 1 + timing_kp), 17)
+        timing_freq = sat(timing_freq + rnd(normalized, k - 1 + timing_ki), 16)
         position = mu + sat(2 * timing_freq + proportional, 17)
         mu = position % MU_ONE
         window -= position // MU_ONE

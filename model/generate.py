@@ -24,6 +24,14 @@ phase in 1/65536 turn, 6 carrier frequency in 2**-24 turn per symbol (signed),
 (signed), 9 leading frames that may be delivered wrong while the loops
 acquire. The channel uses these rounded values, not the nominal ones.
 
+A case for the RESYNC command carries a second stream after the first, at
+another size and from a fresh encoder state and quadrant value, with its own
+whole frames and extra steps. The channel runs on across the change, and the
+noise is that of the larger size. Its .info.hex has three more words: 10
+QAM_K of the second stream, 11 the index of its first symbol, 12 the frames
+of the first stream. Word 0 is the first stream's QAM_K and word 2 counts the
+frames of both, listed in .bytes.hex one stream after the other.
+
 Carrier phase and frequency turn the received signal counter-clockwise, by
 +2*pi*(phase + frequency * n) at symbol n, so a receiver removes them by
 turning it the other way. A positive drift moves the sampling instants later.
@@ -64,9 +72,11 @@ class Case:
     drift_ppm: float = 0.0
     seed: int = 0
     acquisition: int = 1
+    second_k: int = 0
+    second_frames: int = 0
 
     def sigma(self):
-        adc_delta = constellation.delta(self.k) >> constellation.ADC_SCALE_SHIFT
+        adc_delta = constellation.delta(max(self.k, self.second_k)) >> constellation.ADC_SCALE_SHIFT
         return max(0.5, adc_delta / 8)
 
 
@@ -78,6 +88,7 @@ CASES = [
     Case("size_256", 4, 2, tau=0.125, phase=0.02, seed=256),
     Case("size_1024", 5, 2, tau=0.03, phase=0.005, seed=1024),
     Case("offsets_16", 2, 3, tau=0.45, phase=0.06, frequency=1e-4, drift_ppm=30.0, seed=1600),
+    Case("resync_16_256", 2, 2, tau=0.125, phase=0.02, frequency=1e-4, seed=1656, second_k=4, second_frames=2),
 ]
 
 
@@ -96,10 +107,13 @@ def build(case):
     """Transmission, ADC samples and info words of one case."""
     data_rng = np.random.default_rng([case.seed, 0])
     noise_rng = np.random.default_rng([case.seed, 1])
-    sent = transmit.transmit(case.k, case.frames, EXTRA_STEPS, data_rng)
+    parts = [transmit.transmit(case.k, case.frames, EXTRA_STEPS, data_rng)]
+    if case.second_k:
+        parts.append(transmit.transmit(case.second_k, case.second_frames, EXTRA_STEPS, data_rng))
+    symbols = np.concatenate([part.symbols for part in parts])
     settings = quantized(case)
     samples = channel.adc_samples(
-        transmit.adc_scale(sent.symbols),
+        transmit.adc_scale(symbols),
         tau=settings["tau"] / 256,
         drift=settings["drift"] / 2**32,
         phase=settings["phase"] / 65536,
@@ -110,8 +124,8 @@ def build(case):
     info = [
         case.k,
         len(samples),
-        case.frames,
-        len(sent.symbols),
+        sum(part.frames for part in parts),
+        len(symbols),
         settings["tau"],
         settings["phase"],
         settings["frequency"],
@@ -119,7 +133,9 @@ def build(case):
         settings["drift"],
         case.acquisition,
     ]
-    return sent, samples, info
+    if case.second_k:
+        info += [case.second_k, len(parts[0].symbols), case.frames]
+    return parts, symbols, samples, info
 
 
 def write_hex(path, header, values, digits):
@@ -129,20 +145,23 @@ def write_hex(path, header, values, digits):
 
 
 def write_case(case, out):
-    sent, samples, info = build(case)
-    decoded = receive.deliver(receive.decode_bits(sent.symbols, case.k), case.frames)
-    if not np.array_equal(decoded, sent.delivered_bytes()):
-        raise RuntimeError(f"{case.name}: reference receiver does not decode the ideal symbols")
+    parts, symbols, samples, info = build(case)
+    for part in parts:
+        decoded = receive.deliver(receive.decode_bits(part.symbols, part.k), part.frames)
+        if not np.array_equal(decoded, part.delivered_bytes()):
+            raise RuntimeError(f"{case.name}: reference receiver does not decode the ideal symbols")
     header = HEADER.format(name=case.name)
     adc = (samples[:, 0] & 0xFFF) << 12 | (samples[:, 1] & 0xFFF)
-    sym = (sent.symbols[:, 0] & 0xFFFF) << 16 | (sent.symbols[:, 1] & 0xFFFF)
+    sym = (symbols[:, 0] & 0xFFFF) << 16 | (symbols[:, 1] & 0xFFFF)
+    delivered = np.concatenate([part.delivered_bytes() for part in parts])
     write_hex(out / f"{case.name}.adc.hex", header, adc, 6)
     write_hex(out / f"{case.name}.sym.hex", header, sym, 8)
-    write_hex(out / f"{case.name}.bytes.hex", header, sent.delivered_bytes(), 2)
+    write_hex(out / f"{case.name}.bytes.hex", header, delivered, 2)
     write_hex(out / f"{case.name}.info.hex", header, info, 8)
     limit = (1 << (channel.ADC_BITS - 1)) - 1
     clipped = int(np.count_nonzero((samples >= limit) | (samples <= -limit - 1)))
-    print(f"{case.name}: k={case.k} frames={case.frames} symbols={len(sent.symbols)} "
+    sizes = "+".join(f"k={part.k} frames={part.frames}" for part in parts)
+    print(f"{case.name}: {sizes} symbols={len(symbols)} "
           f"samples={len(samples)} peak={int(np.abs(samples).max())} clipped={clipped}")
 
 

@@ -3,6 +3,7 @@ module axi_lite_slave
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        active,
   input  logic        scan_en,
   input  logic        core_active,
 
@@ -38,8 +39,14 @@ module axi_lite_slave
   logic read_pending;
   logic read_idle_next;
   logic write_clk;
+  logic response_clk;
   logic read_address_clk;
   logic read_data_clk;
+
+  // No register here has an asynchronous clear, because the assertion of a
+  // clear is not timed and these drive the port or are read by clk_core. The
+  // outputs are reset through active, which includes the reset port itself,
+  // so no handshake completes after the first edge that samples it low.
 
   // write channel
   assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
@@ -47,28 +54,20 @@ module axi_lite_slave
 
   // core_active falls at the clk_core edge that samples the core reset, so the
   // readies fall at the next clk_axi edge and no handshake completes after it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-    end else begin
-      s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & write_idle_next & core_active;
-      s_axi_wready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & write_idle_next & core_active;
-    end
+  always_ff @(posedge clk) begin
+    s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & write_idle_next & core_active & active;
+    s_axi_wready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & write_idle_next & core_active & active;
   end
 
   // strobe one cycle long, the core acts on its rising edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_strobe <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-    end else begin
-      write_strobe <= write_accept;
-      s_axi_bvalid <= write_strobe | (s_axi_bvalid & ~s_axi_bready);
-    end
+  // The strobe is reset from the register, not the port, so a strobe that
+  // began at the edge that samples the reset runs its whole cycle.
+  always_ff @(posedge clk) begin
+    write_strobe <= write_accept & rst_n;
+    s_axi_bvalid <= (write_strobe | (s_axi_bvalid & ~s_axi_bready)) & active;
   end
 
-  // held write request
+  // held write request, qualified by the strobe
   clock_gate write_gate (
     .clk(clk),
     .enable(write_accept),
@@ -76,16 +75,23 @@ module axi_lite_slave
     .gated_clk(write_clk)
   );
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_address <= '0;
-      write_data <= '0;
-      write_byte_enable <= '0;
+  always_ff @(posedge write_clk) begin
+    write_address <= s_axi_awaddr[11:2];
+    write_data <= s_axi_wdata;
+    write_byte_enable <= s_axi_wstrb;
+  end
+
+  clock_gate response_gate (
+    .clk(clk),
+    .enable(write_accept | ~active),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!active) begin
       s_axi_bresp <= RESPONSE_OKAY;
     end else begin
-      write_address <= s_axi_awaddr[11:2];
-      write_data <= s_axi_wdata;
-      write_byte_enable <= s_axi_wstrb;
       s_axi_bresp <= mapped(s_axi_awaddr[11:2]) ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
   end
@@ -94,16 +100,10 @@ module axi_lite_slave
   assign read_accept = s_axi_arready & s_axi_arvalid;
   assign read_idle_next = ~read_pending & (~s_axi_rvalid | s_axi_rready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_axi_arready <= 1'b0;
-      read_pending <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-    end else begin
-      s_axi_arready <= s_axi_arvalid & ~s_axi_arready & read_idle_next & core_active;
-      read_pending <= read_accept;
-      s_axi_rvalid <= read_pending | (s_axi_rvalid & ~s_axi_rready);
-    end
+  always_ff @(posedge clk) begin
+    s_axi_arready <= s_axi_arvalid & ~s_axi_arready & read_idle_next & core_active & active;
+    read_pending <= read_accept & rst_n;
+    s_axi_rvalid <= (read_pending | (s_axi_rvalid & ~s_axi_rready)) & active;
   end
 
   clock_gate read_address_gate (
@@ -113,25 +113,21 @@ module axi_lite_slave
     .gated_clk(read_address_clk)
   );
 
-  always_ff @(posedge read_address_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_address <= '0;
-    end else begin
-      read_address <= s_axi_araddr[11:2];
-    end
+  always_ff @(posedge read_address_clk) begin
+    read_address <= s_axi_araddr[11:2];
   end
 
   // read data is taken from the clk_core register file at the clk_axi edge
   // after the address handshake, through a path of one clk_core period
   clock_gate read_data_gate (
     .clk(clk),
-    .enable(read_pending),
+    .enable(read_pending | ~active),
     .test_enable(scan_en),
     .gated_clk(read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge read_data_clk) begin
+    if (!active) begin
       s_axi_rdata <= '0;
       s_axi_rresp <= RESPONSE_OKAY;
     end else begin

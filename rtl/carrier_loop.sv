@@ -3,6 +3,7 @@ module carrier_loop
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               sync_rst_n,
   input  logic               scan_en,
   input  logic               flush,
   input  logic [2:0]         cfg_qam_k,
@@ -15,7 +16,8 @@ module carrier_loop
 
   output logic               loop_valid,
   output logic signed [23:0] carrier_freq,
-  output logic signed [23:0] carrier_step
+  output logic signed [23:0] carrier_step,
+  output logic               carrier_round
 );
 
   logic [2:0]         qam_k;
@@ -30,13 +32,16 @@ module carrier_loop
   logic [26:0]        integrator_carry;
   logic signed [25:0] integrator_sum;
   logic signed [23:0] integrator_next;
+  logic               proportional_high;
+  logic               proportional_low;
   logic signed [23:0] proportional;
+  logic               proportional_round;
   logic               loop_clock;
 
   // The scaling by 2^(10-k) and the gain shift are one right shift by
   // gain + k - 1 of the error placed 9 bits up. The shift amounts are
-  // registered from the settings, which are stable from the edge before the
-  // flush.
+  // registered from the settings. The size changes one edge ahead of a flush
+  // of the decoder, and a gain at a fixed edge after its write.
   assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -74,32 +79,51 @@ module carrier_loop
     else
       integrator_next = integrator_sum[23:0];
 
-  // saturation is decided on the floor, so the rounding bit only increments
+  // Saturation is decided on the floor, so the rounding bit only increments.
+  // The increment is left to the NCO, whose carry-save adder has a free carry
+  // input, and the limits are found from the top bits alone, to keep carry
+  // chains out of this path.
+  assign proportional_high = ~proportional_floor[29] & ((|proportional_floor[28:23]) | (&proportional_floor[22:0]));
+  assign proportional_low = proportional_floor[29] & (~(&proportional_floor[28:23]) | ~(|proportional_floor[22:0]));
+
   always_comb
-    if (proportional_floor >= 30'sd8388607)
+    if (proportional_high) begin
       proportional = 24'sd8388607;
-    else if (proportional_floor <= -30'sd8388608)
+      proportional_round = 1'b0;
+    end else if (proportional_low) begin
       proportional = -24'sd8388607;
-    else
-      proportional = proportional_floor[23:0] + 24'(proportional_shifted[0]);
+      proportional_round = 1'b0;
+    end else begin
+      proportional = proportional_floor[23:0];
+      proportional_round = proportional_shifted[0];
+    end
 
   clock_gate loop_gate (
     .clk(clk),
-    .enable(decision_valid | flush),
+    .enable(decision_valid | flush | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(loop_clock)
   );
 
+  // the register port reads the integrator, so it has no asynchronous clear
+  always_ff @(posedge loop_clock)
+    if (!sync_rst_n)
+      carrier_freq <= '0;
+    else if (flush)
+      carrier_freq <= cfg_carrier_freq_init;
+    else
+      carrier_freq <= integrator_next;
+
   always_ff @(posedge loop_clock or negedge rst_n)
     if (!rst_n) begin
-      carrier_freq <= '0;
       carrier_step <= '0;
+      carrier_round <= 1'b0;
     end else if (flush) begin
-      carrier_freq <= cfg_carrier_freq_init;
       carrier_step <= '0;
+      carrier_round <= 1'b0;
     end else begin
-      carrier_freq <= integrator_next;
       carrier_step <= proportional;
+      carrier_round <= proportional_round;
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -9,6 +9,7 @@ module carrier_nco
   input  logic               loop_valid,
   input  logic signed [23:0] carrier_freq,
   input  logic signed [23:0] carrier_step,
+  input  logic               carrier_round,
 
   output logic signed [11:0] rotator_cos,
   output logic signed [11:0] rotator_sin,
@@ -50,9 +51,10 @@ module carrier_nco
     else
       phase <= step_sum + step_carry;
 
-  // three operands, so one carry-save level ahead of the adder
+  // three operands, so one carry-save level ahead of the adder, whose free
+  // carry input takes the proportional term's rounding bit
   assign step_sum = phase ^ {carrier_freq[22:0], 1'b0} ^ carrier_step;
-  assign step_carry = ((phase & {carrier_freq[22:0], 1'b0}) | (phase & carrier_step) | ({carrier_freq[22:0], 1'b0} & carrier_step)) << 1;
+  assign step_carry = {(phase[22:0] & {carrier_freq[21:0], 1'b0}) | (phase[22:0] & carrier_step[22:0]) | ({carrier_freq[21:0], 1'b0} & carrier_step[22:0]), carrier_round};
 
   // quarter-wave table at the interval midpoints
   // The quadrant is applied here: it picks the entry and the signs of the

@@ -30,6 +30,7 @@ package ctr_address_map;
   localparam int SLIP_BYTE_BIT = 2;
   localparam int SLIP_FRAME_BIT = 3;
   localparam int CLEAR_COUNTERS_BIT = 4;
+  localparam int RESYNC_BIT = 5;
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;

@@ -3,6 +3,7 @@ module ctr_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_en,
 
   input  logic        write_strobe,
@@ -20,6 +21,7 @@ module ctr_regs
   output logic [23:0] cfg_carrier_freq_init,
 
   output logic        flush,
+  output logic        decoder_flush,
   output logic        slip_pair,
   output logic        slip_byte,
   output logic        slip_frame,
@@ -29,8 +31,12 @@ module ctr_regs
   input  logic [23:0] carrier_freq,
   input  logic [15:0] timing_freq,
   input  logic        frame_delivered,
+  input  logic        frame_locked,
   input  logic        frame_overflow
 );
+
+  localparam int GainDelay = 9;
+  localparam int GainCapture = 4;
 
   logic        write_strobe_delayed;
   logic        write_act;
@@ -38,7 +44,9 @@ module ctr_regs
   logic        command_write;
   logic        status_write;
   logic        restart;
+  logic        resync;
   logic        clear_counters;
+  logic        gain_write;
   logic        command_counted;
 
   logic [2:0]  qam_k;
@@ -47,6 +55,11 @@ module ctr_regs
   logic [3:0]  timing_kp;
   logic [3:0]  timing_ki;
   logic [23:0] carrier_freq_init;
+  logic [3:0]  pending_carrier_kp;
+  logic [3:0]  pending_carrier_ki;
+  logic [3:0]  pending_timing_kp;
+  logic [3:0]  pending_timing_ki;
+  logic [GainDelay-1:0] gain_delay;
 
   logic        status_history_low;
   logic        status_history_high;
@@ -60,7 +73,10 @@ module ctr_regs
   logic [7:0]  frame_slip_count;
 
   logic        config_clk;
-  logic        cfg_clk;
+  logic        size_clk;
+  logic        frequency_clk;
+  logic        pending_clk;
+  logic        gain_clk;
   logic        frame_count_clk;
   logic        overflow_count_clk;
   logic        command_count_clk;
@@ -81,19 +97,24 @@ module ctr_regs
   assign command_write = write_act & (write_address == COMMAND) & write_byte_enable[0];
   assign status_write = write_act & (write_address == STATUS) & write_byte_enable[0];
   assign restart = command_write & write_data[RESTART_BIT];
+  assign resync = command_write & write_data[RESYNC_BIT];
+  assign gain_write = config_write & ((write_address == CARRIER_GAIN) | (write_address == TIMING_GAIN));
   assign clear_counters = command_write & write_data[CLEAR_COUNTERS_BIT];
   assign command_counted = command_write & (|write_data[CLEAR_COUNTERS_BIT:RESTART_BIT]);
 
   // configuration registers
+  // Everything that the clk_axi read data register samples is reset through
+  // its D input, at the edge at which the core's clears act, because the
+  // assertion of a clear is not timed.
   clock_gate config_gate (
     .clk(clk),
-    .enable(config_write),
+    .enable(config_write | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge config_clk) begin
+    if (!sync_rst_n) begin
       qam_k <= QAM_K_RESET;
       carrier_kp <= CARRIER_KP_RESET;
       carrier_ki <= CARRIER_KI_RESET;
@@ -124,29 +145,89 @@ module ctr_regs
     end
   end
 
-  // active configuration, loaded one edge ahead of the flush
-  clock_gate cfg_gate (
+  // active size and NCO setting, loaded one edge ahead of the flush
+  clock_gate size_gate (
+    .clk(clk),
+    .enable(restart | resync),
+    .test_enable(scan_en),
+    .gated_clk(size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_qam_k <= QAM_K_RESET;
+    end else begin
+      cfg_qam_k <= qam_k;
+    end
+  end
+
+  clock_gate frequency_gate (
     .clk(clk),
     .enable(restart),
     .test_enable(scan_en),
-    .gated_clk(cfg_clk)
+    .gated_clk(frequency_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_qam_k <= QAM_K_RESET;
+      cfg_carrier_freq_init <= CARRIER_FREQ_INIT_RESET;
+    end else begin
+      cfg_carrier_freq_init <= carrier_freq_init;
+    end
+  end
+
+  // active gains
+  // A gain write reaches the loop filters nine edges after it lands, so that
+  // every pair whose first symbol was sampled up to the handshake edge is
+  // filtered with the old shifts. The value is taken on the way, while no
+  // later write can have landed, because writes are at least six edges apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_delay <= '0;
+    end else begin
+      gain_delay <= {gain_delay[GainDelay-2:0], gain_write};
+    end
+  end
+
+  clock_gate pending_gate (
+    .clk(clk),
+    .enable(gain_delay[GainCapture]),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_carrier_kp <= CARRIER_KP_RESET;
+      pending_carrier_ki <= CARRIER_KI_RESET;
+      pending_timing_kp <= TIMING_KP_RESET;
+      pending_timing_ki <= TIMING_KI_RESET;
+    end else begin
+      pending_carrier_kp <= carrier_kp;
+      pending_carrier_ki <= carrier_ki;
+      pending_timing_kp <= timing_kp;
+      pending_timing_ki <= timing_ki;
+    end
+  end
+
+  clock_gate gain_gate (
+    .clk(clk),
+    .enable(gain_delay[GainDelay-1]),
+    .test_enable(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_carrier_kp <= CARRIER_KP_RESET;
       cfg_carrier_ki <= CARRIER_KI_RESET;
       cfg_timing_kp <= TIMING_KP_RESET;
       cfg_timing_ki <= TIMING_KI_RESET;
-      cfg_carrier_freq_init <= CARRIER_FREQ_INIT_RESET;
     end else begin
-      cfg_qam_k <= qam_k;
-      cfg_carrier_kp <= carrier_kp;
-      cfg_carrier_ki <= carrier_ki;
-      cfg_timing_kp <= timing_kp;
-      cfg_timing_ki <= timing_ki;
-      cfg_carrier_freq_init <= carrier_freq_init;
+      cfg_carrier_kp <= pending_carrier_kp;
+      cfg_carrier_ki <= pending_carrier_ki;
+      cfg_timing_kp <= pending_timing_kp;
+      cfg_timing_ki <= pending_timing_ki;
     end
   end
 
@@ -154,11 +235,13 @@ module ctr_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush <= 1'b0;
+      decoder_flush <= 1'b0;
       slip_pair <= 1'b0;
       slip_byte <= 1'b0;
       slip_frame <= 1'b0;
     end else begin
       flush <= restart;
+      decoder_flush <= restart | resync;
       slip_pair <= command_write & write_data[SLIP_PAIR_BIT];
       slip_byte <= command_write & write_data[SLIP_BYTE_BIT];
       slip_frame <= command_write & write_data[SLIP_FRAME_BIT];
@@ -167,30 +250,30 @@ module ctr_regs
 
   // status
   // a history event in the same cycle as a write-1-to-clear sets the bit, so
-  // no event is lost. LOCKED_FRAMES is also cleared at the flush edge because
-  // a frame counted there was delivered before the datapath restarted.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // no event is lost. LOCKED_FRAMES counts only frames of the current stream,
+  // which the deinterleaver marks.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       status_history_low <= 1'b0;
       status_history_high <= 1'b0;
       locked_frames <= 1'b0;
     end else begin
       status_history_low <= history_low | (status_history_low & ~(status_write & write_data[0]));
       status_history_high <= history_high | (status_history_high & ~(status_write & write_data[1]));
-      locked_frames <= ~restart & ~flush & (frame_delivered | locked_frames);
+      locked_frames <= ~restart & ~resync & ~decoder_flush & (frame_locked | locked_frames);
     end
   end
 
   // frame counters, an event in the same cycle as the clear is not counted
   clock_gate frame_count_gate (
     .clk(clk),
-    .enable(frame_delivered | clear_counters),
+    .enable(frame_delivered | clear_counters | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(frame_count_clk)
   );
 
-  always_ff @(posedge frame_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge frame_count_clk) begin
+    if (!sync_rst_n) begin
       frame_count <= '0;
     end else if (clear_counters) begin
       frame_count <= '0;
@@ -203,13 +286,13 @@ module ctr_regs
 
   clock_gate overflow_count_gate (
     .clk(clk),
-    .enable(overflow_count_enable),
+    .enable(overflow_count_enable | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(overflow_count_clk)
   );
 
-  always_ff @(posedge overflow_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge overflow_count_clk) begin
+    if (!sync_rst_n) begin
       overflow_count <= '0;
     end else if (clear_counters) begin
       overflow_count <= '0;
@@ -221,13 +304,13 @@ module ctr_regs
   // command counts, the restart count is cleared by core reset only
   clock_gate command_count_gate (
     .clk(clk),
-    .enable(command_counted),
+    .enable(command_counted | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(command_count_clk)
   );
 
-  always_ff @(posedge command_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge command_count_clk) begin
+    if (!sync_rst_n) begin
       restart_count <= '0;
       pair_slip_count <= '0;
       byte_slip_count <= '0;

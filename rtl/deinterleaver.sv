@@ -1,6 +1,7 @@
 module deinterleaver (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       active,
   input  logic       scan_en,
   input  logic       scan_mode,
   input  logic       flush,
@@ -12,6 +13,7 @@ module deinterleaver (
   output logic       rs_sof,
   output logic       rs_valid,
   output logic       frame_delivered,
+  output logic       frame_locked,
   output logic       frame_overflow
 );
 
@@ -25,6 +27,7 @@ module deinterleaver (
   logic       accept;
   logic       slip_pending;
   logic       drain_full;
+  logic       drain_previous;
   logic       frame_done;
 
   logic       write_clk;
@@ -78,10 +81,13 @@ module deinterleaver (
   logic             rs_last;
 
   // filling side
+  // A flush discards the frame being filled and nothing else. The filling
+  // bank keeps its role, and a frame that is already complete drains under
+  // valid/ready, so a byte that has been offered is never withdrawn.
   assign frame_start = (fill_row == 8'd0) & (fill_lane == 3'd0);
   assign frame_end = (fill_row == 8'd254) & (fill_lane == 3'd7);
   assign discard = slip_pending & frame_start;
-  assign accept = byte_valid & ~discard;
+  assign accept = byte_valid & ~discard & ~flush;
   assign frame_done = accept & frame_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,7 +115,6 @@ module deinterleaver (
       fill_row <= '0;
       fill_lane <= '0;
     end else if (flush) begin
-      fill_bank <= 1'b0;
       fill_row <= '0;
       fill_lane <= '0;
     end else begin
@@ -129,11 +134,6 @@ module deinterleaver (
       frame_overflow <= 1'b0;
       frame_delivered <= 1'b0;
       write_valid <= 1'b0;
-    end else if (flush) begin
-      drain_full <= 1'b0;
-      frame_overflow <= 1'b0;
-      frame_delivered <= 1'b0;
-      write_valid <= 1'b0;
     end else begin
       if (frame_done & ~drain_full) begin
         drain_full <= 1'b1;
@@ -143,6 +143,21 @@ module deinterleaver (
       frame_overflow <= frame_done & drain_full;
       frame_delivered <= transfer & rs_sof;
       write_valid <= accept;
+    end
+  end
+
+  // a frame that drains across a flush belongs to the previous stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_previous <= 1'b0;
+      frame_locked <= 1'b0;
+    end else begin
+      if (flush) begin
+        drain_previous <= drain_full & ~(transfer & rs_last);
+      end else if (transfer & rs_last) begin
+        drain_previous <= 1'b0;
+      end
+      frame_locked <= transfer & rs_sof & ~drain_previous & ~flush;
     end
   end
 
@@ -175,17 +190,13 @@ module deinterleaver (
 
   clock_gate drain_gate (
     .clk(clk),
-    .enable(issue | (frame_done & ~drain_full) | flush),
+    .enable(issue | (frame_done & ~drain_full)),
     .test_enable(scan_en),
     .gated_clk(drain_clk)
   );
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_active <= 1'b0;
-      drain_row <= '0;
-      drain_lane <= '0;
-    end else if (flush) begin
       drain_active <= 1'b0;
       drain_row <= '0;
       drain_lane <= '0;
@@ -204,10 +215,6 @@ module deinterleaver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-      fetch_valid <= 1'b0;
-      select_valid <= 1'b0;
-    end else if (flush) begin
       issue_valid <= 1'b0;
       fetch_valid <= 1'b0;
       select_valid <= 1'b0;
@@ -334,39 +341,45 @@ module deinterleaver (
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
-      rs_valid <= 1'b0;
-    end else if (flush) begin
-      fifo_write <= '0;
-      fifo_read <= '0;
-      fifo_count <= '0;
-      rs_valid <= 1'b0;
     end else begin
       fifo_write <= fifo_write + 2'(push);
       fifo_read <= fifo_read + 2'(pop);
       fifo_count <= fifo_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // port registers
+  // None has an asynchronous clear, because the assertion of a clear is not
+  // timed. rs_valid and rs_sof are reset through their D inputs, rs_data has
+  // no reset.
+  always_ff @(posedge clk) begin
+    if (!active) begin
+      rs_valid <= 1'b0;
+    end else begin
       rs_valid <= ~output_free | (fifo_count != 3'd0) | select_valid;
     end
   end
 
   clock_gate output_gate (
     .clk(clk),
-    .enable(output_free | flush),
+    .enable(output_free | ~active),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
+  always_ff @(posedge output_clk) begin
+    if (!active) begin
+      rs_sof <= 1'b0;
+    end else begin
+      rs_sof <= output_entry[8];
+    end
+    rs_data <= output_entry[7:0];
+  end
+
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rs_data <= '0;
-      rs_sof <= 1'b0;
-      rs_last <= 1'b0;
-    end else if (flush) begin
-      rs_data <= '0;
-      rs_sof <= 1'b0;
       rs_last <= 1'b0;
     end else begin
-      rs_data <= output_entry[7:0];
-      rs_sof <= output_entry[8];
       rs_last <= output_entry[9];
     end
   end

@@ -5,6 +5,7 @@ module farrow_interp
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               active,
   input  logic               scan_en,
   input  logic               flush,
 
@@ -267,29 +268,23 @@ module farrow_interp
     else
       hold_i <= output_scale(horner3);
 
+  // port registers
+  // None has an asynchronous clear, because the assertion of a clear is not
+  // timed. The valid is reset through its D input and the data has no reset.
   clock_gate output_gate (
     .clk(clk),
-    .enable((horner3_valid & horner3_lane) | flush),
+    .enable(horner3_valid & horner3_lane),
     .test_enable(scan_en),
     .gated_clk(output_clock)
   );
 
-  always_ff @(posedge output_clock or negedge rst_n)
-    if (!rst_n) begin
-      eq_smp_i <= '0;
-      eq_smp_q <= '0;
-    end else if (flush) begin
-      eq_smp_i <= '0;
-      eq_smp_q <= '0;
-    end else begin
-      eq_smp_i <= hold_i;
-      eq_smp_q <= output_scale(horner3);
-    end
+  always_ff @(posedge output_clock) begin
+    eq_smp_i <= hold_i;
+    eq_smp_q <= output_scale(horner3);
+  end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      eq_smp_valid <= 1'b0;
-    else if (flush)
+  always_ff @(posedge clk)
+    if (!active || flush)
       eq_smp_valid <= 1'b0;
     else
       eq_smp_valid <= horner3_valid & horner3_lane;

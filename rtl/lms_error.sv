@@ -1,6 +1,7 @@
 module lms_error (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               active,
   input  logic               scan_en,
   input  logic               flush,
 
@@ -90,41 +91,39 @@ module lms_error (
       sum_q <= full_q[28:11];
     end
 
+  // port registers, without an asynchronous clear because its assertion is
+  // not timed
   clock_gate output_gate (
     .clk(clk),
-    .enable(sum_valid | flush),
+    .enable(sum_valid),
     .test_enable(scan_en),
     .gated_clk(output_clock)
   );
 
-  always_ff @(posedge output_clock or negedge rst_n)
-    if (!rst_n) begin
-      eq_err_i <= '0;
-      eq_err_q <= '0;
-    end else if (flush) begin
-      eq_err_i <= '0;
-      eq_err_q <= '0;
-    end else begin
-      eq_err_i <= saturate14(sum_i);
-      eq_err_q <= saturate14(sum_q);
-    end
+  always_ff @(posedge output_clock) begin
+    eq_err_i <= saturate14(sum_i);
+    eq_err_q <= saturate14(sum_q);
+  end
+
+  always_ff @(posedge clk)
+    if (!active || flush)
+      eq_err_valid <= 1'b0;
+    else
+      eq_err_valid <= sum_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       second_delay <= '0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
-      eq_err_valid <= 1'b0;
     end else if (flush) begin
       second_delay <= '0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
-      eq_err_valid <= 1'b0;
     end else begin
       second_delay <= {second_delay[0], decision_valid};
       product_valid <= rotate;
       sum_valid <= product_valid;
-      eq_err_valid <= sum_valid;
     end
 
   function automatic logic signed [13:0] saturate14(input logic signed [17:0] value);

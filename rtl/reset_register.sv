@@ -5,7 +5,8 @@ module reset_register #(
   input  logic reset_in_n,
   input  logic scan_mode,
   output logic active,
-  output logic rst_n
+  output logic rst_n,
+  output logic sync_rst_n
 );
 
   // the reset port is synchronous to clk and is registered once, so recovery
@@ -27,7 +28,11 @@ module reset_register #(
   assign rst_n = stage[DELAY] | scan_mode;
 
   if (DELAY == 0) begin : immediate
-    assign active = stage[0];
+    // Registers reset through their D inputs by active are low after the
+    // first edge that samples the port low, and stay low until one edge after
+    // the first edge that samples it high.
+    assign active = (reset_in_n & stage[0]) | scan_mode;
+    assign sync_rst_n = reset_in_n | scan_mode;
   end else begin : held
     logic released;
 
@@ -38,7 +43,9 @@ module reset_register #(
       released <= reset_in_n & (&stage[DELAY-1:0]);
     end
 
-    assign active = released;
+    // a synchronous reset on this takes effect at the same edge as the clears
+    assign active = released | scan_mode;
+    assign sync_rst_n = stage[DELAY-1] | scan_mode;
   end
 
 endmodule

@@ -49,8 +49,10 @@ module sulawesi_ctr #(
 
   // resets and register port
   logic        core_rst_n;
+  logic        core_sync_rst_n;
   logic        core_active;
   logic        axi_rst_n;
+  logic        axi_active;
 
   logic        write_strobe;
   logic [9:0]  write_address;
@@ -66,6 +68,7 @@ module sulawesi_ctr #(
   logic [3:0]  cfg_timing_ki;
   logic [23:0] cfg_carrier_freq_init;
   logic        flush;
+  logic        decoder_flush;
   logic        slip_pair;
   logic        slip_byte;
   logic        slip_frame;
@@ -76,16 +79,20 @@ module sulawesi_ctr #(
   logic [23:0] carrier_freq;
   logic [15:0] timing_freq;
   logic        frame_delivered;
+  logic        frame_locked;
   logic        frame_overflow;
 
+  // The core's clears wait five cycles, until a read accepted at the last
+  // clk_axi edge before the readies fell has taken the register file's data.
   reset_register #(
-    .DELAY(4)
+    .DELAY(5)
   ) core_reset (
     .clk(clk_core),
     .reset_in_n(rst_core_n),
     .scan_mode(scan_mode),
     .active(core_active),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n)
   );
 
   reset_register #(
@@ -94,13 +101,15 @@ module sulawesi_ctr #(
     .clk(clk_axi),
     .reset_in_n(rst_axi_n),
     .scan_mode(scan_mode),
-    .active(),
-    .rst_n(axi_rst_n)
+    .active(axi_active),
+    .rst_n(axi_rst_n),
+    .sync_rst_n()
   );
 
   axi_lite_slave axi (
     .clk(clk_axi),
     .rst_n(axi_rst_n),
+    .active(axi_active),
     .scan_en(scan_en),
     .core_active(core_active),
     .s_axi_awvalid(s_axi_awvalid),
@@ -131,6 +140,7 @@ module sulawesi_ctr #(
   ctr_regs regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n),
     .scan_en(scan_en),
     .write_strobe(write_strobe),
     .write_address(write_address),
@@ -145,6 +155,7 @@ module sulawesi_ctr #(
     .cfg_timing_ki(cfg_timing_ki),
     .cfg_carrier_freq_init(cfg_carrier_freq_init),
     .flush(flush),
+    .decoder_flush(decoder_flush),
     .slip_pair(slip_pair),
     .slip_byte(slip_byte),
     .slip_frame(slip_frame),
@@ -153,6 +164,7 @@ module sulawesi_ctr #(
     .carrier_freq(carrier_freq),
     .timing_freq(timing_freq),
     .frame_delivered(frame_delivered),
+    .frame_locked(frame_locked),
     .frame_overflow(frame_overflow)
   );
 
@@ -195,6 +207,7 @@ module sulawesi_ctr #(
   logic signed [15:0] lms_error1_q;
   logic               carrier_loop_valid;
   logic signed [23:0] carrier_step;
+  logic               carrier_round;
 
   // loop core to decoder back end
   logic               step_valid;
@@ -210,6 +223,7 @@ module sulawesi_ctr #(
   ) u_farrow_interp (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .active(core_active),
     .scan_en(scan_en),
     .flush(flush),
     .adc_i(adc_i),
@@ -224,6 +238,7 @@ module sulawesi_ctr #(
   timing_loop u_timing_loop (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n),
     .scan_en(scan_en),
     .flush(flush),
     .cfg_qam_k(cfg_qam_k),
@@ -242,7 +257,7 @@ module sulawesi_ctr #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .flush(flush),
+    .flush(decoder_flush),
     .slip_pair(slip_pair),
     .eq_sym_valid(eq_sym_valid),
     .eq_sym_i(eq_sym_i),
@@ -259,7 +274,7 @@ module sulawesi_ctr #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .flush(flush),
+    .flush(decoder_flush),
     .cfg_qam_k(cfg_qam_k),
     .rotated_valid(rotated_valid),
     .rotated_second(rotated_second),
@@ -290,7 +305,7 @@ module sulawesi_ctr #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .flush(flush),
+    .flush(decoder_flush),
     .metric_valid(metric_valid),
     .branch_metric(branch_metric),
     .pair_select(pair_select),
@@ -329,6 +344,7 @@ module sulawesi_ctr #(
   carrier_loop u_carrier_loop (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n),
     .scan_en(scan_en),
     .flush(flush),
     .cfg_qam_k(cfg_qam_k),
@@ -339,7 +355,8 @@ module sulawesi_ctr #(
     .phase_error(phase_error),
     .loop_valid(carrier_loop_valid),
     .carrier_freq(carrier_freq),
-    .carrier_step(carrier_step)
+    .carrier_step(carrier_step),
+    .carrier_round(carrier_round)
   );
 
   carrier_nco u_carrier_nco (
@@ -350,6 +367,7 @@ module sulawesi_ctr #(
     .loop_valid(carrier_loop_valid),
     .carrier_freq(carrier_freq),
     .carrier_step(carrier_step),
+    .carrier_round(carrier_round),
     .rotator_cos(rotator_cos),
     .rotator_sin(rotator_sin),
     .error_cos(error_cos),
@@ -359,6 +377,7 @@ module sulawesi_ctr #(
   lms_error u_lms_error (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .active(core_active),
     .scan_en(scan_en),
     .flush(flush),
     .decision_valid(decision_valid),
@@ -384,7 +403,7 @@ module sulawesi_ctr #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .flush(flush),
+    .flush(decoder_flush),
     .step_valid(step_valid),
     .step_decisions(step_decisions),
     .step_best_state(step_best_state),
@@ -397,7 +416,7 @@ module sulawesi_ctr #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .flush(flush),
+    .flush(decoder_flush),
     .cfg_qam_k(cfg_qam_k),
     .slip_byte(slip_byte),
     .step_valid(step_valid),
@@ -414,9 +433,10 @@ module sulawesi_ctr #(
   deinterleaver deinterleave (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .active(core_active),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .flush(flush),
+    .flush(decoder_flush),
     .slip_frame(slip_frame),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
@@ -425,6 +445,7 @@ module sulawesi_ctr #(
     .rs_sof(rs_sof),
     .rs_valid(rs_valid),
     .frame_delivered(frame_delivered),
+    .frame_locked(frame_locked),
     .frame_overflow(frame_overflow)
   );
 

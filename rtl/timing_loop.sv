@@ -3,6 +3,7 @@ module timing_loop
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               sync_rst_n,
   input  logic               scan_en,
   input  logic               flush,
   input  logic [2:0]         cfg_qam_k,
@@ -40,8 +41,9 @@ module timing_loop
   logic               loop_clock;
   logic               position_clock;
 
-  // The gain shifts are summed from a local copy of the settings, which are
-  // stable from the edge before the flush and are not read at the flush edge.
+  // The gain shifts are summed from a local copy of the settings. The size
+  // changes one edge ahead of a flush of the decoder, and a gain at a fixed
+  // edge after its write.
   assign qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -87,22 +89,25 @@ module timing_loop
 
   clock_gate loop_gate (
     .clk(clk),
-    .enable(decision_valid | flush),
+    .enable(decision_valid | flush | ~sync_rst_n),
     .test_enable(scan_en),
     .gated_clk(loop_clock)
   );
 
-  always_ff @(posedge loop_clock or negedge rst_n)
-    if (!rst_n) begin
+  // the register port reads the integrator, so it has no asynchronous clear
+  always_ff @(posedge loop_clock)
+    if (!sync_rst_n || flush)
       timing_freq <= '0;
-      timing_step <= '0;
-    end else if (flush) begin
-      timing_freq <= '0;
-      timing_step <= '0;
-    end else begin
+    else
       timing_freq <= integrator;
+
+  always_ff @(posedge loop_clock or negedge rst_n)
+    if (!rst_n)
+      timing_step <= '0;
+    else if (flush)
+      timing_step <= '0;
+    else
       timing_step <= proportional;
-    end
 
   // fractional delay and window offset
   // The three outcomes of the saturated step are added to mu side by side,

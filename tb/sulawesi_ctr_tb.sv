@@ -25,6 +25,7 @@ module sulawesi_ctr_tb;
   localparam logic [31:0] SLIP_BYTE = 32'h04;
   localparam logic [31:0] SLIP_FRAME = 32'h08;
   localparam logic [31:0] CLEAR_COUNTERS = 32'h10;
+  localparam logic [31:0] RESYNC = 32'h20;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -35,12 +36,27 @@ module sulawesi_ctr_tb;
   localparam int EQ_DELAY = 16;
   localparam int ERR_LATENCY = 13;
   localparam int CARRIER_LATENCY = 14;
-  localparam int FIRST_SAMPLE_AFTER_RESET = 5;
+  localparam int FIRST_SAMPLE_AFTER_RESET = 6;
   localparam int FIRST_SAMPLE_AFTER_RESTART = 3;
-  localparam int CLEAR_DELAY = 4;
+  localparam int CLEAR_DELAY = 5;
+  localparam int VALID_DROP = 1;
   localparam int RESTART_FLUSH = 2;
   localparam int TIMING_LATENCY_AT_SMP = 20;
   localparam int RESPONSE_CYCLES = 2;
+
+  // resync with its handshake at edge A: a pair whose second symbol is sampled at A-7 or earlier is completed,
+  // and the first symbol sampled at A+3 or later starts pair 0. a gain write at A applies from the pair whose
+  // first symbol is sampled at A+1
+  localparam int RESYNC_COMPLETE = 7;
+  localparam int RESYNC_FIRST = 3;
+  localparam int GAIN_FROM = 1;
+
+  // symbols are judged this many edges after they were driven, when every resync that can reach them is known
+  localparam int RESYNC_REACH = RESYNC_COMPLETE + 1;
+
+  // a first byte within this many cycles of a restart or resync flush can only be a frame that was complete
+  // before it, since the new stream takes longer to fill its first frame at any size
+  localparam int CARRY_WINDOW = 3000;
 
   // after a restart handshake at edge A, eq_smp_valid sampled from A+3 to this many edges later can only be a
   // sample that the flush missed, since the first new sample needs ADC samples that arrive after A+8
@@ -257,6 +273,9 @@ module sulawesi_ctr_tb;
   int case_frames;
   int case_symbols;
   int case_acquisition;
+  int case_second_k;
+  int case_switch;
+  int case_first_frames;
   int frame_limit;
 
   task automatic load_case(string name);
@@ -286,6 +305,9 @@ module sulawesi_ctr_tb;
     case_frames = int'(case_info[2]);
     case_symbols = int'(case_info[3]);
     case_acquisition = int'(case_info[9]);
+    case_second_k = int'(case_info[10]);
+    case_switch = int'(case_info[11]);
+    case_first_frames = int'(case_info[12]);
     if (case_k < 1 || case_k > 6 || case_samples > ADC_DEPTH || case_symbols > SYM_DEPTH
         || case_frames * FRAME_BYTES > BYTE_DEPTH || case_frames > MAX_FRAMES)
       fatal($sformatf("case %s does not fit the bench: k %0d, %0d samples, %0d symbols, %0d frames",
@@ -364,6 +386,7 @@ module sulawesi_ctr_tb;
     logic [31:0] value;
   } driven_t;
   driven_t symbols_driven [$];
+  int symbol_driven_edge [0:SYM_DEPTH-1];
   int pair_slips [$];
   bit second_due;
   int first_symbol_edge;
@@ -459,6 +482,7 @@ module sulawesi_ctr_tb;
         recorded_symbols[record_pass] = symbol_count + 1;
       end
       symbols_driven.push_back('{core_edge, symbol});
+      if (symbol_count < SYM_DEPTH) symbol_driven_edge[symbol_count] = core_edge;
       symbol_count++;
       eq_sym_valid <= 1'b1;
       eq_sym_i <= symbol[31:16];
@@ -555,11 +579,16 @@ module sulawesi_ctr_tb;
   int armed_frames;
   int armed_skip;
   int armed_acquisition;
+  int armed_base;
   int stream_switch_edge;
+  int stream_start_edge;
+  bit stream_carry;
   bit stream_on;
   int stream_frames;
   int stream_skip;
   int stream_acquisition;
+  int stream_base;
+  string stream_case;
   int next_frame;
   int frame_byte;
   bit in_frame;
@@ -574,6 +603,9 @@ module sulawesi_ctr_tb;
   int total_bytes_checked;
   bit previous_stall;
   logic [8:0] previous_byte;
+  int port_byte;
+  int last_transfer_edge;
+  int reset_low_from;
   string stream_reason;
   int stream_event_edge;
 
@@ -583,16 +615,28 @@ module sulawesi_ctr_tb;
   int byte_shift [0:MAX_FRAMES-1];
   bit framing_only [0:MAX_FRAMES-1];
 
-  // the leading frames that the loops may spoil while they acquire are checked for framing only
-  function automatic void arm_stream(int frames, int skip);
+  // a frame that was complete before a restart or resync is delivered after it: either the rest of the frame
+  // on the port, or a whole frame that had not begun, which must start within the carry window
+  bit carry_pending;
+  bit carry_in_frame;
+  bit carry_checked;
+  int carry_deadline;
+  int carry_byte;
+  bit [15:0] carry_candidates;
+  logic [7:0] carry_expected [0:15][0:FRAME_BYTES-1];
+  logic [7:0] carry_known [0:15][0:FRAME_BYTES-1];
+  int carried_frames;
+  int carry_begin_edge;
+  int carry_end_edge;
+  bit carry_started;
+
+  // the leading frames that the loops may spoil while they acquire are checked for framing only; the slips
+  // of the stream before are kept until the switch, for its carried frame
+  function automatic void arm_stream(int frames, int skip, int base = 0);
     armed_frames = frames;
     armed_skip = skip;
     armed_acquisition = case_acquisition;
-    foreach (bit_shift[frame]) begin
-      bit_shift[frame] = 0;
-      byte_shift[frame] = 0;
-      framing_only[frame] = 1'b0;
-    end
+    armed_base = base;
   endfunction
 
   function automatic void shift_frames(int from, int bits, int bytes);
@@ -618,7 +662,7 @@ module sulawesi_ctr_tb;
     logic [15:0] pair_known;
     logic [7:0] low_known;
     logic [7:0] high_known;
-    first = frame * FRAME_BYTES + 8 * (index % 255) + index / 255 + byte_shift[frame] + bit_shift[frame] / 8;
+    first = (frame + stream_base) * FRAME_BYTES + 8 * (index % 255) + index / 255 + byte_shift[frame] + bit_shift[frame] / 8;
     pair[7:0] = stream_byte(first, low_known);
     pair[15:8] = stream_byte(first + 1, high_known);
     pair_known = {high_known, low_known} >> (bit_shift[frame] % 8);
@@ -630,21 +674,81 @@ module sulawesi_ctr_tb;
     stream_on = 1'b0;
   endfunction
 
-  function automatic void switch_stream(int edge_number, string reason);
+  function automatic void switch_stream(int edge_number, string reason, bit carry);
     stream_switch_edge = edge_number;
     stream_event_edge = core_edge;
     stream_reason = reason;
+    stream_carry = carry;
   endfunction
+
+  function automatic void keep_carried_frame();
+    logic [7:0] known;
+    bit [15:0] possible;
+    carry_checked = stream_on && case_name == stream_case && (port_byte != 0 ? in_frame : next_frame < stream_frames);
+    possible = '0;
+    for (int skip = 0; skip <= stream_skip; skip++)
+      if (next_frame + skip < stream_frames) possible[skip] = 1'b1;
+    carry_candidates = port_byte != 0 ? candidates : possible;
+    carry_in_frame = port_byte != 0;
+    carry_pending = port_byte == 0;
+    carry_byte = port_byte;
+    carry_started = 1'b0;
+    carry_deadline = core_edge + CARRY_WINDOW;
+    if (carry_checked)
+      for (int skip = 0; skip <= stream_skip; skip++)
+        if (carry_candidates[skip])
+          for (int index = 0; index < FRAME_BYTES; index++) begin
+            carry_expected[skip][index] = expected_byte(next_frame + skip, index, known);
+            carry_known[skip][index] = next_frame + skip >= stream_acquisition ? known : 8'h00;
+          end
+  endfunction
+
+  task automatic check_carried_byte();
+    if (rs_sof && carry_byte != 0) fail($sformatf("rs_sof on byte %0d of the frame carried over the %s", carry_byte, stream_reason));
+    if (!rs_sof && carry_byte == 0) fail($sformatf("the frame carried over the %s begins without rs_sof", stream_reason));
+    if (!carry_started) carry_begin_edge = core_edge;
+    carry_started = 1'b1;
+    if (carry_checked) begin
+      for (int skip = 0; skip < 16; skip++)
+        if (carry_candidates[skip] && ((rs_data ^ carry_expected[skip][carry_byte]) & carry_known[skip][carry_byte]) != 0)
+          carry_candidates[skip] = 1'b0;
+      if (carry_candidates == 0)
+        fatal($sformatf("%s: byte %0d of the frame carried over the %s is %02h, expected %02h in the bits %02h", case_name,
+                        carry_byte, stream_reason, rs_data, carry_expected[0][carry_byte], carry_known[0][carry_byte]));
+      total_bytes_checked++;
+    end
+    carry_byte++;
+    if (carry_byte == FRAME_BYTES) begin
+      carry_in_frame = 1'b0;
+      carried_frames++;
+      carry_end_edge = core_edge;
+      if (carry_checked) total_frames_checked++;
+    end
+  endtask
 
   always @(posedge clk_core) begin : byte_checker
     int chosen;
+    bit abandoned;
     logic [7:0] expected;
     logic [7:0] known;
     if (core_edge == stream_switch_edge) begin
+      if (stream_carry && !carry_in_frame) keep_carried_frame();
+      else if (!stream_carry) begin
+        carry_in_frame = 1'b0;
+        carry_pending = 1'b0;
+      end
       stream_on = armed_frames > 0;
       stream_frames = armed_frames;
       stream_skip = armed_skip;
       stream_acquisition = armed_acquisition;
+      stream_base = armed_base;
+      stream_case = case_name;
+      stream_start_edge = core_edge;
+      foreach (bit_shift[frame]) begin
+        bit_shift[frame] = 0;
+        byte_shift[frame] = 0;
+        framing_only[frame] = 1'b0;
+      end
       next_frame = 0;
       frame_byte = 0;
       in_frame = 1'b0;
@@ -653,17 +757,40 @@ module sulawesi_ctr_tb;
       frames_delivered = 0;
       extra_bytes = 0;
     end
-    if (previous_stall && rs_valid && {rs_sof, rs_data} !== previous_byte)
+    if (carry_pending && core_edge > carry_deadline) carry_pending = 1'b0;
+
+    // valid/ready: an offered byte stays, unchanged, until it is taken; only a core reset withdraws it, from
+    // the second edge that samples the reset low
+    if (!rst_core_n) begin
+      if (reset_low_from == NEVER) reset_low_from = core_edge;
+    end else begin
+      reset_low_from = NEVER;
+    end
+    abandoned = reset_low_from != NEVER && core_edge > reset_low_from + VALID_DROP;
+    if (core_reset_seen && previous_stall && !rs_valid && !abandoned)
+      fail_repeated("rs_valid fell while a byte was offered and not taken");
+    if (core_reset_seen && previous_stall && rs_valid && {rs_sof, rs_data} !== previous_byte)
       fail_repeated("rs_data or rs_sof changed while rs_valid was high and rs_ready low");
-    previous_stall = rs_valid && !rs_ready && core_edge >= stream_switch_edge;
+    previous_stall = rs_valid && !rs_ready;
     previous_byte = {rs_sof, rs_data};
-    if (rs_valid && rs_ready && core_edge >= stream_switch_edge) begin
-      if (rs_sof) sof_transfers++;
-      if (core_edge < stream_switch_edge + 64)
+
+    if (rs_valid && rs_ready) begin
+      last_transfer_edge = core_edge;
+      if (rs_sof) begin
+        sof_transfers++;
+        port_byte = 0;
+      end
+      port_byte = port_byte + 1 == FRAME_BYTES ? 0 : port_byte + 1;
+      if (carry_in_frame || (carry_pending && rs_sof)) begin
+        carry_pending = 1'b0;
+        carry_in_frame = 1'b1;
+        check_carried_byte();
+      end else if (core_edge < stream_start_edge + 64) begin
         fail_repeated($sformatf("rs_ transfer within 64 cycles after the %s", stream_reason),
-                        $sformatf("rs_ transfer at edge %0d, %0d cycles after the %s handshake or reset sample at %0d", core_edge,
-                                  core_edge - stream_event_edge, stream_reason, stream_event_edge));
-      else if (stream_on && (in_frame || next_frame < stream_frames)) begin
+                      $sformatf("rs_ transfer at edge %0d, %0d cycles after the %s handshake or reset sample at %0d", core_edge,
+                                core_edge - stream_event_edge, stream_reason, stream_event_edge));
+      end else if (stream_on && (in_frame || next_frame < stream_frames)) begin
+        carry_pending = 1'b0;
         if (!in_frame) begin
           if (!rs_sof) fail($sformatf("first byte of frame %0d without rs_sof", next_frame));
           in_frame = 1'b1;
@@ -698,6 +825,7 @@ module sulawesi_ctr_tb;
           in_frame = 1'b0;
         end
       end else begin
+        carry_pending = 1'b0;
         extra_bytes++;
       end
     end
@@ -709,7 +837,7 @@ module sulawesi_ctr_tb;
       core_in_reset = 1'b1;
       core_reset_seen = 1'b1;
       core_low_edge = core_edge;
-      switch_stream(core_edge + CLEAR_DELAY + 1, "core reset");
+      switch_stream(core_edge + VALID_DROP + 1, "core reset", 1'b0);
       err_quiet_until = NEVER;
       sample_base = NEVER;
       sample_from = NEVER;
@@ -723,7 +851,7 @@ module sulawesi_ctr_tb;
       sample_count = 0;
       error_count = 0;
     end
-    if (core_reset_seen && core_edge > core_low_edge + CLEAR_DELAY
+    if (core_reset_seen && core_edge > core_low_edge + VALID_DROP
         && (core_in_reset || core_edge <= core_high_edge + FIRST_SAMPLE_AFTER_RESET)) begin
       if (eq_smp_valid !== 1'b0) fail_repeated("eq_smp_valid is not low in core reset");
       if (eq_err_valid !== 1'b0) fail_repeated("eq_err_valid is not low in core reset");
@@ -852,9 +980,19 @@ module sulawesi_ctr_tb;
     int window;
   } timing_update_t;
 
+  typedef struct {
+    int handshake;
+    int k;
+  } resync_t;
+
   int table_value [0:63];
   int table_slope [0:63];
   int reference_k;
+  logic [31:0] carrier_gain;
+  logic [31:0] timing_gain;
+  access_t gain_writes [$];
+  resync_t resyncs [$];
+  int pairs_cut;
   int carrier_kp;
   int carrier_ki;
   int timing_kp;
@@ -915,14 +1053,47 @@ module sulawesi_ctr_tb;
     endcase
   endfunction
 
+  // the loop gains follow their registers without a command, from the first pair whose first symbol is
+  // sampled GAIN_FROM edges or more after the write handshake
+  function automatic void use_gains(int first_edge);
+    logic [31:0] lanes;
+    while (gain_writes.size() != 0 && gain_writes[0].handshake + GAIN_FROM <= first_edge + 1) begin
+      lanes = lane_mask(gain_writes[0].strobe) & 32'h0f0f;
+      if (gain_writes[0].address[5:2] == CARRIER_GAIN_ADDR[5:2])
+        carrier_gain = (carrier_gain & ~lanes) | (gain_writes[0].data & lanes);
+      else
+        timing_gain = (timing_gain & ~lanes) | (gain_writes[0].data & lanes);
+      void'(gain_writes.pop_front());
+    end
+    carrier_kp = int'(carrier_gain[3:0]);
+    carrier_ki = int'(carrier_gain[11:8]);
+    timing_kp = int'(timing_gain[3:0]);
+    timing_ki = int'(timing_gain[11:8]);
+  endfunction
+
+  // a resync restarts the decoder at its size, with the previous-step terms of the timing detector, and keeps
+  // the loops, the NCO and the interpolator
+  function automatic void apply_resync(resync_t resync);
+    second_due = 1'b0;
+    reference_k = resync.k;
+    foreach (path_metric[state]) path_metric[state] = 0;
+    previous_scaled_i = 0;
+    previous_scaled_q = 0;
+    previous_decision_i = 0;
+    previous_decision_q = 0;
+    while (pair_slips.size() != 0 && pair_slips[0] <= resync.handshake) void'(pair_slips.pop_front());
+  endfunction
+
   function automatic void reference_restart();
     logic [31:0] config_value;
     config_value = core_in_reset ? CONFIG_RESET : shadow[1];
     reference_k = int'(config_value[2:0]);
-    carrier_kp = int'(core_in_reset ? CARRIER_GAIN_RESET[3:0] : shadow[2][3:0]);
-    carrier_ki = int'(core_in_reset ? CARRIER_GAIN_RESET[11:8] : shadow[2][11:8]);
-    timing_kp = int'(core_in_reset ? TIMING_GAIN_RESET[3:0] : shadow[3][3:0]);
-    timing_ki = int'(core_in_reset ? TIMING_GAIN_RESET[11:8] : shadow[3][11:8]);
+    if (core_in_reset) begin
+      carrier_gain = CARRIER_GAIN_RESET;
+      timing_gain = TIMING_GAIN_RESET;
+      gain_writes.delete();
+    end
+    resyncs.delete();
     carrier_integral = core_in_reset ? 0 : longint'($signed(shadow[4][23:0]));
     carrier_phase = 0;
     timing_integral = 0;
@@ -1005,6 +1176,10 @@ module sulawesi_ctr_tb;
   int saturated_up_at_one;
   int saturated_down;
 
+  // carrier loop terms at the limits of their 24 bits: proportional and integrator, upward and downward
+  int carrier_limits [0:3];
+  longint largest_normalized;
+
   function automatic bit close_call(int a, int b);
     int difference;
     difference = ((a - b) % METRIC_MODULO + METRIC_MODULO) % METRIC_MODULO;
@@ -1033,7 +1208,7 @@ module sulawesi_ctr_tb;
   endfunction
 
   // one trellis step; the first symbol's cycle 0 is its driven edge, or two edges before a late partner
-  function automatic void reference_step(sliced_t first, sliced_t second, int step_edge);
+  function automatic void reference_step(sliced_t first, sliced_t second, int step_edge, int first_edge);
     int metric [0:7];
     bit pair_select [0:7];
     int sums [0:1];
@@ -1052,8 +1227,10 @@ module sulawesi_ctr_tb;
     longint normalized;
     longint proportional;
     longint position;
+    longint integral;
     logic [27:0] errors [0:1];
 
+    use_gains(first_edge);
     for (int label_index = 0; label_index < 8; label_index++) begin
       for (int w = 0; w < 2; w++)
         sums[w] = first.distance[SUBSET_PAIRS[label_index][w][0]] + second.distance[SUBSET_PAIRS[label_index][w][1]];
@@ -1106,8 +1283,13 @@ module sulawesi_ctr_tb;
 
     // carrier loop and NCO
     normalized = phase_error * (longint'(1) << (10 - reference_k));
-    proportional = saturate(round_shift(normalized, carrier_kp), 24);
-    carrier_integral = saturate(carrier_integral + round_shift(normalized, carrier_ki), 24);
+    proportional = round_shift(normalized, carrier_kp);
+    if ((normalized < 0 ? -normalized : normalized) > largest_normalized) largest_normalized = normalized < 0 ? -normalized : normalized;
+    integral = carrier_integral + round_shift(normalized, carrier_ki);
+    if (proportional != saturate(proportional, 24)) carrier_limits[proportional > 0 ? 0 : 1]++;
+    if (integral != saturate(integral, 24)) carrier_limits[integral > 0 ? 2 : 3]++;
+    proportional = saturate(proportional, 24);
+    carrier_integral = saturate(integral, 24);
     carrier_phase = (carrier_phase + 2 * carrier_integral + proportional) & 64'hff_ffff;
     phasor_updates.push_back({32'(step_edge + CARRIER_LATENCY), phasor_of(carrier_phase)});
 
@@ -1128,15 +1310,16 @@ module sulawesi_ctr_tb;
     timing_updates.push_back('{step_edge + TIMING_LATENCY_AT_SMP + 2, mu, window});
   endfunction
 
-  // errors due for the symbols driven two or more edges ago, by which time a SLIP_PAIR handshake that
-  // reaches them is known; the first symbol of a pair has its error two cycles before its partner's.
-  // a SLIP_PAIR handshaken at edge A acts at A+1 and discards the first symbol sampled after that edge,
-  // so one sampled at A+1 itself is kept
+  // errors due for the symbols driven RESYNC_REACH or more edges ago, by which time every SLIP_PAIR or RESYNC
+  // handshake that reaches them is known; the first symbol of a pair has its error two cycles before its
+  // partner's. a SLIP_PAIR handshaken at edge A acts at A+1 and discards the first symbol sampled after that
+  // edge, so one sampled at A+1 itself is kept. a symbol driven at edge D is sampled at D+1
   function automatic void expect_errors();
     driven_t driven;
     sliced_t sliced;
-    while (symbols_driven.size() != 0 && symbols_driven[0].edge_number <= core_edge - 2) begin
+    while (symbols_driven.size() != 0 && symbols_driven[0].edge_number <= core_edge - RESYNC_REACH) begin
       driven = symbols_driven.pop_front();
+      while (resyncs.size() != 0 && driven.edge_number + 1 >= resyncs[0].handshake + RESYNC_FIRST) apply_resync(resyncs.pop_front());
       if (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) begin
         while (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) void'(pair_slips.pop_front());
         continue;
@@ -1148,10 +1331,16 @@ module sulawesi_ctr_tb;
         first_sliced = sliced;
       end else begin
         second_due = 1'b0;
+
+        // a pair not complete RESYNC_COMPLETE edges before a resync is discarded whole
+        if (resyncs.size() != 0 && driven.edge_number + 1 > resyncs[0].handshake - RESYNC_COMPLETE) begin
+          pairs_cut++;
+          continue;
+        end
         if (driven.edge_number != first_symbol_edge + 2) delayed_pairs++;
         err_expected[(driven.edge_number + ERR_LATENCY) % 64] = 1'b1;
         err_expected[(driven.edge_number + ERR_LATENCY + 2) % 64] = 1'b1;
-        reference_step(first_sliced, sliced, driven.edge_number - 2);
+        reference_step(first_sliced, sliced, driven.edge_number - 2, first_symbol_edge);
       end
     end
   endfunction
@@ -1210,6 +1399,8 @@ module sulawesi_ctr_tb;
   always @(posedge clk_axi) begin : axi_monitor
     bit write_handshake;
     bit read_handshake;
+    bit acting;
+    logic [7:0] command;
     bit readies_barred;
     int allowed_from;
     access_t access;
@@ -1239,8 +1430,8 @@ module sulawesi_ctr_tb;
       fail($sformatf("a ready is high %0d cycles after the AXI reset ended", core_edge - axi_high_edge));
 
     if (axi_judged && !(axi_in_reset && !rst_axi_n)) begin
-      // a handshake at the edge that first samples the AXI reset low is abandoned
-      write_handshake = rst_axi_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+      // a handshake at the edge that first samples the AXI reset low gets no response, but its write lands
+      write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
       read_handshake = rst_axi_n && s_axi_arvalid && s_axi_arready;
 
       // write channel
@@ -1261,31 +1452,36 @@ module sulawesi_ctr_tb;
       previous_b_stall = s_axi_bvalid && !s_axi_bready;
       previous_bresp = s_axi_bresp;
       if (write_handshake) begin
-        writes_owed++;
+        if (rst_axi_n) begin
+          writes_owed++;
+          write_due = core_edge + 2 * RESPONSE_CYCLES;
+          write_response_expected = is_mapped(s_axi_awaddr) ? OKAY : SLVERR;
+        end
         write_handshakes++;
-        write_due = core_edge + 2 * RESPONSE_CYCLES;
         last_write_edge = core_edge;
-        write_response_expected = is_mapped(s_axi_awaddr) ? OKAY : SLVERR;
         access.handshake = core_edge;
         access.address = s_axi_awaddr;
         access.data = s_axi_wdata;
         access.strobe = s_axi_wstrb;
         writes_to_land.push_back(access);
-        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[0]
-            && !core_in_reset && !core_clear_active(core_edge + 1)) begin
+        acting = is_mapped(s_axi_awaddr) && !core_in_reset && !core_clear_active(core_edge + 1);
+        command = acting && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] ? s_axi_wdata[7:0] : 8'h00;
+        if (acting && (s_axi_awaddr[5:2] == CARRIER_GAIN_ADDR[5:2] || s_axi_awaddr[5:2] == TIMING_GAIN_ADDR[5:2]))
+          gain_writes.push_back(access);
+        if (command[0]) begin
           restart_edge = core_edge;
           sample_base = core_edge + FIRST_SAMPLE_AFTER_RESTART;
-          switch_stream(core_edge + RESTART_FLUSH + 1, "restart");
+          switch_stream(core_edge + RESTART_FLUSH + 1, "restart", 1'b1);
           err_quiet_until = core_edge + RESTART_FLUSH + 1;
           sample_from = core_edge + RESTART_FLUSH + 2 + STALE_WINDOW;
           sample_started = 1'b0;
           sample_count = 0;
           error_count = 0;
+        end else if (command[5]) begin
+          resyncs.push_back('{core_edge, int'(shadow[1][2:0])});
+          switch_stream(core_edge + RESTART_FLUSH + 1, "resync", 1'b1);
         end
-        if (is_mapped(s_axi_awaddr) && s_axi_awaddr[5:2] == COMMAND_ADDR[5:2] && s_axi_wstrb[0] && s_axi_wdata[1]
-            && !core_in_reset && !core_clear_active(core_edge + 1)) begin
-          pair_slips.push_back(core_edge);
-        end
+        if (command[1] && !command[0] && !command[5]) pair_slips.push_back(core_edge);
       end
 
       // read channel
@@ -1443,6 +1639,90 @@ module sulawesi_ctr_tb;
     write_ok(COMMAND_ADDR, command, 4'h1);
   endtask
 
+  // a master that holds its valids and readies high and presents the next access in the cycle after
+  // each handshake
+  localparam int BACK_TO_BACK_CYCLES = 3;
+
+  function automatic access_t access_of(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    access_t access;
+    access.handshake = -1;
+    access.address = address;
+    access.data = data;
+    access.strobe = strobe;
+    return access;
+  endfunction
+
+  task automatic check_spacing(string what, int edges [$]);
+    for (int index = 1; index < edges.size(); index++)
+      if (edges[index] - edges[index - 1] != 2 * BACK_TO_BACK_CYCLES)
+        fail($sformatf("%s %0d of a back-to-back burst completed %0d clk_axi cycles after the one before, the interface gives %0d",
+                       what, index, (edges[index] - edges[index - 1]) / 2, BACK_TO_BACK_CYCLES));
+  endtask
+
+  task automatic write_burst(access_t writes [$]);
+    int edges [$];
+    int waited;
+    int index;
+    index = 0;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_awaddr <= writes[0].address;
+    s_axi_wdata <= writes[0].data;
+    s_axi_wstrb <= writes[0].strobe;
+    waited = 0;
+    while (index < writes.size()) begin
+      @(posedge clk_axi);
+      waited++;
+      if (waited > AXI_TIMEOUT) fatal($sformatf("back-to-back write %0d: no handshake in %0d clk_axi cycles", index, AXI_TIMEOUT));
+      if (s_axi_awready && s_axi_wready) begin
+        edges.push_back(core_edge);
+        index++;
+        waited = 0;
+        settle();
+        if (index < writes.size()) begin
+          s_axi_awaddr <= writes[index].address;
+          s_axi_wdata <= writes[index].data;
+          s_axi_wstrb <= writes[index].strobe;
+        end
+      end
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    check_spacing("write", edges);
+    repeat (2) sync_axi();
+  endtask
+
+  // the read data is checked against the register model by the protocol monitor
+  task automatic read_burst(logic [11:0] addresses [$], output logic [31:0] values [$]);
+    int edges [$];
+    int waited;
+    int index;
+    values.delete();
+    index = 0;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= addresses[0];
+    waited = 0;
+    while (values.size() < addresses.size()) begin
+      @(posedge clk_axi);
+      waited++;
+      if (waited > AXI_TIMEOUT) fatal($sformatf("back-to-back read %0d: nothing in %0d clk_axi cycles", index, AXI_TIMEOUT));
+      if (s_axi_rvalid && s_axi_rready) begin
+        values.push_back(s_axi_rdata);
+        waited = 0;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        edges.push_back(core_edge);
+        index++;
+        waited = 0;
+        settle();
+        if (index < addresses.size()) s_axi_araddr <= addresses[index];
+        else s_axi_arvalid <= 1'b0;
+      end
+    end
+    settle();
+    check_spacing("read", edges);
+  endtask
+
   // waiting
   int deadline;
 
@@ -1463,6 +1743,122 @@ module sulawesi_ctr_tb;
       fatal($sformatf("%s: %0d of %0d frames checked after %0d cycles", case_name, frames_checked, frames, cycles));
     settle();
   endtask
+
+  task automatic wait_edge(int edge_number);
+    while (core_edge < edge_number) @(posedge clk_core);
+    settle();
+  endtask
+
+  // valids presented just after clk_axi edge H-4 are first seen at H-2, so an idle port completes the
+  // handshake at H; returns whether it did
+  task automatic write_timed(int handshake, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output bit hit);
+    if (!is_axi_edge(handshake) || handshake - 4 < core_edge)
+      fatal($sformatf("a write cannot be timed for edge %0d from edge %0d", handshake, core_edge));
+    while (core_edge < handshake - 4) @(posedge clk_axi);
+    settle();
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    hit = 1'b0;
+    repeat (4) begin
+      @(posedge clk_axi);
+      if (s_axi_awready && s_axi_wready) begin
+        hit = core_edge == handshake;
+        break;
+      end
+    end
+    settle();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    if (!hit) fail($sformatf("a write meant for edge %0d completed at %0d", handshake, last_write_edge));
+  endtask
+
+  // RESYNC timed so that the first symbol sampled three edges after its handshake is the given symbol
+  task automatic resync_at_symbol(int symbol, output int handshake);
+    int symbol_edge;
+    bit hit;
+    while (symbol_count <= symbol - 8 && core_edge < deadline) @(posedge clk_core);
+    settle();
+    symbol_edge = symbol_driven_edge[symbol_count - 1] + 2 * (symbol - symbol_count + 1);
+    handshake = is_axi_edge(symbol_edge - 2) ? symbol_edge - 2 : symbol_edge - 3;
+    write_timed(handshake, COMMAND_ADDR, RESYNC, 4'h1, hit);
+    wait_edge(handshake + 2 * RESPONSE_CYCLES + 1);
+    if (symbol_driven_edge[symbol] + 1 < handshake + RESYNC_FIRST || symbol_driven_edge[symbol - 1] + 1 >= handshake + RESYNC_FIRST)
+      fail($sformatf("symbol %0d was sampled at edge %0d, so the RESYNC handshaken at %0d does not start the new stream with it",
+                     symbol, symbol_driven_edge[symbol] + 1, handshake));
+  endtask
+
+  // CARRIER_FREQ and TIMING_FREQ read in turn while tracking is set
+  localparam int TRACK_DEPTH = 1024;
+  bit tracking;
+  int track_count;
+  int track_edge [0:TRACK_DEPTH-1];
+  int track_carrier [0:TRACK_DEPTH-1];
+  int track_timing [0:TRACK_DEPTH-1];
+
+  task automatic track_loops();
+    logic [31:0] value;
+    track_count = 0;
+    while (tracking && track_count < TRACK_DEPTH) begin
+      read_value(CARRIER_FREQ_ADDR, value);
+      track_carrier[track_count] = int'($signed(value));
+      read_value(TIMING_FREQ_ADDR, value);
+      track_timing[track_count] = int'($signed(value));
+      track_edge[track_count] = last_read_edge;
+      track_count++;
+      wait_core(20);
+    end
+  endtask
+
+  // every reading lies within half the channel's frequency of it (TIMING_FREQ within TIMING_ROOM of zero, the
+  // case having no drift), the mean of the readings just after the split edge differs little from that just
+  // before, and after the split, with the narrow gains, no reading moves far from the one before
+  localparam int TIMING_ROOM = 32;
+  localparam int TIMING_STEP = 16;
+  localparam int MEAN_READINGS = 16;
+
+  function automatic void judge_tracking(string what, int split_edge, int carrier, output int carrier_shift,
+                                         output int largest_carrier_step, output int largest_timing_step);
+    int step;
+    int sums [0:1];
+    int counts [0:1];
+    int side;
+    largest_carrier_step = 0;
+    largest_timing_step = 0;
+    sums = '{0, 0};
+    counts = '{0, 0};
+    for (int index = 0; index < track_count; index++) begin
+      if (track_carrier[index] > carrier + carrier / 2 || track_carrier[index] < carrier - carrier / 2
+          || track_timing[index] > TIMING_ROOM || track_timing[index] < -TIMING_ROOM)
+        fail_repeated($sformatf("%s: a loop integrator is off its offset", what),
+                      $sformatf("%s: CARRIER_FREQ %0d and TIMING_FREQ %0d at edge %0d, the channel gives %0d and 0", what,
+                                track_carrier[index], track_timing[index], track_edge[index], carrier));
+      side = track_edge[index] > split_edge;
+      if (side == 0 ? index + MEAN_READINGS >= track_count || track_edge[index + MEAN_READINGS] > split_edge
+                    : counts[1] < MEAN_READINGS) begin
+        sums[side] += track_carrier[index];
+        counts[side]++;
+      end
+      if (index == 0 || track_edge[index - 1] <= split_edge) continue;
+      step = track_carrier[index] - track_carrier[index - 1];
+      step = step < 0 ? -step : step;
+      if (step > largest_carrier_step) largest_carrier_step = step;
+      step = track_timing[index] - track_timing[index - 1];
+      step = step < 0 ? -step : step;
+      if (step > largest_timing_step) largest_timing_step = step;
+    end
+    if (counts[0] < MEAN_READINGS / 2 || counts[1] < MEAN_READINGS)
+      fail($sformatf("%s: %0d readings before edge %0d and %0d after it, too few", what, counts[0], split_edge, counts[1]));
+    carrier_shift = counts[0] == 0 || counts[1] == 0 ? 0 : sums[1] / counts[1] - sums[0] / counts[0];
+    if ((carrier_shift < 0 ? -carrier_shift : carrier_shift) > carrier / 4)
+      fail($sformatf("%s: CARRIER_FREQ averages %0d before edge %0d and %0d after it", what, sums[0] / counts[0], split_edge,
+                     sums[1] / counts[1]));
+    if (largest_carrier_step > carrier / 4 || largest_timing_step > TIMING_STEP)
+      fail($sformatf("%s: CARRIER_FREQ moved by up to %0d and TIMING_FREQ by up to %0d between readings after edge %0d, more than %0d and %0d",
+                     what, largest_carrier_step, largest_timing_step, split_edge, carrier / 4, TIMING_STEP));
+  endfunction
 
   task automatic reset_both(int cycles);
     sync_axi();
@@ -1928,7 +2324,7 @@ module sulawesi_ctr_tb;
     end
     write_ok(COMMAND_ADDR, 32'h0);
     read_check(COMMAND_ADDR, 0, '1, "COMMAND");
-    write_ok(COMMAND_ADDR, 32'hffff_ffe0);
+    write_ok(COMMAND_ADDR, 32'hffff_ffc0);
     read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after undefined command bits");
     write_ok(COMMAND_ADDR, SLIP_PAIR | SLIP_BYTE | SLIP_FRAME, 4'b1110);
     read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after slips with lane 0 not strobed");
@@ -2129,7 +2525,7 @@ module sulawesi_ctr_tb;
     read_check(COMMAND_COUNT_ADDR, 0, '1, "COMMAND_COUNT after CLEAR_COUNTERS");
     ready_mode = READY_HIGH;
 
-    // restart while a frame is being drained, which abandons it
+    // restart while a frame is being drained, which completes it
     frames_before = sof_transfers;
     while (sof_transfers == frames_before && core_edge < deadline) @(posedge clk_core);
     wait_core(300);
@@ -2159,12 +2555,15 @@ module sulawesi_ctr_tb;
     rready_mode = HANDSHAKE_HIGH;
     sync_axi();
     axi_released = core_edge;
-    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0305);
+
+    // CONFIG reaches the datapath only with a RESTART or RESYNC, so it can be written in traffic
+    write_ok(CONFIG_ADDR, 32'h5);
     note($sformatf("write in the first cycle after the AXI reset completed %0d cycles after it ended", last_write_edge - axi_released));
-    read_check(CARRIER_GAIN_ADDR, 32'h0305, 32'h0f0f, "CARRIER_GAIN written after the AXI reset");
+    read_check(CONFIG_ADDR, 32'h5, '1, "CONFIG written after the AXI reset");
     read_check(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 32'hff_ffff, "CARRIER_FREQ_INIT written before the AXI reset");
     read_check(COMMAND_COUNT_ADDR, 32'h1, '1, "COMMAND_COUNT after the AXI reset");
-    read_check(CONFIG_ADDR, 32'h6, '1, "CONFIG after the AXI reset");
+    read_check(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET, '1, "CARRIER_GAIN after the AXI reset");
+    write_ok(CONFIG_ADDR, 32'h6);
 
     // a write handshaken at the edge that first samples the AXI reset low
     sync_axi();
@@ -2184,7 +2583,7 @@ module sulawesi_ctr_tb;
     rst_axi_n <= 1'b1;
     sync_axi();
     if (!coincided) fail("the write handshake missed the edge that first sampled the AXI reset low");
-    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0001_2345, 32'hff_ffff, "CARRIER_FREQ_INIT after a write at the AXI reset edge");
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0000_0abc, 32'hff_ffff, "CARRIER_FREQ_INIT after a write at the AXI reset edge");
     wait_frames(frames_checked + 1, 2 * SLACK_PERIOD + 4000);
     group_end($sformatf("%0d frames checked in this stream", frames_checked));
 
@@ -2214,6 +2613,531 @@ module sulawesi_ctr_tb;
     read_check(STATUS_ADDR, 0, '1, "STATUS after the core reset");
     wait_frames(case_acquisition + 1, case_samples);
     group_end($sformatf("released at edge %0d, %0d frames checked after it", core_released, frames_checked));
+  endtask
+
+  task automatic test_axi_back_to_back();
+    access_t writes [$];
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] expected [$];
+    int reads_before;
+    int writes_before;
+
+    group_begin("back-to-back writes, every one read back");
+    adc_mode = ADC_ZERO;
+    deadline = core_edge + 40000;
+    reset_both(8);
+    writes_before = write_handshakes;
+    writes = '{access_of(CARRIER_GAIN_ADDR, 32'h0000_0305), access_of(TIMING_GAIN_ADDR, 32'h0000_0709),
+               access_of(CARRIER_FREQ_INIT_ADDR, 32'h0012_3456), access_of(CONFIG_ADDR, 32'h3),
+               access_of(CARRIER_GAIN_ADDR, 32'h0000_0b00, 4'b0010), access_of(CARRIER_GAIN_ADDR, 32'h0000_0001, 4'b0001),
+               access_of(12'h030, '1), access_of(CARRIER_FREQ_INIT_ADDR, 32'h00ab_0000, 4'b0100),
+               access_of(TIMING_GAIN_ADDR, 32'h0000_0002, 4'b0001), access_of(CONFIG_ADDR, 32'h5)};
+    write_burst(writes);
+    if (write_handshakes - writes_before != writes.size())
+      fail($sformatf("%0d write handshakes seen for a burst of %0d", write_handshakes - writes_before, writes.size()));
+    addresses = '{CARRIER_GAIN_ADDR, TIMING_GAIN_ADDR, CARRIER_FREQ_INIT_ADDR, CONFIG_ADDR};
+    expected = '{32'h0000_0b01, 32'h0000_0702, 32'h00ab_3456, 32'h0000_0005};
+    read_burst(addresses, values);
+    foreach (addresses[index])
+      if (values[index] !== expected[index])
+        fail($sformatf("%03h read %08h after the back-to-back writes, expected %08h", addresses[index], values[index],
+                       expected[index]));
+    group_end($sformatf("%0d writes, %0d registers read back", writes.size(), addresses.size()));
+
+    group_begin("back-to-back commands, each counted");
+    writes = '{access_of(COMMAND_ADDR, SLIP_BYTE, 4'h1), access_of(COMMAND_ADDR, SLIP_BYTE, 4'h1),
+               access_of(COMMAND_ADDR, SLIP_FRAME, 4'h1), access_of(COMMAND_ADDR, SLIP_FRAME, 4'h1),
+               access_of(COMMAND_ADDR, SLIP_PAIR, 4'h1), access_of(COMMAND_ADDR, SLIP_PAIR, 4'h1)};
+    write_burst(writes);
+    read_check(COMMAND_COUNT_ADDR, 32'h0202_0200, '1, "COMMAND_COUNT after two of each slip back to back");
+    writes = '{access_of(COMMAND_ADDR, RESTART, 4'h1), access_of(COMMAND_ADDR, RESTART, 4'h1),
+               access_of(COMMAND_ADDR, SLIP_BYTE, 4'h1)};
+    write_burst(writes);
+    read_check(COMMAND_COUNT_ADDR, 32'h0203_0202, '1, "COMMAND_COUNT after two restarts and a byte slip back to back");
+    writes = '{access_of(COMMAND_ADDR, CLEAR_COUNTERS, 4'h1), access_of(COMMAND_ADDR, SLIP_BYTE, 4'h1),
+               access_of(COMMAND_ADDR, SLIP_BYTE, 4'h1)};
+    write_burst(writes);
+    read_check(COMMAND_COUNT_ADDR, 32'h0002_0002, '1, "COMMAND_COUNT after a clear and two byte slips back to back");
+    group_end("");
+
+    group_begin("back-to-back reads beside back-to-back writes");
+    reads_before = read_handshakes;
+    writes_before = write_handshakes;
+    writes.delete();
+    for (int index = 0; index < 16; index++)
+      writes.push_back(access_of(index % 3 == 0 ? CARRIER_GAIN_ADDR : index % 3 == 1 ? TIMING_GAIN_ADDR : CARRIER_FREQ_INIT_ADDR,
+                                 next_random(), 4'(next_random() | 1)));
+    addresses.delete();
+    for (int index = 0; index < 24; index++)
+      addresses.push_back(index % 6 == 5 ? 12'h03c : 12'(4 * (1 + next_random() % 4)));
+    fork
+      write_burst(writes);
+      begin
+        sync_axi();
+        read_burst(addresses, values);
+      end
+    join
+    writes = '{access_of(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET), access_of(TIMING_GAIN_ADDR, TIMING_GAIN_RESET),
+               access_of(CARRIER_FREQ_INIT_ADDR, 0), access_of(CONFIG_ADDR, CONFIG_RESET)};
+    write_burst(writes);
+    addresses = '{CARRIER_GAIN_ADDR, TIMING_GAIN_ADDR, CARRIER_FREQ_INIT_ADDR, CONFIG_ADDR, ID_ADDR, COMMAND_COUNT_ADDR};
+    read_burst(addresses, values);
+    if (values[0] !== CARRIER_GAIN_RESET || values[1] !== TIMING_GAIN_RESET || values[2] !== 0 || values[3] !== CONFIG_RESET
+        || values[4] !== ID_VALUE)
+      fail($sformatf("after a write burst back to the reset values: %08h %08h %08h %08h %08h", values[0], values[1],
+                     values[2], values[3], values[4]));
+    group_end($sformatf("%0d writes and %0d reads", write_handshakes - writes_before, read_handshakes - reads_before));
+  endtask
+
+  // acquisition with wide loop gains, then the gains used once locked
+  localparam logic [31:0] WIDE_CARRIER_GAIN = 32'h0000_0802;
+  localparam logic [31:0] WIDE_TIMING_GAIN = 32'h0000_0a04;
+  localparam logic [31:0] NARROW_CARRIER_GAIN = 32'h0000_0c05;
+  localparam logic [31:0] NARROW_TIMING_GAIN = 32'h0000_0e07;
+
+  task automatic test_gear_shift();
+    int stated;
+    int narrowed_edge;
+    int handshake;
+    int largest_carrier;
+    int largest_timing;
+    int shift;
+    int carried_before;
+    int cut_before;
+    int checked;
+    int judged;
+    logic [31:0] carrier_values [3];
+    logic [31:0] timing_values [3];
+
+    group_begin("gains narrowed in traffic at 16-QAM");
+    adc_mode = ADC_CASE;
+    deadline = core_edge + 120000;
+    reset_both(8);
+    load_case("resync_16_256");
+    if (case_second_k == 0 || case_first_frames < 2) fatal("case resync_16_256 has no second stream");
+    stated = int'($signed(case_info[6]));
+    write_ok(CARRIER_GAIN_ADDR, WIDE_CARRIER_GAIN);
+    write_ok(TIMING_GAIN_ADDR, WIDE_TIMING_GAIN);
+    arm_stream(case_first_frames, 0);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    issue(RESTART);
+    wait_frames(case_acquisition, case_samples);
+    tracking = 1'b1;
+    fork
+      track_loops();
+      begin
+        wait_core(1500);
+        write_ok(CARRIER_GAIN_ADDR, NARROW_CARRIER_GAIN);
+        write_ok(TIMING_GAIN_ADDR, NARROW_TIMING_GAIN);
+        narrowed_edge = last_write_edge;
+
+        // the last frame of the first stream begins; it is checked to its end across the resync below
+        while (frames_delivered < case_first_frames && core_edge < deadline) @(posedge clk_core);
+        tracking = 1'b0;
+      end
+    join
+    judge_tracking("gains narrowed", narrowed_edge, stated, shift, largest_carrier, largest_timing);
+    read_check(CARRIER_GAIN_ADDR, NARROW_CARRIER_GAIN, '1, "CARRIER_GAIN narrowed");
+    read_check(TIMING_GAIN_ADDR, NARROW_TIMING_GAIN, '1, "TIMING_GAIN narrowed");
+    group_end($sformatf("narrowed at edge %0d, %0d readings, CARRIER_FREQ mean moved by %0d for %0d, then steps up to %0d and %0d",
+                        narrowed_edge, track_count, shift, stated, largest_carrier, largest_timing));
+
+    group_begin("RESYNC to 256-QAM with the loops kept");
+    carried_before = carried_frames;
+    cut_before = pairs_cut;
+    write_ok(CONFIG_ADDR, 32'(case_second_k));
+    arm_stream(case_frames - case_first_frames, 0, case_first_frames);
+    armed_acquisition = 0;
+    tracking = 1'b1;
+    fork
+      track_loops();
+      begin
+        resync_at_symbol(case_switch, handshake);
+        wait_core(2000);
+        tracking = 1'b0;
+      end
+    join
+    judge_tracking("across the RESYNC", handshake, stated, shift, largest_carrier, largest_timing);
+    read_check(STATUS_ADDR, 0, 32'h4, "LOCKED_FRAMES after RESYNC");
+    read_check(COMMAND_COUNT_ADDR, 32'h1, '1, "COMMAND_COUNT after RESYNC");
+    read_check(CONFIG_ADDR, 32'(case_second_k), '1, "CONFIG after RESYNC");
+    wait_frames(case_frames - case_first_frames, 4 * case_samples);
+    if (carried_frames != carried_before + 1 || !carry_checked)
+      fail($sformatf("%0d frames of the first stream were carried over the RESYNC and compared, not 1",
+                     carry_checked ? carried_frames - carried_before : 0));
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after a frame of the new stream");
+    read_check(FRAME_COUNT_ADDR, 32'(sof_transfers), '1, "FRAME_COUNT");
+    group_end($sformatf("RESYNC at edge %0d, %0d pairs discarded, CARRIER_FREQ mean moved by %0d, steps up to %0d and %0d, %0d frames at QAM_K %0d",
+                        handshake, pairs_cut - cut_before, shift, largest_carrier, largest_timing, frames_checked, case_second_k));
+
+    // a turning carrier phase makes every pair's phase update, and so its gains, visible in eq_err_, and the
+    // ramp makes the timing loop's mu visible on eq_smp_
+    group_begin("gain writes at pair boundaries, against the datapath arithmetic");
+    checked = errors_compared;
+    judged = positions_checked;
+    carrier_values = '{CARRIER_GAIN_RESET, WIDE_CARRIER_GAIN, NARROW_CARRIER_GAIN};
+    timing_values = '{32'h0000_0c00, 32'h0000_0c02, 32'h0000_0a01};
+    adc_mode = ADC_RAMP;
+    eq_mode = EQ_IDEAL;
+    load_case("size_4");
+    arm_stream(0, 0);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    write_ok(TIMING_GAIN_ADDR, timing_values[0]);
+    spin = 1'b1;
+    issue(RESTART);
+    wait_core(300);
+    for (int index = 0; index < 24; index++) begin
+      repeat (next_random() % 4) sync_axi();
+      if (index % 2 == 0) write_ok(CARRIER_GAIN_ADDR, carrier_values[(index / 2) % 3]);
+      else write_ok(TIMING_GAIN_ADDR, timing_values[(index / 2) % 3]);
+      wait_core(30 + next_random() % 9);
+    end
+    wait_core(100);
+    spin = 1'b0;
+    eq_mode = EQ_LOOP;
+    adc_mode = ADC_ZERO;
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    write_ok(TIMING_GAIN_ADDR, TIMING_GAIN_RESET);
+    if (errors_compared - checked < 500) fail($sformatf("only %0d eq_err_ values compared", errors_compared - checked));
+    group_end($sformatf("24 gain writes, %0d eq_err_ values compared, %0d eq_smp_ positions judged", errors_compared - checked,
+                        positions_checked - judged));
+
+    // both shifts 0 at 16-QAM, with turning symbols beyond the outermost points, drive the integrator to both
+    // of its limits. the proportional term cannot reach its own: the slicer keeps the normalized phase error
+    // below 2^23 at every size
+    group_begin("carrier loop filter at its limits");
+    checked = errors_compared;
+    carrier_limits = '{0, 0, 0, 0};
+    largest_normalized = 0;
+    eq_mode = EQ_IDEAL;
+    write_ok(CONFIG_ADDR, 32'h2);
+    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0000);
+    scatter = 1'b1;
+    spin = 1'b1;
+    issue(RESTART);
+    wait_core(1500);
+    scatter = 1'b0;
+    spin = 1'b0;
+    eq_mode = EQ_LOOP;
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    if (carrier_limits[2] == 0 || carrier_limits[3] == 0)
+      fail($sformatf("the carrier loop integrator reached its upper limit %0d times and its lower %0d times", carrier_limits[2],
+                     carrier_limits[3]));
+    group_end($sformatf("%0d eq_err_ values compared, integrator limited %0d and %0d times, proportional %0d times, largest N %0d",
+                        errors_compared - checked, carrier_limits[2], carrier_limits[3], carrier_limits[0] + carrier_limits[1],
+                        largest_normalized));
+  endtask
+
+  // a byte offered and not taken when a RESTART or RESYNC acts stays offered, and the frame it belongs to is
+  // delivered whole before the new stream
+  task automatic hold_over_flush(int flush_edge, int held, string what);
+    logic [8:0] offered;
+    wait_edge(flush_edge);
+    offered = {rs_sof, rs_data};
+    if (!(rs_valid && !rs_ready)) fail($sformatf("%s: no byte was waiting on rs_ at the flush edge %0d", what, flush_edge));
+    wait_edge(flush_edge + held);
+    if (!rs_valid || {rs_sof, rs_data} !== offered)
+      fail($sformatf("%s: the byte waiting at the flush is gone %0d cycles later", what, held));
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic wait_carried(int count, string what);
+    int limit;
+    limit = core_edge + FRAME_BYTES + 2000;
+    while (carried_frames < count && core_edge < limit) @(posedge clk_core);
+    settle();
+    if (carried_frames < count) fail($sformatf("%s: the frame drained across the command did not arrive whole", what));
+    else if (!carry_checked) fail($sformatf("%s: the frame carried over the command could not be compared", what));
+  endtask
+
+  task automatic test_restart_drain();
+    int handshake;
+    int carried_before;
+    int carried_from;
+    logic [31:0] restarts;
+
+    group_begin("RESTART with a frame part drained and a byte waiting");
+    adc_mode = ADC_CASE;
+    load_case("workload_4096");
+    arm_stream(case_frames, 0);
+    deadline = core_edge + 120000;
+    reset_both(8);
+    while (!(frames_delivered > case_acquisition && in_frame && frame_byte >= 600) && core_edge < deadline) @(posedge clk_core);
+    settle();
+    ready_mode = READY_LOW;
+    wait_core(20);
+    carried_before = carried_frames;
+    carried_from = frame_byte;
+    arm_stream(case_frames, 0);
+    issue(RESTART);
+    handshake = restart_edge;
+    hold_over_flush(handshake + RESTART_FLUSH, 300, "RESTART");
+    wait_carried(carried_before + 1, "RESTART");
+    read_check(STATUS_ADDR, 0, 32'h4, "LOCKED_FRAMES after the carried frame");
+    wait_frames(case_acquisition + 1, case_samples);
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after a frame of the new stream");
+    read_check(FRAME_COUNT_ADDR, 32'(sof_transfers), '1, "FRAME_COUNT");
+    group_end($sformatf("RESTART at edge %0d with byte %0d waiting, carried frame from edge %0d to %0d", handshake,
+                        carried_from, carry_begin_edge, carry_end_edge));
+
+    // rs_ready falls as one frame ends, so the next completes in the draining bank and waits with its first byte
+    group_begin("RESTART with a whole frame waiting, its first byte offered");
+    carried_before = carried_frames;
+    wait_frames(frames_checked + 1, 2 * SLACK_PERIOD);
+    ready_mode = READY_LOW;
+    while (!(rs_valid && rs_sof) && core_edge < deadline) @(posedge clk_core);
+    wait_core(50);
+    arm_stream(case_frames, 0);
+    issue(RESTART);
+    handshake = restart_edge;
+    hold_over_flush(handshake + RESTART_FLUSH, 200, "RESTART");
+    wait_carried(carried_before + 1, "RESTART");
+    wait_frames(case_acquisition + 1, case_samples);
+    group_end($sformatf("RESTART at edge %0d, carried frame from edge %0d to %0d", handshake, carry_begin_edge, carry_end_edge));
+
+    group_begin("RESYNC with a frame part drained and a byte waiting");
+    load_case("resync_16_256");
+    arm_stream(case_first_frames, 0);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    issue(RESTART);
+    write_ok(CONFIG_ADDR, 32'(case_second_k));
+    carried_before = carried_frames;
+    fork
+      begin
+        while (symbol_count < case_switch - 400 && core_edge < deadline) @(posedge clk_core);
+        arm_stream(case_frames - case_first_frames, 0, case_first_frames);
+        armed_acquisition = 0;
+        resync_at_symbol(case_switch, handshake);
+      end
+      begin
+        while (!(frames_delivered == case_first_frames && frame_byte >= 100) && symbol_count < case_switch && core_edge < deadline)
+          @(posedge clk_core);
+        settle();
+        ready_mode = READY_LOW;
+      end
+    join
+    carried_from = carry_byte;
+    hold_over_flush(handshake + RESTART_FLUSH, 300, "RESYNC");
+    wait_carried(carried_before + 1, "RESYNC");
+    wait_frames(case_frames - case_first_frames, 4 * case_samples);
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after a frame of the new stream");
+    group_end($sformatf("RESYNC at edge %0d with byte %0d of the last frame at 16-QAM waiting, %0d frames at QAM_K %0d",
+                        handshake, carried_from, frames_checked, case_second_k));
+
+    // written together they act as RESTART, which starts the case again from its first sample at 16-QAM
+    group_begin("RESTART and RESYNC written together");
+    read_value(COMMAND_COUNT_ADDR, restarts);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    arm_stream(case_first_frames, 0);
+    issue(RESTART | RESYNC);
+    read_check(COMMAND_COUNT_ADDR, restarts + 32'h1, 32'hff, "COMMAND_COUNT after RESTART with RESYNC");
+    wait_frames(case_acquisition + 1, case_samples);
+    group_end($sformatf("%0d frames of the restarted case", frames_checked));
+  endtask
+
+  // a write and a read that both complete at the first clk_axi edge after the edge that first samples the core
+  // reset low: the write lands, and the read returns it, before the core is held in reset
+  task automatic access_at_core_reset(bit aligned, logic [11:0] address, logic [31:0] data, int held);
+    int first_axi;
+    logic [31:0] read_data;
+    bit written;
+    bit read;
+    bit answered;
+    bit write_seen;
+    bit read_seen;
+    sync_axi();
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= 4'hf;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= address;
+    wait_core(aligned ? 1 : 2);
+    rst_core_n <= 1'b0;
+    first_axi = axi_edge_after(core_edge + 1);
+    written = 1'b0;
+    read = 1'b0;
+    answered = 1'b0;
+    read_data = '0;
+    repeat (5) begin
+      @(posedge clk_axi);
+      write_seen = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      read_seen = s_axi_arvalid && s_axi_arready;
+      if (write_seen) written = core_edge == first_axi;
+      if (read_seen) read = core_edge == first_axi;
+      if (s_axi_rvalid && s_axi_rready && !answered) begin
+        answered = 1'b1;
+        read_data = s_axi_rdata;
+      end
+      settle();
+      if (write_seen) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (read_seen) s_axi_arvalid <= 1'b0;
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    if (is_axi_edge(core_low_edge) != aligned)
+      fail($sformatf("the core reset was first sampled low at edge %0d, %s a clk_axi edge", core_low_edge, aligned ? "not at" : "at"));
+    if (!written || !read)
+      fail($sformatf("the write and the read meant for edge %0d completed at %0d and %0d", first_axi, last_write_edge, last_read_edge));
+    if (!answered) fail("no read data for the read at the last clk_axi edge before the core reset");
+    else if ((read_data & 32'hff_ffff) !== (data & 32'hff_ffff))
+      fail($sformatf("the read at edge %0d returned %08h, not the %08h written at the same edge before the core reset acts",
+                     first_axi, read_data, data));
+    wait_core(held);
+    rst_core_n <= 1'b1;
+    wait_core(1);
+  endtask
+
+  // the first access after a reset, held from the first cycle after the release
+  task automatic first_access_after_core_reset(logic [11:0] address, logic [31:0] data);
+    int allowed;
+    logic [31:0] value;
+    fork
+      write_ok(address, data);
+      read_value(TIMING_GAIN_ADDR, value);
+    join
+    allowed = axi_edge_after(core_high_edge + CLEAR_DELAY) + 2;
+    if (last_write_edge != allowed || last_read_edge != allowed)
+      fail($sformatf("the write and the read held from the first cycle after the core reset completed at %0d and %0d, the interface gives %0d",
+                     last_write_edge, last_read_edge, allowed));
+    if (value !== TIMING_GAIN_RESET) fail($sformatf("TIMING_GAIN read %08h just after the core reset", value));
+    read_check(address, data, 32'hff_ffff, "the register written in the first cycle after the core reset");
+  endtask
+
+  task automatic test_reset_edges();
+    bit coincided;
+    bit read_coincided;
+    int axi_released;
+    int sof_before;
+    int low_edge;
+    int old_last;
+    int first_write;
+
+    group_begin("AXI reset alone with a byte waiting on rs_");
+    adc_mode = ADC_CASE;
+    load_case("workload_4096");
+    arm_stream(case_frames, 0);
+    deadline = core_edge + 150000;
+    reset_both(8);
+    write_ok(CARRIER_FREQ_INIT_ADDR, 32'h0000_0123);
+    while (!(frames_delivered > case_acquisition && in_frame && frame_byte >= 300) && core_edge < deadline) @(posedge clk_core);
+    settle();
+    ready_mode = READY_LOW;
+    wait_core(10);
+
+    // a write and a read complete at the edge that first samples the AXI reset low: the write lands whole, the
+    // read gets no response
+    sync_axi();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= CARRIER_FREQ_INIT_ADDR;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= 32'h0000_0abc;
+    s_axi_wstrb <= 4'hf;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= CARRIER_FREQ_INIT_ADDR;
+    sync_axi();
+    rst_axi_n <= 1'b0;
+    @(posedge clk_axi);
+    coincided = s_axi_awready && s_axi_wready;
+    read_coincided = s_axi_arready;
+    settle();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    repeat (4) sync_axi();
+    if (!(rs_valid && !rs_ready)) fail("the byte waiting on rs_ is gone during the AXI reset");
+    rst_axi_n <= 1'b1;
+    sync_axi();
+    write_ok(CONFIG_ADDR, 32'h6);
+    axi_released = axi_high_edge;
+    first_write = last_write_edge;
+    if (first_write != axi_released + 4)
+      fail($sformatf("the write held from the first cycle after the AXI reset completed %0d cycles after the edge that sampled it high, not 4",
+                     first_write - axi_released));
+    if (!coincided || !read_coincided) fail("the write or the read missed the edge that first sampled the AXI reset low");
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0000_0abc, 32'hff_ffff, "CARRIER_FREQ_INIT written at the AXI reset edge");
+
+    // valids first seen at the edge that samples the reset low: that write never completes
+    sync_axi();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= CARRIER_FREQ_INIT_ADDR;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= 32'h0000_0def;
+    s_axi_wstrb <= 4'hf;
+    rst_axi_n <= 1'b0;
+    repeat (4) sync_axi();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    sync_axi();
+    rst_axi_n <= 1'b1;
+    sync_axi();
+    read_check(CARRIER_FREQ_INIT_ADDR, 32'h0000_0abc, 32'hff_ffff, "CARRIER_FREQ_INIT after a write first seen in AXI reset");
+    ready_mode = READY_HIGH;
+    wait_frames(frames_checked + 1, 2 * SLACK_PERIOD + 4000);
+    group_end($sformatf("AXI reset sampled high at edge %0d, first write at %0d, %0d frames checked in the stream", axi_released,
+                        first_write, frames_checked));
+
+    // with bytes moving, a CLEAR_COUNTERS completed at the reset edge still acts
+    group_begin("AXI reset alone with bytes moving on rs_");
+    while (!(in_frame && frame_byte >= 300) && core_edge < deadline) @(posedge clk_core);
+    sync_axi();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= COMMAND_ADDR;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= CLEAR_COUNTERS;
+    s_axi_wstrb <= 4'h1;
+    sync_axi();
+    rst_axi_n <= 1'b0;
+    @(posedge clk_axi);
+    coincided = s_axi_awready && s_axi_wready;
+    low_edge = core_edge;
+    settle();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    wait_edge(low_edge + 1);
+    sof_before = sof_transfers;
+    repeat (3) sync_axi();
+    rst_axi_n <= 1'b1;
+    sync_axi();
+    if (!coincided) fail("the CLEAR_COUNTERS write missed the edge that first sampled the AXI reset low");
+    read_check(FRAME_COUNT_ADDR, 32'(sof_transfers - sof_before), '1, "FRAME_COUNT after CLEAR_COUNTERS at the AXI reset edge");
+    wait_frames(frames_checked + 1, 2 * SLACK_PERIOD + 4000);
+    group_end($sformatf("%0d frames checked in the stream", frames_checked));
+
+    group_begin("core reset at a clk_axi edge with a byte waiting on rs_");
+    while (!(in_frame && frame_byte >= 300) && core_edge < deadline) @(posedge clk_core);
+    settle();
+    ready_mode = READY_LOW;
+    wait_core(10);
+    arm_stream(case_frames, 0);
+    access_at_core_reset(1'b1, CARRIER_FREQ_INIT_ADDR, 32'h0000_0777, 12);
+    ready_mode = READY_HIGH;
+    first_access_after_core_reset(CARRIER_FREQ_INIT_ADDR, 32'h0000_0055);
+    read_check(FRAME_COUNT_ADDR, 0, '1, "FRAME_COUNT after the core reset");
+    wait_frames(case_acquisition + 1, case_samples);
+    group_end($sformatf("reset sampled low at %0d and high at %0d, %0d frames checked after it", core_low_edge, core_high_edge,
+                        frames_checked));
+
+    group_begin("core reset between clk_axi edges with bytes moving on rs_");
+    write_ok(CARRIER_FREQ_INIT_ADDR, 0);
+    while (!(in_frame && frame_byte >= 300) && core_edge < deadline) @(posedge clk_core);
+    settle();
+    arm_stream(case_frames, 0);
+    access_at_core_reset(1'b0, CARRIER_FREQ_INIT_ADDR, 32'h0000_0999, 12);
+    old_last = last_transfer_edge;
+    if (old_last > core_low_edge + VALID_DROP)
+      fail($sformatf("a byte moved on rs_ at edge %0d, after the core reset sampled at %0d", old_last, core_low_edge));
+    first_access_after_core_reset(CARRIER_FREQ_INIT_ADDR, 32'h0000_0066);
+    wait_frames(case_acquisition + 1, case_samples);
+    group_end($sformatf("reset sampled low at %0d, last byte of the old stream at %0d, %0d frames checked after it",
+                        core_low_edge, old_last, frames_checked));
   endtask
 
   // AW, W and AR held valid through a core reset
@@ -2250,11 +3174,16 @@ module sulawesi_ctr_tb;
     s_axi_wvalid <= 1'b0;
   endtask
 
+  // reads of the registers being written, so that a read at the last clk_axi edge before the core reset
+  // must return the write of that same edge
   task automatic held_read_stream();
     int waited;
+    int index;
+    index = 0;
     forever begin
       s_axi_arvalid <= 1'b1;
-      s_axi_araddr <= ID_ADDR;
+      s_axi_araddr <= index % 2 == 0 ? CARRIER_GAIN_ADDR : TIMING_GAIN_ADDR;
+      index++;
       waited = 0;
       do begin
         @(posedge clk_axi);
@@ -2373,6 +3302,8 @@ module sulawesi_ctr_tb;
     spin = 1'b0;
     scatter = 1'b0;
     close_compares = 0;
+    carrier_limits = '{0, 0, 0, 0};
+    largest_normalized = 0;
     saturated_up = 0;
     saturated_up_at_one = 0;
     saturated_down = 0;
@@ -2389,6 +3320,27 @@ module sulawesi_ctr_tb;
     armed_acquisition = 0;
     case_acquisition = 0;
     stream_switch_edge = NEVER;
+    stream_start_edge = -NEVER;
+    stream_carry = 1'b0;
+    armed_base = 0;
+    stream_base = 0;
+    stream_case = "";
+    port_byte = 0;
+    last_transfer_edge = -NEVER;
+    reset_low_from = NEVER;
+    carry_pending = 1'b0;
+    carry_in_frame = 1'b0;
+    carry_checked = 1'b0;
+    carry_deadline = 0;
+    carry_byte = 0;
+    carry_candidates = '0;
+    carried_frames = 0;
+    carry_begin_edge = -NEVER;
+    carry_end_edge = -NEVER;
+    carry_started = 1'b0;
+    case_second_k = 0;
+    case_switch = 0;
+    case_first_frames = 0;
     stream_on = 1'b0;
     stream_frames = 0;
     stream_skip = 0;
@@ -2430,6 +3382,9 @@ module sulawesi_ctr_tb;
     stream_stop = 1'b0;
     make_table();
     reset_shadow();
+    carrier_gain = CARRIER_GAIN_RESET;
+    timing_gain = TIMING_GAIN_RESET;
+    pairs_cut = 0;
     errors_compared = 0;
     position_errors = 0;
     positions_checked = 0;
@@ -2458,6 +3413,10 @@ module sulawesi_ctr_tb;
       "registers": test_registers();
       "commands": test_commands();
       "core_reset": test_core_reset();
+      "axi_back_to_back": test_axi_back_to_back();
+      "reset_edges": test_reset_edges();
+      "gear_shift": test_gear_shift();
+      "restart_drain": test_restart_drain();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) sync_axi();

@@ -49,7 +49,7 @@ recorded in `runs/placement_timing.rst`. The testbench runs are those of
 Closed:
 - The whole RTL at full size with all six SRAMs, the reference model and the
   testbench. `signoff run signoff/sulawesi_ctr.toml --only lock,design,bench,mutants`
-  passes: every byte on `rs_` and every `eq_err_` value is checked in eight
+  passes: every byte on `rs_` and every `eq_err_` value is checked in twelve
   runs, and the mutant bars are met.
 - Synthesis, floorplan, scan insertion (8 chains, 7 on `clk_core`, 1 on
   `clk_axi`), power grid and placement, with placed setup timing within 5% of
@@ -76,14 +76,15 @@ Open (the design is not signed off; no whole `signoff run` has been made):
   (`runs/power_grid_metal5.rst`).
 - The 100 ps `clk_axi` source-latency window adds 0.2 ns of hold pessimism to
   every `clk_axi` path (`runs/clk_axi_window_hold.rst`).
-- Four mutants of the last draw survive. Three change nothing at the ports
-  in any case that was worked through: the AXI write strobe without its reset
-  (the same clear empties the held write), the timing loop's valid flag
-  without its reset (the registers it clocks are held by the same clear), and
-  the reversal buffer's order bit inverted (write and read order flip
-  together). The fourth, an ACS compare bit, changes a decision only at a
-  near-tie that arises when one index parity clamps at the constellation edge,
-  and no test catches it yet.
+- Four mutants of the last draw survive (26 of 30 caught, the bar). The
+  timing loop's valid flag without its reset changes nothing at the ports in
+  any case that was worked through (the registers it clocks are held by the
+  same clear). An ACS compare bit changes a decision only at a near-tie that
+  arises when one index parity clamps at the constellation edge. The
+  traceback's job parity bit and the carrier loop's saturation of the
+  proportional term have no catching test: no run drives the proportional
+  term near its 24-bit limit, which needs the smallest gain shifts with a
+  large phase error.
 - Synthesis maps logic off the critical path for area, because ABC's delay
   target is not the clock period in the flow's script. In a trial placement
   with a later carrier-loop change, the 32-bit FRAME_COUNT increment came out
