@@ -502,7 +502,7 @@ module sulawesi_ctr_tb;
     bit expected;
     expected = err_expected[core_edge % 64];
     err_expected[core_edge % 64] = 1'b0;
-    if (core_edge >= err_quiet_until && eq_err_valid !== expected)
+    if (core_edge >= err_quiet_until && rst_core_n && eq_err_valid !== expected)
       fail_repeated(expected ? "eq_err_valid is low where a symbol's error is due" : "eq_err_valid is high where no error is due");
     if (core_edge >= err_quiet_until && eq_err_valid && expected && err_predicted[core_edge % 64]) begin
       errors_compared++;
@@ -850,6 +850,10 @@ module sulawesi_ctr_tb;
       sample_started = 1'b0;
       sample_count = 0;
       error_count = 0;
+    end
+    if (core_in_reset) begin
+      port_byte = 0;
+      sof_transfers = 0;
     end
     if (core_reset_seen && core_edge > core_low_edge + VALID_DROP
         && (core_in_reset || core_edge <= core_high_edge + FIRST_SAMPLE_AFTER_RESET)) begin
