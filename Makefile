@@ -2,7 +2,7 @@ CONFIG := signoff/sulawesi_ctr.toml
 
 include flow/flow.mk
 
-.PHONY: test model-check function reset-xcheck cases
+.PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff
 
 # what CI runs
 test: model-check function reset-xcheck ci-place
@@ -11,7 +11,7 @@ model-check:
 	python3 -m model.check
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # four-state simulation in Icarus: no control output unknown after reset
 reset-xcheck:
@@ -20,6 +20,41 @@ reset-xcheck:
 cases:
 	python3 -m model.generate
 
-# the README's picture, from the detailed placement
-runs/layout_placed.png: $(BUILD)/6_detail_place.odb flow/layout_picture.py
+# the README's picture and the pin order for chip integration, from the
+# final database
+runs/layout.png: $(BUILD)/final.odb flow/layout_picture.py
 	openroad -no_splash -python -exit flow/layout_picture.py $< $@
+
+runs/pin_order.csv: $(BUILD)/final.odb flow/pin_order.py
+	openroad -no_splash -python -exit flow/pin_order.py $< $@
+
+# scan shift through every chain, against the flow's chain listing
+DB ?= $(BUILD)/final.odb
+scan-shift:
+	tests/scan_shift/run.py $(DB)
+
+# Targets that sign-off does not measure, on the final database. The flow
+# extracts one nominal parasitics file, which serves both corners here.
+RESULTS := $(BUILD)/reports/implementation_checks.txt
+BENCH_LOG := build/signoff/function/bench/bench/run.test=latency.log
+implementation-checks:
+	mkdir -p $(dir $(RESULTS))
+	rm -f $(RESULTS)
+	status=0; \
+	openroad -no_splash -python -exit flow/check_implementation.py $(BUILD)/final.odb \
+	  --spef-slow $(BUILD)/final.spef --spef-fast $(BUILD)/final.spef \
+	  --bench-log "$(BENCH_LOG)" --results $(RESULTS) || status=1; \
+	openroad -no_splash -python -exit flow/check_clear_paths.py $(BUILD)/final.odb --results $(RESULTS) || status=1; \
+	cat $(RESULTS); exit $$status
+
+# The whole level from a clean checkout: the flow to GDS and the hand-off
+# views, the sign-off command, and the project's own checks.
+SIGNOFF_OUT := build/signoff/full
+signoff:
+	$(MAKE) function
+	$(MAKE) handoff
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT); echo $$? > build/signoff/full.status
+	$(MAKE) scan-shift
+	$(MAKE) implementation-checks
+	$(MAKE) reset-xcheck
+	test "$$(cat build/signoff/full.status)" = 0

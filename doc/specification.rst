@@ -623,6 +623,38 @@ are given to sign-off as ``power.sources``. The static drop is limited to 3%
 on each rail. This is the block's share only, because the chip's drop in
 TopMetal2 adds to it.
 
+Clock trees
+-----------
+
+``clk_core`` enters on the west edge and ``clk_axi`` on the south edge. The
+tree builder puts at most 8 registers on a leaf buffer, because the kit's
+fanout limit of 8 applies to clock nets as well. Each clock gate gets a
+subtree of its own, and the builder balances the gated subtrees against the
+ungated registers with delay buffers near the root.
+
+The six SRAM clock gates are kept out of the tree while it is built. Each is
+then joined to the tree buffer whose arrival, with the gate's delay added,
+lies nearest 0.5 ns ahead of the mean arrival at the registers that take the
+memory's read data. Only buffers within 400 um of the gate and with fewer
+than 8 loads are used.
+
+The ``clk_axi`` tree is much smaller than the ``clk_core`` tree. It is
+lengthened at its root by a chain of ``sg13g2_buf_16`` until its mean register
+arrival at the slow corner is within about 60 ps of that of ``clk_core``, so
+that paths between the two clocks need hold buffers only for the 100 ps port
+window.
+
+After the tree is built the constraints are read again, so that the port
+budgets count from the mean register arrival of each clock. The scan chains
+are then reordered: each chain keeps its flops, grouped by the clock net that
+reaches them, so most shift paths stay within one leaf.
+
+Setup, hold and transitions are repaired after the tree, after global routing
+and again on the extracted parasitics of the routed database. Hold is repaired
+to 60 ps beyond the 40 ps uncertainty, and transitions to 0.65 ns against the
+1.0 ns limit. These margins keep the endpoints under 20 ps of hold slack and
+the nets between 0.7 and 1.0 ns few enough for the revision B ECO.
+
 Sizes and margins
 -----------------
 

@@ -92,7 +92,8 @@ def check_settings(settings):
           f"settings: signals route on {settings['routing_layers']}, above {TOP_SIGNAL_LAYER}")
 
 
-def check_utilization(block, halo, units):
+def standard_cell_utilization(block, halo, units):
+    """Standard cells without fill and taps, over the core less the macros and their halos."""
     core = box_um(block.getCoreArea(), units)
     cells = 0.0
     blocked = 0.0
@@ -106,7 +107,11 @@ def check_utilization(block, halo, units):
         elif master.getType() not in ("CORE_SPACER", "CORE_WELLTAP"):
             cells += master.getWidth() * master.getHeight() / units**2
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
-    utilization = cells / free
+    return cells / free
+
+
+def check_utilization(block, halo, units):
+    utilization = standard_cell_utilization(block, halo, units)
     check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"standard-cell utilization {utilization:.3f}, target {TARGET_UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
     return utilization

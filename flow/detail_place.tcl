@@ -12,17 +12,10 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -skip_last_gasp -max_passes 10
 
 # repair_timing leaves chains of dozens of rebuffers on side paths, which then
-# fail themselves. They are taken out and the gates sized again.
-set chained [rebuffer_chains]
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  detailed_placement
-  estimate_parasitics -placement
-  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
-}
+# fail themselves.
+repair_setup
 
 detailed_placement
 optimize_mirroring

@@ -10,10 +10,11 @@ EARLY_OUT := build/signoff/early
 
 export FLOW_HOME PDK_ROOT
 
-STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place
+STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair
 
-.PHONY: FORCE synth floorplan scan pdn global-place detail-place place ci-place synth-sizes check-floorplan \
-        $(addprefix from-,synth floorplan scan pdn global-place detail-place)
+.PHONY: FORCE synth floorplan scan pdn global-place detail-place place cts global-route detail-route route \
+        route-repair finish gds handoff eco-trial ci-place synth-sizes check-floorplan \
+        $(addprefix from-,synth floorplan scan pdn global-place detail-place cts global-route detail-route route-repair finish)
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -21,6 +22,12 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 global-place: $(BUILD)/5_global_place.odb
 detail-place place: $(BUILD)/6_detail_place.odb
+cts: $(BUILD)/7_cts.odb
+global-route: $(BUILD)/8_global_route.odb
+detail-route route: $(BUILD)/9_detail_route.odb
+route-repair: $(BUILD)/10_route_repair.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Each stage reruns when the content of its own sources changes, not their
 # dates, so a fresh checkout over a kept build folder redoes only what changed.
@@ -32,6 +39,12 @@ SOURCES_scan := flow/scan.tcl $(SETUP)
 SOURCES_pdn := flow/pdn.tcl $(SETUP)
 SOURCES_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC)
 SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_cts := flow/cts.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
+SOURCES_route_repair := flow/route_repair.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
+SOURCES_gds := flow/flow.mk
 
 $(STAMPS)/%.sum: FORCE
 	@python3 flow/content_stamp.py $@ $(SOURCES_$*)
@@ -62,13 +75,67 @@ $(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(STAMPS)/global_place.sum
 $(BUILD)/6_detail_place.odb: $(BUILD)/5_global_place.odb $(STAMPS)/detail_place.sum
 	$(OPENROAD) -log $(BUILD)/logs/6_detail_place.log flow/detail_place.tcl
 
+$(BUILD)/7_cts.odb: $(BUILD)/6_detail_place.odb $(STAMPS)/cts.sum
+	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl
+
+$(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb $(STAMPS)/global_route.sum
+	$(OPENROAD) -log $(BUILD)/logs/8_global_route.log flow/global_route.tcl
+
+$(BUILD)/9_detail_route.odb: $(BUILD)/8_global_route.odb $(STAMPS)/detail_route.sum
+	$(OPENROAD) -log $(BUILD)/logs/9_detail_route.log flow/detail_route.tcl
+
+$(BUILD)/10_route_repair.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/route_repair.sum
+	$(OPENROAD) -log $(BUILD)/logs/10_route_repair.log flow/route_repair.tcl
+
+$(BUILD)/final.odb: $(BUILD)/10_route_repair.odb $(STAMPS)/finish.sum
+	$(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
+
+# GDS: the routed DEF streamed with the kit's cell and memory layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(BUILD)) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
+
+# views for chip integration
+handoff: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/final.gds $(BUILD)/handoff/sulawesi_ctr.gds
+	cp $(BUILD)/final.v $(BUILD)/handoff/sulawesi_ctr.v
+	cp $(BUILD)/final.spef $(BUILD)/handoff/sulawesi_ctr.spef
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc $(BUILD)/handoff/
+	openroad -no_splash -exit -log $(BUILD)/logs/13_abstract.log flow/abstract.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner openroad -no_splash -exit -log $(BUILD)/logs/13_timing_$$corner.log flow/timing_view.tcl || exit 1; \
+	done
+
+# revision B trial on the routed database, as a measurement only
+eco-trial: $(BUILD)/final.odb
+	$(OPENROAD) -log $(BUILD)/logs/14_eco_trial.log flow/eco_trial.tcl
+
 # restart from a stage: drop its database and every later one
-from-synth: ; rm -f $(BUILD)/1_synth.v $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))) && $(MAKE) -f flow/flow.mk place
-from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,6,$(STAGES)))) && $(MAKE) -f flow/flow.mk place
-from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,6,$(STAGES)))) && $(MAKE) -f flow/flow.mk place
-from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,6,$(STAGES)))) && $(MAKE) -f flow/flow.mk place
-from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,6,$(STAGES)))) && $(MAKE) -f flow/flow.mk place
-from-detail-place: ; rm -f $(BUILD)/6_detail_place.odb && $(MAKE) -f flow/flow.mk place
+LAST := gds
+from-synth: ; rm -f $(BUILD)/1_synth.v $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 6,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-cts: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 7,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-route: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 8,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-route: ; rm -f $(BUILD)/9_detail_route.odb $(BUILD)/10_route_repair.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-route-repair: ; rm -f $(BUILD)/10_route_repair.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-finish: ; rm -f $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
 
 # ci: synthesis through global placement, held to the constraints and the floorplan
 ci-place: $(BUILD)/5_global_place.odb

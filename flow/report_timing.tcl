@@ -14,6 +14,13 @@ proc unit_of {pin} {
 # summary at the slow corner
 report_wns -max -digits 3 > $timing_report
 report_tns -max -digits 3 >> $timing_report
+set file [open $timing_report a]
+foreach corner {slow fast} {
+  set hold_paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+  set worst [expr {[llength $hold_paths] ? [format %.3f [expr {[[lindex $hold_paths 0] slack] * 1e9}]] : "none"}]
+  puts $file "hold $corner: [llength $hold_paths] failing endpoints, worst $worst"
+}
+close $file
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $timing_report
 
 # failing endpoints by the units at both ends of their worst path

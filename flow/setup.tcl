@@ -72,3 +72,76 @@ proc rebuffer_chains {} {
   }
   return $chained
 }
+
+# Setup repair, then the rebuffer chains taken out and the gates sized again
+# without new buffers.
+proc repair_setup {{margin 0.0}} {
+  repair_timing -setup -setup_margin $margin -skip_last_gasp -max_passes 10
+  set chained [rebuffer_chains]
+  if {[llength $chained]} {
+    puts "removing [llength $chained] chained rebuffers"
+    remove_buffers {*}$chained
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $margin -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
+  }
+}
+
+# clk_core's mean register arrival less clk_axi's at the slow corner, from a
+# session with that corner alone
+proc clock_gap {{spef ""}} {
+  set database $::build/clock_gap.odb
+  write_db $database
+  set environment [list DB=$database CORNER=slow]
+  if {$spef ne ""} {
+    write_spef $spef
+    lappend environment SPEF=$spef
+  }
+  set output [exec env {*}$environment openroad -no_splash -exit -threads 4 flow/clock_gap.tcl 2>@1]
+  file delete $database
+  if {![regexp {clock gap (\S+)} $output -> gap]} {
+    error "clock_gap.tcl printed no gap:\n$output"
+  }
+  return $gap
+}
+
+# The clk_axi tree's delay chain at its root, lengthened or shortened by
+# whole buffers until the gap is within half a buffer of the target.
+proc balance_clk_axi {location target} {
+  set stage_delay 0.11
+  for {set round 0} {$round < 4} {incr round} {
+    set gap [clock_gap]
+    set change [expr {int(round(($gap - $target) / $stage_delay))}]
+    puts "clk_axi gap [format %.3f $gap] ns, [llength [clk_axi_delays]] delay buffers, change $change"
+    if {$change == 0} {
+      return $gap
+    }
+    if {$change > 0} {
+      set index [llength [[ord::get_db_block] getInsts]]
+      for {set count 0} {$count < $change} {incr count} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk_axi] -location $location \
+          -buffer_name clk_axi_delay_${index}_$count -net_name clk_axi_delayed_${index}_$count
+      }
+    } else {
+      set chain [clk_axi_delays]
+      set remove [lrange $chain 0 [expr {min(-$change, [llength $chain]) - 1}]]
+      if {![llength $remove]} {
+        return $gap
+      }
+      remove_buffers {*}$remove
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return [clock_gap]
+}
+
+proc clk_axi_delays {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_axi_delay_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}

@@ -1,6 +1,7 @@
-include = "signoff/sulawesi_ctr.limits.toml"
+include = ["signoff/sulawesi_ctr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
+patience = 4
 
 [files]
 synth = "build/sulawesi_ctr/1_synth.v"
@@ -33,3 +34,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after synthesis, in the flow's scan and placement stages"
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 1697.76
+max = 1697.76
+
+[[goal]]
+figure = "die_height_um"
+min = 1156.68
+max = 1156.68
+
+[[goal]]
+figure = "core_width_um"
+min = 1657.44
+max = 1657.44
+
+[[goal]]
+figure = "core_height_um"
+min = 1111.32
+max = 1111.32
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, and no register has a writable field in bits 31 to 24, so byte lane 3 of the write data is never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"

@@ -1,0 +1,13 @@
+# Mean register arrival of clk_core less that of clk_axi, as sign-off
+# measures it: one corner, clocks propagated.
+source flow/one_corner.tcl
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+puts "clock gap [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival clk_axi]}]"

@@ -1,0 +1,19 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 10_route_repair
+
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+write_sdc $build/final.sdc
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef

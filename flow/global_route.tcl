@@ -1,0 +1,49 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 7_cts
+set_routing_layers -signal $routing_layers
+
+# Metal2 and Metal3 carry most of the pin access and are kept lighter, which
+# halves the detailed router's time on this kit.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on global-route parasitics, each round routed again incrementally
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $slew_margin -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
+
+# no new buffers here: they come as rebuffer chains that fail themselves
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+
+# Diodes from the global routes, with a margin on the ratio since the
+# detailed routes can come out longer.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+set stage 8_global_route
+source flow/report_timing.tcl
+
+save_stage 8_global_route
