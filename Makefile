@@ -36,7 +36,7 @@ scan-shift:
 # Targets that sign-off does not measure, on the final database. The flow
 # extracts one nominal parasitics file, which serves both corners here.
 RESULTS := $(BUILD)/reports/implementation_checks.txt
-BENCH_LOG := build/signoff/function/bench/bench/run.test=latency.log
+BENCH_LOG := build/signoff/function/bench/run.test=latency.log
 implementation-checks:
 	mkdir -p $(dir $(RESULTS))
 	rm -f $(RESULTS)

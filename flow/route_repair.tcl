@@ -4,16 +4,16 @@ load_stage 9_detail_route
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
+# Parasitics of the routed wires. The extraction reaches the timer only
+# through a SPEF file: without read_spef every wire read as 0 fF.
 define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set stage 10_route_repair_before
-source flow/report_timing.tcl
-
-# clk_axi against clk_core on the extracted parasitics, for the record
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set gap [clock_gap $build/route_repair.spef]
+read_spef $build/route_repair.spef
 file delete $build/route_repair.spef
 puts "clk_axi mean arrival gap [format %.3f $gap] ns at the slow corner on extracted parasitics"
+set stage 10_route_repair_before
+source flow/report_timing.tcl
 
 # Sign-off holds the transition at each register clock pin to 150 ps at the
 # typical corner. A clock buffer whose loads see more than 180 ps at the slow
