@@ -77,9 +77,11 @@ worked through as well and held.
        order by clock leaf after the tree is built, and revision A repaired
        with hold and slew margins. Endpoints under 20 ps of hold slack and
        nets above 0.7 ns are counted together at each run.
-     - planned with the first routed database: both counts at both corners
-       in each revision A run, and the ECO script tried on that database,
-       reporting cells added or resized, largest move and hold-buffer area
+     - ``make implementation-checks`` counts both at both corners on every
+       final database (route 3: 50 together). ``make eco-trial`` tried the
+       repairs on route 3: 38 cells added or resized, 1.10% hold-buffer
+       area, but 41 pins left over 0.7 ns and some resized cells without a
+       legal place within 5 um (run records, revision B trial)
    * - 5
      - Without a full-adder cell, the derotator's four 16 x 12 products alone
        need about 2,700 cells against 2,000 planned, the LMS rotator's 2,400
@@ -177,7 +179,8 @@ worked through as well and held.
        ``rs_valid`` high and ``rs_ready`` low and high, and with a strobe
        starting at the edge that samples the reset, against the edges of the
        interface specification. The asynchronous-clear structure check
-       (``flow/check_clear_paths.py``, planned) on the synthesized netlist.
+       (``flow/check_clear_paths.py``) on the synthesized netlist or a
+       database, which fails on the RTL before the change.
    * - 13
      - Gains, size and CARRIER_FREQ_INIT reached the datapath only through
        the restart command, which flushes the loops. Acquiring with wide

@@ -911,3 +911,40 @@ aid, and a restart flushes both loops, so larger phase or timing offsets are
 not acquired at the largest sizes. Acquiring at a smaller size and moving to
 the larger one with RESYNC, and narrowing the gains once locked, keeps the
 loops' state.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d17297e. The RTL files have not changed since,
+and a later change needs a reason from a report, a review or a failing test.
+The figures below are fixed with it and are measured at the ports by the
+testbench's ``test=latency`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - value
+     - limit
+   * - LMS error latency, both symbols of a pair, from the ``eq_sym_`` input register to ``eq_err_``
+     - 13 cycles
+     - fixed
+   * - carrier loop latency, first symbol of a pair
+     - 14 cycles
+     - 16 cycles
+   * - timing loop latency, first symbol of a pair (the new fractional delay is first used by the ``eq_smp_`` sample of cycle 21)
+     - 12 cycles
+     - 15 cycles
+   * - core (width x height)
+     - 1,667.52 x 1,115.10 um
+     - 56.0% standard-cell utilization at the floorplan
+   * - die (width x height)
+     - 1,707.84 x 1,160.46 um
+     -
+
+The outline follows from the synthesized netlist of the frozen RTL at the
+utilization of section Outline, and sign-off holds it as goals in its
+configuration. The pin order along each edge is listed in
+``runs/pin_order.csv``, written from the final database by
+``flow/pin_order.py``.

@@ -9,25 +9,13 @@ It decided how the design is repaired once routed.
 Timing before routing was close: the tree stage met setup with the 0.3 ns
 margin and no hold miss, and global routing (no overflow, Metal2 62%,
 Metal3 60%) read -0.371 ns with 2 carrier-loop endpoints and 15 slicer
-endpoints failing.
+endpoints failing. Detailed routing ended with no violation.
 
-On the extracted parasitics of the routed database, setup was met but hold
-was not:
-
-.. code-block:: text
-
-   wns max 0.000
-   hold slow: 248 failing endpoints, worst -0.404
-   hold fast: 172 failing endpoints, worst -0.22
-
-Of the 216 misses at the slow corner on Route 3's equal database, 197 were
-SRAM data inputs, such as the symbol store's ``A_DIN`` from the ACS symbol
-registers: the memory's clock arrives only 0.2 ns ahead of those registers,
-against a hold time of 1.06 ns at the slow corner, and the routed path was
-0.4 ns short. The rest were ``clk_core`` to ``clk_axi`` read-data paths and
-a few interpolator history registers. The clk_axi tree, balanced on the
-placement estimate with both corners loaded, arrived 0.328 ns after
-clk_core on the extracted parasitics of one corner.
+The clk_axi tree, balanced on the placement estimate with both corners
+loaded, arrived 0.328 ns after clk_core when measured as sign-off does, with
+the slow corner alone on the SPEF of the routed wires. The delay chain is
+now sized in such a session and aims 0.15 ns early on the placement
+estimate.
 
 Repair after routing
 --------------------
@@ -54,6 +42,9 @@ from a fresh global route, as the routing stages do. It costs about as much
 as the first detailed route, and the repair is judged on routes that differ
 from the ones it was computed on, which the sign-off run measures.
 
-The clk_axi delay chain is now sized in a session with the slow corner
-alone, as sign-off measures it, and aims 0.15 ns early on the placement
-estimate. Route 3 used both changes.
+Not valid in this run: the stage's timing before the repair (setup met, 248
+hold misses at the slow corner and 172 at the fast corner, most at SRAM data
+inputs) and the 349 hold buffers it inserted. The stage read the extraction
+with ``extract_parasitics`` alone, which left every wire at 0 fF in the
+timer, as Route 3's sign-off run showed. Only the clock-gap figure above
+came through a SPEF file.

@@ -7,3 +7,6 @@ placement 5,placement_timing.rst,detail_place,-0.351,-1.5,,0,,815598,"later RTL;
 placement 6,placement_counter_ripple.rst,detail_place,-0.939,-2.7,,,,,"trial of a carrier-loop and LMS change in a copy of the tree; FRAME_COUNT mapped as a ripple chain; change not kept"
 placement 7,placement_timing.rst,detail_place,-0.351,-1.5,,,,,"placement 5 repeated from a clean build folder on commit 8145064; same global placement database and the same timing"
 placement 8,reset_xcheck.rst,detail_place,-0.273,-1.7,,,,,"RTL with the Icarus workarounds (same cells, 56,841 without buffers); same outline and chains"
+route 1,route_1_trial.rst,signoff (trial),-0.733,,-0.095,0,0,875749,"placement 8 database (RTL of 8966a33) through the first clock tree and routing stages; sign-off without the function group"
+route 2,route_2_repair.rst,detail_route,-0.371,-5.0,,0,0,,"RTL of d17297e; WNS and TNS at global route; routed with no violation; both ways of routing again after the repair failed (GRT-0232 after 50 minutes; a range check in the global router); its post-route timing read wires as 0 fF"
+route 3,route_3_signoff.rst,signoff,-0.679,-15.43,0.000,0,0,892932,"RTL of d17297e, flow of a3d41a7, clean build to GDS; first whole sign-off run, recorded; repair after routing read wires as 0 fF"

@@ -38,23 +38,23 @@ reason = "scan flops replace the plain flops and the chains are stitched after s
 # outline, fixed at RTL freeze
 [[goal]]
 figure = "die_width_um"
-min = 1697.76
-max = 1697.76
+min = 1707.84
+max = 1707.84
 
 [[goal]]
 figure = "die_height_um"
-min = 1156.68
-max = 1156.68
+min = 1160.46
+max = 1160.46
 
 [[goal]]
 figure = "core_width_um"
-min = 1657.44
-max = 1657.44
+min = 1667.52
+max = 1667.52
 
 [[goal]]
 figure = "core_height_um"
-min = 1111.32
-max = 1111.32
+min = 1115.10
+max = 1115.10
 
 [[allow]]
 what = "unread_input"
