@@ -18,7 +18,7 @@ foreach corner {slow fast} {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
   puts $file "before: hold $corner [llength $paths] failing endpoints"
 }
-puts $file "before: setup WNS [format %.3f [sta::worst_slack_cmd max]] ns"
+puts $file "before: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 close $file
 report_check_types -max_slew -violators > $reports/eco_trial_slew_before.txt
 
@@ -103,7 +103,7 @@ foreach corner {slow fast} {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
   puts $file "after, placement parasitics: hold $corner [llength $paths] failing endpoints"
 }
-puts $file "after, placement parasitics: setup WNS [format %.3f [sta::worst_slack_cmd max]] ns"
+puts $file "after, placement parasitics: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 close $file
 report_check_types -max_slew -violators > $reports/eco_trial_slew_after.txt
 puts [exec cat $report]

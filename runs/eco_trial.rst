@@ -42,6 +42,11 @@ were then legalized with the rest locked and their moves held to 5 um.
      - none
      - 181 before the repair, 41 after it
 
+The same trial on Route 4's final database gave 11 cells added or resized,
+a largest move of 2.40 um, hold buffers at 0.72% of the standard-cell area,
+no endpoint failing hold after the repair, and again DPL-0036 for resized
+cells held to 5 um.
+
 The budget holds by a wide margin in cell count and hold-buffer area. Two
 things fail and are open. ``repair_design`` left 41 pins over 0.7 ns, and the
 legalizer could not place every resized cell within 5 um of where it stood,

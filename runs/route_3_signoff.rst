@@ -6,7 +6,8 @@ synthesis to GDS in a clean build folder (``make gds``), and ran the whole
 ``signoff run signoff/sulawesi_ctr.toml --record`` on it, in both modes at
 the slow, typical and fast corners, with power from the workload run and IR
 drop fed at the 242 assumed TopMetal2 crossings of each rail. The project's
-own checks ran on the same database. The lock was compared in a separate run
+own checks ran on the same database. Its recorded figures were replaced in
+``runs/signoff.csv`` by those of Route 4. The lock was compared in a separate run
 from the project's root (``--only lock``, passed), since the build ran from a
 second checkout.
 
@@ -59,7 +60,7 @@ driving 305 fF with a 1.93 ns transition. Read through SPEF, the flow's own
 nominal extraction of this database (``final.spef``) gives a WNS of -0.159
 ns and a 250 fF wire on that net. The flow now writes the extraction to SPEF and reads it
 back, with the kit's ``IHP_rcx_patterns.rules`` as sign-off uses (commit
-827a4d7); Route 4 runs the repair that way.
+827a4d7); Route 4 runs the repair that way (``runs/route_4_signoff.rst``).
 
 The project's own checks
 ------------------------

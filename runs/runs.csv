@@ -10,3 +10,4 @@ placement 8,reset_xcheck.rst,detail_place,-0.273,-1.7,,,,,"RTL with the Icarus w
 route 1,route_1_trial.rst,signoff (trial),-0.733,,-0.095,0,0,875749,"placement 8 database (RTL of 8966a33) through the first clock tree and routing stages; sign-off without the function group"
 route 2,route_2_repair.rst,detail_route,-0.371,-5.0,,0,0,,"RTL of d17297e; WNS and TNS at global route; routed with no violation; both ways of routing again after the repair failed (GRT-0232 after 50 minutes; a range check in the global router); its post-route timing read wires as 0 fF"
 route 3,route_3_signoff.rst,signoff,-0.679,-15.43,0.000,0,0,892932,"RTL of d17297e, flow of a3d41a7, clean build to GDS; first whole sign-off run, recorded; repair after routing read wires as 0 fF"
+route 4,route_4_signoff.rst,signoff,-0.678,-16.88,0.043,0,0,889963,"route 3's routed database through the repair after routing of 827a4d7 (wires read through SPEF), fill and GDS; whole sign-off run, recorded"

@@ -14,49 +14,50 @@ over AXI4-Lite. The block is one flat level, `sulawesi_ctr`, in IHP SG13G2 at
 ![Routed layout](runs/layout.png)
 
 The picture (`flow/layout_picture.py`, `make runs/layout.png`) is the final
-database of run route 3: memories dark grey,
+database of run route 4: memories dark grey,
 flip-flops coloured by unit (interpolator orange, timing loop yellow,
 derotator light blue, NCO and carrier loop blue, slicer green, ACS pink, LMS
 rotator red, traceback and re-slice purple, deinterleaver olive, registers
 grey), other cells light grey.
 
-**The design is not signed off.** The first whole `signoff run` (route 3)
-ends in SIGNOFF OPEN, with setup, transition and clock-pin transition misses
-listed in `signoff/pending`.
+**The design is not signed off.** The whole `signoff run` of route 4 ends in
+SIGNOFF OPEN, with setup, transition, capacitance, clock fanout and
+clock-pin transition misses listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run route 3 (`runs/runs.csv`): the RTL of commit d17297e
-and the flow of commit a3d41a7, taken from synthesis to GDS with
-`make gds` in a clean build folder, then `signoff run
-signoff/sulawesi_ctr.toml --record` (`runs/signoff.csv`) and the project's
-own checks on the same database. The flow of later commits differs only in
-the repair after routing (see Status).
+Figures come from run route 4 (`runs/runs.csv`): the RTL of commit d17297e,
+built from synthesis to detailed routing in a clean build folder with the
+flow of commit a3d41a7 (route 3), then through the repair after routing,
+fill and GDS with the flow of commit 827a4d7, whose earlier stages are the
+same. `signoff run signoff/sulawesi_ctr.toml --record` (`runs/signoff.csv`)
+and the project's own checks ran on that database. Later commits change no
+stage script.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV, both modes | 7.353 ns (136 MHz) | **WNS -0.679 ns**, TNS -15.43 ns, 82 of 9,513 endpoints (func); shift met (+15.2 ns) | route 3, `signoff run` |
-| hold, 40 ps, slow and fast corners | no violation | met: worst +0.2 ps (fast), +111 ps (slow) | route 3, `signoff run` |
-| max transition | 1.0 ns on every net | **65 pins over** at the slow corner (worst 1.93 ns), 10 at the typical corner | route 3, `signoff run` |
-| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **236.85 ps**, 29 of 4,508 pins | route 3, `signoff run` |
-| fanout | 8, clocks included | **one clock net drives 16** | route 3, `signoff run` |
-| hold buffers | under 8% of standard-cell area | 1.10% (603 cells, 9,847 um2) | route 3, `make implementation-checks` |
-| static IR drop | 3% per rail | 1.75% (21.0 mV), fed at 242 assumed TopMetal2 crossings a rail | route 3, `signoff run` |
-| power | none set | 58.2 mW on the 4096-QAM workload, 16.4 mW of it in the clock | route 3, `signoff run` |
-| DRC, LVS, antennas | clean, no waiver | clean | route 3, `signoff run` |
+| `clk_core` setup, slow corner, 5% OCV, both modes | 7.353 ns (136 MHz) | **WNS -0.678 ns**, TNS -16.88 ns, 71 of 9,513 endpoints (func); shift met (+15.7 ns) | route 4, `signoff run` |
+| hold, 40 ps, slow and fast corners | no violation | met: worst +43 ps (fast), +136 ps (slow) | route 4, `signoff run` |
+| max transition | 1.0 ns on every net | **33 pins over** at the slow corner (worst 2.114 ns), 18 at the typical corner | route 4, `signoff run` |
+| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **166.71 ps**, 7 of 4,508 pins | route 4, `signoff run` |
+| fanout | 8, clocks included | **one clock net drives 16**; an SRAM output pin at 84 fF against 64 fF | route 4, `signoff run` |
+| hold buffers | under 8% of standard-cell area | 0.72% (390 cells, 6,369 um2) | route 4, `make implementation-checks` |
+| static IR drop | 3% per rail | 1.71% (20.5 mV), fed at 242 assumed TopMetal2 crossings a rail | route 4, `signoff run` |
+| power | none set | 58.1 mW on the 4096-QAM workload, 16.4 mW of it in the clock | route 4, `signoff run` |
+| DRC, LVS, antennas | clean, no waiver | clean | route 4, `signoff run` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | `test=latency`, `make implementation-checks` |
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21) | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | `test=latency`, `make implementation-checks` |
-| size | about 32,000 cells, `INTERP_TAPS` 4 to 8 | **56,863 cells** without buffers and ties at `INTERP_TAPS` = 4 | route 3, sign-off size check |
-| standard-cell utilization | 56% at the start | 56.0% at the floorplan, 64.2% in the final database; sign-off's `utilisation_pct` (cells and macros over the core) 69.8% | route 3 |
-| outline | about 3:2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um | route 3, sign-off goals |
-| clock trees | fanout 8, SRAM clocks about 0.5 ns early, `clk_axi` balanced to `clk_core` | SRAM clocks 0.41 to 0.55 ns ahead (slow), `clk_axi` mean arrival 13 ps after `clk_core` (slow), 21 ps (fast); `clk_core` skew 0.62 ns | route 3, `make implementation-checks` |
-| revision B counts | well under 1,500 | 50 (35 nets at 0.7 to 1.0 ns at the slow corner), on the flow's nominal extraction | route 3, `make implementation-checks` |
-| scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | route 3, `make scan-shift` |
+| size | about 32,000 cells, `INTERP_TAPS` 4 to 8 | **56,863 cells** without buffers and ties at `INTERP_TAPS` = 4 | route 4, sign-off size check |
+| standard-cell utilization | 56% at the start | 56.0% at the floorplan, 64.0% in the final database; sign-off's `utilisation_pct` (cells and macros over the core) 69.7% | route 4 |
+| outline | about 3:2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um | route 4, sign-off goals |
+| clock trees | fanout 8, SRAM clocks about 0.5 ns early, `clk_axi` balanced to `clk_core` | SRAM clocks 0.35 to 0.54 ns ahead (slow), `clk_axi` mean arrival 13 ps after `clk_core` (slow), 21 ps (fast); `clk_core` skew 0.60 ns | route 4, `make implementation-checks` |
+| revision B counts | well under 1,500 | 19 (14 nets at 0.7 to 1.0 ns at the slow corner), on the flow's nominal extraction | route 4, `make implementation-checks` |
+| scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | route 4, `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run` |
-| gate-level simulation | every run on both netlists | passes from three random starts and all ones | route 3, `signoff run` |
+| gate-level simulation | every run on both netlists | passes from three random starts and all ones | route 4, `signoff run` |
 | no control output unknown after reset | four-state simulation | 10 outputs known from the fifth reset cycle on | `make reset-xcheck` |
 
 ## Status
@@ -81,14 +82,13 @@ Closed:
   reset check), each seen to fail on its committed bad input.
 
 Open (the design is not signed off):
-- Setup misses by 0.679 ns at the slow corner (82 endpoints), 65 pins exceed
-  the 1.0 ns transition limit, 29 register clock pins exceed sign-off's
+- Setup misses by 0.678 ns at the slow corner (71 endpoints), 33 pins exceed
+  the 1.0 ns transition limit, 7 register clock pins exceed sign-off's
   150 ps clock transition at the typical corner, one clock net drives 16
-  loads and one SRAM output pin is over its 64 fF limit (route 3,
-  `runs/route_3_signoff.rst`). The repair after routing read the extraction
-  without its wires in route 3; the flow of commit 827a4d7 reads it through
-  SPEF, and that run has not been made yet. Each miss stands in
-  `signoff/pending`.
+  loads and an SRAM output pin is over its 64 fF limit (route 4,
+  `runs/route_4_signoff.rst`). Route 3, whose repair after routing read the
+  wires as 0 fF, missed by about as much (`runs/route_3_signoff.rst`). Each
+  miss stands in `signoff/pending`.
 - The repair after routing takes up every wire and routes the design again,
   because the incremental global route stopped on congestion after 50
   minutes (`runs/route_2_repair.rst`). The repaired nets therefore come out
@@ -106,9 +106,10 @@ Open (the design is not signed off):
   (`runs/power_grid_metal5.rst`).
 - The 100 ps `clk_axi` source-latency window adds 0.2 ns of hold pessimism to
   every `clk_axi` path (`runs/clk_axi_window_hold.rst`).
-- Revision B trial (`runs/eco_trial.rst`): 38 cells added or resized and
-  1.10% of hold buffers, well inside the budget, but 41 pins stayed over
-  0.7 ns and some resized cells found no legal place within 5 um.
+- Revision B trial (`runs/eco_trial.rst`): 11 cells added or resized and
+  0.72% of hold buffers on route 4, well inside the budget, but some resized
+  cells found no legal place within 5 um, and on route 3 41 pins stayed over
+  0.7 ns after the repair.
 - Four mutants of the last draw survive (26 of 30 caught, the bar). The
   timing loop's valid flag without its reset changes nothing at the ports in
   any case that was worked through (the registers it clocks are held by the
