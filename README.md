@@ -40,7 +40,7 @@ stage script.
 | hold, 40 ps, slow and fast corners | no violation | met: worst +43 ps (fast), +136 ps (slow) | route 4, `signoff run` |
 | max transition | 1.0 ns on every net | **33 pins over** at the slow corner (worst 2.114 ns), 18 at the typical corner | route 4, `signoff run` |
 | clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **166.71 ps**, 7 of 4,508 pins | route 4, `signoff run` |
-| fanout | 8, clocks included | **one clock net drives 16**; an SRAM output pin at 84 fF against 64 fF | route 4, `signoff run` |
+| fanout and capacitance | fanout 8, clocks included; Liberty's capacitance limits | **one clock net drives 16**; **5 pins over capacitance**, an SRAM output at 84 fF against 64 fF | route 4, `signoff run` |
 | hold buffers | under 8% of standard-cell area | 0.72% (390 cells, 6,369 um2) | route 4, `make implementation-checks` |
 | static IR drop | 3% per rail | 1.71% (20.5 mV), fed at 242 assumed TopMetal2 crossings a rail | route 4, `signoff run` |
 | power | none set | 58.1 mW on the 4096-QAM workload, 16.4 mW of it in the clock | route 4, `signoff run` |
