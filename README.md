@@ -142,7 +142,7 @@ apply to it.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command, run by CI: model round trip, the testbench, coverage and mutants through `signoff`, the four-state reset check, and the flow through global placement with its constraint, floorplan and early sign-off checks |
-| `make gds` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, repair after routing, fill and GDS into `build/sulawesi_ctr/` (about 2.5 hours on 8 threads) |
+| `make gds` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, repair after routing, fill and GDS into `build/sulawesi_ctr/` (about 2 hours on 8 threads) |
 | `make handoff` | the views for chip integration in `build/sulawesi_ctr/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | the whole level from a clean checkout: the function checks, the flow to GDS and the hand-off views, `signoff run`, then the scan shift simulation, the implementation checks and the four-state reset check |
 | `make scan-shift` | shifts a pattern through all 8 chains of `build/sulawesi_ctr/final.odb` (or `DB=`) and checks length and order against the flow's chain listing |
