@@ -3,7 +3,9 @@ BUILD := build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc
 SETUP := flow/setup.tcl flow/settings.tcl
-OPENROAD := openroad -no_splash -threads 8 -exit
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS := TMPDIR=/tmp yosys -q
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_OUT := build/signoff/early

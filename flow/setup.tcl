@@ -13,7 +13,9 @@ set memories {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 
-set_thread_count 8
+# Results repeat exactly only at one thread count: 8 for every recorded run.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $threads
 
 # The kit's memory views are read from the PDK. The copies of the 256x48 and
 # 256x64 Liberty files in the flow's platform give A_DOUT a max_capacitance of

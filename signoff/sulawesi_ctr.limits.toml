@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 57000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,7 @@ max = 4.0
 figure = "info_mbps"
 value = "23 * 136.0 / bench_cycles_per_step"
 min = 782
+
+[[goal]]
+figure = "die_area_um2"
+max = 1982000
