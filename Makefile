@@ -42,7 +42,7 @@ implementation-checks:
 	rm -f $(RESULTS)
 	status=0; \
 	openroad -no_splash -python -exit flow/check_implementation.py $(BUILD)/final.odb \
-	  --spef-slow $(BUILD)/final.spef --spef-fast $(BUILD)/final.spef \
+	  --spef-slow $(BUILD)/final.slow.spef --spef-fast $(BUILD)/final.fast.spef \
 	  --bench-log "$(BENCH_LOG)" --results $(RESULTS) || status=1; \
 	openroad -no_splash -python -exit flow/check_clear_paths.py $(BUILD)/final.odb --results $(RESULTS) || status=1; \
 	cat $(RESULTS); exit $$status

@@ -4,7 +4,8 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_db $build/final.odb
 read_sdc flow/constraints/func.sdc
-read_spef $build/final.spef
+read_spef -corner slow $build/final.slow.spef
+read_spef -corner fast $build/final.fast.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -14,11 +14,7 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 write_sdc $build/final.sdc
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-
-# timing on the extracted parasitics of the final routes
-read_spef $build/final.spef
+# timing on the final routes, extracted at each corner as sign-off does
+extract_corners final
 set stage final
 source flow/report_timing.tcl

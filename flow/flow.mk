@@ -114,7 +114,8 @@ handoff: $(BUILD)/final.gds
 	mkdir -p $(BUILD)/handoff
 	cp $(BUILD)/final.gds $(BUILD)/handoff/sulawesi_ctr.gds
 	cp $(BUILD)/final.v $(BUILD)/handoff/sulawesi_ctr.v
-	cp $(BUILD)/final.spef $(BUILD)/handoff/sulawesi_ctr.spef
+	cp $(BUILD)/final.slow.spef $(BUILD)/handoff/sulawesi_ctr_slow.spef
+	cp $(BUILD)/final.fast.spef $(BUILD)/handoff/sulawesi_ctr_fast.spef
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc $(BUILD)/handoff/
 	openroad -no_splash -exit -log $(BUILD)/logs/13_abstract.log flow/abstract.tcl
 	for corner in slow fast; do \

@@ -4,13 +4,9 @@ load_stage 9_detail_route
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires. The extraction reaches the timer only
-# through a SPEF file: without read_spef every wire read as 0 fF.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set gap [clock_gap $build/route_repair.spef]
-read_spef $build/route_repair.spef
-file delete $build/route_repair.spef
+# parasitics of the routed wires at each corner
+lassign [extract_corners 9_detail_route] slow_spef fast_spef
+set gap [clock_gap $slow_spef]
 puts "clk_axi mean arrival gap [format %.3f $gap] ns at the slow corner on extracted parasitics"
 set stage 10_route_repair_before
 source flow/report_timing.tcl

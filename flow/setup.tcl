@@ -49,6 +49,45 @@ proc check_supply_pins {} {
   }
 }
 
+# Parasitics of the routed wires at each corner, as sign-off extracts them:
+# the kit's nominal rules, with capacitance 12% up at the slow corner and 12%
+# down at the fast one. The extraction runs in a session of its own, because
+# extract_parasitics drops the router's patches from the database it reads.
+set corner_capacitance {slow 1.12 fast 0.88}
+proc extract_corners {name} {
+  set database $::build/$name.extract.odb
+  set nominal $::build/$name.nominal.spef
+  write_db $database
+  exec env DB=$database SPEF=$nominal openroad -no_splash -exit -threads $::threads flow/extract.tcl >& $::reports/$name.extract.log
+  file delete $database
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  if {![string match "*\*D_NET*" $text] || [string first "*C_UNIT 1 PF" $text] < 0} {
+    error "extraction gave no routed net, see $::reports/$name.extract.log"
+  }
+  # The netlist is flat, so a slash in a name belongs to the name.
+  set divider /
+  set header [string range $text 0 [string first "*D_NET" $text]]
+  if {[regexp -line {^\*\d+ \S*[^\\\s]/} $header]} {
+    set divider |
+    regsub {\*DIVIDER /} $text {*DIVIDER |} text
+  }
+  set spefs {}
+  dict for {corner scale} $::corner_capacitance {
+    set spef $::build/$name.$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    sta::set_path_divider $divider
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+    lappend spefs $spef
+  }
+  file delete $nominal
+  return $spefs
+}
+
 # Buffers that repair_timing strung one after another on a side path. Only
 # the middle of each chain is returned, so the list is never empty by
 # accident: an empty list would make remove_buffers strip every buffer.
@@ -96,7 +135,6 @@ proc clock_gap {{spef ""}} {
   write_db $database
   set environment [list DB=$database CORNER=slow]
   if {$spef ne ""} {
-    write_spef $spef
     lappend environment SPEF=$spef
   }
   set output [exec env {*}$environment openroad -no_splash -exit -threads 4 flow/clock_gap.tcl 2>@1]

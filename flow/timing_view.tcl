@@ -2,5 +2,5 @@ source flow/one_corner.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
-read_spef $build/final.spef
+read_spef $build/final.$corner.spef
 write_timing_model -library_name sulawesi_ctr_$corner $build/handoff/sulawesi_ctr_$corner.lib
