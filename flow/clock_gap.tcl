@@ -8,6 +8,8 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
   source $platform/setRC.tcl
+  source flow/layer_rc.tcl
+  layer_rc $::env(CORNER)
   estimate_parasitics -placement
 }
 puts "clock gap [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival clk_axi]}]"

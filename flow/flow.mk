@@ -2,7 +2,7 @@ DESIGN := sulawesi_ctr
 BUILD := build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc
-SETUP := flow/setup.tcl flow/settings.tcl
+SETUP := flow/setup.tcl flow/settings.tcl flow/layer_rc.tcl flow/extract.tcl
 FLOW_THREADS ?= 8
 export FLOW_THREADS
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
@@ -41,10 +41,10 @@ SOURCES_scan := flow/scan.tcl $(SETUP)
 SOURCES_pdn := flow/pdn.tcl $(SETUP)
 SOURCES_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC)
 SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(SDC)
-SOURCES_cts := flow/cts.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_cts := flow/cts.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
-SOURCES_route_repair := flow/route_repair.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_route_repair := flow/route_repair.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk
 

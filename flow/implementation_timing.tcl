@@ -25,6 +25,8 @@ proc parasitics {} {
 }
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
+layer_rc $corner
 parasitics
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc

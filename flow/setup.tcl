@@ -33,6 +33,17 @@ proc load_stage {stage {sdc flow/constraints/func.sdc}} {
   read_db $::build/$stage.odb
   read_sdc $sdc
   source $::platform/setRC.tcl
+  wire_rc
+}
+
+# Wire RC for the placement and global-route estimates, fitted per layer to
+# the extraction of a routed database (flow/layer_rc.py). The platform's
+# values read Metal2 to Metal5 at 1.5 to 5.8 times the extracted resistance
+# and Metal5 at half its capacitance.
+source flow/layer_rc.tcl
+proc wire_rc {} {
+  layer_rc slow slow
+  layer_rc fast fast
 }
 
 proc save_stage {stage} {
