@@ -121,8 +121,8 @@ worked through as well and held.
        block fails hold at the fast corner, unseen by block sign-off.
      - minor
      - The chip must deliver ``clk_axi`` within 100 ps of ``clk_core`` at the
-       ports, stated in the integration notes. The constraints apply the
-       window as a source latency on ``clk_axi``.
+       ports, stated in the integration notes. The constraints add the
+       100 ps to the clock uncertainty between ``clk_core`` and ``clk_axi``.
      - the window is in the SDC and ``signoff run --early`` accepts it in
        both modes. Sign-off timing at both corners comes with the first routed
        database.

@@ -33,12 +33,12 @@ Clocks
 
 The two clocks are synchronous and the block has no synchronizer between them.
 Paths between the domains are timed inside the block in one ``clk_core``
-period, and their hold is checked with ``clk_axi`` anywhere from 100 ps early
-to 100 ps late against ``clk_core`` (a source latency window in the
-constraints). A chip clock plan that derives ``clk_axi`` from a divider must
-balance the divider's delay so that the ports see this window. A larger skew
-is not covered by the block's sign-off, and it fails hold on the paths from
-``clk_core`` to ``clk_axi`` first.
+period, and their setup and hold are checked with ``clk_axi`` anywhere from
+100 ps early to 100 ps late against ``clk_core`` (100 ps of clock uncertainty
+between the two clocks in the constraints). A chip clock plan that derives
+``clk_axi`` from a divider must balance the divider's delay so that the ports
+see this window. A larger skew is not covered by the block's sign-off, and it
+fails hold on the paths from ``clk_core`` to ``clk_axi`` first.
 
 Resets
 ------

@@ -10,7 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # revision B limits
+# The uncertainty between the two clocks carries the 100 ps port skew and
+# replaces each clock's own, so it is raised by the same 20 ps.
 set_clock_uncertainty -hold 0.060 [all_clocks]
+foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold 0.160
+}
 set_max_transition 0.7 [current_design]
 
 set report $reports/eco_trial.txt

@@ -40,6 +40,9 @@ foreach clock [all_clocks] {
 # deliberate faults for the bad-input run
 if {[info exists ::env(EXTRA_HOLD_UNCERTAINTY)]} {
   set_clock_uncertainty -hold [expr {0.040 + $::env(EXTRA_HOLD_UNCERTAINTY)}] [all_clocks]
+  foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.140 + $::env(EXTRA_HOLD_UNCERTAINTY)}]
+  }
 }
 if {[info exists ::env(CLK_AXI_ROOT_CELL)]} {
   set root [[[ord::get_db_block] findBTerm clk_axi] getNet]
@@ -49,7 +52,7 @@ if {[info exists ::env(CLK_AXI_ROOT_CELL)]} {
 }
 
 # Insertion delay is taken midway between the early and late arrival of the
-# rising edge, so the OCV derates and the clk_axi source window cancel out.
+# rising edge, so the OCV derates cancel out.
 proc insertion {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }

@@ -1,12 +1,17 @@
-# clk_axi source window
-# The chip delivers clk_axi within 100 ps of clk_core at the ports, so clk_axi
-# may arrive early or late by that much against clk_core.
-set_clock_latency -source -early -0.100 [get_clocks clk_axi]
-set_clock_latency -source -late 0.100 [get_clocks clk_axi]
-
 # uncertainty
 set_clock_uncertainty -setup 0.220 [all_clocks]
 set_clock_uncertainty -hold 0.040 [all_clocks]
+
+# clk_axi port skew
+# The chip delivers clk_axi within 100 ps of clk_core at the ports. That skew is
+# added to the uncertainty between the two clocks, which on those paths replaces
+# each clock's own. As a source latency window on clk_axi it would also be
+# charged at both ends of every clk_axi port path, 0.2 ns that the silicon does
+# not have.
+foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup 0.320
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold 0.140
+}
 
 # ocv derates
 set_timing_derate -early 0.95 -cell_delay
