@@ -575,6 +575,19 @@ mouth of the decoder memories' channel. AXI and the register file lie in the
 south-west at the AXI pins. The sin/cos registers are duplicated so that each
 multiplier group has a copy placed beside it.
 
+Global placement packs the logic to a density of 0.72, so each unit gathers
+around its pins and memories and the rest of the core stays free for repair
+and ECO buffers. Every register that takes a memory's read data is placed
+before global placement just outside the macro's halo, facing its ``A_DOUT``
+pin, and held there while the logic is placed around it. After legalization
+each lies within 25 um of its pin, which the floorplan check verifies.
+
+Synthesis merges registers that hold the same value. The LMS rotator's
+second-symbol select and the NCO's ``phase_valid`` are both
+``decision_valid`` delayed by two cycles, so the floorplan stage splits the
+merged register again, and the copy drives only the loads whose logic ends
+in the LMS unit.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -813,6 +826,41 @@ at RTL freeze.
    * - free area between the cells
      - 0.51
      - 32%
+
+Setup margins by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Each repair before routing works on an estimate of the wires, so it repairs
+setup to a margin that covers the change from its estimate to the extracted
+routes. The wire values of both estimates are fitted per layer to the
+maximum-RC extraction of a routed database, as sign-off extracts it (run
+record "Correlation with sign-off's parasitics").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - stage
+     - setup margin
+     - covers
+   * - clock tree
+     - 0.30 ns
+     - the placement estimate against the global routes, where the Steiner
+       trees miss the detours around congestion and the largest nets read
+       44% low
+   * - global route
+     - 0.15 ns
+     - the global-route estimate against the extracted detailed routes,
+       measured at 0.128 ns on route 4's netlist
+   * - repair after routing
+     - 0
+     - nothing, since it works on sign-off's own extraction
+
+Detailed routing starts only from a global route without overflow that
+meets setup at the slow corner with these estimates. Transitions are
+repaired to 0.65 ns in every stage, and nets are buffered beyond 450 um,
+the length at which an x1 driver reaches 0.65 ns at the slow corner once
+the routes' detour over their pins is allowed for.
 
 Hold buffers and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

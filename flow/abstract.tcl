@@ -1,2 +1,3 @@
-read_db build/sulawesi_ctr/final.odb
-write_abstract_lef -bloat_occupied_layers build/sulawesi_ctr/handoff/sulawesi_ctr.lef
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/sulawesi_ctr"}]
+read_db $build/final.odb
+write_abstract_lef -bloat_occupied_layers $build/handoff/sulawesi_ctr.lef

@@ -27,6 +27,7 @@ SIDES = [
 SURVIVOR = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 STORE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 DEINTERLEAVER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+READ_REGISTER_REACH = 25.0
 
 failures = []
 
@@ -290,6 +291,31 @@ def check_chains(block):
     return lengths
 
 
+def check_read_registers(block, units):
+    """Every register that a memory's read data drives lies within reach of its pin."""
+    distances = []
+    for macro in block.getInsts():
+        if not macro.getMaster().isBlock():
+            continue
+        for iterm in macro.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
+                continue
+            pin = iterm.getBBox()
+            for sink in iterm.getNet().getITerms():
+                if not sink.isInputSignal() or not sink.getInst().getMaster().isSequential():
+                    continue
+                box = sink.getInst().getBBox()
+                distance = (abs((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2)
+                            + abs((box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2)) / units
+                distances.append((distance, sink.getInst().getName()))
+    far = [entry for entry in distances if entry[0] > READ_REGISTER_REACH]
+    if check(distances, "no register takes a memory's read data"):
+        worst = max(distances)
+        check(not far, f"{len(far)} of {len(distances)} read-data registers lie over {READ_REGISTER_REACH:.0f} um "
+                       f"from their memory pin, the furthest {worst[1]} at {worst[0]:.1f} um")
+    return distances
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -312,10 +338,13 @@ def main():
     check_pins(block, channels, units)
     check_layers(block)
     lengths = check_chains(block)
+    distances = check_read_registers(block, units)
 
     print(f"standard-cell utilization {100 * utilization:.1f}%")
     if channels:
         print("channels " + ", ".join(f"{name} {box[3] - box[1]:.1f} um" for name, box in channels.items()))
+    if distances:
+        print(f"read-data registers {len(distances)}, furthest {max(distances)[0]:.1f} um from its pin")
     print("chains " + " ".join(f"{index}:{length}" for index, length in sorted(lengths.items())))
     for message in failures:
         print("FAIL " + message)

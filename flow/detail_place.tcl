@@ -9,7 +9,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

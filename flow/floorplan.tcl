@@ -21,6 +21,83 @@ repair_tie_fanout $tie_lib/sg13g2_tielo/L_LO
 repair_tie_fanout $tie_lib/sg13g2_tiehi/L_HI
 remove_buffers
 
+# Units that the cells behind a load pin end in: registers, memories and
+# ports, through any depth of logic.
+proc load_units {sink} {
+  set units {}
+  set seen [dict create]
+  set stack [list [$sink getInst]]
+  while {[llength $stack]} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend units [lindex [split $name .] 0]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} {
+        lappend units port
+      }
+      foreach next [[$output getNet] getITerms] {
+        if {[$next isInputSignal]} {
+          lappend stack [$next getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $units]
+}
+
+# A register that synthesis merged with an equal one of another unit is
+# split again: the copy, under the other register's name, takes every load
+# whose logic ends only in that unit.
+proc split_register {name copy_name unit} {
+  set original [$::block findInst $name]
+  if {$original eq "NULL"} {
+    error "no register $name to split"
+  }
+  set copy [odb::dbInst_create $::block [$original getMaster] $copy_name]
+  set moved 0
+  foreach iterm [$original getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {![$iterm isOutputSignal]} {
+      $pin connect $net
+      continue
+    }
+    set sinks {}
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [load_units $sink] eq [list $unit]} {
+        lappend sinks $sink
+      }
+    }
+    if {![llength $sinks]} continue
+    set copy_net [odb::dbNet_create $::block "[$net getName]_$unit"]
+    $pin connect $copy_net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    incr moved [llength $sinks]
+  }
+  if {!$moved} {
+    error "no load of $name ends only in $unit"
+  }
+  puts "split $name: $moved loads moved to $copy_name"
+}
+
+# The LMS rotator's second-symbol select is decision_valid two cycles late,
+# as is the NCO's phase_valid. Merged, the one register sat in the NCO and
+# fed the rotator's 32 multiplexers across the core, the worst setup path of
+# the first routed databases.
+split_register {u_carrier_nco.phase_valid$_DFF_PN0_} {u_lms_error.second_delay\[1\]$_DFF_PN0_} u_lms_error
+
 # standard-cell area with every flop counted as its scan twin
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -1,5 +1,7 @@
 DESIGN := sulawesi_ctr
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
+FLOW_BUILD := $(BUILD)
+export FLOW_BUILD
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc
 SETUP := flow/setup.tcl flow/settings.tcl flow/layer_rc.tcl flow/extract.tcl

@@ -13,31 +13,42 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repair on global-route parasitics, each round routed again incrementally
+# Each repair runs inside an incremental global route, which routes again
+# only the nets whose pins change after it starts.
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 
-# no new buffers here: they come as rebuffer chains that fail themselves
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
+global_route -start_incremental
+repair_setup $route_margin -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
 
 # Diodes from the global routes, with a margin on the ratio since the
 # detailed routes can come out longer.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# The diodes load their nets, so transitions are repaired again after them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_antennas.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
@@ -45,5 +56,12 @@ check_supply_pins
 estimate_parasitics -global_routing
 set stage 8_global_route
 source flow/report_timing.tcl
+
+# Detailed routing starts only from a global route without overflow that
+# meets setup at the slow corner.
+set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+if {$worst < 0.0 && ![info exists ::env(ROUTE_ANYWAY)]} {
+  error "global route misses setup by [format %.3f [expr {-$worst}]] ns; see $timing_report"
+}
 
 save_stage 8_global_route

@@ -1,7 +1,7 @@
 # Libraries of one corner alone: with both loaded, clock arrivals and the
 # fast views mix the corners.
 set corner $::env(CORNER)
-set build build/sulawesi_ctr
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/sulawesi_ctr"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]

@@ -11,8 +11,25 @@ set core_chains 7
 set axi_chains 1
 
 # placement and routing
-set place_density 0.62
+# The placer packs each unit's logic to this density around its pins and
+# memories and leaves the rest of the core free, in place of spreading a 56%
+# design evenly over it. On the loop paths it shortened the wire by 15% and
+# took placement from -0.565 to -0.155 ns (runs/placement_loop_core.rst).
+set place_density 0.72
 set routing_layers Metal2-Metal5
+
+# An x1 driver reaches 0.65 ns of transition at the slow corner with about
+# 100 fF, 90 fF of it left for wire after a few pins. On route 4 the routes
+# ran 5% (two pins) to 14% (all nets) over their pins' half-perimeter, and a
+# wire loads 0.18 fF/um, so nets are buffered beyond 450 um. Shorter nets
+# also need fewer antenna diodes.
+set max_wire_length 450
+
+# Setup margin of the repair on global-route parasitics, for the change from
+# the global routes to the extracted detailed routes: on route 4's netlist
+# the calibrated global-route estimate read -0.400 ns and the extraction of
+# its detailed routes -0.528 ns.
+set route_margin 0.15
 
 # Repair margins leave room for revision B's 60 ps hold uncertainty and
 # 0.7 ns transition limit: hold is repaired to 60 ps above revision A's

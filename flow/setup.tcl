@@ -1,7 +1,8 @@
 source flow/settings.tcl
 
 set design sulawesi_ctr
-set build build/$design
+# trials build elsewhere
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
 set reports $build/reports
 file mkdir $reports
 
@@ -127,14 +128,18 @@ proc rebuffer_chains {} {
 
 # Setup repair, then the rebuffer chains taken out and the gates sized again
 # without new buffers.
-proc repair_setup {{margin 0.0}} {
+proc repair_setup {{margin 0.0} {parasitics -placement}} {
   repair_timing -setup -setup_margin $margin -skip_last_gasp -max_passes 10
   set chained [rebuffer_chains]
   if {[llength $chained]} {
     puts "removing [llength $chained] chained rebuffers"
     remove_buffers {*}$chained
     detailed_placement
-    estimate_parasitics -placement
+    if {$parasitics eq "-global_routing"} {
+      global_route -end_incremental
+      global_route -start_incremental
+    }
+    estimate_parasitics $parasitics
     repair_timing -setup -setup_margin $margin -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
   }
 }

@@ -434,6 +434,14 @@ module sulawesi_ctr_tb;
   int timing_push;
   bit spin;
   bit scatter;
+  bit near_tie;
+
+  // six pairs just beyond the outermost points at 4096-QAM, driven from a restart with both carrier shifts at 15.
+  // in step 2 clamped distance levels bring candidate 2 of state 3 within 2 of candidate 3, and in step 5 the path
+  // through that compare ties with another for the best state, which have different tentative decisions
+  localparam logic [31:0] NEAR_TIE_SYMBOLS [0:11] = '{
+    32'hbfed_41f1, 32'hbfd1_c1e5, 32'h3fd1_3fbe, 32'hbe26_be81, 32'h41e9_bf39, 32'hbd19_c199,
+    32'hc0da_be2b, 32'h3fe1_c089, 32'hc107_3e04, 32'h41c5_4011, 32'hc081_42d1, 32'hc231_c161};
 
   // a coordinate within six steps of the outermost points at 4096-QAM, on either side
   function automatic logic [15:0] edge_coordinate();
@@ -476,6 +484,7 @@ module sulawesi_ctr_tb;
           symbol = push(symbol, case_sym[symbol_count - 1]);
         if (spin) symbol = turn(symbol, symbol_count);
         if (scatter) symbol = {edge_coordinate(), edge_coordinate()};
+        if (near_tie) symbol = symbol_count < $size(NEAR_TIE_SYMBOLS) ? NEAR_TIE_SYMBOLS[symbol_count] : '0;
       end
       if (record_pass >= 0 && symbol_count < RECORD_DEPTH) begin
         symbol_edge[record_pass][symbol_count] = core_edge;
@@ -2177,6 +2186,22 @@ module sulawesi_ctr_tb;
     if (close_compares == 0) fail("no ACS compare was decided by a margin of 4 or less");
     group_end($sformatf("%0d errors compared, %0d ACS compares decided by 1 to 4", errors_compared - checked, close_compares));
 
+    group_begin("best state decided by a clamped near-tie");
+    checked = errors_compared;
+    close_compares = 0;
+    write_ok(CONFIG_ADDR, 32'h6);
+    write_ok(CARRIER_GAIN_ADDR, 32'h0000_0f0f);
+    near_tie = 1'b1;
+    issue(RESTART);
+    wait_core(200);
+    near_tie = 1'b0;
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    write_ok(CARRIER_GAIN_ADDR, CARRIER_GAIN_RESET);
+    if (close_compares == 0) fail("the pattern gave no ACS compare decided by a margin of 4 or less");
+    if (errors_compared - checked < $size(NEAR_TIE_SYMBOLS))
+      fail($sformatf("only %0d eq_err_ values compared after the pattern", errors_compared - checked));
+    group_end($sformatf("%0d errors compared, %0d ACS compares decided by 1 to 4", errors_compared - checked, close_compares));
+
     // the error rotator's phasor queue must restart with the derotator's after a core reset in traffic,
     // which shows only when the phasor changes from step to step
     group_begin("core resets with the carrier phase turning");
@@ -3305,6 +3330,7 @@ module sulawesi_ctr_tb;
     timing_push = 0;
     spin = 1'b0;
     scatter = 1'b0;
+    near_tie = 1'b0;
     close_compares = 0;
     carrier_limits = '{0, 0, 0, 0};
     largest_normalized = 0;
