@@ -33,8 +33,8 @@ DB ?= $(BUILD)/final.odb
 scan-shift:
 	tests/scan_shift/run.py $(DB)
 
-# Targets that sign-off does not measure, on the final database. The flow
-# extracts one nominal parasitics file, which serves both corners here.
+# Targets that sign-off does not measure, on the final database and its
+# parasitics at each corner.
 RESULTS := $(BUILD)/reports/implementation_checks.txt
 BENCH_LOG := build/signoff/function/bench/run.test=latency.log
 implementation-checks:
@@ -50,10 +50,11 @@ implementation-checks:
 # The whole level from a clean checkout: the flow to GDS and the hand-off
 # views, the sign-off command, and the project's own checks.
 SIGNOFF_OUT := build/signoff/full
+RECORD ?=
 signoff:
 	$(MAKE) function
 	$(MAKE) handoff
-	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT); echo $$? > build/signoff/full.status
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(RECORD); echo $$? > build/signoff/full.status
 	$(MAKE) scan-shift
 	$(MAKE) implementation-checks
 	$(MAKE) reset-xcheck
