@@ -23,10 +23,188 @@ foreach pair $memory_gates {
 }
 
 # Sink clusters of 8 at most, since Liberty's fanout limit of 8 binds the
-# clock nets too.
+# clock nets too. Trunk buffers stand 200 um apart: at 100 um the path from
+# the west port to the east macros took 19 buffer levels.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -distance_between_buffers $clock_buffer_distance -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_clock_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match *gcp_* [[$inst getMaster] getName]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# nets of a clock's tree, from its port through buffers and clock gates
+proc clock_tree_nets {port} {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc center {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set scale [expr {[llength $iterms] * double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {$x / $scale}] [expr {$y / $scale}]]
+}
+
+# a buffer between a clock net and some of its loads
+set clock_edits 0
+proc clock_buffer {cell loads prefix} {
+  set index [incr ::clock_edits]
+  set pins [lmap iterm $loads {get_pins [iterm_name $iterm]}]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [center $loads] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+}
+
+# The tree builder can leave a branch root driving 16 buffers where its
+# lower levels were too short to need buffers of their own. Such loads are
+# split by position under buffers of 8.
+foreach port {clk_core clk_axi} {
+  foreach net [clock_tree_nets $port] {
+    set loads [clock_loads $net]
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [center [list $iterm]] 0]}]]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      clock_buffer sg13g2_buf_16 [lmap pair [lrange $loads $first [expr {$first + $size - 1}]] {lindex $pair 0}] clksplit
+    }
+  }
+}
+
+# groups of pins within a span of each other, joined nearest first
+proc position_groups {iterms span} {
+  set groups [lmap iterm $iterms {list $iterm}]
+  while {[llength $groups] > 1} {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        set size [group_span [concat [lindex $groups $i] [lindex $groups $j]]]
+        if {$size <= $span && ($best eq "" || $size < [lindex $best 0])} {
+          set best [list $size $i $j]
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best size i j
+    set joined [concat [lindex $groups $i] [lindex $groups $j]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $joined]
+  }
+  return $groups
+}
+
+proc group_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# a copy of a leaf buffer on the same input, driving the given loads
+proc clone_leaf {driver loads} {
+  set block [ord::get_db_block]
+  set index [incr ::clock_edits]
+  set inst [odb::dbInst_create $block [$driver getMaster] clkleaf_$index]
+  set net [odb::dbNet_create $block clkleaf_net_$index]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$driver findITerm A] getNet]
+  [$inst findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [center $loads] x y
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Registers that the builder hangs on a branch between two buffer levels
+# arrive a level early and see that branch's long wire, so they go one
+# level down under a buffer of their own. On a few gated nets the builder
+# also hangs registers hundreds of microns apart on one leaf. Each group of
+# those within the leaf span gets a copy of the leaf buffer, so that it
+# keeps its level, or a buffer one level down where the copies would put
+# the parent net over the fanout limit. Dummy loads do not count.
+foreach port {clk_core clk_axi} {
+  foreach net [clock_tree_nets $port] {
+    set registers {}
+    set branches 0
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_cell $inst]} {
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          incr branches
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    if {$branches} {
+      clock_buffer sg13g2_buf_4 $registers clklevel
+      continue
+    }
+    set driver [[driver_of $net] getInst]
+    if {[is_clock_gate $driver] || [group_span $registers] <= $clock_leaf_span} continue
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [position_groups $registers $clock_leaf_span]]
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [clock_loads $parent]] + [llength $groups] - 1 > 8} {
+      foreach group $groups {
+        clock_buffer sg13g2_buf_4 $group clklevel
+      }
+      continue
+    }
+    foreach group [lrange $groups 1 end] {
+      clone_leaf $driver $group
+    }
+  }
+}
+puts "clock tree: $clock_edits buffers for fanout and register level"
 
 # constraints again, now against the built tree
 set ::clock_tree_built 1
@@ -47,6 +225,101 @@ proc late_arrival {pin clock corner} {
   $paths finish
   return $arrival
 }
+
+# clk_core register clock pins and their late arrival at the slow corner
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [late_arrival [get_full_name $pin] clk_core slow]
+    if {$arrival ne ""} {
+      dict set found [$inst findITerm [get_name $pin]] $arrival
+    }
+  }
+  return $found
+}
+
+proc first_gate {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return $inst
+    }
+    if {![is_clock_cell $inst]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Early groups of registers are delayed toward a common target: whole gated
+# branches first, by buffers ahead of their clock gate, then single leaf
+# nets, by buffers ahead of their driver. No group is pushed past the latest
+# register. Each group is keyed by the pin that its delay goes ahead of.
+proc trim_groups {level target ceiling} {
+  set groups [dict create]
+  dict for {iterm arrival} [register_arrivals] {
+    if {$level eq "branch"} {
+      set gate [first_gate $iterm]
+      if {$gate eq ""} continue
+      set handle [$gate findITerm CLK]
+    } else {
+      set driver [[driver_of [$iterm getNet]] getInst]
+      set handle [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]]
+    }
+    dict lappend groups $handle $arrival
+  }
+  set delayed 0
+  dict for {handle arrivals} $groups {
+    set shortfall [expr {$target - [mean $arrivals]}]
+    set headroom [expr {$ceiling - [tcl::mathfunc::max {*}$arrivals]}]
+    set count [expr {min(int(round($shortfall / $::clock_trim_step)), int($headroom / $::clock_trim_step))}]
+    if {$shortfall < $::clock_trim_tolerance || $count < 1} continue
+    for {set index 0} {$index < $count} {incr index} {
+      clock_buffer sg13g2_buf_2 [list $handle] clktrim
+    }
+    incr delayed
+  }
+  return $delayed
+}
+
+# The trim is judged on global routes, as the placement estimate misreads
+# branches that the router takes onto Metal4 and Metal5 or around the
+# macros by up to 0.2 ns. The routes are made again in the next stage.
+detailed_placement
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+
+set arrivals [lsort -real [dict values [register_arrivals]]]
+set target [lindex $arrivals [expr {int($clock_trim_quantile * ([llength $arrivals] - 1))}]]
+set ceiling [lindex $arrivals end]
+puts [format "clk_core registers at slow on global routes, late: %.3f to %.3f ns" [lindex $arrivals 0] $ceiling]
+set edits_before $clock_edits
+foreach level {branch leaf} {
+  for {set round 0} {$round < 4} {incr round} {
+    global_route -start_incremental
+    set delayed [trim_groups $level $target $ceiling]
+    detailed_placement
+    global_route -end_incremental
+    puts "clock trim, $level round $round: $delayed groups delayed"
+    estimate_parasitics -global_routing
+    if {!$delayed} break
+  }
+}
+set arrivals [lsort -real [dict values [register_arrivals]]]
+puts [format "clk_core registers at slow on global routes, late: %.3f to %.3f ns, target %.3f, %d trim buffers" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target [expr {$clock_edits - $edits_before}]]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 proc location {inst} {
   set box [$inst getBBox]
@@ -246,6 +519,14 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supply_pins
+
+foreach port {clk_core clk_axi} {
+  foreach net [clock_tree_nets $port] {
+    if {[llength [clock_loads $net]] > 8} {
+      error "clock net [$net getName] drives [llength [clock_loads $net]] loads, over the fanout limit of 8"
+    }
+  }
+}
 
 estimate_parasitics -placement
 set stage 7_cts

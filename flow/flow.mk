@@ -14,10 +14,10 @@ EARLY_OUT := build/signoff/early
 
 export FLOW_HOME PDK_ROOT
 
-STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair
+STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair 11_route_repair_2
 
 .PHONY: FORCE synth floorplan scan pdn global-place detail-place place cts global-route detail-route route \
-        route-repair finish gds handoff eco-trial ci-place synth-sizes check-floorplan \
+        route-repair route-repair-2 finish gds handoff eco-trial ci-place synth-sizes check-floorplan \
         $(addprefix from-,synth floorplan scan pdn global-place detail-place cts global-route detail-route route-repair finish)
 
 synth: $(BUILD)/1_synth.odb
@@ -30,6 +30,7 @@ cts: $(BUILD)/7_cts.odb
 global-route: $(BUILD)/8_global_route.odb
 detail-route route: $(BUILD)/9_detail_route.odb
 route-repair: $(BUILD)/10_route_repair.odb
+route-repair-2: $(BUILD)/11_route_repair_2.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -46,7 +47,7 @@ SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(
 SOURCES_cts := flow/cts.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
-SOURCES_route_repair := flow/route_repair.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_route_repair := flow/route_repair.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk
 
@@ -89,9 +90,13 @@ $(BUILD)/9_detail_route.odb: $(BUILD)/8_global_route.odb $(STAMPS)/detail_route.
 	$(OPENROAD) -log $(BUILD)/logs/9_detail_route.log flow/detail_route.tcl
 
 $(BUILD)/10_route_repair.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/route_repair.sum
-	$(OPENROAD) -log $(BUILD)/logs/10_route_repair.log flow/route_repair.tcl
+	INPUT=9_detail_route OUTPUT=10_route_repair $(OPENROAD) -log $(BUILD)/logs/10_route_repair.log flow/route_repair.tcl
 
-$(BUILD)/final.odb: $(BUILD)/10_route_repair.odb $(STAMPS)/finish.sum
+# a second repair round on the first one's routes
+$(BUILD)/11_route_repair_2.odb: $(BUILD)/10_route_repair.odb $(STAMPS)/route_repair.sum
+	INPUT=10_route_repair OUTPUT=11_route_repair_2 $(OPENROAD) -log $(BUILD)/logs/11_route_repair_2.log flow/route_repair.tcl
+
+$(BUILD)/final.odb: $(BUILD)/11_route_repair_2.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
 
 # GDS: the routed DEF streamed with the kit's cell and memory layouts
@@ -131,15 +136,15 @@ eco-trial: $(BUILD)/final.odb
 # restart from a stage: drop its database and every later one
 LAST := gds
 from-synth: ; rm -f $(BUILD)/1_synth.v $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-detail-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 6,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-cts: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 7,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-global-route: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 8,10,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-detail-route: ; rm -f $(BUILD)/9_detail_route.odb $(BUILD)/10_route_repair.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-route-repair: ; rm -f $(BUILD)/10_route_repair.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 6,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-cts: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 7,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-route: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 8,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-route: ; rm -f $(BUILD)/9_detail_route.odb $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-route-repair: ; rm -f $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
 from-finish: ; rm -f $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
 
 # ci: synthesis through global placement, held to the constraints and the floorplan

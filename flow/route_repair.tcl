@@ -1,15 +1,23 @@
 source flow/setup.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
-load_stage 9_detail_route
+
+# A further round reads the database of the round before.
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "9_detail_route"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "10_route_repair"}]
+load_stage $input
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
+set start_time [clock seconds]
 
 # parasitics of the routed wires at each corner
-lassign [extract_corners 9_detail_route] slow_spef fast_spef
+lassign [extract_corners $input] slow_spef fast_spef
 set gap [clock_gap $slow_spef]
 puts "clk_axi mean arrival gap [format %.3f $gap] ns at the slow corner on extracted parasitics"
-set stage 10_route_repair_before
+set stage ${output}_before
 source flow/report_timing.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_before.electrical.txt
+eco_begin
 
 # Sign-off holds the transition at each register clock pin to 150 ps at the
 # typical corner. A clock buffer whose loads see more than 180 ps at the slow
@@ -31,8 +39,8 @@ foreach pin [sta::all_registers -clock_pins] {
     replace_cell $inst sg13g2_buf_[expr {$size * 2}]
   } elseif {$cell eq "sg13g2_slgcp_1"} {
     set index [llength $resized_clock_drivers]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name clock_gate_buffer_$index \
-      -net_name clock_gate_buffered_$index
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name clock_gate_buffer_${output}_$index \
+      -net_name clock_gate_buffered_${output}_$index
   }
 }
 puts "[llength $resized_clock_drivers] clock drivers made stronger"
@@ -46,37 +54,20 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "unbuffer,sizeup,swap,clone"
-detailed_placement
+eco_legalize {new resized}
 check_placement -verbose
+puts "cells [eco_counts]"
 
-# Every signal wire is taken up and the design routed again from a fresh
-# global route. Rerouting only the changed nets needed an incremental global
-# route, which ran for 50 minutes on the first routed database and then
-# stopped with GRT-0232 (congestion too high), and a fresh global route over
-# the remaining wires stopped on a vector range check.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr changed
-  }
-}
-puts "$changed nets to route again"
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 100 -congestion_report_file $reports/10_congestion.rpt
-detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-set rounds 0
-while {[check_antennas -report_file $reports/10_antennas.txt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
-}
+# only the nets whose pins changed or moved are routed again
+set repair_time [clock seconds]
+eco_route $output
 global_connect
 check_supply_pins
+puts "repair [expr {$repair_time - $start_time}] s, routing [expr {[clock seconds] - $repair_time}] s"
+save_stage $output
 
-save_stage 10_route_repair
+# timing on the repaired routes
+extract_corners $output
+set stage $output
+source flow/report_timing.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$output.electrical.txt

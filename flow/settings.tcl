@@ -31,6 +31,17 @@ set max_wire_length 450
 # its detailed routes -0.528 ns.
 set route_margin 0.15
 
+# clock tree
+set clock_buffer_distance 200
+set clock_leaf_span 150
+
+# Early register groups are delayed by buffers of about 90 ps at the slow
+# corner toward the 90th percentile of the built tree's register arrivals,
+# and a group within 45 ps of it is left as it is.
+set clock_trim_quantile 0.9
+set clock_trim_step 0.09
+set clock_trim_tolerance 0.045
+
 # Repair margins leave room for revision B's 60 ps hold uncertainty and
 # 0.7 ns transition limit: hold is repaired to 60 ps above revision A's
 # 40 ps, and transitions to 65% of the 1.0 ns limit.
@@ -41,8 +52,8 @@ set slew_margin 35
 # clock tree, so the tree stage repairs with part of that as margin.
 set setup_margin 0.3
 
-# The placement estimate reads clk_core's long tree wires slower than the
-# extracted routes do. On the first routed databases clk_axi arrived 0.15 to
-# 0.17 ns later against clk_core than the same tree measured at the tree
-# stage, so the clk_axi delay chain aims that much early there.
-set clock_gap_target 0.15
+# The clk_axi delay chain is sized on the placement estimate. On route 4's
+# final database, with the fitted wire RC, that estimate put clk_axi's mean
+# register arrival 0.111 ns ahead of clk_core's where the extracted routes
+# put it 0.038 ns ahead, so the chain aims 0.07 ns early.
+set clock_gap_target 0.07
