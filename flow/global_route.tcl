@@ -24,9 +24,12 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 
+# Setup is repaired by sizing and cloning only. A buffer removed inside an
+# incremental global route can delete a net that the router does not hold
+# yet, which crashed it in removeNet (signal 11).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_setup $route_margin -global_routing
+repair_timing -setup -setup_margin $route_margin -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
