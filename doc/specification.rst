@@ -656,6 +656,33 @@ fanout limit of 8 applies to clock nets as well. Each clock gate gets a
 subtree of its own, and the builder balances the gated subtrees against the
 ungated registers with delay buffers near the root.
 
+The ``clk_core`` tree is built to a skew of at most 0.25 ns and an insertion
+delay of about 2.0 ns among its registers at the slow corner, both measured
+as sign-off measures them, with one corner loaded and clocks propagated. The
+SRAM clock pins are left out, since they are clocked about 0.5 ns early on
+purpose. Skew counts against the 7.353 ns period on every path whose
+capturing register is early, so 0.25 ns costs at most 3.4% of the cycle,
+beside the 0.22 ns setup uncertainty. A lower figure cannot be held
+reliably: the tree stage brings the register groups to within about 45 ps
+of a common arrival with buffers of about 90 ps, and the final routes then
+move single branches by up to about 0.1 ns against the global routes that
+the stage judged them on. The insertion delay follows from the floorplan.
+``clk_core`` enters on the west edge, and the farthest registers and the
+macro channels lie about 1.6 mm east. That distance takes about eight buffer
+stages at 200 um spacing, then a clock gate of about 0.2 ns and up to five
+levels of fanout 8 below it, at 0.1 to 0.15 ns each. A longer insertion
+costs setup through the 5% derates on the part of two registers' clock paths
+that they do not share, 0.1 ns for each nanosecond of it.
+
+The tree stage works towards these figures after the builder has run. Every
+clock net over 8 loads has its loads split by position under new buffers,
+registers that the builder hung between two buffer levels are moved one
+level down, and a leaf whose registers span more than 150 um is split by
+copies of its buffer. The stage then routes globally, and register groups
+that arrive early against the 90th percentile of arrivals are delayed by
+buffers of about 90 ps, whole gated subtrees first. The stage stops if any
+clock net drives more than 8 loads.
+
 The six SRAM clock gates are kept out of the tree while it is built. Each is
 then joined to the tree buffer whose arrival, with the gate's delay added,
 lies nearest 0.5 ns ahead of the mean arrival at the registers that take the
@@ -666,7 +693,7 @@ The ``clk_axi`` tree is much smaller than the ``clk_core`` tree. It is
 lengthened at its root by a chain of ``sg13g2_buf_16`` until its mean register
 arrival at the slow corner is within about 60 ps of that of ``clk_core``, so
 that paths between the two clocks need hold buffers only for the 100 ps port
-window.
+skew.
 
 After the tree is built the constraints are read again, so that the port
 budgets count from the mean register arrival of each clock. The scan chains

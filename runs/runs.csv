@@ -11,3 +11,8 @@ route 1,route_1_trial.rst,signoff (trial),-0.733,,-0.095,0,0,875749,"placement 8
 route 2,route_2_repair.rst,detail_route,-0.371,-5.0,,0,0,,"RTL of d17297e; WNS and TNS at global route; routed with no violation; both ways of routing again after the repair failed (GRT-0232 after 50 minutes; a range check in the global router); its post-route timing read wires as 0 fF"
 route 3,route_3_signoff.rst,signoff,-0.679,-15.43,0.000,0,0,892932,"RTL of d17297e, flow of a3d41a7, clean build to GDS; first whole sign-off run, recorded; repair after routing read wires as 0 fF"
 route 4,route_4_signoff.rst,signoff,-0.678,-16.88,0.043,0,0,889963,"route 3's routed database through the repair after routing of 827a4d7 (wires read through SPEF), fill and GDS; whole sign-off run, recorded"
+placement 9 A,placement_loop_core.rst,detail_place,-0.565,-5.09,,,,,"RTL d17297e; fitted wire RC; density 0.62; merged register split; read-data registers at their pins"
+placement 9 B,placement_loop_core.rst,global_route,-0.610,-11.65,,0,,,"as A with density 0.72 (kept): -0.155 ns at detail_place; global route with route 4's clock tree"
+placement 9 C,placement_loop_core.rst,detail_place,-0.194,-4.77,,,,,"as A with density 0.80"
+placement 9 D,placement_loop_core.rst,detail_place,-13.642,-630.2,,,,,"as B with an exclusive region for the loop core during global placement; not kept"
+placement 9 E,correlation.rst,global_route,-0.287,-2.79,,0,,,"as B with the scaled global-route RC, 450 um wire limit and the new global-route repair"
