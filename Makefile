@@ -2,7 +2,7 @@ CONFIG := signoff/sulawesi_ctr.toml
 
 include flow/flow.mk
 
-.PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff
+.PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff signoff-revb
 
 # what CI runs
 test: model-check function reset-xcheck ci-place
@@ -58,4 +58,17 @@ signoff:
 	$(MAKE) scan-shift
 	$(MAKE) implementation-checks
 	$(MAKE) reset-xcheck
+	$(MAKE) signoff-revb
 	test "$$(cat build/signoff/full.status)" = 0
+
+# Revision B: the ECO on revision A's final database, its hand-off views,
+# its own sign-off configuration, and the ECO targets that sign-off does not
+# measure
+REVB_CONFIG := signoff/sulawesi_ctr_revb.toml
+REVB_RESULTS := $(REVB)/reports/revb_checks.txt
+signoff-revb:
+	$(MAKE) handoff-revb
+	signoff run $(REVB_CONFIG) -j 8 --out build/signoff/revb $(RECORD); echo $$? > build/signoff/revb.status
+	rm -f $(REVB_RESULTS)
+	openroad -no_splash -python -exit flow/check_revb.py $(BUILD)/final.odb $(REVB)/final.odb --results $(REVB_RESULTS)
+	test "$$(cat build/signoff/revb.status)" = 0

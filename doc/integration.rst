@@ -193,16 +193,52 @@ The chain lengths and order are those of the delivered netlist, since the
 chains are reordered after the clock tree is built. The SRAMs are not in the
 chains. Their BIST pins are tied off inside the block.
 
-Hand-off views
+Pin order
+---------
+
+The pins lie on all four edges, grouped by interface as in the section
+Ports. Their order and positions are listed in ``runs/pin_order.csv``, which
+``make runs/pin_order.csv`` generates from the final database
+(``flow/pin_order.py``). The order is fixed at RTL freeze and is the same in
+both revisions.
+
+Loop latencies
 --------------
 
-The views of each revision are built from its routed database into
-``build/handoff/`` by a ``make handoff`` target. The flow reaches detailed
-placement so far, so the target and the views below do not exist yet.
+The latencies below are measured at the ports by the testbench (run
+``test=latency``) on the RTL and on both netlists. They are fixed at RTL
+freeze, and revision B does not change them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 34 22 44
+
+   * - path
+     - latency
+     - limit
+   * - LMS error, ``eq_sym_`` to ``eq_err_``
+     - 13 cycles, both symbols
+     - fixed and stated
+   * - carrier loop inside the block
+     - 14 cycles
+     - at most 16
+   * - timing loop inside the block
+     - 12 cycles
+     - at most 15, with a 16-cycle equalizer outside it
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of revision A from its routed database
+into ``build/sulawesi_ctr/handoff/``, and ``make handoff-revb`` those of
+revision B into ``build/sulawesi_ctr_revb/handoff/``. None of them is kept in
+the repository. Each Liberty view is written in a session with only its
+corner loaded, so that the fast view carries the fast clock-to-output
+delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
 
    * - view
      - file
@@ -216,18 +252,27 @@ placement so far, so the target and the views below do not exist yet.
    * - Liberty
      - ``sulawesi_ctr_slow.lib``, ``sulawesi_ctr_fast.lib``
      - timing model of the routed block at the slow (1.08 V, 125 C) and fast
-       corners
+       (1.32 V, -40 C) corners
    * - netlist
      - ``sulawesi_ctr.v``
      - final netlist with scan chains and clock tree
    * - SPEF
-     - ``sulawesi_ctr.spef``
-     - parasitics extracted from the routed block
+     - ``sulawesi_ctr_slow.spef``, ``sulawesi_ctr_fast.spef``
+     - parasitics of the routed block, at 1.12 and 0.88 of the nominal
+       capacitance
    * - SDC
-     - ``sulawesi_ctr.sdc``
-     - the block's constraints in the functional and shift modes
+     - ``func.sdc``, ``shift.sdc``, ``environment.sdc``
+     - the block's constraints in the functional and shift modes, and the
+       clocks' uncertainty, derates and port loads that both modes read
 
-Revision A is delivered as it was signed off. Revision B is the same block
-after the timing ECO for 60 ps of hold uncertainty and 0.7 ns of maximum
-transition, with the same outline, pins, SRAMs and clock tree, so it replaces
-revision A without a change to the chip's floorplan.
+Revisions
+---------
+
+Revision B is revision A after a timing ECO for 60 ps of hold uncertainty
+and 0.7 ns of maximum transition. It keeps the outline, pins, pin order,
+SRAMs, flip-flops and clock tree of revision A, so it replaces revision A
+without a change to the chip's floorplan. The ECO only adds buffers and
+resizes cells, and it moves no cell by more than 5 um. The chip's own paths
+to the block must meet the same 60 ps of hold uncertainty when revision B
+is used, and the uncertainty between ``clk_core`` and ``clk_axi`` rises by
+the same 20 ps (0.16 ns for hold).

@@ -1,8 +1,3 @@
-# Repair rounds on a routed database, which keep every wire that the round
-# does not touch: record the cells and connections, edit, legalize only new
-# and resized cells, then route again only the nets whose pins changed or
-# moved.
-
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -155,7 +150,7 @@ proc eco_detailed_route {name} {
     set nets {}
     foreach line [split $routing_log \n] {
       if {![string match *DRT-1231* $line]} continue
-      foreach word [regsub -all {[(),;:]} $line " "] {
+      foreach word [split [regsub -all {[(),;:]} $line " "]] {
         set iterm [$block findITerm $word]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
           lappend nets [$iterm getNet]

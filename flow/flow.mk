@@ -1,5 +1,6 @@
 DESIGN := sulawesi_ctr
 BUILD ?= build/$(DESIGN)
+REVB := build/$(DESIGN)_revb
 FLOW_BUILD := $(BUILD)
 export FLOW_BUILD
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -17,7 +18,7 @@ export FLOW_HOME PDK_ROOT
 STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair 11_route_repair_2
 
 .PHONY: FORCE synth floorplan scan pdn global-place detail-place place cts global-route detail-route route \
-        route-repair route-repair-2 finish gds handoff eco-trial ci-place synth-sizes check-floorplan \
+        route-repair route-repair-2 finish gds handoff handoff-revb eco-trial revb ci-place synth-sizes check-floorplan \
         $(addprefix from-,synth floorplan scan pdn global-place detail-place cts global-route detail-route route-repair finish)
 
 synth: $(BUILD)/1_synth.odb
@@ -50,6 +51,7 @@ SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
 SOURCES_route_repair := flow/route_repair.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk
+SOURCES_revb := flow/eco_revb.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
 
 $(STAMPS)/%.sum: FORCE
 	@python3 flow/content_stamp.py $@ $(SOURCES_$*)
@@ -107,31 +109,56 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
   $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
 LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sum
+# stream a folder's final.def with the kit's cell and memory layouts
+define stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(BUILD)) \
+	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(1)) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(LAYOUT_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/12_gds.log 2>&1 || { tail -20 $(1)/logs/12_gds.log; exit 1; }
+endef
 
-# views for chip integration
-handoff: $(BUILD)/final.gds
-	mkdir -p $(BUILD)/handoff
-	cp $(BUILD)/final.gds $(BUILD)/handoff/sulawesi_ctr.gds
-	cp $(BUILD)/final.v $(BUILD)/handoff/sulawesi_ctr.v
-	cp $(BUILD)/final.slow.spef $(BUILD)/handoff/sulawesi_ctr_slow.spef
-	cp $(BUILD)/final.fast.spef $(BUILD)/handoff/sulawesi_ctr_fast.spef
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc $(BUILD)/handoff/
-	openroad -no_splash -exit -log $(BUILD)/logs/13_abstract.log flow/abstract.tcl
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sum
+	$(call stream,$(BUILD))
+
+# views for chip integration, of a revision's folder with its extra
+# constraints
+define views
+	mkdir -p $(1)/handoff
+	cp $(1)/final.gds $(1)/handoff/sulawesi_ctr.gds
+	cp $(1)/final.v $(1)/handoff/sulawesi_ctr.v
+	cp $(1)/final.slow.spef $(1)/handoff/sulawesi_ctr_slow.spef
+	cp $(1)/final.fast.spef $(1)/handoff/sulawesi_ctr_fast.spef
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc $(2) $(1)/handoff/
+	FLOW_BUILD=$(1) openroad -no_splash -exit -log $(1)/logs/13_abstract.log flow/abstract.tcl
 	for corner in slow fast; do \
-	  CORNER=$$corner openroad -no_splash -exit -log $(BUILD)/logs/13_timing_$$corner.log flow/timing_view.tcl || exit 1; \
+	  FLOW_BUILD=$(1) CORNER=$$corner EXTRA_SDC="$(2)" openroad -no_splash -exit -log $(1)/logs/13_timing_$$corner.log flow/timing_view.tcl || exit 1; \
 	done
+endef
+
+handoff: $(BUILD)/final.gds
+	$(call views,$(BUILD),)
+
+handoff-revb: $(REVB)/final.gds
+	$(call views,$(REVB),flow/constraints/revb.sdc)
 
 # revision B trial on the routed database, as a measurement only
 eco-trial: $(BUILD)/final.odb
 	$(OPENROAD) -log $(BUILD)/logs/14_eco_trial.log flow/eco_trial.tcl
+
+# Revision B: the hold and transition ECO on a copy of revision A's final
+# database, in a folder of its own
+revb: $(REVB)/final.gds
+
+$(REVB)/final.odb: $(BUILD)/final.odb $(STAMPS)/revb.sum
+	mkdir -p $(REVB)/logs
+	cp $(BUILD)/final.odb $(REVB)/revision_a.odb
+	$(OPENROAD) -log $(REVB)/logs/eco_revb.log flow/eco_revb.tcl
+
+$(REVB)/final.gds: $(REVB)/final.odb $(STAMPS)/gds.sum
+	$(call stream,$(REVB))
 
 # restart from a stage: drop its database and every later one
 LAST := gds

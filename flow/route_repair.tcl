@@ -7,7 +7,6 @@ set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "9_detail_route"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "10_route_repair"}]
 load_stage $input
 set_routing_layers -signal $routing_layers
-set block [ord::get_db_block]
 set start_time [clock seconds]
 
 # parasitics of the routed wires at each corner

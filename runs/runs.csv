@@ -16,3 +16,5 @@ placement 9 B,placement_loop_core.rst,global_route,-0.610,-11.65,,0,,,"as A with
 placement 9 C,placement_loop_core.rst,detail_place,-0.194,-4.77,,,,,"as A with density 0.80"
 placement 9 D,placement_loop_core.rst,detail_place,-13.642,-630.2,,,,,"as B with an exclusive region for the loop core during global placement; not kept"
 placement 9 E,correlation.rst,global_route,-0.287,-2.79,,0,,,"as B with the scaled global-route RC, 450 um wire limit and the new global-route repair"
+route 5,route_5_eco_repair.rst,route_repair (2 rounds),-0.023,-0.02,0.000,0,,,"route 4's 9_detail_route through the repair after routing as an ECO (4 threads; flow timing on extract_corners): round 1 -0.374 ns, round 2 -0.023 ns; 65,365 and 66,085 untouched nets kept their wires"
+revb 1,revb_1_eco.rst,signoff (no drc/lvs/coverage/mutants),-0.556,-9.81,0.027,0,,,"revision B ECO on route 4's final database: SIGNOFF FAIL (setup, 79 pins over 0.7 ns, revision A's capacitance, fanout and clock-pin misses); 99 cells added or resized, largest move 4.75 um"
