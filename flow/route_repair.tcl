@@ -53,7 +53,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 # no buffer is removed inside the incremental global route (see global_route.tcl)
-repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
+repair_timing -setup -skip_last_gasp -max_passes 10 -skip_buffer_removal
 eco_legalize {new resized}
 check_placement -verbose
 puts "cells [eco_counts]"

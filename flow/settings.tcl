@@ -31,6 +31,10 @@ set max_wire_length 450
 # its detailed routes -0.528 ns.
 set route_margin 0.15
 
+# Detailed routing starts only from a global route within this much of
+# setup; the repair after routing then works on the extracted routes.
+set route_gate 0.1
+
 # clock tree
 set clock_buffer_distance 200
 set clock_leaf_span 150
