@@ -32,8 +32,12 @@ set max_wire_length 450
 set route_margin 0.15
 
 # Detailed routing starts only from a global route within this much of
-# setup; the repair after routing then works on the extracted routes.
-set route_gate 0.1
+# setup; the repair after routing then works on the extracted routes. The
+# global-route estimate reads short nets high, up to twice their extracted
+# capacitance under 5 fF: on one netlist the slicer's worst path, 40 stages
+# of local nets, read -0.287 ns on it and +0.160 ns on the placement
+# estimate, which is within 3% of the extraction on such nets.
+set route_gate 0.3
 
 # clock tree
 set clock_buffer_distance 200
