@@ -884,7 +884,8 @@ record "Correlation with sign-off's parasitics").
      - nothing, since it works on sign-off's own extraction
 
 Detailed routing starts only from a global route without overflow that
-meets setup at the slow corner with these estimates. Transitions are
+comes within 0.3 ns of setup at the slow corner, because the global-route
+estimate reads paths of short local nets up to about 0.45 ns slow. Transitions are
 repaired to 0.65 ns in every stage, and nets are buffered beyond 450 um,
 the length at which an x1 driver reaches 0.65 ns at the slow corner once
 the routes' detour over their pins is allowed for.

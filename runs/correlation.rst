@@ -115,9 +115,18 @@ and 0.812 for resistance.
      - -9.81
 
 The scaled estimate reads 0.128 ns better than the extraction at the worst
-endpoint, so the repair on global-route parasitics works to a setup margin
-of 0.15 ns (``route_margin``), and detailed routing starts only from a
-global route that meets setup with it.
+endpoint, whose path runs through long nets, so the repair on global-route
+parasitics works to a setup margin of 0.15 ns (``route_margin``).
+
+On paths of short local nets the global-route estimate errs the other way.
+After scaling it still gives nets under 5 fF about 1.8 times and nets of 5
+to 20 fF about 1.13 times their extracted capacitance. On the netlist of
+placement trial E (``runs/placement_loop_core.rst``) the slicer's worst path
+from ``qam_k[0]``, 40 stages of such nets, read -0.287 ns on the global-route
+estimate and +0.160 ns on the placement estimate, every stage 5 to 15 ps
+slower. Detailed routing therefore starts from a global route within
+0.3 ns of setup (``route_gate``), and the repair after routing, on the
+extraction, takes the rest.
 
 The fit rests on one routed database. It was not repeated on a second
 one, and the resistance fit is dominated by the long nets.
