@@ -53,7 +53,13 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 # no buffer is removed inside the incremental global route (see global_route.tcl)
-repair_timing -setup -skip_last_gasp -max_passes 10 -skip_buffer_removal
+# A later round sizes only: rebuffering there stopped with RSZ-0074 (no
+# tree from the global routes of a net that the round before rerouted).
+if {$input eq "9_detail_route"} {
+  repair_timing -setup -skip_last_gasp -max_passes 10 -skip_buffer_removal
+} else {
+  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
+}
 eco_legalize {new resized}
 check_placement -verbose
 puts "cells [eco_counts]"
