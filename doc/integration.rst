@@ -161,9 +161,9 @@ The block's static IR drop is checked at 3% of the supply on each rail, fed at
 the crossings of its TopMetal1 stripes with chip TopMetal2 straps assumed to
 run east to west at a 100 um pitch. The chip's drop down to those straps
 adds to the block's, so the chip's budget must leave room for it. A coarser
-strap pitch raises the block's drop. The block's measured drop and power are
-recorded with its sign-off runs. Until then the only figure is the plan's 3%
-limit.
+strap pitch raises the block's drop. On revision A (run route 6) the static drop
+is 1.31% (15.8 mV) at 61.4 mW of the 4096-QAM workload, fed at 242 such
+points on each rail.
 
 Scan
 ----
@@ -276,3 +276,34 @@ resizes cells, and it moves no cell by more than 5 um. The chip's own paths
 to the block must meet the same 60 ps of hold uncertainty when revision B
 is used, and the uncertainty between ``clk_core`` and ``clk_axi`` rises by
 the same 20 ps (0.16 ns for hold).
+
+.. list-table:: What was checked on each revision
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - revision A (route 6)
+     - revision B
+   * - setup, slow / typical / fast
+     - -0.430 ns at slow (12 endpoints), met at typical and fast
+     - run on route 6's database pending
+   * - hold, every corner
+     - met, worst +60 ps with 40 ps of uncertainty
+     - pending; 60 ps of uncertainty
+   * - transition, capacitance, fanout
+     - met (1.0 ns)
+     - pending (0.7 ns)
+   * - clock-pin transition at the typical corner
+     - 150.8 ps at one pin against 150 ps
+     - clock tree frozen, so as revision A
+   * - DRC, LVS, antennas, IR drop, power
+     - clean; 1.31%; 61.4 mW
+     - pending
+   * - equivalence and gate-level simulation
+     - pass
+     - pending
+   * - scan shift, reset four-state check
+     - pass
+     - flops and chains frozen, so as revision A
+
+Neither revision is signed off; the README gives the state of each.

@@ -83,3 +83,10 @@ launch clock. The clock tree is the next cause there.
 
 Density 0.80 shortened the loop paths a little more but placed worse than
 0.72; it was not taken further.
+
+The flow of commit 7aed2b2 (the new clock tree and global-route repair) was
+also taken from route 6's power grid to global route with density 0.62
+(trial G, four threads). It read -0.445 ns and -2.77 ns there, against
+route 6's -0.518 ns and -5.38 ns at 0.72 on eight threads. Both miss on the
+same slicer paths from ``qam_k``, so the density is not their cause; 0.72
+was kept.
