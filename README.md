@@ -152,6 +152,13 @@ Open:
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
+## Release
+
+No release is made yet. Revision A's recorded run (route 6) misses setup
+and one clock pin, revision B's ECO on its database had not finished at
+this commit, and the `--release` runs of both configurations are still to
+be made.
+
 ## Using the repository
 
 | command | what it does |
