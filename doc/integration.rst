@@ -286,22 +286,22 @@ the same 20 ps (0.16 ns for hold).
      - revision B
    * - setup, slow / typical / fast
      - -0.430 ns at slow (12 endpoints), met at typical and fast
-     - run on route 6's database pending
+     - -0.430 ns at slow (the flow's timing, run revb 2)
    * - hold, every corner
      - met, worst +60 ps with 40 ps of uncertainty
-     - pending; 60 ps of uncertainty
+     - met with 60 ps of uncertainty (the flow's timing)
    * - transition, capacitance, fanout
      - met (1.0 ns)
-     - pending (0.7 ns)
+     - 12 pins over 0.7 ns, worst 0.77 ns (the flow's timing)
    * - clock-pin transition at the typical corner
      - 150.8 ps at one pin against 150 ps
      - clock tree frozen, so as revision A
    * - DRC, LVS, antennas, IR drop, power
      - clean; 1.31%; 61.4 mW
-     - pending
+     - not run
    * - equivalence and gate-level simulation
      - pass
-     - pending
+     - not run
    * - scan shift, reset four-state check
      - pass
      - flops and chains frozen, so as revision A

@@ -20,3 +20,4 @@ route 5,route_5_eco_repair.rst,route_repair (2 rounds),-0.023,-0.02,0.000,0,,,"r
 revb 1,revb_1_eco.rst,signoff (no drc/lvs/coverage/mutants),-0.556,-9.81,0.027,0,,,"revision B ECO on route 4's final database: SIGNOFF FAIL (setup, 79 pins over 0.7 ns, revision A's capacitance, fanout and clock-pin misses); 99 cells added or resized, largest move 4.75 um"
 placement 9 G,placement_loop_core.rst,global_route,-0.445,-2.77,,0,,,"the flow of commit 7aed2b2 with density 0.62 from route 6's power grid (4 threads); route 6 at 0.72 read -0.518 ns at the same stage"
 route 6,route_6_signoff.rst,signoff,-0.430,-2.87,0.060,0,0,905043,"RTL d17297e, flow of 5378c69 from an empty build at the project's root; SIGNOFF FAIL: setup on 12 slicer endpoints (pending) and one clock pin at 150.8 ps typical (not listed); global route -0.518 ns, extraction after detailed routing -0.366 ns"
+revb 2,revb_2_eco.rst,eco (no signoff run),-0.430,-2.88,,0,,905110,"revision B ECO on route 6's final database: 8 cells added, 5 resized, largest move 3.78 um, hold met at 60 ps, 12 pins over 0.7 ns (worst 0.77 ns, the ECO's own buffers); flow timing on the per-corner extraction"

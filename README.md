@@ -27,9 +27,10 @@ route 6) ends in SIGNOFF FAIL: setup misses by 0.430 ns at the slow corner on
 12 slicer endpoints (listed in `signoff/pending`), and one register clock pin
 reaches 150.8 ps at the typical corner against 150 ps (not listed, hence
 FAIL rather than OPEN). Every other check of sign-off passes, the electrical
-checks among them. Revision B's ECO on route 6's database was still running at this commit;
-an earlier trial of it on route 4's database gave SIGNOFF FAIL
-(`runs/revb_1_eco.rst`).
+checks among them. Revision B's ECO on route 6's database (run revb 2) changed 13 cells and
+met hold at 60 ps, but it inherits revision A's setup miss and left 12 pins
+over 0.7 ns; its own `signoff run` was not finished, so its figures are the
+flow's, on the same extraction as sign-off's (`runs/revb_2_eco.rst`).
 
 ## Targets and results
 
@@ -37,24 +38,26 @@ Revision A's figures come from run route 6 (`runs/route_6_signoff.rst`,
 `runs/runs.csv`): the RTL of commit d17297e, built from a clean build folder
 with the flow of commit 5378c69 at the project's root, where the lock
 check passes, and signed with `signoff run signoff/sulawesi_ctr.toml
---record` (`runs/signoff.csv`). The revision B column is
-empty until its run on route 6's database is recorded. "Same" marks a
+--record` (`runs/signoff.csv`). Revision B's
+figures come from run revb 2 (`runs/revb_2_eco.rst`), the ECO of commit
+5378c69 on route 6's final database, timed by the flow on its per-corner
+extraction; its sign-off run was not finished. "Same" marks a
 figure that revision B shares by construction, "frozen" one that its
 `[frozen]` table holds.
 
 | target | requirement | revision A (route 6) | revision B | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | **WNS -0.430 ns**, TNS -2.87 ns, 12 of 9,515 endpoints (func); typical +1.820 ns, fast +2.421 ns; shift met (+16.8 ns) | — | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met: worst +60 ps (fast), +173 ps (slow) | — | `signoff run` |
-| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B); Liberty limits; fanout 8, clocks included | met at every corner | — | `signoff run` (electrical) |
-| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **150.8 ps**, 1 of 4,509 pins | — | `signoff run` (clocks) |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | **WNS -0.430 ns**, TNS -2.87 ns, 12 of 9,515 endpoints (func); typical +1.820 ns, fast +2.421 ns; shift met (+16.8 ns) | **WNS -0.430 ns**, TNS -2.88 ns (revision A's miss) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met: worst +60 ps (fast), +173 ps (slow) | met at 60 ps at both corners (flow) | `signoff run` |
+| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B); Liberty limits; fanout 8, clocks included | met at every corner | **12 pins over 0.7 ns**, worst 0.77 ns (flow) | `signoff run` (electrical) |
+| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **150.8 ps**, 1 of 4,509 pins | frozen | `signoff run` (clocks) |
 | `clk_core` skew and insertion, slow corner | 0.25 ns and about 2 ns (specification, section Clock trees) | **skew 0.297 ns**, insertion 2.104 to 2.401 ns | frozen | `signoff run`, `make implementation-checks` |
 | SRAM clocks and `clk_axi` balance | SRAMs about 0.5 ns early; `clk_axi` within 100 ps of `clk_core` | SRAMs 0.40 to 0.56 ns ahead (slow); `clk_axi` +10 ps (slow), +34 ps (fast); port skew 0.077 ns | frozen | `make implementation-checks`, `signoff run` |
-| hold buffers | under 8% of standard-cell area | 0.29% (161 cells, 2,629 um2) | — | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 1.31% (15.8 mV), fed at 242 assumed TopMetal2 crossings a rail | — | `signoff run` |
-| power | none set | 61.4 mW on the 4096-QAM workload, 19.8 mW of it in the clock | — | `signoff run` |
-| DRC, LVS, antennas | clean, no waiver | clean | — | `signoff run` |
-| revision B size | at most 1,500 cells added or resized, no move over 5 um | revision A's count at 20 ps and 0.7 ns: 0 | — | `make implementation-checks`, `flow/check_revb.py` |
+| hold buffers | under 8% of standard-cell area | 0.29% (161 cells, 2,629 um2) | 0.29% (161 cells) | `make implementation-checks`, `flow/check_revb.py` |
+| static IR drop | 3% per rail | 1.31% (15.8 mV), fed at 242 assumed TopMetal2 crossings a rail | not run | `signoff run` |
+| power | none set | 61.4 mW on the 4096-QAM workload, 19.8 mW of it in the clock | not run | `signoff run` |
+| DRC, LVS, antennas | clean, no waiver | clean | not run | `signoff run` |
+| revision B size | at most 1,500 cells added or resized, no move over 5 um | revision A's count at 20 ps and 0.7 ns: 0 | 13 cells (8 added, 5 resized), largest move 3.78 um | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21) | same | `test=latency` |
@@ -66,7 +69,7 @@ figure that revision B shares by construction, "frozen" one that its
 | scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | same | `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | same | `signoff run` |
-| gate-level simulation, equivalence | every run on both netlists; netlist equal to the RTL | pass | — | `signoff run` |
+| gate-level simulation, equivalence | every run on both netlists; netlist equal to the RTL | pass | not run | `signoff run` |
 | no control output unknown after reset | four-state simulation | 10 outputs known within 12 reset cycles | same | `make reset-xcheck` |
 
 
@@ -155,8 +158,8 @@ apply to it.
 ## Release
 
 No release is made yet. Revision A's recorded run (route 6) misses setup
-and one clock pin, revision B's ECO on its database had not finished at
-this commit, and the `--release` runs of both configurations are still to
+and one clock pin, revision B's sign-off run on its database was not
+finished, and the `--release` runs of both configurations are still to
 be made.
 
 ## Using the repository
