@@ -25,8 +25,8 @@ grey.
 **Neither revision is signed off.** Revision A's whole `signoff run` (run
 route 6) ends in SIGNOFF FAIL: setup misses by 0.430 ns at the slow corner on
 12 slicer endpoints (listed in `signoff/pending`), and one register clock pin
-reaches 150.8 ps at the typical corner against 150 ps (not listed, hence
-FAIL rather than OPEN). Every other check of sign-off passes, the electrical
+reaches 150.8 ps at the typical corner against 150 ps (not on the pending
+list when the run was made, hence FAIL rather than OPEN; it is listed now). Every other check of sign-off passes, the electrical
 checks among them. Revision B's ECO on route 6's database (run revb 2) changed 13 cells and
 met hold at 60 ps, but it inherits revision A's setup miss and left 12 pins
 over 0.7 ns; its own `signoff run` was not finished, so its figures are the
@@ -35,8 +35,9 @@ flow's, on the same extraction as sign-off's (`runs/revb_2_eco.rst`).
 ## Targets and results
 
 Revision A's figures come from run route 6 (`runs/route_6_signoff.rst`,
-`runs/runs.csv`): the RTL of commit d17297e, built from a clean build folder
-with the flow of commit 5378c69 at the project's root, where the lock
+`runs/runs.csv`): the RTL of commit d17297e, built from an empty build
+folder with the flow of commit 5378c69 at the project's root (the record
+tells the restarts at the global route and the repair after routing), where the lock
 check passes, and signed with `signoff run signoff/sulawesi_ctr.toml
 --record` (`runs/signoff.csv`). Revision B's
 figures come from run revb 2 (`runs/revb_2_eco.rst`), the ECO of commit
