@@ -286,22 +286,22 @@ the same 20 ps (0.16 ns for hold).
      - revision B
    * - setup, slow / typical / fast
      - -0.430 ns at slow (12 endpoints), met at typical and fast
-     - -0.430 ns at slow (the flow's timing, run revb 2)
+     - -0.430 ns at slow, 12 endpoints (run revb 2)
    * - hold, every corner
      - met, worst +60 ps with 40 ps of uncertainty
-     - met with 60 ps of uncertainty (the flow's timing)
+     - met with 60 ps of uncertainty
    * - transition, capacitance, fanout
      - met (1.0 ns)
-     - 12 pins over 0.7 ns, worst 0.77 ns (the flow's timing)
+     - 12 pins over 0.7 ns, worst 0.771 ns
    * - clock-pin transition at the typical corner
      - 150.8 ps at one pin against 150 ps
-     - clock tree frozen, so as revision A
+     - 150.37 ps at one pin, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
      - clean; 1.31%; 61.4 mW
-     - not run
+     - antennas clean, LVS, IR drop and power pass; DRC not finished
    * - equivalence and gate-level simulation
      - pass
-     - not run
+     - pass
    * - scan shift, reset four-state check
      - pass
      - flops and chains frozen, so as revision A

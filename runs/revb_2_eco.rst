@@ -42,6 +42,28 @@ between 0.63 and 0.70 ns that met the limit, and some of the new buffers'
 routes came out longer than it estimated: the 12 pins over 0.7 ns are its
 own. The setup miss is revision A's, which the ECO cannot repair by sizing.
 
-Not run: revision B's ``signoff run``. It was to follow the hand-off views in
-the same ``make signoff`` and was stopped unfinished with the session, so no
-sign-off figure of revision B on route 6 is recorded.
+Sign-off
+--------
+
+``signoff run signoff/sulawesi_ctr_revb.toml --record`` followed the
+hand-off views in the same ``make signoff``. At the stop it had reported
+every check but DRC, the RTL comparison, mutants and the goals, which
+were still running and are lost with the run, so it has no verdict and
+wrote nothing to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 12 pins over; worst u_derotator.rotated_gate.gate/GATE
+         0.7711 ns (at most 0.7), u_derotator.input_valid$_DFF_PN0_/SCD 0.7698 ns (at most 0.7)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.4303 ns (at least 0), u_tcm_slicer.qam_k[0]$_DFF_PN0_/Q
+         to u_tcm_slicer.b_distance[20]$_DFF_PN0_/D; 12 of 9515 endpoints miss, by 2.879 ns in all
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 150.37 ps (at most 150), u_derotator.input_second$_DFF_PN0_/CLK
+
+Hold passed at every corner with 60 ps of uncertainty. Frozen, LVS, equivalence,
+gate-level simulation, routing, antennas, the grid, IR drop, power,
+crossings, coverage, sdc, constrained and exceptions passed. The three
+misses were not yet keyed for revision B in ``signoff/pending`` at the run,
+so they read FAIL; they are keyed now.

@@ -20,4 +20,13 @@ route 5,route_5_eco_repair.rst,route_repair (2 rounds),-0.023,-0.02,0.000,0,,,"r
 revb 1,revb_1_eco.rst,signoff (no drc/lvs/coverage/mutants),-0.556,-9.81,0.027,0,,,"revision B ECO on route 4's final database: SIGNOFF FAIL (setup, 79 pins over 0.7 ns, revision A's capacitance, fanout and clock-pin misses); 99 cells added or resized, largest move 4.75 um"
 placement 9 G,placement_loop_core.rst,global_route,-0.445,-2.77,,0,,,"the flow of commit 7aed2b2 with density 0.62 from route 6's power grid (4 threads); route 6 at 0.72 read -0.518 ns at the same stage"
 route 6,route_6_signoff.rst,signoff,-0.430,-2.87,0.060,0,0,905043,"RTL d17297e, flow of 5378c69 from an empty build at the project's root; SIGNOFF FAIL: setup on 12 slicer endpoints (pending) and one clock pin at 150.8 ps typical (not listed); global route -0.518 ns, extraction after detailed routing -0.366 ns"
-revb 2,revb_2_eco.rst,eco (no signoff run),-0.430,-2.88,,0,,905110,"revision B ECO on route 6's final database: 8 cells added, 5 resized, largest move 3.78 um, hold met at 60 ps, 12 pins over 0.7 ns (worst 0.77 ns, the ECO's own buffers); flow timing on the per-corner extraction"
+revb 2,revb_2_eco.rst,signoff (unfinished),-0.4303,-2.879,,0,,905110,"revision B ECO on route 6's final database: 8 cells added, 5 resized, largest move 3.78 um; sign-off stopped before DRC, RTL, mutants and goals: setup -0.4303 ns (revision A's), 12 pins over 0.7 ns (worst 0.771 ns, the ECO's own buffers), clock pin 150.37 ps typical; hold, frozen, LVS, equiv, gatesim, IR and power pass"
+route 6 a,route_6_signoff.rst,global_route (stopped),-0.488,-5.3,,0,,,"flow of 6b7a1c6: setup repair at global route by sizing only; the gate before detailed routing stopped the run"
+route 6 b,route_6_signoff.rst,global_route (stopped),-0.518,-5.38,,0,,,"flow of b17fa2a: buffering allowed at global route; a rebuffer chain formed on the slicer path; the gate (then 0.1 ns) stopped the run"
+route 6 c,route_6_signoff.rst,route_repair (failed),-0.366,-2.42,0.000,0,0,,"rebuffer chains removed at the start of the first repair round with the incremental global route open: [ERROR GRT-0703]; backed out"
+route 6 d,route_6_signoff.rst,route_repair_2 (failed),-0.455,-3.34,0.000,0,0,,"rebuffering in the second repair round: [ERROR RSZ-0074]; the second round now sizes only"
+placement 9 F,global_route_crash.rst,global_route (crashed),-0.373,-25.8,,0,,,"trial E's placement with an intermediate clock tree and the global route of 546a5fd: signal 11 in grt::GlobalRouter::removeNet when the rebuffer chains were removed inside the incremental global route"
+correlation,correlation.rst,signoff database re-timed,-0.678,-16.881,0.043,,,,"route 4's final database timed by the flow with extract_corners: sign-off's figures exactly (one nominal extraction had read -0.383 ns)"
+clock tree trials,clock_tree_skew.rst,global_route,-0.397,-3.21,,0,,900746,"route 4's placement with the rebuilt tree (4 threads, platform RC): skew at global route 0.343 ns against 0.580, clock fanout at most 8"
+clk_axi uncertainty,clk_axi_window_hold.rst,signoff (sdc checks),-0.678,,0.043,,,,"route 4 re-timed with the port skew as inter-clock uncertainty: +0.2 ns hold at every clk_axi port path, sdc/constrained/exceptions unchanged"
+grid metal5,power_grid_metal5.rst,global_route,,,,0,,,"Metal5 straps between the rails pass pdngen and cost 3.6% of Metal5 track length; not kept"

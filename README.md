@@ -28,9 +28,11 @@ route 6) ends in SIGNOFF FAIL: setup misses by 0.430 ns at the slow corner on
 reaches 150.8 ps at the typical corner against 150 ps (not on the pending
 list when the run was made, hence FAIL rather than OPEN; it is listed now). Every other check of sign-off passes, the electrical
 checks among them. Revision B's ECO on route 6's database (run revb 2) changed 13 cells and
-met hold at 60 ps, but it inherits revision A's setup miss and left 12 pins
-over 0.7 ns; its own `signoff run` was not finished, so its figures are the
-flow's, on the same extraction as sign-off's (`runs/revb_2_eco.rst`).
+met hold at 60 ps, but its `signoff run`, stopped before DRC, mutants and
+goals had reported, failed setup (revision A's -0.430 ns), 12 pins
+over 0.7 ns (worst 0.771 ns, on the ECO's own buffers) and one clock pin at
+150.37 ps at the typical corner (`runs/revb_2_eco.rst`). All three now
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,23 +43,24 @@ tells the restarts at the global route and the repair after routing), where the 
 check passes, and signed with `signoff run signoff/sulawesi_ctr.toml
 --record` (`runs/signoff.csv`). Revision B's
 figures come from run revb 2 (`runs/revb_2_eco.rst`), the ECO of commit
-5378c69 on route 6's final database, timed by the flow on its per-corner
-extraction; its sign-off run was not finished. "Same" marks a
+5378c69 on route 6's final database and its `signoff run
+signoff/sulawesi_ctr_revb.toml`, which was stopped before DRC, the RTL comparison,
+mutants and goals had reported. "Same" marks a
 figure that revision B shares by construction, "frozen" one that its
 `[frozen]` table holds.
 
 | target | requirement | revision A (route 6) | revision B | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | **WNS -0.430 ns**, TNS -2.87 ns, 12 of 9,515 endpoints (func); typical +1.820 ns, fast +2.421 ns; shift met (+16.8 ns) | **WNS -0.430 ns**, TNS -2.88 ns (revision A's miss) | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met: worst +60 ps (fast), +173 ps (slow) | met at 60 ps at both corners (flow) | `signoff run` |
-| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B); Liberty limits; fanout 8, clocks included | met at every corner | **12 pins over 0.7 ns**, worst 0.77 ns (flow) | `signoff run` (electrical) |
-| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **150.8 ps**, 1 of 4,509 pins | frozen | `signoff run` (clocks) |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | **WNS -0.430 ns**, TNS -2.87 ns, 12 of 9,515 endpoints (func); typical +1.820 ns, fast +2.421 ns; shift met (+16.8 ns) | **WNS -0.430 ns**, TNS -2.879 ns, 12 endpoints (revision A's miss) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met: worst +60 ps (fast), +173 ps (slow) | met with 60 ps at every corner | `signoff run` |
+| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B); Liberty limits; fanout 8, clocks included | met at every corner | **12 pins over 0.7 ns**, worst 0.771 ns; capacitance and fanout met | `signoff run` (electrical) |
+| clock-pin transition (sign-off's limit) | 150 ps at the typical corner | **150.8 ps**, 1 of 4,509 pins | **150.37 ps**, 1 pin | `signoff run` (clocks) |
 | `clk_core` skew and insertion, slow corner | 0.25 ns and about 2 ns (specification, section Clock trees) | **skew 0.297 ns**, insertion 2.104 to 2.401 ns | frozen | `signoff run`, `make implementation-checks` |
 | SRAM clocks and `clk_axi` balance | SRAMs about 0.5 ns early; `clk_axi` within 100 ps of `clk_core` | SRAMs 0.40 to 0.56 ns ahead (slow); `clk_axi` +10 ps (slow), +34 ps (fast); port skew 0.077 ns | frozen | `make implementation-checks`, `signoff run` |
 | hold buffers | under 8% of standard-cell area | 0.29% (161 cells, 2,629 um2) | 0.29% (161 cells) | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 1.31% (15.8 mV), fed at 242 assumed TopMetal2 crossings a rail | not run | `signoff run` |
-| power | none set | 61.4 mW on the 4096-QAM workload, 19.8 mW of it in the clock | not run | `signoff run` |
-| DRC, LVS, antennas | clean, no waiver | clean | not run | `signoff run` |
+| static IR drop | 3% per rail | 1.31% (15.8 mV), fed at 242 assumed TopMetal2 crossings a rail | passes (figure not kept) | `signoff run` |
+| power | none set | 61.4 mW on the 4096-QAM workload, 19.8 mW of it in the clock | passes (figure not kept) | `signoff run` |
+| DRC, LVS, antennas | clean, no waiver | clean | antennas clean, LVS passes; DRC not finished | `signoff run` |
 | revision B size | at most 1,500 cells added or resized, no move over 5 um | revision A's count at 20 ps and 0.7 ns: 0 | 13 cells (8 added, 5 resized), largest move 3.78 um | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
@@ -70,7 +73,7 @@ figure that revision B shares by construction, "frozen" one that its
 | scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | same | `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | same | `signoff run` |
-| gate-level simulation, equivalence | every run on both netlists; netlist equal to the RTL | pass | not run | `signoff run` |
+| gate-level simulation, equivalence | every run on both netlists; netlist equal to the RTL | pass | pass | `signoff run` |
 | no control output unknown after reset | four-state simulation | 10 outputs known within 12 reset cycles | same | `make reset-xcheck` |
 
 
@@ -91,15 +94,16 @@ Closed:
   and route 4's -0.678 ns and +43 ps hold (`runs/correlation.rst`). The
   placement and global-route wire RC are fitted per layer to the extraction.
 - The repair after routing is an ECO that routes again only the nets it
-  changed: route 6's rounds rerouted 240 and 45 nets and kept every other
-  wire; route 4's whole reroute had changed 28,781 untouched nets
-  (`runs/route_5_eco_repair.rst`).
+  changed: route 6's rounds rerouted 240 and 45 nets. On route 4's
+  database the two rounds changed the wires of only 426 and 245 untouched
+  nets, neighbours that the detailed router moved, where the whole reroute
+  had changed 28,781 (`runs/route_5_eco_repair.rst`).
 - Transitions, capacitance and fanout pass at every corner in route 6 (route
   4: 33, 5 and 1 misses). Every read-data register lies within 25 um of its
   memory pin, and the floorplan check counts those that do not.
 - The clock tree: every clock net drives at most 8 loads (route 4 had a
-  gated net with 16), and skew at global route fell from 0.58 to about
-  0.28 ns (`runs/clock_tree_skew.rst`).
+  gated net with 16), and sign-off's `clk_core` skew fell from 0.596 to
+  0.297 ns (`runs/clock_tree_skew.rst`).
 - The NCO/LMS register that synthesis merged is split again, which removed
   route 4's worst path.
 - The `clk_axi` port skew is inter-clock uncertainty, so paths at the
@@ -112,8 +116,9 @@ Closed:
 - Revision B: the ECO stage, its sign-off configuration with a `[frozen]`
   table and the ECO goal, and the project's ECO checks (largest move,
   untouched flops, SRAMs and clock tree, hold-buffer share, cell counts),
-  each failing on its bad input. Hand-off views of both revisions build from
-  make.
+  each failing on its bad input; on route 6 they passed (13 cells, largest
+  move 3.78 um). Hand-off views of both revisions were built by make in
+  route 6.
 
 Open:
 - Setup at the slow corner: -0.430 ns on 12 slicer endpoints, all reached
@@ -125,11 +130,14 @@ Open:
   in the global-route repair, and the size decode taken off the path in the
   RTL (the size constants registered from `cfg_qam_k`, as `qam_k` itself
   is, which keeps every latency).
+- Revision B: 12 pins over 0.7 ns (worst 0.771 ns) on buffers that its own
+  transition repair added, because it repairs to 10% under the limit and
+  some new buffers routed longer; its sign-off run was stopped before DRC,
+  mutants and goals, so it has no verdict and no record row.
 - One register clock pin at 150.8 ps at the typical corner against 150 ps
-  (`u_derotator.input_second`). The repair after routing strengthens clock
+  (`u_derotator.input_second`; 150.37 ps in revision B). The repair after routing strengthens clock
   drivers against 180 ps at the slow corner, which let this pin through.
-- Skew target: the specification's 0.25 ns is not met (about 0.28 ns at the
-  tree stage on its own global routes; the final figure is in the table).
+- Skew target: the specification's 0.25 ns is not met (0.297 ns in route 6).
 - The global-route repair cannot remove buffers: inside the incremental
   global route that crashed the router once (signal 11) and stopped it
   once (GRT-0703).
