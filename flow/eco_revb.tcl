@@ -66,7 +66,7 @@ puts "$held_cells clock-tree cells held, [llength $sequential_masters] flop and 
 # are small, because the repair reads the same extraction as sign-off.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -hold -hold_margin 0.01 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]

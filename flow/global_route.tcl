@@ -30,13 +30,32 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_desi
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_margin -skip_last_gasp -max_passes 10 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+
+# The setup repair strings rebuffers one after another on a net, each with a
+# single load: on route 6 ten sg13g2_buf_1 in series added 1.1 ns to the
+# slicer's worst path (runs/route_6_signoff.rst). They are taken out in an
+# incremental route of their own, started once the router holds every net
+# that the repair made, and the gates are then sized again without buffers.
+set chained [rebuffer_chains]
+puts "removing [llength $chained] chained rebuffers"
+if {[llength $chained]} {
+  global_route -start_incremental
+  remove_buffers {*}$chained
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/8_congestion_chains.rpt
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_margin -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/8_congestion_hold.rpt
 
 # Diodes from the global routes, with a margin on the ratio since the
 # detailed routes can come out longer.

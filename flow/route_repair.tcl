@@ -21,9 +21,14 @@ eco_begin
 # Sign-off holds the transition at each register clock pin to 150 ps at the
 # typical corner. A clock buffer whose loads see more than 180 ps at the slow
 # corner is made one size larger, and a clock gate that drives its registers
-# directly gets a buffer behind it.
+# directly gets a buffer behind it. Where the driver is already the largest
+# buffer, the slow transition comes from the wire, and the far register gets
+# a buffer of its own beside it (route 6: an sg13g2_buf_16 with three
+# registers up to 320 um away gave 191 ps at the slow corner and 150.8 ps at
+# the typical one).
 set clock_slew_limit 0.18
 set resized_clock_drivers {}
+set buffered_clock_pins 0
 sta::worst_slack_cmd max
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
@@ -31,9 +36,26 @@ foreach pin [sta::all_registers -clock_pins] {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   set inst [get_cells -of_objects $driver]
   set name [get_full_name $inst]
+  set cell [get_property $inst ref_name]
+  if {$cell eq "sg13g2_buf_16"} {
+    incr buffered_clock_pins
+    set load [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$load getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pin_buffer_${output}_$buffered_clock_pins \
+      -net_name clock_pin_buffered_${output}_$buffered_clock_pins]
+    # the new net between the buffer and the register is a clock net too
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    continue
+  }
   if {$name in $resized_clock_drivers} continue
   lappend resized_clock_drivers $name
-  set cell [get_property $inst ref_name]
   if {[regexp {^sg13g2_buf_(1|2|4|8)$} $cell -> size]} {
     replace_cell $inst sg13g2_buf_[expr {$size * 2}]
   } elseif {$cell eq "sg13g2_slgcp_1"} {
@@ -42,7 +64,7 @@ foreach pin [sta::all_registers -clock_pins] {
       -net_name clock_gate_buffered_${output}_$index
   }
 }
-puts "[llength $resized_clock_drivers] clock drivers made stronger"
+puts "[llength $resized_clock_drivers] clock drivers made stronger, $buffered_clock_pins register clock pins buffered"
 
 # Slew, hold and setup repaired on the extracted parasitics, with the same
 # margins as before routing.
