@@ -1,5 +1,3 @@
-# Mean register arrival of clk_core less that of clk_axi, as sign-off
-# measures it: one corner, clocks propagated.
 source flow/one_corner.tcl
 read_db $::env(DB)
 set ::clock_tree_built 1

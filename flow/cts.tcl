@@ -22,9 +22,8 @@ foreach pair $memory_gates {
   [[lindex $pair 0] findITerm CLK] disconnect
 }
 
-# Sink clusters of 8 at most, since Liberty's fanout limit of 8 binds the
-# clock nets too. Trunk buffers stand 200 um apart: at 100 um the path from
-# the west port to the east macros took 19 buffer levels.
+# Liberty's fanout limit of 8 binds the clock nets too. At 100 um between
+# trunk buffers the path to the east macros took 19 levels.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers $clock_buffer_distance -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets
@@ -95,9 +94,8 @@ proc clock_buffer {cell loads prefix} {
     -location [center $loads] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
 }
 
-# The tree builder can leave a branch root driving 16 buffers where its
-# lower levels were too short to need buffers of their own. Such loads are
-# split by position under buffers of 8.
+# The builder can leave a branch root driving 16 buffers, so such loads are
+# split by position under new buffers.
 foreach port {clk_core clk_axi} {
   foreach net [clock_tree_nets $port] {
     set loads [clock_loads $net]
@@ -162,13 +160,10 @@ proc clone_leaf {driver loads} {
   $inst setPlacementStatus PLACED
 }
 
-# Registers that the builder hangs on a branch between two buffer levels
-# arrive a level early and see that branch's long wire, so they go one
-# level down under a buffer of their own. On a few gated nets the builder
-# also hangs registers hundreds of microns apart on one leaf. Each group of
-# those within the leaf span gets a copy of the leaf buffer, so that it
-# keeps its level, or a buffer one level down where the copies would put
-# the parent net over the fanout limit. Dummy loads do not count.
+# Registers hung between two buffer levels arrive a level early, so they go
+# one level down under a buffer of their own. A leaf wider than the leaf span
+# is split by copies of its buffer, or by a buffer one level down where the
+# copies would break the fanout limit.
 foreach port {clk_core clk_axi} {
   foreach net [clock_tree_nets $port] {
     set registers {}
@@ -258,10 +253,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Early groups of registers are delayed toward a common target: whole gated
-# branches first, by buffers ahead of their clock gate, then single leaf
-# nets, by buffers ahead of their driver. No group is pushed past the latest
-# register. Each group is keyed by the pin that its delay goes ahead of.
+# trim early register groups, gated branches first
 proc trim_groups {level target ceiling} {
   set groups [dict create]
   dict for {iterm arrival} [register_arrivals] {
@@ -289,9 +281,8 @@ proc trim_groups {level target ceiling} {
   return $delayed
 }
 
-# The trim is judged on global routes, as the placement estimate misreads
-# branches that the router takes onto Metal4 and Metal5 or around the
-# macros by up to 0.2 ns. The routes are made again in the next stage.
+# The trim is judged on global routes, because the placement estimate
+# misreads branches around the macros by up to 0.2 ns.
 detailed_placement
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -357,9 +348,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each memory clock lands about 0.5 ns ahead of its read-data registers: the
-# gate is joined to the nearby tap whose arrival, plus the gate's delay,
-# comes nearest to that. A tap that already drives 8 loads is passed over.
+# memory clocks about 0.5 ns ahead of their read-data registers
 set memory_lead 0.5
 set gate_delay 0.25
 set file [open $reports/7_memory_clocks.txt w]
@@ -388,12 +377,8 @@ foreach pair $memory_gates {
 }
 close $file
 
-# The clk_axi tree is lengthened at its root until its mean register arrival
-# reaches clk_core's, so that paths between the domains need no hold buffers
-# beyond those of the 100 ps port window. It is measured in a session with
-# one corner, as sign-off does, because both corners in one session gave a
-# gap 0.2 ns off. The target leaves clk_axi early on the placement estimate,
-# which puts it level with clk_core once routed.
+# The clk_axi gap is measured with one corner loaded, because both corners in
+# one session gave a gap 0.2 ns off.
 set box [[$block findBTerm clk_axi] getBBox]
 set axi_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 15.0}]]
 detailed_placement
@@ -404,10 +389,7 @@ puts "clk_axi has [llength [clk_axi_delays]] delay buffers, mean arrival gap [fo
 detailed_placement
 estimate_parasitics -placement
 
-# Scan chains reordered by clock leaf: each chain keeps its flops, which are
-# grouped by the net on their clock pin in the order the chain first meets
-# each group, so most shift paths stay inside one leaf. Links are followed
-# through the port and repair buffers that earlier stages put on them.
+# scan chains reordered by clock leaf
 proc scan_load {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -500,8 +482,7 @@ while {[llength $unloaded]} {
 puts "removed $removed buffers left without loads by the reorder"
 estimate_parasitics -placement
 
-# Design repair with the scan enable free, so that shift paths get hold
-# repair too.
+# scan enable left free, so shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -cap_margin 10

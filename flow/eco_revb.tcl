@@ -2,8 +2,7 @@ source flow/setup.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
 
-# Revision B works in its own folder, on a copy of revision A's final
-# database.
+# copy of revision A's final database
 set build build/sulawesi_ctr_revb
 set reports $build/reports
 file mkdir $reports
@@ -23,10 +22,8 @@ source flow/report_timing.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/revb_before.electrical.txt
 eco_begin
 
-# Flops, memories and the clock tree stay as revision A has them. Cells
-# wholly on clock nets, and the clock nets, are left alone. Flops and clock
-# gates take data-side buffers, so they cannot be untouchable, and their
-# masters are kept from use instead, so that no flop or gate is resized.
+# Flops and clock gates take data-side buffers, so they cannot be marked
+# untouchable. Their masters are kept from use instead.
 set held_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -61,9 +58,9 @@ foreach library [[ord::get_db] getLibs] {
 set_dont_use $sequential_masters
 puts "$held_cells clock-tree cells held, [llength $sequential_masters] flop and latch cells kept from use"
 
-# Transitions, then hold at both corners, then setup, by sizing and new
-# buffers only. The shift paths take part in the first two. The margins
-# are small, because the repair reads the same extraction as sign-off.
+# The repair reads sign-off's own extraction, so transitions get no margin.
+# With 10% it buffered nets that already met 0.7 ns, and some new buffers
+# then routed over the limit.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 0 -cap_margin 0
@@ -72,11 +69,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_passes 10 -sequence "sizeup,buffer"
 
-# New cells are legalized first, with revision A's cells locked, then the
-# resized ones with the rest locked. A limit of 3 um and 4 um lets a resized
-# cell move 6 sites and one row, 4.8 um at most, inside the 5 um that
-# revision B allows. A resized cell that finds no place within it gets its
-# old size back, in its old place.
+# New cells are legalized first, then resized ones within 3 um and one row
+# (4.8 um at most). A resized cell that finds no place gets its old size back.
 eco_legalize new
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![catch {tee -variable placement_log {eco_legalize resized -max_displacement {3 4}}} message]} break

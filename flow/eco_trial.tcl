@@ -1,5 +1,3 @@
-# Revision B trial on the routed database, as a measurement only: the
-# database is not written back.
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_db $build/final.odb

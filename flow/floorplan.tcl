@@ -92,10 +92,8 @@ proc split_register {name copy_name unit} {
   puts "split $name: $moved loads moved to $copy_name"
 }
 
-# The LMS rotator's second-symbol select is decision_valid two cycles late,
-# as is the NCO's phase_valid. Merged, the one register sat in the NCO and
-# fed the rotator's 32 multiplexers across the core, the worst setup path of
-# the first routed databases.
+# Synthesis merges the NCO's phase_valid with the LMS rotator's second-symbol
+# select, and the one register then drives the rotator across the core.
 split_register {u_carrier_nco.phase_valid$_DFF_PN0_} {u_lms_error.second_delay\[1\]$_DFF_PN0_} u_lms_error
 
 # standard-cell area with every flop counted as its scan twin
@@ -122,12 +120,8 @@ foreach {name inst} [list survivor [lindex $survivor 0] store $store deinterleav
   set height($name) [expr {double([$master getHeight]) / $dbu}]
 }
 
-# Memory layout against the core's east edge. Each facing pair has its lower
-# macro mirrored (pins up) and its upper one upright (pins down), so the pin
-# edges face across a channel. The north-east pairs sit side by side, the
-# symbol store on top at the east edge so that the space it overhangs opens
-# south, and their common channel opens west. The deinterleaver pair sits in
-# the south-east corner, its channel ending at the east edge.
+# Memories against the east edge. In each facing pair the lower macro is
+# mirrored and the upper one upright, so their pin edges face across a channel.
 proc memory_layout {x1 y0 y1} {
   global survivor store deinterleaver width height macro_halo channel_width
   set top [expr {$y1 - $height(store)}]

@@ -3,13 +3,8 @@ load_stage 4_pdn
 
 set_routing_layers -signal $routing_layers
 
-# Timing-driven weighting only: the resizer's trial buffers are dropped, so
-# the placed netlist keeps the synthesized cell area that the floorplan was
-# sized for.
-# Read-data registers at their memory pins. Each register that an A_DOUT pin
-# drives is placed outside the macro's halo facing its pin, in rows packed
-# from the pin outwards, and held there through global placement so that
-# its logic gathers around it.
+# Read-data registers are fixed beside their A_DOUT pins during global
+# placement, so that their logic gathers around them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -55,6 +50,8 @@ foreach macro [$block getInsts] {
 }
 puts "[llength $read_registers] read-data registers placed at their memory pins"
 
+# Timing-driven weighting only, so the placed netlist keeps the synthesized
+# area that the floorplan was sized for.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 foreach register $read_registers {
   $register setPlacementStatus PLACED

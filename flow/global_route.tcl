@@ -24,20 +24,17 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 
-# No buffer is removed here. A buffer removed inside an incremental global
-# route can delete a net that the router does not hold yet, which crashed it
-# in removeNet (signal 11).
+# No buffer is removed in this round. Removing one that the same round made
+# crashed the router in removeNet (signal 11).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_margin -skip_last_gasp -max_passes 10 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
 
-# The setup repair strings rebuffers one after another on a net, each with a
-# single load: on route 6 ten sg13g2_buf_1 in series added 1.1 ns to the
-# slicer's worst path (runs/route_6_signoff.rst). They are taken out in an
-# incremental route of their own, started once the router holds every net
-# that the repair made, and the gates are then sized again without buffers.
+# The setup repair can string rebuffers in series, each with one load, which
+# only add delay. They are removed in an incremental route of their own,
+# since the router must already hold every net that the repair made.
 set chained [rebuffer_chains]
 puts "removing [llength $chained] chained rebuffers"
 if {[llength $chained]} {

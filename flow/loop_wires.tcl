@@ -1,5 +1,3 @@
-# Wire on the worst paths of the carrier and timing loops at placement: the
-# half-perimeter of each net that a path crosses, summed along the path.
 source flow/setup.tcl
 set ::clock_tree_built 0
 read_db $::env(DB)

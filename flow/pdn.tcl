@@ -10,10 +10,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Cell rails join the vertical TopMetal1 straps, the block's supply pins,
-# through via stacks. Horizontal Metal5 straps are laid only over the
-# memories: over rows they would take signal tracks and cut nearby rails off
-# from their via stacks. TopMetal2 is left to the chip.
+# Metal5 straps are laid only over the memories. Over the rows they take
+# signal tracks and cut nearby rails off from their via stacks (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6

@@ -18,14 +18,9 @@ source flow/report_timing.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_before.electrical.txt
 eco_begin
 
-# Sign-off holds the transition at each register clock pin to 150 ps at the
-# typical corner. A clock buffer whose loads see more than 180 ps at the slow
-# corner is made one size larger, and a clock gate that drives its registers
-# directly gets a buffer behind it. Where the driver is already the largest
-# buffer, the slow transition comes from the wire, and the far register gets
-# a buffer of its own beside it (route 6: an sg13g2_buf_16 with three
-# registers up to 320 um away gave 191 ps at the slow corner and 150.8 ps at
-# the typical one).
+# Sign-off limits register clock pins to 150 ps at the typical corner, about
+# 190 ps at the slow one. Drivers of pins over 180 ps are made stronger, and
+# a far register on an sg13g2_buf_16 gets a buffer of its own beside it.
 set clock_slew_limit 0.18
 set resized_clock_drivers {}
 set buffered_clock_pins 0
@@ -74,9 +69,8 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-# no buffer is removed inside the incremental global route (see global_route.tcl)
-# A later round sizes only: rebuffering there stopped with RSZ-0074 (no
-# tree from the global routes of a net that the round before rerouted).
+# A second round sizes only, because rebuffering there stopped with RSZ-0074
+# on nets that the first round rerouted.
 if {$input eq "9_detail_route"} {
   repair_timing -setup -skip_last_gasp -max_passes 10 -skip_buffer_removal
 } else {

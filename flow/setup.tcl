@@ -14,7 +14,7 @@ set memories {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 
-# Results repeat exactly only at one thread count: 8 for every recorded run.
+# Results repeat exactly only at a fixed thread count.
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
 

@@ -3,11 +3,8 @@ set_clock_uncertainty -setup 0.220 [all_clocks]
 set_clock_uncertainty -hold 0.040 [all_clocks]
 
 # clk_axi port skew
-# The chip delivers clk_axi within 100 ps of clk_core at the ports. That skew is
-# added to the uncertainty between the two clocks, which on those paths replaces
-# each clock's own. As a source latency window on clk_axi it would also be
-# charged at both ends of every clk_axi port path, 0.2 ns that the silicon does
-# not have.
+# The 100 ps skew between the clocks is inter-clock uncertainty. As a source
+# latency window it would be charged twice on every clk_axi port path.
 foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup 0.320
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold 0.140

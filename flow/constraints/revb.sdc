@@ -1,5 +1,4 @@
-# Revision B, read after the mode's own constraints: hold uncertainty and
-# the transition limit that characterization of the earlier silicon set.
+# revision B limits, on top of the mode's constraints
 set_clock_uncertainty -hold 0.060 [all_clocks]
 set_max_transition 0.7 [current_design]
 
