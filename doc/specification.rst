@@ -10,9 +10,9 @@ linear equalizer is a neighbouring block, reached through the ``eq_smp_``,
 ``eq_sym_`` and ``eq_err_`` ports. The block is one flat level,
 ``sulawesi_ctr``, in IHP SG13G2 at 136 MHz, with six single-port SRAMs.
 
-The ports, registers, commands and resets are specified in the interface
-document. This document specifies the modulation, the code, the framing and the
-datapath that produce what is seen there.
+What is seen at the ports, registers, commands and resets is given in the
+interface specification. The sections below give the modulation, the code, the
+framing and the datapath behind it.
 
 Data flow
 ---------
@@ -40,7 +40,7 @@ Data flow
    * - ``tcm_slicer``
      - nearest point and squared distance in each of the four 2D subsets,
        the eight 4D subset metrics, and the phase, timing and LMS error terms
-       of every candidate subset; one pipeline serves both symbols of a pair
+       of every candidate subset. One pipeline serves both symbols of a pair.
    * - ``tcm_acs``
      - 8-state radix-4 add-compare-select with modulo path metrics, best-state
        search, selection of the tentative decision and of its error terms
@@ -64,8 +64,8 @@ Constellation
 A square constellation of :math:`2^{2k}` points (:math:`k` = QAM_K, 1 to 6)
 has :math:`M = 2^k` columns and rows. A point is written :math:`(i, j)`, its
 column and row index, each from 0 to :math:`M-1`, at coordinates
-:math:`x = (2i-M+1)\Delta_k` and :math:`y = (2j-M+1)\Delta_k` (interface,
-"Sample and symbol scales").
+:math:`x = (2i-M+1)\Delta_k` and :math:`y = (2j-M+1)\Delta_k` (interface
+specification, section Sample and symbol scales).
 
 The 2D subsets are the four cosets of :math:`2\mathbb{Z}^2` by index parity:
 
@@ -94,8 +94,8 @@ The 2D subsets are the four cosets of :math:`2\mathbb{Z}^2` by index parity:
      - 3
 
 A rotation by 90 degrees, :math:`(x, y) \to (-y, x)`, takes A to D, D to B, B to
-C and C to A, so each subset holds one point of every rotation orbit. The
-points of A are the orbit representatives. The orbit index of the A point
+C and C to A. Each subset therefore holds one point of every rotation orbit,
+and the points of A are taken as the orbit representatives. The orbit index of the A point
 :math:`(i, j)` is
 
 .. math::
@@ -177,8 +177,9 @@ Bit mapping
 -----------
 
 A step carries :math:`2m - 1` information bits for a :math:`2^m`-point
-constellation (:math:`m = 2k`), 23 at 4096-QAM. They are taken from the
-information bit stream in this order, each field least significant bit first:
+constellation (:math:`m = 2k`), which is 23 bits at 4096-QAM. They are taken
+from the information bit stream in the order below, each field least
+significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -206,24 +207,25 @@ symbols are the pair :math:`w` of subset :math:`Y`. Each symbol is the point
 of its orbit index in its 2D subset.
 
 The receiver re-slices both symbols in the decided subset :math:`Y` for each
-of its two pairs, keeps the pair :math:`w` with the smaller 4D squared distance
-(pair 0 on a tie), and recovers :math:`q = 2w + y_2`,
-:math:`\delta = (q - q_{prev}) \bmod 4` with :math:`q_{prev}` zero after a
-restart, :math:`t = y_1 \oplus y_2`, and each orbit index by rotating the
-decided point back by its subset's rotation count. Because :math:`q` is sent
-differentially, the first step after a restart is decoded correctly only when
-the carrier loop has locked in the quadrant of the transmitter's phase.
+of its two pairs and keeps the pair :math:`w` with the smaller 4D squared
+distance (pair 0 on a tie). It then recovers :math:`q = 2w + y_2`,
+:math:`\delta = (q - q_{prev}) \bmod 4` and :math:`t = y_1 \oplus y_2`, with
+:math:`q_{prev}` zero after a restart. Each orbit index is recovered by
+rotating the decided point back by the rotation count of its subset. Because
+:math:`q` is sent differentially, the first step after a restart is decoded
+correctly only when the carrier loop has locked in the quadrant of the
+transmitter's phase.
 
 Framing
 -------
 
-The information bit stream is cut into bytes, the first bit of the stream
-being bit 0 of the first byte. A frame is 2,040 bytes, the interleave of eight
-codewords of 255 bytes: the transmitter sends byte :math:`j` of codeword
-:math:`c` as byte :math:`8j + c` of the frame. The deinterleaver delivers the
-frame in codeword order (interface, "Deinterleaver and RS port"). A frame fills
-:math:`16320/(2m-1)` steps, 709.6 at 4096-QAM, so frames do not begin on step
-boundaries.
+The information bit stream is cut into bytes, and the first bit of the stream
+is bit 0 of the first byte. A frame is 2,040 bytes and interleaves eight
+codewords of 255 bytes. The transmitter sends byte :math:`j` of codeword
+:math:`c` as byte :math:`8j + c` of the frame, and the deinterleaver delivers
+the frame in codeword order (interface specification, section Deinterleaver
+and RS port). A frame fills :math:`16320/(2m-1)` steps (709.6 at 4096-QAM),
+which means that frames do not begin on step boundaries.
 
 Loop latencies
 --------------
@@ -255,26 +257,26 @@ input register. The second symbol arrives at cycle 2.
    * - 10
      - tentative decisions and the selected phase, timing and LMS error terms
    * - 11
-     - carrier loop filter with the NCO phase add (gains are shifts); timing loop filter
+     - carrier loop filter with the NCO phase add (gains are shifts), timing loop filter
    * - 12
-     - carrier phase and timing :math:`\mu` registers updated (timing loop: 12 of at most 15)
+     - carrier phase and timing :math:`\mu` registers updated (timing loop 12 of at most 15)
    * - 13
      - sin/cos table
    * - 14
-     - phasor registers at the derotator multipliers; the symbol entering at
-       cycle 14 is the first derotated with the new phase (carrier loop: 14 of
-       at most 16)
+     - phasor registers at the derotator multipliers. The symbol entering at
+       cycle 14 is the first derotated with the new phase (carrier loop 14 of
+       at most 16).
 
-Symbols enter on even cycles only, so a phasor that landed on an odd cycle
+Symbols enter on even cycles only, and a phasor that landed on an odd cycle
 would act at the next even one. The table leaves one even step of margin in
 the carrier loop and three cycles in the timing loop.
 
 Clocks and resets
 -----------------
 
-The block has two clocks from one source. Both are created on their ports,
-are timed together as related clocks and have no synchronizer between them,
-because nothing in the block is asynchronous.
+The block has two clocks from one source. Both are created on their ports and
+timed together as related clocks. Nothing in the block is asynchronous, and no
+synchronizer is used between them.
 
 .. list-table::
    :header-rows: 1
@@ -298,35 +300,30 @@ because nothing in the block is asynchronous.
 
 The rising edges of ``clk_axi`` fall on every second rising edge of
 ``clk_core``. A path between the domains has one ``clk_core`` period in
-either direction, from its launch edge to the next edge of the other clock. A
-port path launched or captured on the ``clk_core`` edge between two AXI edges
-would have the same 7.353 ns, less than the AXI budget, so the ``s_axi_``
-inputs are captured and the ``s_axi_`` outputs are driven by ``clk_axi``
-registers (see Port budgets). The chip must deliver ``clk_axi`` within 100 ps of
-``clk_core`` at the ports. The constraints add that skew to the clock
-uncertainty of the paths between the two clocks, in both directions, which
-gives 0.32 ns for setup and 0.14 ns for hold there. Paths that begin and end
-on one clock, port paths included, keep 0.22 ns and 0.04 ns. The ``clk_axi``
-tree is balanced to the insertion delay of the ``clk_core`` tree, so that
-crossings need no hold buffers beyond those that the 100 ps skew costs.
+either direction, from its launch edge to the next edge of the other clock.
+The ``s_axi_`` inputs are captured and the ``s_axi_`` outputs are driven by
+``clk_axi`` registers, because a ``clk_core`` register would miss the AXI
+budget (section Port budgets).
 
-The clock tree keeps to a fanout of 8. Every clock net meets 0.7 ns
-transition in revision A already, because the revision B ECO cannot change
-the tree. Register groups with an enable are clocked through the
-``clock_gate`` wrapper (``sg13g2_slgcp_1``), and each SRAM clock is gated per
-bank.
+The chip must deliver ``clk_axi`` within 100 ps of ``clk_core`` at the ports.
+The constraints add that skew to the clock uncertainty of the paths between
+the two clocks in both directions, which gives 0.32 ns for setup and 0.14 ns
+for hold on those paths. Paths that begin and end on one clock, port paths
+included, keep 0.22 ns and 0.04 ns. The ``clk_axi`` tree is balanced to the
+insertion delay of the ``clk_core`` tree, so that crossings need no hold
+buffers beyond those that the 100 ps skew costs.
 
 Resets
 ~~~~~~
 
-Each reset input is synchronous to its own clock and has a port budget like
-any data input. It is registered once, and recovery and removal of any
-asynchronous clear are timed from that register or a delayed copy of it. The
-assertion of a clear is not timed, so no register that drives a port or is
-read by the other clock domain has an asynchronous clear. Those registers are
-reset through their D inputs, or hold data qualified by a valid and have no
-reset. In scan mode every internal reset, synchronous or asynchronous, is
-held inactive.
+Each reset input is synchronous to its clock and has a port budget like any
+data input. It is registered once, and recovery and removal of any
+asynchronous clear are timed from that register or from a delayed copy of it.
+The assertion of a clear is not timed. For this reason no register that
+drives a port or is read by the other clock domain has an asynchronous clear.
+Those registers are reset through their D inputs, or they hold data qualified
+by a valid and have no reset. In scan mode all internal resets, synchronous
+and asynchronous, are held inactive.
 
 .. list-table::
    :header-rows: 1
@@ -349,24 +346,24 @@ held inactive.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 side has no asynchronous clear. Its ``s_axi_`` outputs are driven low through
-their D inputs by the ``rst_axi_n`` port and its register, so no handshake
+their D inputs by the ``rst_axi_n`` port and its register, and no handshake
 completes after the first edge that samples the port low. The write strobe is
-driven low from the register, so a strobe that has begun runs its whole cycle,
-and the registers that hold the write's address, data and byte enables have
-no reset.
+driven low from the register, which lets a strobe that has begun run its whole
+cycle. The registers that hold the address, data and byte enables of a write
+have no reset.
 
 The ``rst_core_n`` register drops ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` at the next ``clk_axi`` edge, and drives
 ``eq_smp_valid``, ``eq_err_valid`` and ``rs_valid`` low at the next
 ``clk_core`` edge. A handshake can still complete at that ``clk_axi`` edge,
-which comes one or two core cycles after the reset register. Its write lands
-in the register file one core cycle later, and its read takes the register
-file's values one AXI cycle later, at most four core cycles after the reset
-register. The core's asynchronous clears, and the synchronous reset of the
-registers that the AXI side reads, are therefore driven from a copy of the
-reset register delayed by five core cycles. On release the core leaves reset
-first and the readies rise after it. The edges at the ports are given in the
-interface specification, section Resets.
+which comes one or two core cycles after the reset register. A write accepted
+there lands in the register file one core cycle later. A read accepted there
+takes the register file values one AXI cycle later, at most four core cycles
+after the reset register. The asynchronous clears of the core, and the
+synchronous reset of the registers that the AXI side reads, are therefore
+driven from a copy of the reset register delayed by five core cycles. On
+release the core leaves reset first and the readies rise after it. The edges
+at the ports are given in the interface specification, section Resets.
 
 Commands and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,36 +372,36 @@ The AXI side issues each accepted write as a strobe one ``clk_axi`` cycle
 long. The core side registers the strobe and acts on its rising edge only
 (strobe high, its one-cycle-delayed copy low). A command (restart, slip,
 clear) or a write to a clear-on-write bit therefore acts once. Write
-handshakes are at least three AXI cycles apart, so the strobe is low for at
-least two AXI cycles between any two writes. A reset never cuts a strobe
-short, because the strobe is driven low synchronously and the core's clears
-wait for it. A toggle that is set
-in one domain and followed in the other is not used, because a reset of one
-side alone would leave the two halves different and issue a false command.
-Core events are counted in the ``clk_core`` domain and read whole by the AXI
-side.
+handshakes are at least three AXI cycles apart, and the strobe is low for at
+least two AXI cycles between any two writes. A reset does not cut a strobe
+short, because the strobe is driven low synchronously and the core clears
+wait for it. A toggle set in one domain and followed in the other is not
+used. A reset of one side alone would leave the two halves different and
+issue a false command. Core events are counted in the ``clk_core`` domain and
+read whole by the AXI side.
 
 Loop gains written while traffic runs reach the loop filters without a
-command, at the pair boundary stated in the interface specification (section
-Loop gains). They pass through a short delay so that every pair still in the
-pipeline when the write lands is filtered with the old shifts. Gains can
+command, at the pair boundary stated in the interface specification, section
+Loop gains. They pass through a short delay so that the pairs still in the
+pipeline when the write lands are filtered with the old shifts. Gains can
 therefore be narrowed after acquisition without losing the acquired phase,
 frequency and :math:`\mu`.
 
 A constellation size is held in the register file and reaches the datapath
-only with a RESTART or RESYNC command, and the NCO setting only with RESTART.
-A size applied directly would reach the slicer and the re-slicer on the same
-edge, with about 96 steps between them, and those steps would be demapped at
-the wrong size. RESTART flushes the interpolator, the loops, the NCO and the
-decoder, for first acquisition. RESYNC flushes only the derotator and the
-decoder and keeps the loops running, so a size can be changed while the loops
-stay locked. Both discard the frame being filled and let a frame being
-drained finish, so the RS port keeps its valid/ready rule.
+only with a RESTART or RESYNC command. The NCO setting reaches it only with
+RESTART. A size applied directly would reach the slicer and the re-slicer on
+the same edge, with about 96 steps between them, and those steps would be
+demapped at the wrong size. RESTART flushes the interpolator, the loops, the
+NCO and the decoder, and is used for first acquisition. RESYNC flushes only
+the derotator and the decoder and keeps the loops running. A size can
+therefore be changed while the loops stay locked. Both commands discard the
+frame being filled and let a frame being drained finish, which keeps the
+valid/ready rule of the RS port.
 
 Memories
 --------
 
-The block contains six single-port SRAMs of the IHP SG13G2 kit, each behind a
+The block contains six single-port SRAMs from the IHP SG13G2 PDK, each behind a
 wrapper. The wrapper ties ``A_DLY`` to 1 and ties off the BIST pins.
 
 .. list-table::
@@ -431,10 +428,10 @@ wrapper. The wrapper ties ``A_DLY`` to 1 and ties off the BIST pins.
 
 The survivor banks rotate through the write, traceback and decode roles every
 32 steps (128 cycles). Traceback reads its bank in LIFO order from the best
-state at the end of the block, and decode then reads its bank in LIFO order
-from the state that traceback found. The decoded subsets are reversed in a
+state at the end of the block. Decode then reads its bank in LIFO order from
+the state that traceback found. The decoded subsets are reversed in a
 32-entry buffer and re-sliced in step order from the symbol store. The
-reversal buffer is written in the order in which it was last read, so
+reversal buffer is written in the order in which it was last read, and
 successive blocks use it in alternate address order. Its last entry then has
 about three cycles of slack. The decoding delay is about three blocks (96
 steps), well inside the 256 steps of the symbol store.
@@ -442,7 +439,7 @@ steps), well inside the 256 steps of the symbol store.
 The deinterleaver writes each byte into the filling bank with the byte mask
 and reads one row for each output byte from the draining bank.
 
-A step is four core cycles. No bank needs more than one access per cycle.
+A step is four core cycles, and no bank needs more than one access per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -484,15 +481,15 @@ slow corner and 0.41 ns at the fast corner.
 Each SRAM clock pin is connected to the clock tree about 0.5 ns ahead of the
 registers at its pins. The early clock adds 0.5 ns of read margin and covers
 about half of the slow-corner input hold, which removes most SRAM input hold
-buffers. It costs 0.5 ns of input setup, where several nanoseconds are spare (see Sizes and
-margins).
+buffers. It costs 0.5 ns of input setup, where several nanoseconds are spare
+(section SRAM read).
 
 Scan and test
 -------------
 
 The block is full scan with 8 chains. Chains 0 to 6 are on ``clk_core`` and
-chain 7 is on ``clk_axi``, so no chain mixes clocks. Scan insertion connects
-chain :math:`n` from ``scan_in[n]`` to ``scan_out[n]``, and the chains are
+chain 7 is on ``clk_axi``, and no chain mixes clocks. Scan insertion connects
+chain :math:`n` from ``scan_in[n]`` to ``scan_out[n]``. The chains are
 reordered by clock-tree leaf group once the tree is built, so that shift paths
 see little skew.
 
@@ -519,25 +516,24 @@ see little skew.
 Both inputs are held for the whole of a mode and are constants to timing.
 With ``scan_mode`` at 1 the internal resets are held inactive, and the SRAM
 enables (``A_MEN``) are held off so that shifting does not write the arrays.
-With ``scan_en`` at 1 every clock gate is opened through
-its test enable. The scan ports are on the south edge with 20 ns of the 40 ns
-shift period.
+With ``scan_en`` at 1 each clock gate is opened through its test enable. The
+scan ports are on the south edge with 20 ns of the 40 ns shift period.
 
 Floorplan
 ---------
 
-The core is a rectangle of about 3:2. Signals route on Metal1 to Metal5, the
-power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+The core is a rectangle of about 3:2. Signals are routed on Metal1 to Metal5
+and the power grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip.
 
 Macro groups
 ~~~~~~~~~~~~
 
 The SRAMs are placed in two groups on the east side. An SRAM has all its
-signal pins on one long edge, with Metal1 to Metal4 blocked above them, so
-each macro faces its pin edge into a channel that it shares with one partner.
-A channel holding two pin edges is about 100 um wide. Its width is confirmed
-by a global route of the first floorplan with the interface registers placed,
-before the outline is fixed.
+signal pins on one long edge, with Metal1 to Metal4 blocked above them. Each
+macro therefore faces its pin edge into a channel that it shares with one
+partner. A channel holding two pin edges is about 100 um wide. The width is
+confirmed by a global route of the first floorplan with the interface
+registers placed, before the outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -559,34 +555,35 @@ before the outline is fixed.
      - east to west, mouth at the RS pins on the east edge. Holds the
        deinterleaver.
 
-The SRAMs are placed unrotated, in R0 or MX only, because their supply pins
-run upright on Metal4 and must be crossed by horizontal Metal5 stripes. In R0
-the pin edge is the south edge, so the upper macro of a pair is placed in R0
-and the lower one in MX. Each macro has a hard halo of 5 um. The deinterleaver
+The SRAMs are placed unrotated (R0 or MX only), because their supply pins run
+vertically on Metal4 and must be crossed by horizontal Metal5 stripes. In R0
+the pin edge is the south edge. The upper macro of a pair is therefore placed
+in R0 and the lower one in MX. Each macro has a hard halo of 5 um. The deinterleaver
 channel carries up to 692 signal pins, the most of any channel.
 
 Logic placement
 ~~~~~~~~~~~~~~~
 
 The logic fills the rest of the core in data-flow order. The interpolator and
-timing NCO lie against the west edge at the ADC pins. The derotator, carrier
-NCO, slicer and ACS lie in the band between the two macro groups and at the
-mouth of the decoder memories' channel. AXI and the register file lie in the
-south-west at the AXI pins. The sin/cos registers are duplicated so that each
-multiplier group has a copy placed beside it.
+timing NCO are placed against the west edge at the ADC pins. The derotator,
+carrier NCO, slicer and ACS are placed in the band between the two macro
+groups and at the mouth of the channel of the decoder memories. AXI and the
+register file are placed in the south-west at the AXI pins. The sin/cos
+registers are duplicated so that each multiplier group has a copy placed
+beside it.
 
-Global placement packs the logic to a density of 0.72, so each unit gathers
-around its pins and memories and the rest of the core stays free for repair
-and ECO buffers. Every register that takes a memory's read data is placed
-before global placement just outside the macro's halo, facing its ``A_DOUT``
-pin, and held there while the logic is placed around it. After legalization
-each lies within 25 um of its pin, which the floorplan check verifies.
+Global placement packs the logic to a density of 0.72. Each unit then gathers
+around its pins and memories, and the rest of the core stays free for repair
+and ECO buffers. Each register that takes the read data of a memory is placed
+before global placement just outside the macro halo, facing its ``A_DOUT``
+pin, and is held there while the logic is placed around it. After
+legalization each of these registers lies within 25 um of its pin, which the
+floorplan check verifies.
 
-Synthesis merges registers that hold the same value. The LMS rotator's
-second-symbol select and the NCO's ``phase_valid`` are both
-``decision_valid`` delayed by two cycles, so the floorplan stage splits the
-merged register again, and the copy drives only the loads whose logic ends
-in the LMS unit.
+Synthesis merges registers that hold the same value. The second-symbol select
+of the LMS rotator and ``phase_valid`` of the NCO are both ``decision_valid``
+delayed by two cycles. The floorplan stage splits the merged register again,
+and the copy drives only the loads whose logic ends in the LMS unit.
 
 .. list-table::
    :header-rows: 1
@@ -616,11 +613,11 @@ The starting utilization is 56%, measured as
 where :math:`A_\mathrm{cells}` is the standard-cell area of the synthesized
 netlist with scan flops, :math:`W \times H` is the core, :math:`w_i \times h_i`
 are the macro footprints and :math:`h` = 5 um is the halo. The requirement
-calls 56% the high end and expects it to fight setup, and only this measure
-gives that density. Sign-off's ``utilisation_pct`` counts the macros as used
-area, so for the same design it reads about 65%, nearly ten points higher. The
-project's floorplan check computes :math:`U` from the placed database, and the
-README reports both figures.
+calls 56% the high end and expects it to make setup hard to meet, and only
+this measure gives that density. Sign-off counts the macros as used area in
+``utilisation_pct``, which reads about 65% for the same design, nearly ten
+points higher. The project's floorplan check computes :math:`U` from the
+placed database, and the README reports both figures.
 
 Power
 -----
@@ -629,14 +626,15 @@ The standard-cell rails are on Metal1. The grid has horizontal stripes on
 Metal5 and vertical stripes on TopMetal1. The TopMetal1 stripes are the
 block's supply pins, and TopMetal2 carries nothing of the block.
 
-Each rail joins every TopMetal1 stripe it crosses through a via stack. Over
+Each rail joins each TopMetal1 stripe it crosses through a via stack. Over
 the rows the grid has no Metal5 stripes. Metal5 runs in the same direction as
-the Metal1 rails, so a stripe there could join them only through TopMetal1,
-and it must keep 0.5 um from every rail's centre to leave room for the rail's
-via stack. Such stripes would carry no current between the rails and
-TopMetal1 and would take 12 of every 234 Metal5 tracks. The rails reach
-TopMetal1 directly, and the static drop at the workload's 58.1 mW is 1.71%
-against the 3% limit (route 4), so Metal5 over the rows is left to signals.
+the Metal1 rails, and a stripe there could join them only through TopMetal1.
+It would also have to keep 0.5 um from the centre of each rail to leave room
+for the via stack of the rail. Such stripes would carry no current between
+the rails and TopMetal1, and they would take 12 of every 234 Metal5 tracks.
+The rails reach TopMetal1 directly, and the static drop with the workload
+(58.1 mW) is 1.71% against the 3% limit (route 4). Metal5 over the rows is
+therefore left to signals.
 
 Over each SRAM, Metal5 stripes cross the macro's Metal4 supply pins. ``VDD!``
 and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
@@ -644,50 +642,57 @@ and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
 For IR drop the block is fed at the crossings of its TopMetal1 stripes with
 chip TopMetal2 straps, assumed horizontal at a 100 um pitch. These feed points
 are given to sign-off as ``power.sources``. The static drop is limited to 3%
-on each rail. This is the block's share only, because the chip's drop in
-TopMetal2 adds to it.
+on each rail. This limit is the share of the block only, because the drop of
+the chip in TopMetal2 adds to it.
 
 Clock trees
 -----------
 
-``clk_core`` enters on the west edge and ``clk_axi`` on the south edge. The
-tree builder puts at most 8 registers on a leaf buffer, because the kit's
-fanout limit of 8 applies to clock nets as well. Each clock gate gets a
-subtree of its own, and the builder balances the gated subtrees against the
-ungated registers with delay buffers near the root.
+``clk_core`` enters on the west edge and ``clk_axi`` on the south edge.
+Register groups with an enable are clocked through the ``clock_gate`` wrapper
+(``sg13g2_slgcp_1``), and each SRAM clock is gated per bank.
+
+The clock tree keeps to a fanout of 8. The tree builder puts at most 8
+registers on a leaf buffer, because the fanout limit of 8 in the PDK applies
+to clock nets as well. Each clock gate gets a separate subtree, and the
+builder balances the gated subtrees against the ungated registers with delay
+buffers near the root. Every clock net meets 0.7 ns transition in revision A
+already, because the revision B ECO cannot change the tree.
 
 The ``clk_core`` tree is built to a skew of at most 0.25 ns and an insertion
 delay of about 2.0 ns among its registers at the slow corner, both measured
 as sign-off measures them, with one corner loaded and clocks propagated. The
 SRAM clock pins are left out, since they are clocked about 0.5 ns early on
-purpose. Skew counts against the 7.353 ns period on every path whose
-capturing register is early, so 0.25 ns costs at most 3.4% of the cycle,
-beside the 0.22 ns setup uncertainty. A lower figure cannot be held
-reliably: the tree stage brings the register groups to within about 45 ps
-of a common arrival with buffers of about 90 ps, and the final routes then
-move single branches by up to about 0.1 ns against the global routes that
-the stage judged them on. The insertion delay follows from the floorplan.
-``clk_core`` enters on the west edge, and the farthest registers and the
-macro channels lie about 1.6 mm east. That distance takes about eight buffer
-stages at 200 um spacing, then a clock gate of about 0.2 ns and up to five
-levels of fanout 8 below it, at 0.1 to 0.15 ns each. A longer insertion
-costs setup through the 5% derates on the part of two registers' clock paths
-that they do not share, 0.1 ns for each nanosecond of it.
+purpose. Skew counts against the 7.353 ns period on each path whose
+capturing register is early. A skew of 0.25 ns therefore costs at most 3.4%
+of the cycle, beside the 0.22 ns setup uncertainty. A lower figure cannot be
+held reliably. The tree stage brings the register groups to within about
+45 ps of a common arrival with buffers of about 90 ps, and the final routes
+then move single branches by up to about 0.1 ns against the global routes on
+which the stage judged them.
 
-The tree stage works towards these figures after the builder has run. Every
-clock net over 8 loads has its loads split by position under new buffers,
-registers that the builder hung between two buffer levels are moved one
-level down, and a leaf whose registers span more than 150 um is split by
-copies of its buffer. The stage then routes globally, and register groups
-that arrive early against the 90th percentile of arrivals are delayed by
-buffers of about 90 ps, whole gated subtrees first. The stage stops if any
+The insertion delay follows from the floorplan. ``clk_core`` enters on the
+west edge, and the farthest registers and the macro channels lie about 1.6 mm
+east. That distance takes about eight buffer stages at 200 um spacing,
+followed by a clock gate of about 0.2 ns and up to five levels of fanout 8
+below it, at 0.1 to 0.15 ns each. A longer insertion costs setup through the
+5% derates on the part of the clock paths of two registers that they do not
+share, 0.1 ns for each nanosecond of insertion.
+
+The tree stage works towards these figures after the builder has run. A
+clock net with more than 8 loads has its loads split by position under new
+buffers. Registers that the builder placed between two buffer levels are
+moved one level down, and a leaf whose registers span more than 150 um is
+split by copies of its buffer. The stage then routes globally. Register
+groups that arrive early against the 90th percentile of arrivals are delayed
+by buffers of about 90 ps, whole gated subtrees first. The stage stops if any
 clock net drives more than 8 loads.
 
 The six SRAM clock gates are kept out of the tree while it is built. Each is
-then joined to the tree buffer whose arrival, with the gate's delay added,
+then connected to the tree buffer whose arrival, with the gate delay added,
 lies nearest 0.5 ns ahead of the mean arrival at the registers that take the
-memory's read data. Only buffers within 400 um of the gate and with fewer
-than 8 loads are used.
+read data of the memory. Only buffers within 400 um of the gate and with
+fewer than 8 loads are used.
 
 The ``clk_axi`` tree is much smaller than the ``clk_core`` tree. It is
 lengthened at its root by a chain of ``sg13g2_buf_16`` until its mean register
@@ -697,8 +702,8 @@ skew.
 
 After the tree is built the constraints are read again, so that the port
 budgets count from the mean register arrival of each clock. The scan chains
-are then reordered: each chain keeps its flops, grouped by the clock net that
-reaches them, so most shift paths stay within one leaf.
+are then reordered. Each chain keeps its flops, grouped by the clock net that
+reaches them, and most shift paths stay within one leaf.
 
 Setup, hold and transitions are repaired after the tree, after global routing
 and again on the extracted parasitics of the routed database. Hold is repaired
@@ -727,11 +732,11 @@ Frame fill and drain
 
 A frame is 2,040 bytes, or 16,320 bits. At 23 bits a step it fills in 709.6
 steps, which is 2,838 cycles. The RS port drains a frame in 2,040 cycles at
-the least, so about 800 cycles a frame are left for ``rs_ready`` low. The read
-pipeline ahead of ``rs_`` takes a few of them, which gives the figure stated
-in the interface specification, section Deinterleaver and RS port. Smaller
-constellations fill more slowly and leave more time (a frame fills in 21,760
-cycles at 4-QAM).
+the least, which leaves about 800 cycles a frame for ``rs_ready`` low. The
+read pipeline ahead of ``rs_`` takes a few of them, and the remainder is the
+figure stated in the interface specification, section Deinterleaver and RS
+port. Smaller constellations fill more slowly and leave more time (a frame
+fills in 21,760 cycles at 4-QAM).
 
 SRAM read
 ~~~~~~~~~
@@ -773,7 +778,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 All ports are registered inside the block. The time left inside is the period
-less the external delay and the setup uncertainty, and it holds the port
+less the external delay and the setup uncertainty. It contains the port
 buffer, the wire and the register.
 
 .. list-table::
@@ -824,12 +829,12 @@ launched between two AXI edges would have 7.353 ns against 7.4 ns and fail by
 Outline
 ~~~~~~~
 
-The plan's estimate of the standard-cell area, with scan flops, is 0.65 mm2.
+The planned estimate of the standard-cell area, with scan flops, is 0.65 mm2.
 At 56% it needs 1.16 mm2 of core outside the macros. The six macros cover
-0.41 mm2 and their 5 um halos another 0.04 mm2, so the core is about 1.61 mm2,
-which at 3:2 is about 1,550 x 1,040 um. The die is about 1,590 x 1,080 um. The
-two macro groups take 680 um of the core height and leave a band of about
-360 um between them. Where the groups need more height than 3:2 gives, the
+0.41 mm2 and their 5 um halos another 0.04 mm2. The core is then about
+1.61 mm2, which at 3:2 is about 1,550 x 1,040 um, and the die is about
+1,590 x 1,080 um. The two macro groups take 680 um of the core height and
+leave a band of about 360 um between them. Where the groups need more height than 3:2 gives, the
 height is set by the groups and the width by the area. The outline is fixed
 from the first synthesis, with its measured cell area, and enters the limits
 at RTL freeze.
@@ -855,11 +860,11 @@ at RTL freeze.
      - 32%
 
 Setup margins by stage
-~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~
 
-Each repair before routing works on an estimate of the wires, so it repairs
-setup to a margin that covers the change from its estimate to the extracted
-routes. The wire values of both estimates are fitted per layer to the
+Each repair before routing works on an estimate of the wires. It therefore
+repairs setup to a margin that covers the change from its estimate to the
+extracted routes. The wire values of both estimates are fitted per layer to the
 maximum-RC extraction of a routed database, as sign-off extracts it (run
 record "Correlation with sign-off's parasitics").
 
@@ -885,10 +890,10 @@ record "Correlation with sign-off's parasitics").
 
 Detailed routing starts only from a global route without overflow that
 comes within 0.3 ns of setup at the slow corner, because the global-route
-estimate reads paths of short local nets up to about 0.45 ns slow. Transitions are
-repaired to 0.65 ns in every stage, and nets are buffered beyond 450 um,
-the length at which an x1 driver reaches 0.65 ns at the slow corner once
-the routes' detour over their pins is allowed for.
+estimate reads paths of short local nets up to about 0.45 ns slow.
+Transitions are repaired to 0.65 ns in every stage. Nets are buffered beyond
+450 um, the length at which an x1 driver reaches 0.65 ns at the slow corner
+once the detour of the routes over their pins is allowed for.
 
 Hold buffers and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -900,34 +905,39 @@ On the estimate this is about 52,000 um2, or about 3,200
 Revision B raises the hold uncertainty to 60 ps and cuts the maximum
 transition to 0.7 ns. It is met by an ECO on the routed revision A database
 that adds or resizes at most 1,500 cells and moves none by more than 5 um.
-Its size is set by the endpoints whose hold slack at 40 ps of uncertainty is
-under 20 ps and by the nets whose transition lies between 0.7 and 1.0 ns. Revision A is
-repaired with a hold margin and a slew margin chosen to keep these two counts
-together well under 1,500. Each revision A run reports both counts at both
-corners, and the ECO script is tried on the first routed database. The three
-sources that would otherwise fill the budget are removed by design: the early
-SRAM clocks remove most SRAM input hold paths, the scan order follows the
-clock-tree leaves, and the clock nets already meet 0.7 ns. Placement keeps
-white space spread across the core for the ECO cells.
+The size of the ECO is set by the endpoints whose hold slack at 40 ps of
+uncertainty is under 20 ps, and by the nets whose transition lies between
+0.7 and 1.0 ns. Revision A is repaired with a hold margin and a slew margin
+chosen to keep these two counts together well under 1,500. Each revision A
+run reports both counts at both corners, and the ECO script is tried on the
+first routed database.
+
+Three sources that would otherwise fill the budget are removed by design:
+
+- the early SRAM clocks remove most SRAM input hold paths
+- the scan order follows the clock-tree leaves
+- the clock nets already meet 0.7 ns
+
+Placement keeps white space spread across the core for the ECO cells.
 
 Planned size
 ~~~~~~~~~~~~
 
-The plan estimated each unit from its products, sums and held registers in
-IHP cells, which include no full adder, and came to 32,400 cells at
+Each unit was first estimated from its products, sums and held registers in
+IHP cells, which include no full adder. The estimate came to 32,400 cells at
 ``INTERP_TAPS`` = 4 and 34,600 at 6, with about 1,100 cells a tap. The first
-synthesis counted every module at 4, 6 and 8 taps, and ``INTERP_TAPS`` was
+synthesis counted each module at 4, 6 and 8 taps, and ``INTERP_TAPS`` was
 set to 4, the value nearest the estimate. At that setting the flat netlist
 has 56,841 cells without buffers and ties.
 
 The planned size was therefore corrected from the estimate of about 32,000
-cells to 57,000 cells, which the locked limits carry as ``cells``. Sign-off's
-size check holds the synthesized netlist to 1.5 times that. Nothing is padded or removed to approach either
-figure.
+cells to 57,000 cells, which the locked limits carry as ``cells``. The size
+check in sign-off holds the synthesized netlist to 1.5 times that. Nothing is
+padded or removed to approach either figure.
 
 The table compares the estimate with the synthesized cells of each unit at
 4 taps, counted with the hierarchy kept and without buffers. That run totals
-60,379 cells. The flat run is about 6% smaller because it optimizes across
+60,379 cells. The flat run is about 6% smaller, because it optimizes across
 module boundaries.
 
 .. list-table::
@@ -1019,17 +1029,17 @@ none of which the estimate counted. With the hierarchy kept, 6 taps give
 Known limitations
 -----------------
 
-The two limitations below belong to the accepted setting of 4 taps and to
-the decision-directed loops. Neither is a miss of a target.
+The accepted setting of 4 taps and the decision-directed loops bring the two
+limitations below. Neither is a miss of a target.
 
 Interpolator accuracy
 ~~~~~~~~~~~~~~~~~~~~~
 
-With 4 taps the interpolator's own error is large at the larger sizes. At
-:math:`\mu = 0.5` and without noise the reference model gives an rms error of
-1.07 :math:`\Delta_k` at 4096-QAM (0.28 with 6 taps, 0.09 with 8), more than
-the distance from a point to its decision boundary, and the error falls
-towards zero as :math:`\mu` approaches a whole sample. 4096-QAM therefore
+With 4 taps the error of the interpolator itself is large at the larger
+sizes. At :math:`\mu = 0.5` and without noise the reference model gives an
+rms error of 1.07 :math:`\Delta_k` at 4096-QAM (0.28 with 6 taps, 0.09 with
+8). This is more than the distance from a point to its decision boundary. The
+error falls towards zero as :math:`\mu` approaches a whole sample. 4096-QAM therefore
 decodes only while the sampling phase lies near a sample or the equalizer
 removes the residual error. The testbench's 4096-QAM workload runs with a
 timing offset of 3/256 sample.
@@ -1037,24 +1047,24 @@ timing offset of 3/256 sample.
 Acquisition range
 ~~~~~~~~~~~~~~~~~
 
-Both loops are decision directed, so their pull-in range shrinks with the
-constellation. In the reference model's datapath, run closed-loop on the
+Both loops are decision directed, and their pull-in range shrinks with the
+constellation. In the datapath of the reference model, run closed-loop on the
 generated cases, they lock from about 0.003 turn and 0.02 sample at
-4096-QAM and from about 0.005 turn and 0.03 sample at 1024-QAM, and the first
-frame after a restart is not decoded cleanly from 64-QAM up. The block has no
+4096-QAM and from about 0.005 turn and 0.03 sample at 1024-QAM. From 64-QAM
+up, the first frame after a restart is not decoded cleanly. The block has no
 acquisition aid beyond a carrier frequency loaded from CARRIER_FREQ_INIT, and
-a restart flushes both loops, so larger phase or timing offsets are not
-acquired at the largest sizes. Acquiring at a smaller size and moving to the
-larger one with RESYNC, and narrowing the gains once locked, keeps the loops'
-state.
+a restart flushes both loops. Larger phase or timing offsets are therefore
+not acquired at the largest sizes. Acquiring at a smaller size, moving to the
+larger one with RESYNC and narrowing the gains once locked keeps the state of
+the loops.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d17297e. The RTL files have not changed since,
-and a later change needs a reason from a report, a review or a failing test.
-The figures below are fixed with it and are measured at the ports by the
-testbench's ``test=latency`` run.
+The RTL is frozen at commit d17297e, and the RTL files have not changed
+since. A later change needs a reason from a report, a review or a failing
+test. The figures below are fixed with the frozen RTL and are measured at the
+ports by the ``test=latency`` run of the testbench.
 
 .. list-table::
    :header-rows: 1
