@@ -1,18 +1,17 @@
 Sulawesi-CTR interface
 ======================
 
-This document specifies what is seen at the ports and registers of
-``sulawesi_ctr``. The modulation, code and framing that give the meaning of
-the data are specified in the block specification (sections "4D trellis
-code", "Bit mapping" and "Framing"). Cycle numbers count ``clk_core`` rising
-edges.
+``sulawesi_ctr`` is seen by its neighbours through the ports and registers
+below. The meaning of the data follows from the modulation, code and framing
+given in the specification, sections 4D trellis code, Bit mapping and
+Framing. Cycle numbers count ``clk_core`` rising edges.
 
 Ports
 -----
 
-Every input is registered at its first use and every output is driven by a
-register, except ``scan_out`` which comes from the last flip-flop of a scan
-chain.
+Each input is registered at its first use and each output is driven by a
+register. The exception is ``scan_out``, which comes from the last flip-flop
+of a scan chain.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +44,7 @@ chain.
    * - ``eq_sym_valid``
      - in
      - 1
-     - equalized symbol from the equalizer; never high in two consecutive cycles
+     - equalized symbol from the equalizer, not high in two consecutive cycles
    * - ``eq_sym_i``, ``eq_sym_q``
      - in
      - 16
@@ -73,7 +72,7 @@ chain.
    * - ``rs_ready``
      - in
      - 1
-     - the RS decoder accepts the byte; a byte moves when both are high
+     - the RS decoder accepts the byte. A byte moves when both are high.
    * - ``clk_axi``
      - in
      - 1
@@ -105,26 +104,26 @@ chain.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``scan_mode``
      - in
      - 1
-     - scan mode; 0 in functional mode
+     - scan mode, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
-     - scan chain inputs; chains 0 to 6 on ``clk_core``, chain 7 on ``clk_axi``
+     - scan chain inputs (chains 0 to 6 on ``clk_core``, chain 7 on ``clk_axi``)
    * - ``scan_out``
      - out
      - 8
-     - scan chain outputs; tied low in the RTL and connected by scan insertion
+     - scan chain outputs, tied low in the RTL and connected by scan insertion
 
 Sample and symbol scales
 ------------------------
 
 ``eq_smp_`` carries the interpolated ADC signal times 4. The equalizer is
-expected to return ``eq_sym_`` with its gain set so that the constellation
-lies at its nominal scale. For a square constellation of :math:`M^2` points,
+expected to return ``eq_sym_`` with its gain set to place the constellation
+at its nominal scale. For a square constellation of :math:`M^2` points,
 :math:`M = 2^k`, :math:`k = 1 \ldots 6`, the coordinate of column
 :math:`i = 0 \ldots M-1` is
 
@@ -132,28 +131,28 @@ lies at its nominal scale. For a square constellation of :math:`M^2` points,
 
    x_i = (2i - M + 1)\,\Delta_k, \qquad \Delta_k = 2^{14-k}
 
-in ``eq_sym_`` LSBs. The rows use the same values. The outermost points of
-every size therefore lie just inside :math:`\pm 2^{14}`. Rows and columns are
+in ``eq_sym_`` LSBs. The rows use the same values, and the outermost points
+of each size lie just inside :math:`\pm 2^{14}`. Rows and columns are
 numbered from the most negative coordinate.
 
-``eq_err_`` gives, for every symbol, the difference between the derotated
+For each symbol, ``eq_err_`` gives the difference between the derotated
 symbol and its tentative decision, rotated back by the carrier phasor that
-derotated that symbol, in ``eq_sym_`` LSBs and saturated to 14 bits. It is the
-error to be used by the equalizer's LMS update.
+derotated that symbol. It is given in ``eq_sym_`` LSBs and saturated to
+14 bits, and it is the error for the LMS update of the equalizer.
 
 Data path timing
 ----------------
 
-The interpolator emits one sample every two cycles without a gap:
+The interpolator emits one sample every two cycles without a gap, and
 ``eq_smp_valid`` is high in alternate cycles from the first sample after a
-restart. The equalizer returns each one as a symbol on ``eq_sym_``, one
+restart. The equalizer returns each sample as a symbol on ``eq_sym_``, one
 symbol every two cycles. The block takes the first symbol after a restart or
-a resync as the first symbol of a 4D pair, and the next one as the second
+a resync as the first symbol of a 4D pair and the next one as the second
 (section Start of reception).
 
 The latencies below are fixed and are measured at the ports. Cycle 0 is the
-cycle in which a symbol is in the ``eq_sym_`` input register, that is one
-cycle after the edge at which ``eq_sym_valid`` was sampled high.
+cycle in which a symbol is in the ``eq_sym_`` input register, one cycle after
+the edge at which ``eq_sym_valid`` was sampled high.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +174,14 @@ cycle after the edge at which ``eq_sym_valid`` was sampled high.
      - 20 when ``eq_smp_valid`` is high in even cycles, 21 when in odd cycles
      - fixed
 
-The error of the first symbol of a pair is on ``eq_err_`` in cycle 13 and
-that of the second symbol, which entered at cycle 2, in cycle 15, each for
-one cycle with ``eq_err_valid`` high. The carrier loop latency means that a
-symbol entering the input register in cycle 14 is the first whose derotation
-uses a phase that reflects the first symbol's phase error; the symbol of cycle
-12 does not. The timing loop latency means that the interpolation position
-used for the first sample whose computation starts after cycle 12 reflects
-the first symbol's timing error.
+The error of the first symbol of a pair is on ``eq_err_`` in cycle 13. The
+error of the second symbol, which entered at cycle 2, is there in cycle 15.
+Each is present for one cycle with ``eq_err_valid`` high. The carrier loop
+latency means that a symbol entering the input register in cycle 14 is the
+first whose derotation uses a phase that reflects the phase error of the
+first symbol. The symbol of cycle 12 does not. The timing loop latency means
+that the interpolation position used for the first sample whose computation
+starts after cycle 12 reflects the timing error of the first symbol.
 
 Start of reception
 ------------------
@@ -198,16 +197,17 @@ empty. Sample 0 is the value on ``adc_i`` and ``adc_q`` at a fixed edge:
   when that edge is A).
 
 With the fractional delay :math:`\mu = 0` and the window in its starting
-position, symbol :math:`n` is interpolated at sample :math:`2n + 4`. The
-transmitted symbol whose ideal sampling instant is nearest to sample
-:math:`2n + 4` is therefore decoded as symbol :math:`n`, provided the timing
-offset lies within half a sample. Symbol 0 is the first symbol of pair 0,
+position, symbol :math:`n` is interpolated at sample :math:`2n + 4`. Provided
+the timing offset lies within half a sample, the transmitted symbol whose
+ideal sampling instant is nearest to sample :math:`2n + 4` is therefore
+decoded as symbol :math:`n`. Symbol 0 is the first symbol of pair 0,
 step 0 begins the bit stream at bit 0 of byte 0, and byte 0 is byte 0 of
 codeword 0 of a frame. Slip commands move these boundaries later.
 
 A RESYNC command restarts the decoder on the symbols that keep arriving,
-while the interpolator, both loops and the NCO run on. With its write
-handshake at ``clk_axi`` edge A:
+while the interpolator, both loops and the NCO run on. With the write
+handshake of the command at ``clk_axi`` edge A, the symbols are treated as
+follows:
 
 - a pair whose second symbol was sampled on ``eq_sym_`` at edge A-7 or
   earlier is completed. Its loop update is made and both its errors leave on
@@ -217,8 +217,8 @@ handshake at ``clk_axi`` edge A:
   loop update and gets no error on ``eq_err_``.
 - the first symbol sampled at edge A+3 or later is the first symbol of pair 0
   and is sliced at the QAM_K of the command. Step 0 begins the bit stream at
-  bit 0 of byte 0, and byte 0 is byte 0 of codeword 0 of a new frame, exactly
-  as after a RESTART. The trellis state, :math:`q_{prev}` and the path
+  bit 0 of byte 0, and byte 0 is byte 0 of codeword 0 of a new frame, as
+  after a RESTART. The trellis state, :math:`q_{prev}` and the path
   metrics start from zero.
 
 The loops are not updated while symbols are discarded, so the NCO phase does
@@ -231,48 +231,45 @@ Register port
 
 The register port is AXI4-Lite with a 12-bit byte address and 32-bit data.
 Address bits 1 and 0 are ignored. Write address and write data are accepted
-together: ``s_axi_awready`` and ``s_axi_wready`` are high together for one
-cycle once both valids are high and no write response is waiting. The write
-response follows in the next ``clk_axi`` cycle. A read address is accepted
-when no read data is waiting, and the read data follows in the next
-``clk_axi`` cycle. One write and one read can be in progress at once. Each
-byte lane of a register is written only when its ``s_axi_wstrb`` bit is set,
-and a command or clear bit acts only when its lane is strobed.
-
-Unmapped addresses return SLVERR (``2'b10``). A read of one returns zero and
-a write to one changes nothing. Mapped addresses return OKAY, including
-writes to read-only registers, which change nothing.
+together. ``s_axi_awready`` and ``s_axi_wready`` are high together for one
+``clk_axi`` cycle once both write valids are high and no write response is
+owed. A read address is accepted in the same way once the read valid is high
+and no read data is owed. A response whose handshake completes at that same
+edge counts as no longer owed. ``s_axi_bvalid`` and ``s_axi_rvalid`` rise at
+the ``clk_axi`` edge after the address handshake. One write and one read can
+be in progress at once. Each byte lane of a register is written only when its
+``s_axi_wstrb`` bit is set, and a command or clear bit acts only when its
+lane is strobed.
 
 After a write handshake at ``clk_axi`` edge A, ``s_axi_awready`` and
 ``s_axi_wready`` are low at least until edge A+2, so the next write handshake
-is at edge A+3 at the earliest, even for a master that keeps
+is at edge A+3 at the earliest. This holds even for a master that keeps
 ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_bready`` high. Read handshakes
 are spaced the same way. The strobe of each write (section Commands) is
-therefore followed by at least two ``clk_axi`` cycles with the strobe low, and
-every accepted write acts, including two identical commands written back to
+therefore followed by at least two ``clk_axi`` cycles with the strobe low.
+Each accepted write acts, including two identical commands written back to
 back.
 
 A write takes effect in the register file at the first ``clk_core`` edge after
 its handshake. A read returns the register values at the ``clk_axi`` edge after
 its address handshake. A read whose handshake is at the same ``clk_axi`` edge
-as a write to the same register therefore returns the written value. A read of
-a counter or of STATUS at the same edge as a command write likewise returns the
-value after the command has acted. A read and a write of two configuration
-registers do not interact.
+as a write to the same register therefore returns the written value. Likewise,
+a read of a counter or of STATUS at the same edge as a command write returns
+the value after the command has acted. A read and a write of two
+configuration registers do not interact.
 
-The readies are high for one ``clk_axi`` cycle once both write valids (or the
-read valid) are seen with no response owed, and a response whose handshake
-completes at that same edge counts as no longer owed. ``s_axi_bvalid`` and
-``s_axi_rvalid`` rise at the ``clk_axi`` edge after the address handshake.
+Unmapped addresses return SLVERR (``2'b10``). A read of one returns zero and
+a write to one changes nothing. Mapped addresses return OKAY, including
+writes to read-only registers, which change nothing.
 
 Registers
 ---------
 
 All registers are in the ``clk_core`` domain and are reset by ``rst_core_n``.
 A configuration register (CONFIG, CARRIER_GAIN, TIMING_GAIN, CARRIER_FREQ_INIT)
-can be written at any time, and reading it returns the written value from the
-first ``clk_core`` edge after the handshake. The datapath takes the value as
-follows.
+can be written at any time. A read returns the written value from the first
+``clk_core`` edge after the handshake. The datapath takes the value as shown
+below, and uses the reset values after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +283,6 @@ follows.
      - without a command, at a pair boundary (section Loop gains)
    * - CARRIER_FREQ_INIT
      - at the next RESTART command
-
-After a core reset the datapath uses the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -307,17 +302,17 @@ After a core reset the datapath uses the reset values.
      - CONFIG
      - RW
      - 0x00000006
-     - [2:0] QAM_K, bits per dimension: 1 to 6 select 4- to 4096-QAM. A write of 0 or 7 leaves the field unchanged. Other bits read 0.
+     - [2:0] QAM_K, bits per dimension. Values 1 to 6 select 4- to 4096-QAM. A write of 0 or 7 leaves the field unchanged. Other bits read 0.
    * - 0x008
      - CARRIER_GAIN
      - RW
      - 0x00000A04
-     - [3:0] KP_SHIFT, [11:8] KI_SHIFT: proportional and integral gains of the carrier loop as right shifts
+     - [3:0] KP_SHIFT, [11:8] KI_SHIFT. Proportional and integral gains of the carrier loop as right shifts.
    * - 0x00C
      - TIMING_GAIN
      - RW
      - 0x00000C06
-     - [3:0] KP_SHIFT, [11:8] KI_SHIFT: gains of the timing loop as right shifts
+     - [3:0] KP_SHIFT, [11:8] KI_SHIFT. Gains of the timing loop as right shifts.
    * - 0x010
      - CARRIER_FREQ_INIT
      - RW
@@ -332,7 +327,7 @@ After a core reset the datapath uses the reset values.
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 HISTORY_LOW, bit 1 HISTORY_HIGH: sticky, set when the interpolator window ran off the oldest or newest end of its history and was recentred; written 1 clears. Bit 2 LOCKED_FRAMES: at least one frame of the current stream has been delivered since the last RESTART or RESYNC (read only).
+     - Bit 0 HISTORY_LOW and bit 1 HISTORY_HIGH are sticky. They are set when the interpolator window ran off the oldest or newest end of its history and was recentred, and a write of 1 clears them. Bit 2 LOCKED_FRAMES (read only) is set when at least one frame of the current stream has been delivered since the last RESTART or RESYNC.
    * - 0x01C
      - FRAME_COUNT
      - RO
@@ -361,41 +356,42 @@ After a core reset the datapath uses the reset values.
 
 Bits that no field names read 0. CARRIER_FREQ_INIT is not sign-extended on
 reading. A history event in the same cycle as a write of 1 to its STATUS bit
-leaves the bit set, so the event is not lost.
+leaves the bit set, and the event is not lost.
 
 CLEAR_COUNTERS sets FRAME_COUNT, OVERFLOW_COUNT and the three slip counts of
 COMMAND_COUNT to zero. The restart count is cleared only by a core reset. An
-event in the same cycle as the clear is not counted. A RESTART or RESYNC
-command leaves the registers and the counters unchanged, apart from the
-restart count of a RESTART, and clears LOCKED_FRAMES. RESYNC commands are not
-counted. A frame that was already complete when the command acted and is
-delivered after it (section Deinterleaver and RS port) is counted in
-FRAME_COUNT at its first byte's transfer, as any frame, but does not set
-LOCKED_FRAMES.
+event in the same cycle as the clear is not counted.
+
+A RESTART or RESYNC command clears LOCKED_FRAMES and leaves the other
+registers and the counters unchanged, apart from the restart count of a
+RESTART. RESYNC commands are not counted. A frame may already be complete
+when the command acts and be delivered after it (section Deinterleaver and
+RS port). Such a frame is counted in FRAME_COUNT at the transfer of its first
+byte, like any frame, but does not set LOCKED_FRAMES.
 
 Loop gains
 ~~~~~~~~~~
 
 A write to CARRIER_GAIN or TIMING_GAIN changes the shifts of the loop filters
 without a command and without touching the loop state (phase, both
-integrators, :math:`\mu`, window and NCO). With the write handshake at
-``clk_axi`` edge A and symbols arriving every two cycles, the loop update of
-every pair whose first symbol is sampled on ``eq_sym_`` at edge A+1 or later
-uses the new shifts, and that of every pair whose first symbol was sampled at
-edge A or earlier uses the old ones. A pair has one loop update, which serves
-both of its symbols. The update is made eight cycles after the pair's second
-symbol is sampled, so in general the new shifts apply from the pair whose
-second symbol is sampled at edge A+3 or later. Gains can therefore be
-narrowed after acquisition (gear shifting) while the block keeps lock.
+integrators, :math:`\mu`, window and NCO). Let the write handshake be at
+``clk_axi`` edge A, with symbols arriving every two cycles. A pair whose first
+symbol is sampled on ``eq_sym_`` at edge A+1 or later makes its loop update
+with the new shifts. A pair whose first symbol was sampled at edge A or
+earlier uses the old ones. A pair has one loop update, which serves both of
+its symbols. The update is made eight cycles after the second symbol of the
+pair is sampled. In general the new shifts therefore apply from the pair
+whose second symbol is sampled at edge A+3 or later. Gains can be narrowed
+after acquisition (gear shifting) while the block keeps lock.
 
 Commands
 --------
 
 The register port issues each accepted write to the register file as a strobe
-one ``clk_axi`` cycle long. The core acts on the strobe's rising edge only,
-at the first ``clk_core`` edge after the handshake, so every command and every
-clear-on-write acts exactly once. A reset never cuts a strobe short, so a
-write either acts whole or not at all (section Resets).
+one ``clk_axi`` cycle long. The core acts on the rising edge of the strobe
+only, at the first ``clk_core`` edge after the handshake. Each command and
+each clear-on-write therefore acts exactly once. A reset does not cut a
+strobe short, and a write either acts whole or not at all (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +403,7 @@ write either acts whole or not at all (section Resets).
      - Flushes the interpolator, both loops, the NCO, the derotator, the
        decoder, the byte packer and the filling side of the deinterleaver,
        and loads QAM_K and CARRIER_FREQ_INIT into the datapath. Reception
-       starts as stated in "Start of reception". A frame being drained is
+       starts as stated in section Start of reception. A frame being drained is
        completed (section Deinterleaver and RS port). Used for first
        acquisition.
    * - SLIP_PAIR
@@ -430,37 +426,41 @@ write either acts whole or not at all (section Resets).
        deinterleaver. The interpolator, the timing loop (integrator,
        :math:`\mu` and window), the carrier loop integrator, the NCO phase
        and the LMS error output run on untouched. The pair, byte and frame
-       boundaries restart as stated in "Start of reception". A frame being
+       boundaries restart as stated in section Start of reception. A frame being
        drained is completed. Used to change the constellation size without
        losing lock.
 
+A RESTART or RESYNC whose handshake is at edge A flushes at edge A+2. After a
+RESTART, reception of the old stream goes on until that edge.
+``eq_smp_valid`` and ``eq_err_valid`` may still be high in the two cycles
+after A. From edge A+2 they are low until the new stream produces output.
+After a RESYNC, ``eq_smp_valid`` keeps its cadence and ``eq_err_valid`` is
+missing only for the discarded symbols. After either command ``rs_valid``
+goes on with the frame being drained, if there is one.
+
+After a SLIP_PAIR the discarded symbol gets no error on ``eq_err_``. The
+first symbol of the pair that follows it has its error two cycles later than
+stated in the latency table (section Data path timing), because it waits for
+its partner.
+
 Several commands written together act in the same cycle. RESTART and RESYNC
-written together act as RESTART, and a slip written together with either is
-cleared by it, as is a slip still pending. A RESTART or RESYNC whose
-handshake is at edge A flushes at edge A+2. After a RESTART, reception of the
-old stream goes on until that edge, so ``eq_smp_valid`` and ``eq_err_valid``
-may still be high in the two cycles after A, and from edge A+2 they are low
-until the new stream produces output. After a RESYNC ``eq_smp_valid`` keeps
-its cadence and ``eq_err_valid`` is missing only for the discarded symbols.
-After either command ``rs_valid`` goes on with the frame being drained, if
-there is one. After a SLIP_PAIR the discarded symbol gets no error on
-``eq_err_``, and the first symbol of the pair that follows it has its error two
-cycles later than stated in the latency table, because it waits for its partner.
+written together act as RESTART. A slip written together with either is
+cleared by it, and so is a slip still pending.
+
+Resets
+------
+
+Each reset input is synchronous to its clock. Port outputs fall through
+their registers at a clock edge and not through an asynchronous clear. Each
+edge below is therefore a ``clk_core`` or ``clk_axi`` rising edge.
 
 At power-up, with the clocks running, ``rst_core_n`` must be held low for at
 least six ``clk_core`` cycles and ``rst_axi_n`` for at least one ``clk_axi``
 cycle, because the reset registers have no clear of their own.
 
-Resets
-------
-
-Each reset input is synchronous to its own clock. Port outputs fall through
-their own registers at a clock edge, never through an asynchronous clear, so
-every edge below is a ``clk_core`` or ``clk_axi`` rising edge.
-
 ``rst_axi_n`` alone abandons the AXI transaction in progress, issues no
-command of its own and leaves the datapath and the register contents
-unchanged. When it is first sampled low at ``clk_axi`` edge E:
+command and leaves the datapath and the register contents unchanged. When it
+is first sampled low at ``clk_axi`` edge E:
 
 - every ``s_axi_`` output is low after edge E until the port restarts. No
   handshake completes after edge E while ``rst_axi_n`` is low, and no response
@@ -470,8 +470,8 @@ unchanged. When it is first sampled low at ``clk_axi`` edge E:
   after its handshake, like any write. A command in it is issued.
 
 When ``rst_axi_n`` is first sampled high at ``clk_axi`` edge R, the readies
-can be high from the next ``clk_axi`` edge on, so a handshake can first
-complete at the second ``clk_axi`` edge after R.
+can be high from the next ``clk_axi`` edge on. A handshake can first complete
+at the second ``clk_axi`` edge after R.
 
 ``rst_core_n`` resets the datapath, the loops, the decoder, the
 deinterleaver and the register file. When it is first sampled low at
@@ -494,9 +494,9 @@ deinterleaver and the register file. When it is first sampled low at
   reset values there.
 
 When ``rst_core_n`` is first sampled high at edge R, the core leaves reset at
-edge R+5 and the readies rise after the first ``clk_axi`` edge after R+5, so
-an access can first complete at the second ``clk_axi`` edge after R+5. Sample
-0 is taken at edge R+6.
+edge R+5. The readies rise after the first ``clk_axi`` edge after R+5, and an
+access can first complete at the second ``clk_axi`` edge after R+5. Sample 0
+is taken at edge R+6.
 
 Deinterleaver and RS port
 -------------------------
@@ -504,22 +504,23 @@ Deinterleaver and RS port
 The decoded bytes fill one bank while the other drains to ``rs_``. Byte
 :math:`b` of the stream within a frame belongs to codeword :math:`b \bmod 8`
 and is its byte :math:`\lfloor b/8 \rfloor`. The draining bank delivers
-codeword 0, bytes 0 to 254, then codeword 1, and so on to codeword 7, 2,040
-bytes a frame, with ``rs_sof`` high on the first. The port can deliver one
-byte each cycle while ``rs_ready`` is high, so a frame drains in 2,040 cycles
-at the least. At 4096-QAM a frame fills in 2,838 cycles, which leaves the RS
-decoder about 790 cycles of ``rs_ready`` low per frame.
+codeword 0 (bytes 0 to 254), then codeword 1, and so on to codeword 7. A
+frame is 2,040 bytes, and ``rs_sof`` is high on the first. The port can
+deliver one byte each cycle while ``rs_ready`` is high, and a frame drains in
+2,040 cycles at the least. At 4096-QAM a frame fills in 2,838 cycles, which
+leaves the RS decoder about 790 cycles of ``rs_ready`` low per frame.
+``rs_data`` and ``rs_sof`` hold while ``rs_valid`` is high and ``rs_ready``
+is low.
 
 When the filling bank completes a frame and the draining bank is still not
-empty, the completed frame is dropped, OVERFLOW_COUNT increments, and the
-filling bank starts the next frame. ``rs_data`` and ``rs_sof`` hold while
-``rs_valid`` is high and ``rs_ready`` is low.
+empty, the completed frame is dropped and OVERFLOW_COUNT increments. The
+filling bank then starts the next frame.
 
 RESTART and RESYNC discard only the frame being filled and the data upstream
 of it. A frame whose last byte entered the deinterleaver before the flush edge
-(A+2 for a handshake at edge A) is complete and is delivered whole after the
-command under the valid/ready rule: ``rs_valid`` does not fall while a byte is
-offered and not accepted, and ``rs_data`` and ``rs_sof`` hold. This holds
-whether or not the frame's first byte has already left. The filling bank
-keeps its role and starts the new stream's first frame from its byte 0. Only
-``rst_core_n`` abandons a frame being drained.
+(A+2 for a handshake at edge A) is complete. It is delivered whole after the
+command under the valid/ready rule, in which ``rs_valid`` does not fall while
+a byte is offered and not accepted, and ``rs_data`` and ``rs_sof`` hold. This
+applies whether or not the first byte of the frame has already left. The
+filling bank keeps its role and starts the first frame of the new stream from
+its byte 0. Only ``rst_core_n`` abandons a frame being drained.
