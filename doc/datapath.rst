@@ -1,16 +1,16 @@
 Datapath arithmetic
 ===================
 
-The loop core is a chain of fixed-point pipelines: the Farrow interpolator and
-timing loop on the sample side, and the derotator, slicer, add-compare-select
-(ACS), carrier loop, carrier NCO and LMS error rotator on the symbol side. All
-values are two's complement integers. In this section :math:`k` is QAM_K,
-:math:`M = 2^k` and :math:`\Delta = 2^{14-k}`. :math:`x \gg s` is the
-arithmetic right shift, that is :math:`\lfloor x / 2^s \rfloor`.
-:math:`\operatorname{sat}_n(x)` limits :math:`x` to
-:math:`[-(2^{n-1}-1),\ 2^{n-1}-1]`, so every saturation is symmetric.
-:math:`\operatorname{rnd}(x, s) = \lfloor x/2^s + 1/2 \rfloor` is rounding half
-up.
+The loop core is a chain of fixed-point pipelines. On the sample side it
+contains the Farrow interpolator and the timing loop. On the symbol side it
+contains the derotator, slicer, add-compare-select (ACS), carrier loop,
+carrier NCO and LMS error rotator. All values are two's complement integers.
+Below, :math:`k` is QAM_K, :math:`M = 2^k` and :math:`\Delta = 2^{14-k}`.
+:math:`x \gg s` is the arithmetic right shift
+(:math:`\lfloor x / 2^s \rfloor`). :math:`\operatorname{sat}_n(x)` limits
+:math:`x` to :math:`[-(2^{n-1}-1),\ 2^{n-1}-1]`, which makes each saturation
+symmetric. :math:`\operatorname{rnd}(x, s) = \lfloor x/2^s + 1/2 \rfloor` is
+rounding half up.
 
 Pipeline timing
 ---------------
@@ -76,20 +76,18 @@ holds the value.
      - ``carrier_nco``
      - phasor copy at the error rotator
 
-Every stage is started by its own valid bit. A pair whose second symbol
-arrives later than cycle 2 (after SLIP_PAIR) is processed from the second
-symbol's arrival, so all its step events move by the same delay and the first
-symbol's error leaves two cycles later than 13 cycles after it entered.
+Each stage is started by a valid bit of its own. A pair whose second symbol
+arrives later than cycle 2 (after SLIP_PAIR) is processed from the arrival of
+the second symbol. All its step events move by the same delay, and the error
+of the first symbol leaves two cycles later than 13 cycles after it entered.
 
 Derotator
 ---------
 
 A symbol is accepted into the input register when ``eq_sym_valid`` is sampled
-high, unless SLIP_PAIR is pending. SLIP_PAIR is pending from the edge at which
-``slip_pair`` is sampled high, and that edge included, until the next edge at
-which ``eq_sym_valid`` is sampled high. That symbol is discarded and gets no
-``eq_err_`` output. Accepted symbols alternate between first and second of a
-pair, starting with a first symbol after reset, RESTART or RESYNC.
+high, unless SLIP_PAIR is pending. Accepted symbols alternate between first
+and second of a pair, starting with a first symbol after reset, RESTART or
+RESYNC.
 
 The phasor at the derotator is :math:`(C, S)`, 12 bits each, the cosine and
 sine of the carrier phase at scale 2048. With the input symbol :math:`(y_i,
@@ -103,6 +101,11 @@ y_q)`:
 The two products of each output and the rounding constant are registered as
 a sum word and a carry word of 29 bits, which the next stage adds. The error
 rotator is built the same way.
+
+SLIP_PAIR is pending from the edge at which ``slip_pair`` is sampled high,
+that edge included, until the next edge at which ``eq_sym_valid`` is sampled
+high. The symbol sampled at that edge is discarded and gets no ``eq_err_``
+output.
 
 Slicer
 ------
@@ -133,7 +136,7 @@ the nearest coordinate :math:`n\Delta` among the points whose index has parity
      - :math:`4\lfloor v / 4\Delta \rfloor + 2p + 1 - M`
      - :math:`(v \bmod 4\Delta) - 2\Delta`
 
-In every case :math:`e = x - n\Delta` before saturation. A coordinate exactly
+In each case :math:`e = x - n\Delta` before saturation. A coordinate exactly
 half-way between two points of the parity takes the upper point. The 2D subset
 of index parities :math:`(p_i, p_j)` is A (0, 0), D (1, 0), C (0, 1) or
 B (1, 1), and its nearest point is :math:`(n_i(p_i), n_q(p_j))`, with errors
@@ -155,7 +158,7 @@ interval's midpoint, which gives a squared distance in units of
 The 2D distance of a subset is :math:`D_2 = D_{1,i}(p_i) + D_{1,q}(p_j)` (11
 bits, at most 1984). The 4D metric of subset :math:`Y` adds the 2D distances of
 the first and second symbol for each of its two pairs (specification, section
-4D trellis code) and keeps the smaller sum, 12 bits, at most 3968. The pair
+4D trellis code) and keeps the smaller sum (12 bits, at most 3968). The pair
 select bit :math:`w_Y` is 1 only when the sum of pair 1 is strictly smaller.
 
 Candidate error terms
@@ -179,8 +182,8 @@ symbol of the previous step (primed):
 
 where :math:`z'^{\prime}` is :math:`z'` of the previous second symbol,
 :math:`(n'_i, n'_q)` its tentative decision, and :math:`z'_0` is :math:`z'` of
-the first symbol. Both are zero after reset, RESTART or RESYNC. Products are 19 bits
-and the terms 20 bits.
+the first symbol. Both are zero after reset, RESTART or RESYNC. Products are
+19 bits and the terms 20 bits.
 
 The two symbols of the step go to the decoder back end as
 :math:`z \gg 4` (12 bits).
@@ -189,18 +192,18 @@ Add-compare-select
 ------------------
 
 Path metrics are 15 bits wide and wrap modulo :math:`2^{15}`. The branch
-metrics are at most 3968 and any state is reached from any other in two steps,
-so the metrics in a step never differ by more than 11,904, which is below
-:math:`2^{14}`. A metric :math:`a` precedes :math:`b` when
+metrics are at most 3968, and any state is reached from any other in two
+steps. The metrics in a step therefore differ by at most 11,904, which is
+below :math:`2^{14}`. A metric :math:`a` precedes :math:`b` when
 :math:`(a - b) \bmod 2^{15} \ge 2^{14}`. All path metrics are zero after reset,
 RESTART or RESYNC.
 
 For new state :math:`s = 4s_2 + 2s_1 + s_0` and the branch with survivor
 decision :math:`b = 2y_2 + y_1`, the candidate is
 :math:`(\mathrm{PM}[\mathrm{pred}(s, b)] + \mathrm{BM}[4y_2 + 2y_1 + s_2])
-\bmod 2^{15}`, with the predecessor of the specification, section 4D trellis
-code. The selection is a two-level tree in which a later candidate wins only
-when it strictly precedes:
+\bmod 2^{15}`, with the predecessor given in the specification, section 4D
+trellis code. The selection is a two-level tree in which a later candidate
+wins only when it strictly precedes:
 
 1. :math:`w_{01}` is 1 if candidate 1 precedes candidate 0, else 0.
 2. :math:`w_{23}` is 3 if candidate 3 precedes candidate 2, else 2.
@@ -213,16 +216,17 @@ of 4 to 7, then over the last two. Ties therefore go to the lower state number.
 
 The hardware forms the same results in a shorter way. A compare of two
 candidates takes the difference of their predecessor metrics, registered in
-the cycle after the previous step's ACS, adds the difference of their branch
-metrics modulo :math:`2^{15}` and keeps the top bit. Because the metrics of a
-step lie within :math:`2^{14}` of each other, the modulo order is a total
-order among them, so the best state is also the lowest-numbered state that no
-other state strictly precedes, and it is computed that way.
+the cycle after the ACS of the previous step. It adds the difference of their
+branch metrics modulo :math:`2^{15}` and keeps the top bit. The metrics of a
+step lie within :math:`2^{14}` of each other, and the modulo order is then a
+total order among them. The best state is therefore also the lowest-numbered
+state that no other state strictly precedes, and it is computed that way.
 
 The tentative decision of the step is the subset :math:`Y = 4y_2 + 2y_1 + s_2`
 on the surviving branch into the best state (:math:`s_2` is bit 2 of the best
-state), with its pair :math:`w_Y`. The pair gives the 2D subsets :math:`c_0` and
-:math:`c_1` of the first and second symbol, and the ACS registers:
+state), with its pair :math:`w_Y`. The pair gives the 2D subsets :math:`c_0`
+and :math:`c_1` of the first and second symbol. The ACS registers the terms
+below.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +254,7 @@ the symbols are sampled late.
 Carrier loop
 ------------
 
-The phase error is brought to :math:`2^{-24}` turn per unit of phase error,
+The phase error is scaled to :math:`2^{-24}` turn per unit of phase error,
 independent of the constellation size, and filtered with the shifts of
 CARRIER_GAIN:
 
@@ -262,8 +266,8 @@ CARRIER_GAIN:
 
 :math:`I` is CARRIER_FREQ in :math:`2^{-24}` turn per symbol. It is zero after
 reset and CARRIER_FREQ_INIT after restart. :math:`N` is near
-:math:`2^{24}\varphi` for a small phase error of :math:`\varphi` turn, so
-the default shifts 4 and 10 give a damping near 0.7 and a natural frequency
+:math:`2^{24}\varphi` for a small phase error of :math:`\varphi` turn. The
+default shifts 4 and 10 then give a damping near 0.7 and a natural frequency
 near 0.044 radian per step.
 
 Carrier NCO
@@ -311,8 +315,8 @@ quadrant give
 Phase 0 gives (2047, 0), which is also the reset value of both phasor copies.
 The largest error against the exact cosine and sine is 1.25 LSB. The copy at
 the derotator is loaded two cycles after the phase. The copy at the error
-rotator receives the same value exactly ten cycles later through a
-three-entry queue, so the error of a symbol is rotated back by the phasor that
+rotator receives the same value ten cycles later through a three-entry
+queue. The error of a symbol is therefore rotated back by the phasor that
 derotated it.
 
 LMS error
@@ -330,7 +334,7 @@ One rotator serves both symbols, the second two cycles after the first.
 Timing loop
 -----------
 
-The timing error is brought to :math:`2^{-16}` sample and filtered with the
+The timing error is scaled to :math:`2^{-16}` sample and filtered with the
 shifts of TIMING_GAIN:
 
 .. math::
@@ -350,10 +354,10 @@ P_t)` and :math:`p = \mu + A`:
    W \leftarrow W - \omega
 
 The window offset :math:`W` is 2 after reset and restart and stays within 0
-to 4. A result of -1 sets :math:`W` to 1 and pulses ``history_high`` (the
-window ran off the newest end), a result of 5 sets it to 3 and pulses
+to 4. A result of -1 sets :math:`W` to 1 and pulses ``history_high``, because
+the window ran off the newest end. A result of 5 sets it to 3 and pulses
 ``history_low``. Either recentring moves the interpolation position by one
-symbol, so one symbol is repeated or skipped.
+symbol, and one symbol is then repeated or skipped.
 
 Interpolator
 ------------
@@ -373,8 +377,8 @@ selected. With :math:`W = 2` and :math:`\mu = 0`, output :math:`n` is sample
 The coefficients :math:`C_m[j]` are integers at scale :math:`2^{13}`, written
 by ``model/farrow_design.py`` into ``rtl/farrow_coefficients_pkg.sv``. They are
 a least-squares fit of the ideal fractional delay over 0 to 0.32 cycle per
-sample and over :math:`\mu` in [0, 1). The largest error of the rounded
-coefficients in the band up to 0.3125 cycle per sample is -20 dB at 4 taps,
+sample and over :math:`\mu` in [0, 1). In the band up to 0.3125 cycle per
+sample, the largest error of the rounded coefficients is -20 dB at 4 taps,
 -32 dB at 6 taps and -42 dB at 8 taps, at the band edge. The evaluation uses
 the upper 12 bits :math:`\mu_h = \lfloor \mu / 16 \rfloor`:
 
@@ -386,29 +390,30 @@ the upper 12 bits :math:`\mu_h = \lfloor \mu / 16 \rfloor`:
    \mathtt{eq\_smp} = \operatorname{sat}_{14}((y + 2) \gg 2)
 
 All of :math:`v_m`, :math:`t` and :math:`y` fit in 20 bits. The I and Q
-components share one pipeline, Q one cycle behind I. ``eq_smp_valid`` for
+components share one pipeline, with Q one cycle behind I. ``eq_smp_valid`` for
 output :math:`n` is high in the cycle after edge :math:`S + N/2 + 14 + 2n`,
-where :math:`S` is the edge that samples sample 0, so it is high in alternate
-cycles without a gap. The window of an output is selected eight cycles before
-its ``eq_smp_valid`` cycle, and a new :math:`\mu` is used by the first output
-whose window is selected in or after the cycle in which the timing loop's
-register holds it.
+where :math:`S` is the edge that samples sample 0. It is therefore high in
+alternate cycles without a gap. The window of an output is selected eight
+cycles before its ``eq_smp_valid`` cycle. A new :math:`\mu` is used by the
+first output whose window is selected in or after the cycle in which the
+timing loop register holds it.
 
 Restart
 -------
 
-A restart returns the loop state to its reset values: the valid bits, the
-slip and pair state, path metrics, the previous-step terms, the loop
-integrators, phase, :math:`\mu`, window, phasor copies, the queue and the
-output registers. Pipeline data registers and the sample history are not
-cleared, because nothing reads them before new values arrive behind a valid
-bit.
+A restart returns the loop state to its reset values. This state contains
+the valid bits, the slip and pair state, path metrics, the previous-step
+terms, the loop integrators, phase, :math:`\mu`, window, phasor copies, the
+queue and the output registers. Pipeline data registers and the sample
+history are not cleared, because nothing reads them before new values arrive
+behind a valid bit.
 
-A RESYNC returns only the derotator and the decoder's part of this state to
-its reset values: the valid bits, the slip and pair state, path metrics and
-the previous-step terms. The loop integrators, phase, :math:`\mu`, window,
-phasor copies, the queue and the LMS error pipeline keep running, and the
-datapath takes the new QAM_K for the first symbol of pair 0. The gain shifts
-KP and KI of both loops are the values in force for the step's loop update
-(interface specification, section Loop gains), so they can change between
-two steps without any other effect.
+A RESYNC returns only the part of this state that belongs to the derotator
+and the decoder to its reset values. That part is the valid bits, the slip
+and pair state, path metrics and the previous-step terms. The loop
+integrators, phase, :math:`\mu`, window, phasor copies, the queue and the
+LMS error pipeline keep running, and the datapath takes the new QAM_K for the
+first symbol of pair 0. The gain shifts KP and KI of both loops are the
+values in force for the loop update of the step (interface specification,
+section Loop gains). They can therefore change between two steps without any
+other effect.
