@@ -2,29 +2,29 @@ Decoder back end
 ================
 
 The decoder back end turns the survivor decisions and derotated symbols of the
-trellis steps into the bytes delivered on ``rs_``. It is made of three units:
+trellis steps into the bytes delivered on ``rs_``. It contains three units:
 
 - ``tcm_traceback`` keeps the survivor decisions in three 256x32 SRAMs, traces
-  back 32 steps and delivers the decoded 4D subsets in step order,
+  back 32 steps and delivers the decoded 4D subsets in step order
 - ``tcm_reslice`` keeps both symbols of each step in a 256x48 SRAM, re-slices
   them in the decoded subset, demaps and differentially decodes the bits and
-  packs them into bytes,
+  packs them into bytes
 - ``deinterleaver`` writes the bytes of a frame into one of two 256x64 SRAMs
-  and drains the other to the RS decoder, codeword by codeword.
+  and drains the other to the RS decoder, codeword by codeword
 
-Every SRAM sits behind a wrapper (``sram_256x32``, ``sram_256x48``,
-``sram_256x64``) that gates its clock, so a bank is clocked only in the cycles
-in which it is read or written.
+Each SRAM is placed behind a wrapper (``sram_256x32``, ``sram_256x48``,
+``sram_256x64``) that gates its clock. A bank is clocked only in the cycles in
+which it is read or written.
 
 Timing convention
 -----------------
 
 Steps are numbered 0, 1, 2, ... from the first step after a core reset, a
-RESTART or a RESYNC. In this section :math:`S_n` is the ``clk_core`` edge at which
+RESTART or a RESYNC. :math:`S_n` is the ``clk_core`` edge at which
 ``step_valid`` is sampled high for step :math:`n`, and "edge :math:`S_n + c`"
 is the :math:`c`-th edge after it. Steps are at least four cycles apart
-(:math:`S_{n+1} \ge S_n + 4`) and may be further apart by any amount. Every
-timing below is stated relative to the step edges, so it holds at any step
+(:math:`S_{n+1} \ge S_n + 4`) and may be further apart by any amount. The
+timings below are stated relative to the step edges and hold at any step
 spacing.
 
 .. list-table:: Step inputs (from ``tcm_acs``, registered)
@@ -55,9 +55,9 @@ and idle-bank clock gating described in "Efficient Implementation of
 Trace-back Unit in a Reconfigurable Viterbi Decoder Fabric", section III.D
 (Trace-back Unit).
 
-Block :math:`b` is steps :math:`32b` to :math:`32b+31`. It is written into
-bank :math:`b \bmod 3`, step :math:`32b + j` at address :math:`j`, with
-``step_decisions`` in bits [15:0]. Bits [31:16] are masked off and never
+Block :math:`b` contains steps :math:`32b` to :math:`32b+31`. It is written
+into bank :math:`b \bmod 3`, step :math:`32b + j` at address :math:`j`, with
+``step_decisions`` in bits [15:0]. Bits [31:16] are masked off and are not
 written. Period :math:`p` is the time from :math:`S_{32p}` up to
 :math:`S_{32p+32}`, in which block :math:`p` is written. In period :math:`p`
 the three banks have these roles:
@@ -82,25 +82,25 @@ the three banks have these roles:
 Each step of the period reads two words, at edges :math:`S_n + 1` and
 :math:`S_n + 2`, at addresses :math:`31 - 2j'` and :math:`30 - 2j'` with
 :math:`j' = j \bmod 16`. A bank is therefore read in the reverse order of its
-writes. The reads start in period 2. In periods 0 and 1 only the write bank is
-clocked.
+writes. The reads start in period 2, and in periods 0 and 1 only the write
+bank is clocked.
 
 A single trace state runs through both banks. At the first step of period
 :math:`p` it starts from ``step_best_state`` of step :math:`32p - 1`, the last
-step of block :math:`p-1`. Each word read for step :math:`m`, with the trace
-state :math:`s = (s_2, s_1, s_0)` standing for the state after step :math:`m`,
-gives the decision :math:`d = 2y_2 + y_1` in bits :math:`[2s+1:2s]`, the
-subset :math:`Y = 4y_2 + 2y_1 + s_2` of the branch into :math:`s`, and the
-predecessor :math:`(s_1 \oplus y_2,\ s_0 \oplus y_1,\ s_2)`, which becomes the
-trace state (block specification, section 4D trellis code). After the 32
-traceback words the trace state is the state after step :math:`32p - 33`, the
-last step of block :math:`p-2`, and the decode words then give the subsets of
-block :math:`p-2`, last step first.
+step of block :math:`p-1`. Each word read for step :math:`m` is taken with the
+trace state :math:`s = (s_2, s_1, s_0)` standing for the state after step
+:math:`m`. It gives the decision :math:`d = 2y_2 + y_1` in bits
+:math:`[2s+1:2s]`, the subset :math:`Y = 4y_2 + 2y_1 + s_2` of the branch into
+:math:`s`, and the predecessor :math:`(s_1 \oplus y_2,\ s_0 \oplus y_1,\
+s_2)`, which becomes the trace state (specification, section 4D trellis
+code). After the 32 traceback words the trace state is the state after step
+:math:`32p - 33`, the last step of block :math:`p-2`. The decode words then
+give the subsets of block :math:`p-2`, last step first.
 
 The decoded subset of step :math:`m` is therefore found by tracing back from
-the best state after step :math:`32(\lfloor m/32 \rfloor + 2) - 1`, between
-33 and 64 steps after :math:`m`. Ties between path metrics are resolved by
-``tcm_acs`` alone.
+the best state after step :math:`32(\lfloor m/32 \rfloor + 2) - 1`, which is
+between 33 and 64 steps after :math:`m`. Ties between path metrics are
+resolved by ``tcm_acs`` alone.
 
 Reversal buffer
 ---------------
@@ -112,22 +112,22 @@ during period :math:`q+3`, one entry per step. Step :math:`32q + j` is held in
 entry :math:`j` when :math:`q` is even and in entry :math:`31 - j` when
 :math:`q` is odd.
 
-Because the address order alternates from block to block, the decode of block
-:math:`q+1` writes each pair after the reads of block :math:`q` have passed
-it. At the last entry of a block the read comes three cycles before the write.
-The entry is read one cycle after the step, at edge :math:`S_n + 1`, because
-the entry read first in a period is the one written last, at edge
-:math:`S_{n-1} + 4`.
+The address order alternates from block to block. The decode of block
+:math:`q+1` therefore writes each pair after the reads of block :math:`q` have
+passed it. At the last entry of a block the read comes three cycles before
+the write. The entry is read one cycle after the step, at edge
+:math:`S_n + 1`, because the entry read first in a period is the one written
+last, at edge :math:`S_{n-1} + 4`.
 
 ``decoded_valid`` is sampled high at edge :math:`S_n + 2` for every step
 :math:`n \ge 96`, with ``decoded_subset`` holding the subset of step
-:math:`n - 96`. Decoded subsets thus leave in step order 0, 1, 2, ... with a
+:math:`n - 96`. Decoded subsets leave in step order 0, 1, 2, ... with a
 decoding delay of exactly 96 steps. Steps 0 to 95 give no decoded subset.
 
 Symbol store
 ------------
 
-The symbol store holds the four 12-bit values of each step in one 48-bit word:
+The symbol store holds the four 12-bit values of each step in one 48-bit word.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,9 @@ The symbol store holds the four 12-bit values of each step in one 48-bit word:
 
 Step :math:`n` is written at edge :math:`S_n` at address :math:`n \bmod 256`.
 The word of step :math:`n - 96` is read at edge :math:`S_n + 2`, together with
-its decoded subset, at address :math:`(n - 96) \bmod 256`. The single port thus
+its decoded subset, at address :math:`(n - 96) \bmod 256`. The single port
 takes one write and one read per step, never in the same cycle. A word is read
-96 steps after it is written, well inside the store's 256 steps.
+96 steps after it is written, well inside the 256 steps of the store.
 
 Re-slice
 --------
@@ -164,15 +164,15 @@ coordinate or a row coordinate of either symbol). For each index parity
 
    i_\pi = 2\,\mathrm{clamp}(a_\pi,\ 0,\ M/2 - 1) + \pi .
 
-This is the index of the nearest point of parity :math:`\pi`. A value exactly
-halfway between two points of the same parity takes the larger index, and a
-value beyond the outermost point of that parity takes that point. Because the
+A value exactly halfway between two points of the same parity takes the
+larger index. A value beyond the outermost point of that parity takes that
+point. Because the
 2D subsets are cosets of :math:`2\mathbb{Z}^2`, the nearest point of a subset
 is the nearest column of its column parity with the nearest row of its row
 parity.
 
-The decoded subset :math:`Y` names two pairs of 2D subsets (block
-specification, section 4D trellis code). For pair :math:`w` let
+The decoded subset :math:`Y` names two pairs of 2D subsets (specification,
+section 4D trellis code). For pair :math:`w` let
 :math:`(i_{w,0}, j_{w,0})` and :math:`(i_{w,1}, j_{w,1})` be the nearest
 points of the first and second symbol in their subsets of that pair, and
 
@@ -224,21 +224,21 @@ and the orbit index :math:`o = i_A/2 + (M/2)(j_A/2)`. With
    q = 2w + y_2, \qquad \delta = (q - q_{prev}) \bmod 4, \qquad t = y_1 \oplus y_2,
 
 after which :math:`q_{prev}` takes :math:`q`. :math:`q_{prev}` is zero after
-a core reset, a RESTART or a RESYNC. The :math:`4k - 1` bits of the step are, in stream
-order: :math:`\delta` bit 0, :math:`\delta` bit 1, :math:`t`, the
-:math:`2k - 2` bits of :math:`o_1` and then of :math:`o_2`, each least
-significant bit first (block specification, section Bit mapping).
+a core reset, a RESTART or a RESYNC. In stream order, the :math:`4k - 1` bits
+of the step are :math:`\delta` bit 0, :math:`\delta` bit 1, :math:`t`, the
+:math:`2k - 2` bits of :math:`o_1` and then those of :math:`o_2`, each least
+significant bit first (specification, section Bit mapping).
 
 Byte packing
 ------------
 
 The bits of each decoded step are appended to the byte packer at edge
 :math:`A_m = S_{m+96} + 9`. The first bit of the stream after a reset, a
-RESTART or a RESYNC, bit 0 of :math:`\delta` of step 0, is bit 0 of the first byte, and
-each later bit fills the next bit of the byte, from bit 0 to bit 7. Whole bytes
-leave one per cycle at edges :math:`A_m + 1` to :math:`A_m + 3`, so
-``byte_valid`` is sampled high by the deinterleaver at edges :math:`A_m + 2`
-to :math:`A_m + 4`, at most three bytes per step. Bits of an incomplete byte
+RESTART or a RESYNC (bit 0 of :math:`\delta` of step 0) is bit 0 of the first
+byte. Each later bit fills the next bit of the byte, from bit 0 to bit 7.
+Whole bytes leave one per cycle at edges :math:`A_m + 1` to :math:`A_m + 3`,
+and the deinterleaver samples ``byte_valid`` high at edges :math:`A_m + 2` to
+:math:`A_m + 4`, at most three bytes per step. Bits of an incomplete byte
 wait for the next step.
 
 A SLIP_BYTE pulse (``slip_byte``) sampled at edge :math:`E` discards the first
@@ -251,15 +251,15 @@ Deinterleaver banks
 -------------------
 
 A frame is 2,040 bytes. Byte :math:`8j + c` of a frame is byte :math:`j` of
-codeword :math:`c` (block specification, section Framing). Each bank holds one
-frame, byte :math:`j` of codeword :math:`c` in row :math:`j` (0 to 254), lane
-:math:`c`, that is bits :math:`[8c+7:8c]`. A byte accepted from
+codeword :math:`c` (specification, section Framing). Each bank holds one
+frame, with byte :math:`j` of codeword :math:`c` in row :math:`j` (0 to 254)
+and lane :math:`c` (bits :math:`[8c+7:8c]`). A byte accepted from
 ``tcm_reslice`` at edge :math:`B` is written with the lane's byte mask at edge
 :math:`B + 1`.
 
 One bank fills while the other drains. The filling bank counts the bytes of
-its frame. At edge :math:`B` at which it accepts byte 2,039 the frame is
-complete, and then:
+its frame. The frame is complete at the edge :math:`B` at which the bank
+accepts byte 2,039, and then:
 
 - if the draining bank is empty, the banks swap roles. The completed bank
   drains, and the empty one fills from byte 0 of the next frame.
@@ -269,14 +269,13 @@ complete, and then:
 
 The draining bank is empty when the last byte of its frame transferred on
 ``rs_`` at an edge before :math:`B`. Both banks are empty after a core reset.
-Frame boundaries in the byte stream do not move when a frame is
-dropped.
+Frame boundaries in the byte stream do not move when a frame is dropped.
 
 The draining bank delivers codeword 0 bytes 0 to 254, then codeword 1, and so
 on to codeword 7, reading one row for each byte. When the draining bank was
 empty at :math:`B`, ``rs_valid`` rises with the first byte at edge
-:math:`B + 4`. From then on one byte can transfer in every cycle in which
-``rs_ready`` is high, so a frame drains in 2,040 cycles at the least.
+:math:`B + 4`. From then on one byte can transfer in each cycle in which
+``rs_ready`` is high, and a frame drains in 2,040 cycles at the least.
 
 A SLIP_FRAME pulse (``slip_frame``) sampled at edge :math:`E` discards the
 first byte accepted after :math:`E` that would be byte 0 of a frame in the
@@ -306,13 +305,13 @@ RS port
      - in
      - the RS decoder takes the byte
 
-A byte transfers at every edge at which ``rs_valid`` and ``rs_ready`` are both
+A byte transfers at each edge at which ``rs_valid`` and ``rs_ready`` are both
 high. While ``rs_valid`` is high and ``rs_ready`` is low, ``rs_data`` and
 ``rs_sof`` hold. ``rs_ready`` reaches only the next-state logic of the port
 registers and of a four-byte buffer behind them, and no output depends on it
 within a cycle. Rows are read ahead only while the four buffer places and the
-port register can take every byte already in flight, so a low ``rs_ready``
-never stalls the SRAM read.
+port register can take all bytes already in flight. A low ``rs_ready``
+therefore does not stall the SRAM read.
 
 ``frame_delivered`` is high for one cycle after the edge at which a byte with
 ``rs_sof`` transfers. ``frame_overflow`` is high for one cycle after each
@@ -322,23 +321,27 @@ Restart and reset
 -----------------
 
 RESTART and RESYNC both raise ``decoder_flush`` for one cycle. At the edge
-at which it is high, every unit of the back end up to the deinterleaver's
-filling side returns to its reset state: step, block and address counters to
-zero, trace state and :math:`q_{prev}` to zero, the byte packer empty,
-pending slips cleared, and the filling bank back to row 0, lane 0 of a new
-frame. The filling bank keeps its role. A byte arriving at that edge is
-dropped. The draining side is not touched: a frame whose last byte was
-accepted at an earlier edge drains whole under valid/ready. The
-deinterleaver marks such a frame as one of the previous stream, so its first
-byte's transfer counts in FRAME_COUNT but does not set LOCKED_FRAMES.
+at which it is high, the units of the back end up to the filling side of the
+deinterleaver return to their reset state:
 
-While ``core_rst_n`` holds the clears, every unit returns to its reset state,
+- step, block and address counters to zero
+- trace state and :math:`q_{prev}` to zero
+- the byte packer empty and pending slips cleared
+- the filling bank back to row 0, lane 0 of a new frame
+
+The filling bank keeps its role. A byte arriving at that edge is dropped.
+The draining side is not touched, and a frame whose last byte was accepted at
+an earlier edge drains whole under valid/ready. The deinterleaver marks such
+a frame as one of the previous stream. The transfer of its first byte counts
+in FRAME_COUNT but does not set LOCKED_FRAMES.
+
+While ``core_rst_n`` holds the clears, each unit returns to its reset state,
 both banks are empty and a frame being drained is abandoned. ``rs_valid`` and
 ``rs_sof`` are reset through their D inputs one edge after the core reset is
-sampled, so a byte that ``rs_valid`` offered in the cycle before that edge
-still transfers if ``rs_ready`` is high at it. The SRAM contents are not
-cleared, because no word is read before it has been written again. Decoding
-restarts with step 0, whose subset leaves 96 steps later.
+sampled. A byte that ``rs_valid`` offered in the cycle before that edge
+therefore still transfers if ``rs_ready`` is high at it. The SRAM contents
+are not cleared, because no word is read before it has been written again.
+Decoding restarts with step 0, whose subset leaves 96 steps later.
 
 Latency
 -------
@@ -395,6 +398,7 @@ Each wrapper has the ports below and instantiates one
      - out
      - ``A_DOUT``, valid in the cycle after a read
 
-``A_DLY`` is tied to 1 and the BIST port is tied off. Every ``A_DOUT`` bit that
+``A_DLY`` is tied to 1 and the BIST port is tied off. Each ``A_DOUT`` bit that
 is used goes straight to a register in the unit, with no logic between,
-because the read takes 5.1 to 5.4 ns of the 7.353 ns cycle at the slow corner.
+because the read takes most of the cycle (specification, section Read timing
+and the early SRAM clock).
