@@ -1,20 +1,20 @@
 Sulawesi-CTR design review
 ==========================
 
-Before design work began, the plan (the block specification with its
-floorplan and clocking) was reviewed against the requirements by reviewers
-who had no part in writing it and were given only those two documents. Each
-worked concrete cases through the plan step by step, recomputed its budgets,
-and reported only faults that a failing case could show. The plan was then
-corrected, and the table gives each finding with the fix now in the design,
-or the reason for keeping the plan, and the test or run that covers it. A
-later change to the architecture is reviewed in the same way and added here.
-Findings 11 to 14 come from a second reading of the plan against the
-requirements, with nothing run, and each was then tested on the design.
+The plan is the specification with its floorplan and clocking. Before design
+work began, it was reviewed against the requirements by reviewers who had no
+part in writing it and were given only those two documents. They worked
+concrete cases through the plan step by step, recomputed its budgets and
+reported only faults that a failing case could show. The plan was then
+corrected. The table gives each finding with the fix now in the design, or
+the reason for keeping the plan, and the test or run that covers it. A later
+change to the architecture is reviewed in the same way and added here.
 
-The data path rates, the SRAM accesses per cycle, the frame fill and drain
-times, the port budgets, the pin counts and a rough static IR estimate were
-worked through as well and held.
+Findings 11 to 14 come from a second reading of the plan against the
+requirements, with nothing run, and each was then tested on the design. The
+data path rates, the SRAM accesses per cycle, the frame fill and drain times,
+the port budgets, the pin counts and a rough static IR estimate were worked
+through as well and held.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ worked through as well and held.
      - Each accepted write is a strobe one ``clk_axi`` cycle long, and the
        core acts on its rising edge only. A reset never cuts a strobe short
        (finding 12), so ``rst_axi_n`` alone issues no command of its own.
-     - ``test=commands``: slip, clear and restart in traffic, then
+     - ``test=commands`` (slip, clear and restart in traffic, then
        ``rst_axi_n`` alone and ``rst_core_n`` alone, with every byte at
-       ``rs_`` and the counters checked
+       ``rs_`` and the counters checked)
    * - 2
      - ``rst_core_n`` is captured at a core edge between two AXI edges and
        clears the register file at once. The readies are ``clk_axi``
@@ -50,23 +50,23 @@ worked through as well and held.
        finding 12), so an accepted write lands first. On release the clears
        end before the readies rise. Every ``s_axi_`` output is a ``clk_axi``
        register.
-     - ``test=core_reset``: reset on an AXI-aligned core edge and
-       on one between, with AW, W and AR valid held high, and a write in the
-       first cycle after release read back
+     - ``test=core_reset`` (reset on an AXI-aligned core edge and on one
+       between, with AW, W and AR valid held high, and a write in the first
+       cycle after release read back)
    * - 3
      - Six 118.78 um SRAMs in one east column, with channels shared by two
        pin edges (up to 692 pins in the deinterleaver channel), need about
        990 um of a 1,020 um core with 80 um channels, and 1,113 to 1,213 um
        with the channel width that the kit's recorded results need.
      - serious
-     - Two groups: the four decoder memories as two facing pairs in the
-       north-east, the deinterleaver pair in the south-east, channels about
-       100 um wide, and the core height set by the groups where 3:2 gives
-       less.
-     - global route of the placed full design with the interface registers
-       placed: no overflow in the channels or at their mouths (run records,
-       placement runs 2 to 4). ``flow/check_floorplan.py`` holds macro
-       orientation, keep-outs and channel widths in CI.
+     - The SRAMs are split into two groups. The four decoder memories form
+       two facing pairs in the north-east and the deinterleaver pair is in
+       the south-east. Channels are about 100 um wide, and the core height
+       is set by the groups where 3:2 gives less.
+     - Global route of the placed full design with the interface registers
+       placed, without overflow in the channels or at their mouths (run
+       records, placement runs 2 to 4). ``flow/check_floorplan.py`` holds
+       macro orientation, keep-outs and channel widths in CI.
    * - 4
      - At 60 ps and 0.7 ns, the SRAM input hold paths (about 400 pins with
        two delay cells each), more than 600 scan links across clock leaves
@@ -78,10 +78,10 @@ worked through as well and held.
        with hold and slew margins. Endpoints under 20 ps of hold slack and
        nets above 0.7 ns are counted together at each run.
      - ``make implementation-checks`` counts both at both corners on every
-       final database (route 3: 50 together). ``make eco-trial`` tried the
-       repairs on route 3: 38 cells added or resized, 1.10% hold-buffer
-       area, but 41 pins left over 0.7 ns and some resized cells without a
-       legal place within 5 um (run records, revision B trial)
+       final database (50 together on route 3). ``make eco-trial`` tried the
+       repairs on route 3. It added or resized 38 cells with 1.10%
+       hold-buffer area, but left 41 pins over 0.7 ns and some resized cells
+       without a legal place within 5 um (run records, revision B trial).
    * - 5
      - Without a full-adder cell, the derotator's four 16 x 12 products alone
        need about 2,700 cells against 2,000 planned, the LMS rotator's 2,400
@@ -91,21 +91,21 @@ worked through as well and held.
        32,400 at 4). One slicer pipeline and one LMS rotator serve both
        symbols of a pair. ``INTERP_TAPS`` and the outline follow the first
        synthesis.
-     - first synthesis, cells per module at 4, 6 and 8 taps
+     - First synthesis, cells per module at 4, 6 and 8 taps
        (``runs/synthesis_sizes.rst``). The units came out well above even the
-       redone estimates (55,325 cells at 4 taps). Sign-off's size check runs
-       with the first whole sign-off run.
+       redone estimates (55,325 cells at 4 taps). The size check of sign-off
+       runs with the first whole sign-off run.
    * - 6
-     - 56% of cells over the core less the macros reads about 65% in
-       OpenROAD and sign-off, which count the macros.
+     - A utilization of 56% with cells over the core less the macros reads
+       about 65% in OpenROAD and sign-off, which count the macros.
      - serious as raised, plan kept
      - No change. The requirement calls 56% the high end and expects it to
        fight setup, which only the standard-cell measure gives. Counting the
        macros would leave a standard-cell density near 47%. The specification
        now states the formula.
-     - floorplan check computes the standard-cell utilization of the placed
-       database in CI. Sign-off's ``utilisation_pct`` is recorded beside it
-       from the first whole sign-off run.
+     - The floorplan check computes the standard-cell utilization of the
+       placed database in CI. The ``utilisation_pct`` of sign-off is recorded
+       beside it from the first whole sign-off run.
    * - 7
      - Symbols enter on even cycles only. A phasor updated at cycle 15 acts
        first on the symbol of cycle 16, which is the limit, and any added
@@ -113,19 +113,19 @@ worked through as well and held.
      - minor
      - The NCO phase add is merged into the loop filter cycle, so the phasor
        lands at cycle 14 of at most 16.
-     - ``test=latency``: a phase step on the first symbol of a pair,
-       measured at ``eq_err_`` against the frozen figure
+     - ``test=latency`` (a phase step on the first symbol of a pair,
+       measured at ``eq_err_`` against the frozen figure)
    * - 8
      - On the chip ``clk_axi`` comes from a divider, 0.11 to 0.41 ns behind
        ``clk_core``. A core-to-AXI path with 40 ps of hold margin inside the
        block fails hold at the fast corner, unseen by block sign-off.
      - minor
-     - The chip must deliver ``clk_axi`` within 100 ps of ``clk_core`` at the
-       ports, stated in the integration notes. The constraints add the
-       100 ps to the clock uncertainty between ``clk_core`` and ``clk_axi``.
-     - the window is in the SDC and ``signoff run --early`` accepts it in
-       both modes. Sign-off timing at both corners comes with the first routed
-       database.
+     - The integration notes require the chip to deliver ``clk_axi`` within
+       100 ps of ``clk_core`` at the ports. The constraints add the 100 ps to
+       the clock uncertainty between ``clk_core`` and ``clk_axi``.
+     - The window is in the SDC, and ``signoff run --early`` accepts it in
+       both modes. Sign-off timing at both corners comes with the first
+       routed database.
    * - 9
      - A constellation size written in traffic reaches the slicer and the
        re-slicer on the same edge, with about 96 steps between them, so those
@@ -134,15 +134,15 @@ worked through as well and held.
      - The size reaches the datapath only through RESTART or RESYNC, which
        flush the decoder, and the NCO setting only through RESTART. Gains
        apply without a command since finding 13.
-     - ``test=sizes``: a size change through restart in traffic,
-       with every byte checked after realignment
+     - ``test=sizes`` (a size change through restart in traffic, with every
+       byte checked after realignment)
    * - 10
      - The port table gave ``rst_axi_n`` the AXI budget of 7.4 ns and the text
        gave it 2.9 ns.
      - minor
      - ``rst_axi_n`` takes the AXI budget, and the locked limits name it with
        ``s_axi_*``.
-     - ``signoff run --early``, sdc check, in CI
+     - SDC check of ``signoff run --early`` in CI
    * - 11
      - A master that keeps ``s_axi_awvalid``, ``s_axi_wvalid`` and
        ``s_axi_bready`` high presents a new write in the cycle after each
@@ -153,9 +153,9 @@ worked through as well and held.
        response hold the readies low at A+1 and A+2, so the next handshake is
        at A+3 and the strobe is low for two ``clk_axi`` cycles between
        writes. The interface specification now states the spacing.
-     - ``test=axi_back_to_back``: that master, with every write
-       read back and two SLIP_BYTE commands back to back counted twice in
-       COMMAND_COUNT
+     - ``test=axi_back_to_back`` (that master, with every write read back
+       and two SLIP_BYTE commands back to back counted twice in
+       COMMAND_COUNT)
    * - 12
      - Only recovery and removal of an asynchronous clear are timed.
        ``rst_axi_n`` cleared every ``s_axi_`` output and the write strobe,
@@ -175,10 +175,10 @@ worked through as well and held.
        reads, act at E+5, after the last read in flight has taken its data.
        A write whose handshake completes at the first edge that samples
        ``rst_axi_n`` low keeps its whole strobe and lands.
-     - ``test=reset_edges``: each reset alone in traffic with
-       ``rs_valid`` high and ``rs_ready`` low and high, and with a strobe
-       starting at the edge that samples the reset, against the edges of the
-       interface specification. The asynchronous-clear structure check
+     - ``test=reset_edges`` (each reset alone in traffic with ``rs_valid``
+       high and ``rs_ready`` low and high, and with a strobe starting at the
+       edge that samples the reset, against the edges of the interface
+       specification). The asynchronous-clear structure check
        (``flow/check_clear_paths.py``) on the synthesized netlist or a
        database, which fails on the RTL before the change.
    * - 13
@@ -188,16 +188,16 @@ worked through as well and held.
        phase, frequency and :math:`\mu`, and so did a size change.
      - serious
      - CARRIER_GAIN and TIMING_GAIN reach the loop filters without a command,
-       nine edges after the write lands: a pair whose first symbol was
+       nine edges after the write lands. A pair whose first symbol was
        sampled up to the handshake edge keeps the old shifts, and every later
        pair gets the new ones. The new command RESYNC (COMMAND bit 5) loads
        QAM_K and flushes only the derotator, the decoder and the frame being
        filled, keeping the interpolator, both loop integrators,
        :math:`\mu` and the NCO. CARRIER_FREQ_INIT still needs RESTART.
-     - ``test=gear_shift``: both gains narrowed by register writes
-       in traffic with every byte and the CARRIER_FREQ and TIMING_FREQ
-       readings checked, and a size change through RESYNC with the loops
-       kept locked and every byte checked after realignment
+     - ``test=gear_shift`` (both gains narrowed by register writes in
+       traffic with every byte and the CARRIER_FREQ and TIMING_FREQ readings
+       checked, and a size change through RESYNC with the loops kept locked
+       and every byte checked after realignment)
    * - 14
      - The restart command emptied both deinterleaver banks. A byte offered
        with ``rs_valid`` high and ``rs_ready`` low was withdrawn while the RS
@@ -208,6 +208,6 @@ worked through as well and held.
        upstream of it. A frame already complete drains whole under
        valid/ready. It counts in FRAME_COUNT but does not set LOCKED_FRAMES.
        Only ``rst_core_n`` abandons a frame being drained.
-     - ``test=restart_drain``: RESTART and RESYNC while a frame
-       drains with a byte held by ``rs_ready`` low, with the whole frame and
-       the later frames of the new stream checked
+     - ``test=restart_drain`` (RESTART and RESYNC while a frame drains with
+       a byte held by ``rs_ready`` low, with the whole frame and the later
+       frames of the new stream checked)
