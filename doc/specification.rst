@@ -470,7 +470,7 @@ A step is four core cycles, and no bank needs more than one access per cycle.
 Each bank's clock is gated in the cycles in which the bank is not accessed.
 
 Read timing and the early SRAM clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An SRAM read takes 5.1 to 5.4 ns from ``A_CLK`` to ``A_DOUT`` at the slow
 corner, over the slews and loads in the Liberty tables. Each ``A_DOUT`` bit
