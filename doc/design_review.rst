@@ -93,8 +93,9 @@ through as well and held.
        synthesis.
      - First synthesis, cells per module at 4, 6 and 8 taps
        (``runs/synthesis_sizes.rst``). The units came out well above even the
-       redone estimates (55,325 cells at 4 taps). The size check of sign-off
-       runs with the first whole sign-off run.
+       redone estimates (56,841 flat cells at 4 taps, specification, section
+       Planned size). The size check of sign-off runs with the first whole
+       sign-off run.
    * - 6
      - A utilization of 56% with cells over the core less the macros reads
        about 65% in OpenROAD and sign-off, which count the macros.
@@ -187,8 +188,8 @@ through as well and held.
        gains and then narrowing them, the usual gear shift, lost the acquired
        phase, frequency and :math:`\mu`, and so did a size change.
      - serious
-     - CARRIER_GAIN and TIMING_GAIN reach the loop filters without a command,
-       nine edges after the write lands. A pair whose first symbol was
+     - CARRIER_GAIN and TIMING_GAIN reach the loop filters without a command
+       (interface specification, section Loop gains). A pair whose first symbol was
        sampled up to the handshake edge keeps the old shifts, and every later
        pair gets the new ones. The new command RESYNC (COMMAND bit 5) loads
        QAM_K and flushes only the derotator, the decoder and the frame being

@@ -1079,7 +1079,7 @@ ports by the ``test=latency`` run of the testbench.
    * - carrier loop latency, first symbol of a pair
      - 14 cycles
      - 16 cycles
-   * - timing loop latency, first symbol of a pair (the new fractional delay is first used by the ``eq_smp_`` sample of cycle 21)
+   * - timing loop latency, first symbol of a pair (the new fractional delay is first used by the ``eq_smp_`` sample of cycle 20 or 21, as the interface specification gives in section Data path timing)
      - 12 cycles
      - 15 cycles
    * - core (width x height)
