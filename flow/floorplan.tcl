@@ -152,15 +152,14 @@ proc blocked_area {layout x0 y0 x1 y1} {
   return $area
 }
 
-# core size
-# The macros are anchored to the core's corners, so the area that they and
-# their halos take does not depend on the core's size.
+# The outline is held from RTL freeze, so a later netlist must fit it at the
+# target utilization. The macros are anchored to the core's corners, so the
+# area that they and their halos take does not depend on the core's size.
 set blocked [blocked_area [memory_layout 4000.0 0.0 4000.0] 0.0 0.0 4000.0 4000.0]
 set needed [expr {$cell_area / $core_utilization + $blocked}]
-set group_height [expr {2 * (2 * $height(survivor) + $channel_width) + $channel_width}]
-set core_height [expr {max(sqrt($needed / $core_aspect), $group_height)}]
-set core_height [expr {ceil($core_height / 3.78) * 3.78}]
-set core_width [expr {ceil($needed / $core_height / 0.48) * 0.48}]
+if {$needed > $core_width * $core_height} {
+  error [format "the netlist needs %.0f um2 of core, more than the frozen outline" $needed]
+}
 
 set x0 $core_margin_x
 set y0 $core_margin_y

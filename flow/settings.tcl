@@ -1,10 +1,13 @@
 # floorplan
 set core_utilization 0.56
-set core_aspect 1.5
 set core_margin_x 20.16
 set core_margin_y 22.68
 set macro_halo 10.0
 set channel_width 100.0
+
+# outline, fixed at RTL freeze
+set core_width 1667.52
+set core_height 1115.10
 
 # scan
 set core_chains 7

@@ -37,14 +37,25 @@ module tcm_slicer
   // constellation constants
   // The size is copied every cycle, so the copy is already current at the
   // flush edge, and the decoding below starts next to its own register.
+  // The squared distances take the size as a one-hot copy, so that their
+  // scaling is a select rather than a shift.
+  localparam logic [5:0] SIZE_SELECT_RESET = 6'd1 << (QAM_K_RESET - 3'd1);
+
+  logic [2:0]         next_qam_k;
   logic [2:0]         qam_k;
+  logic [5:0]         size_select;
   logic signed [16:0] delta;
 
+  assign next_qam_k = (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       qam_k <= QAM_K_RESET;
-    else
-      qam_k <= (cfg_qam_k == 3'd0 || cfg_qam_k == 3'd7) ? 3'd6 : cfg_qam_k;
+      size_select <= SIZE_SELECT_RESET;
+    end else begin
+      qam_k <= next_qam_k;
+      size_select <= 6'd1 << (next_qam_k - 3'd1);
+    end
 
   assign delta = 17'sd1 <<< (5'd14 - {2'b00, qam_k});
 
@@ -435,20 +446,56 @@ module tcm_slicer
     carry = ((a & b) | (a & c) | (b & c)) << 1;
   endtask
 
+  // m * (m + 1)
+  function automatic logic [9:0] square_of(input logic [4:0] magnitude);
+    case (magnitude)
+      5'd0: return 10'd0;
+      5'd1: return 10'd2;
+      5'd2: return 10'd6;
+      5'd3: return 10'd12;
+      5'd4: return 10'd20;
+      5'd5: return 10'd30;
+      5'd6: return 10'd42;
+      5'd7: return 10'd56;
+      5'd8: return 10'd72;
+      5'd9: return 10'd90;
+      5'd10: return 10'd110;
+      5'd11: return 10'd132;
+      5'd12: return 10'd156;
+      5'd13: return 10'd182;
+      5'd14: return 10'd210;
+      5'd15: return 10'd240;
+      5'd16: return 10'd272;
+      5'd17: return 10'd306;
+      5'd18: return 10'd342;
+      5'd19: return 10'd380;
+      5'd20: return 10'd420;
+      5'd21: return 10'd462;
+      5'd22: return 10'd506;
+      5'd23: return 10'd552;
+      5'd24: return 10'd600;
+      5'd25: return 10'd650;
+      5'd26: return 10'd702;
+      5'd27: return 10'd756;
+      5'd28: return 10'd812;
+      5'd29: return 10'd870;
+      5'd30: return 10'd930;
+      5'd31: return 10'd992;
+    endcase
+  endfunction
+
   // squared distance in units of delta squared over 64
+  // The error is scaled by 2^(qam_k - 11) and clipped to -32 to 31, and the
+  // magnitude m (31 when clipped) gives m * (m + 1) from the table above.
   function automatic logic [9:0] quantized_square(input logic signed [15:0] error);
-    logic signed [15:0] scaled;
-    logic signed [5:0]  clipped;
-    logic [4:0]         magnitude;
-    scaled = error >>> (4'd11 - qam_k);
-    if (scaled > 16'sd31)
-      clipped = 6'sd31;
-    else if (scaled < -16'sd32)
-      clipped = -6'sd32;
-    else
-      clipped = scaled[5:0];
-    magnitude = clipped[4:0] ^ {5{clipped[5]}};
-    return {5'd0, magnitude} * ({5'd0, magnitude} + 10'd1);
+    logic [15:0] folded;
+    logic [4:0]  magnitude;
+    folded = error ^ {16{error[15]}};
+    magnitude = '0;
+    for (int k = 1; k <= 6; k++)
+      if (size_select[k-1])
+        magnitude = magnitude | (((folded >> (16 - k)) != 16'd0) ? 5'd31 : 5'(folded >> (11 - k)));
+    return square_of(magnitude);
   endfunction
 
   // 2d subsets (a=0, d=1, c=2, b=3) of the pair w of 4d subset y
