@@ -835,9 +835,10 @@ At 56% it needs 1.16 mm2 of core outside the macros. The six macros cover
 1.61 mm2, which at 3:2 is about 1,550 x 1,040 um, and the die is about
 1,590 x 1,080 um. The two macro groups take 680 um of the core height and
 leave a band of about 360 um between them. Where the groups need more height than 3:2 gives, the
-height is set by the groups and the width by the area. The outline is fixed
-from the first synthesis, with its measured cell area, and enters the limits
-at RTL freeze.
+height is set by the groups and the width by the area. The outline was fixed
+from the synthesized cell area of the RTL at commit d17297e (1,667.52 x
+1,115.10 um core at 56.0%) and has been held since. The floorplan stage
+stops if a netlist needs a larger core at 56%.
 
 .. list-table::
    :header-rows: 1
@@ -895,6 +896,16 @@ Transitions are repaired to 0.65 ns in every stage. Nets are buffered beyond
 450 um, the length at which an x1 driver reaches 0.65 ns at the slow corner
 once the detour of the routes over their pins is allowed for.
 
+The setup repair at global route can place buffers in series, each driving
+only the next, where the global-route estimate reads short nets slow. Such
+chains are removed after the repair, and the gates are then sized again
+without new buffers. Sign-off limits register clock pins to 150 ps at the
+typical corner, which is about 190 ps at the slow corner. The repair after
+routing therefore makes a clock driver one size larger where its registers
+see more than 180 ps at the slow corner. A far register on an
+``sg13g2_buf_16``, where the wire sets the transition, gets a buffer of its
+own beside it.
+
 Hold buffers and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -919,6 +930,11 @@ Three sources that would otherwise fill the budget are removed by design:
 - the clock nets already meet 0.7 ns
 
 Placement keeps white space spread across the core for the ECO cells.
+
+The ECO repairs on sign-off's own extraction, so it repairs transitions and
+capacitance without margin and hold with 10 ps. A margin on transitions would
+buffer nets that already meet 0.7 ns, and the new buffers can route longer
+than estimated (run revb 2).
 
 Planned size
 ~~~~~~~~~~~~
@@ -1061,10 +1077,21 @@ the loops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d17297e, and the RTL files have not changed
-since. A later change needs a reason from a report, a review or a failing
-test. The figures below are fixed with the frozen RTL and are measured at the
-ports by the ``test=latency`` run of the testbench.
+The RTL is frozen at commit caf1ed2. A later change needs a reason from a
+report, a review or a failing test. The figures below are fixed with the
+frozen RTL and are measured at the ports by the ``test=latency`` run of the
+testbench.
+
+The freeze was first declared at commit d17297e. Commit caf1ed2 changed one
+function of the slicer, because the squared distances missed setup on every
+routed database (run route 6, -0.430 ns on 12 endpoints). Their path ran about
+40 stages from the size register through a variable shift, the clip, a
+multiplier and the sum. The size now also has a one-hot register, loaded from
+``cfg_qam_k`` in the same cycle as ``qam_k``, which selects one of six fixed
+scalings, and the product :math:`m(m+1)` comes from a table. The function's
+output equals the old one for every error and size (a SAT proof of the two
+function bodies in Yosys), the latencies and ports are unchanged, and the
+netlist is 1.3% smaller.
 
 .. list-table::
    :header-rows: 1
@@ -1084,13 +1111,13 @@ ports by the ``test=latency`` run of the testbench.
      - 15 cycles
    * - core (width x height)
      - 1,667.52 x 1,115.10 um
-     - 56.0% standard-cell utilization at the floorplan
+     - 55.3% standard-cell utilization at the floorplan (56.0% at commit d17297e)
    * - die (width x height)
      - 1,707.84 x 1,160.46 um
      -
 
-The outline follows from the synthesized netlist of the frozen RTL at the
-utilization of section Outline, and sign-off holds it as goals in its
-configuration. The pin order along each edge is listed in
+The outline is that of section Outline, and sign-off holds it as goals in
+its configuration. The netlist of commit caf1ed2 fills 55.3% of it at the
+floorplan. The pin order along each edge is listed in
 ``runs/pin_order.csv``, written from the final database by
 ``flow/pin_order.py``.
