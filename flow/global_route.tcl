@@ -22,7 +22,7 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wir
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_design.rpt
 
 # No buffer is removed in this round. Removing one that the same round made
 # crashed the router in removeNet (signal 11).
@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_margin -skip_last_gasp -max_passes 10 -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_timing.rpt
 
 # The setup repair can string rebuffers in series, each with one load, which
 # only add delay. They are removed in an incremental route of their own,
@@ -41,7 +41,7 @@ if {[llength $chained]} {
   global_route -start_incremental
   remove_buffers {*}$chained
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/8_congestion_chains.rpt
+  global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_chains.rpt
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -52,7 +52,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_hold.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_hold.rpt
 
 # Diodes from the global routes, with a margin on the ratio since the
 # detailed routes can come out longer.
@@ -67,7 +67,7 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wir
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_antennas.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_antennas.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

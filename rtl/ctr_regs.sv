@@ -65,6 +65,7 @@ module ctr_regs
   logic        status_history_high;
   logic        locked_frames;
   logic [31:0] frame_count;
+  logic        frame_count_carry;
   logic [15:0] overflow_count;
   logic        overflow_count_enable;
   logic [7:0]  restart_count;
@@ -272,13 +273,19 @@ module ctr_regs
     .gated_clk(frame_count_clk)
   );
 
+  // The carry into the upper half is kept in a register of its own, so that
+  // neither half's increment is longer than 16 bits.
   always_ff @(posedge frame_count_clk) begin
     if (!sync_rst_n) begin
       frame_count <= '0;
+      frame_count_carry <= 1'b0;
     end else if (clear_counters) begin
       frame_count <= '0;
+      frame_count_carry <= 1'b0;
     end else begin
-      frame_count <= frame_count + 32'd1;
+      frame_count[15:0] <= frame_count[15:0] + 16'd1;
+      frame_count[31:16] <= frame_count[31:16] + {15'd0, frame_count_carry};
+      frame_count_carry <= frame_count[15:0] == 16'hfffe;
     end
   end
 
