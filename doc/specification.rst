@@ -1077,7 +1077,7 @@ the loops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit caf1ed2. A later change needs a reason from a
+The RTL is frozen at commit d3b2c9f. A later change needs a reason from a
 report, a review or a failing test. The figures below are fixed with the
 frozen RTL and are measured at the ports by the ``test=latency`` run of the
 testbench.
@@ -1092,6 +1092,14 @@ scalings, and the product :math:`m(m+1)` comes from a table. The function's
 output equals the old one for every error and size (a SAT proof of the two
 function bodies in Yosys), the latencies and ports are unchanged, and the
 netlist is 1.3% smaller.
+
+Commit d3b2c9f changed FRAME_COUNT, because with the slicer change the
+synthesized 32-bit increment came out as a ripple chain and missed setup by
+0.94 ns after the clock tree. The carry into the upper 16 bits is now a
+register of its own, loaded at each count with the lower half's test for
+0xfffe, so each half's increment is 16 bits wide. The count seen at the
+register port is unchanged (an induction proof in Yosys of the old and new
+counters).
 
 .. list-table::
    :header-rows: 1
@@ -1111,13 +1119,13 @@ netlist is 1.3% smaller.
      - 15 cycles
    * - core (width x height)
      - 1,667.52 x 1,115.10 um
-     - 55.3% standard-cell utilization at the floorplan (56.0% at commit d17297e)
+     - 55.1% standard-cell utilization at the floorplan (56.0% at commit d17297e)
    * - die (width x height)
      - 1,707.84 x 1,160.46 um
      -
 
 The outline is that of section Outline, and sign-off holds it as goals in
-its configuration. The netlist of commit caf1ed2 fills 55.3% of it at the
+its configuration. The netlist of commit d3b2c9f fills 55.1% of it at the
 floorplan. The pin order along each edge is listed in
 ``runs/pin_order.csv``, written from the final database by
 ``flow/pin_order.py``.
