@@ -2,7 +2,8 @@ CONFIG := signoff/sulawesi_ctr.toml
 
 include flow/flow.mk
 
-.PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff signoff-revb
+.PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff signoff-a signoff-revb signoff-b \
+        release release-a release-b
 
 # what CI runs
 test: model-check function reset-xcheck ci-place
@@ -48,18 +49,21 @@ implementation-checks:
 	cat $(RESULTS); exit $$status
 
 # The whole level from a clean checkout: the flow to GDS and the hand-off
-# views, the sign-off command, and the project's own checks.
+# views, the sign-off command, and the project's own checks. Revision B's
+# ECO runs beside revision A's sign-off, and revision B's sign-off beside the
+# project's checks.
 SIGNOFF_OUT := build/signoff/full
 RECORD ?=
 signoff:
 	$(MAKE) function
 	$(MAKE) handoff
-	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(RECORD); echo $$? > build/signoff/full.status
-	$(MAKE) scan-shift
-	$(MAKE) implementation-checks
-	$(MAKE) reset-xcheck
-	$(MAKE) signoff-revb
+	$(MAKE) -j 2 signoff-a handoff-revb
+	$(MAKE) -j 4 signoff-b scan-shift implementation-checks reset-xcheck
 	test "$$(cat build/signoff/full.status)" = 0
+	test "$$(cat build/signoff/revb.status)" = 0
+
+signoff-a:
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(RECORD); echo $$? > build/signoff/full.status
 
 # Revision B: the ECO on revision A's final database, its hand-off views,
 # its own sign-off configuration, and the ECO targets that sign-off does not
@@ -68,7 +72,20 @@ REVB_CONFIG := signoff/sulawesi_ctr_revb.toml
 REVB_RESULTS := $(REVB)/reports/revb_checks.txt
 signoff-revb:
 	$(MAKE) handoff-revb
+	$(MAKE) signoff-b
+	test "$$(cat build/signoff/revb.status)" = 0
+
+signoff-b:
 	signoff run $(REVB_CONFIG) -j 8 --out build/signoff/revb $(RECORD); echo $$? > build/signoff/revb.status
 	rm -f $(REVB_RESULTS)
 	openroad -no_splash -python -exit flow/check_revb.py $(BUILD)/final.odb $(REVB)/final.odb --results $(REVB_RESULTS)
-	test "$$(cat build/signoff/revb.status)" = 0
+
+# the release bars on both configurations, on what make signoff built
+release:
+	$(MAKE) -j 2 release-a release-b
+
+release-a:
+	signoff run $(CONFIG) -j 8 --release --out build/signoff/release_a
+
+release-b:
+	signoff run $(REVB_CONFIG) -j 8 --release --out build/signoff/release_b
