@@ -161,8 +161,8 @@ The block's static IR drop is checked at 3% of the supply on each rail, fed at
 the crossings of its TopMetal1 stripes with chip TopMetal2 straps assumed to
 run east to west at a 100 um pitch. The chip's drop down to those straps
 adds to the block's, so the chip's budget must leave room for it. A coarser
-strap pitch raises the block's drop. On revision A (run route 6) the static drop
-is 1.31% (15.8 mV) at 61.4 mW of the 4096-QAM workload, fed at 242 such
+strap pitch raises the block's drop. On revision A (run route 7) the static drop
+is 0.34% (4.08 mV) at 61.2 mW of the 4096-QAM workload, fed at 242 such
 points on each rail.
 
 Scan
@@ -282,28 +282,32 @@ the same 20 ps (0.16 ns for hold).
    :widths: 30 35 35
 
    * - check
-     - revision A (route 6)
-     - revision B
+     - revision A (run route 7)
+     - revision B (run revb 3)
    * - setup, slow / typical / fast
-     - -0.430 ns at slow (12 endpoints), met at typical and fast
-     - -0.430 ns at slow, 12 endpoints (run revb 2)
+     - met, +0.012 / +1.716 / +2.355 ns
+     - met, WNS +0.043 ns (func); typical +1.715 ns, fast +2.355 ns
    * - hold, every corner
-     - met, worst +60 ps with 40 ps of uncertainty
-     - met with 60 ps of uncertainty
+     - met with 40 ps of uncertainty, worst +0.060 ns
+     - met with 60 ps, worst +0.040 ns (fast), +0.167 ns (slow)
    * - transition, capacitance, fanout
      - met (1.0 ns)
-     - 12 pins over 0.7 ns, worst 0.771 ns
+     - met at every corner, worst transition 0.658 ns
    * - clock-pin transition at the typical corner
-     - 150.8 ps at one pin against 150 ps
-     - 150.37 ps at one pin, clock tree frozen
+     - met, worst 89.4 ps against 150 ps
+     - met, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
-     - clean; 1.31%; 61.4 mW
-     - antennas clean, LVS, IR drop and power pass; DRC not finished
+     - clean, 0.34%, 61.2 mW
+     - clean
    * - equivalence and gate-level simulation
      - pass
+     - pass, against the frozen RTL
+   * - scan shift, four-state reset check
      - pass
-   * - scan shift, reset four-state check
-     - pass
-     - flops and chains frozen, so as revision A
+     - not run again, flops and chains frozen
+   * - ECO size and displacement
+     - not applicable
+     - 1 cell (0 added, 1 resized), largest move 0.48 um
 
-Neither revision is signed off; the README gives the state of each.
+Both revisions are signed off: revision A by run route 7 and revision B by
+run revb 3, each with SIGNOFF PASS. The README lists what stays open.

@@ -30,3 +30,7 @@ correlation,correlation.rst,signoff database re-timed,-0.678,-16.881,0.043,,,,"r
 clock tree trials,clock_tree_skew.rst,global_route,-0.397,-3.21,,0,,900746,"route 4's placement with the rebuilt tree (4 threads, platform RC): skew at global route 0.343 ns against 0.580, clock fanout at most 8"
 clk_axi uncertainty,clk_axi_window_hold.rst,signoff (sdc checks),-0.678,,0.043,,,,"route 4 re-timed with the port skew as inter-clock uncertainty: +0.2 ns hold at every clk_axi port path, sdc/constrained/exceptions unchanged"
 grid metal5,power_grid_metal5.rst,global_route,,,,0,,,"Metal5 straps between the rails pass pdngen and cost 3.6% of Metal5 track length; not kept"
+route 7 a,route_7_signoff.rst,global_route (stopped),-0.390,-3.14,,0,,,"flow of 4c3768c (rebuffer chains removed at global route, far clock pins buffered), RTL d17297e: the slicer's distance path from u_tcm_slicer.qam_k stopped the run at the gate"
+route 7 b,route_7_signoff.rst,global_route (stopped),-0.940,-4.04,,,,,"RTL of caf1ed2 (slicer distances by one-hot size and table): clock tree -0.940 ns on FRAME_COUNT's ripple increment; global route stopped with GRT-0116"
+route 7,route_7_signoff.rst,signoff,0.012,0.00,0.060,0,0,896499,"RTL d3b2c9f (frozen), flow of d3b2c9f from an empty build at the project's root; signed at 7b52e44: SIGNOFF PASS, --release PASS; global route -0.249 ns, extraction after detailed routing -0.052 ns"
+revb 3,revb_3_eco.rst,signoff,0.043,0.00,0.040,0,0,896500,"revision B ECO on route 7's final database: 0 cells added, 1 resized, largest move 0.48 um; SIGNOFF PASS"
