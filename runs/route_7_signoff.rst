@@ -187,5 +187,12 @@ What failed
 
 The first ``--release`` run of revision B was started before revision B's
 recorded run had written its row in ``runs/signoff.csv``. Every check passed
-but ``record``, which found no row, so it ended in SIGNOFF FAIL. It was run
-again once the row was committed (``make release``).
+but ``record``, which found no row, so it ended in SIGNOFF FAIL. Run again
+with ``make release-b`` at commit 2a83e44, once the row was committed, it
+ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 909 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sulawesi_ctr_revb: 31 passed; not applicable: rebuilt, levels, faults

@@ -129,10 +129,10 @@ apply to it.
 Release 1.0 is commit 7b52e44, the commit at which route 7's
 `make signoff RECORD=--record` signed both revisions. Later commits add only
 its records and documents. `make release` (`signoff run --release` on both
-configurations, on route 7's build) gave SIGNOFF PASS for revision A. Its
-first run for revision B started before revision B's recorded row was in
-`runs/signoff.csv` and failed only the `record` check. The second run had
-not finished at this commit.
+configurations, on route 7's build) gave SIGNOFF PASS for both revisions
+(30 and 31 checks passed). The first such run for revision B had started
+before revision B's recorded row was in `runs/signoff.csv` and failed only
+the `record` check, and the run after the row was committed passed.
 
 ## Using the repository
 
