@@ -59,6 +59,20 @@ FRAME_COUNT's upper half, so that each half's increment is 16 bits (an
 induction proof in Yosys shows the count unchanged), and gives every
 incremental global route up to 100 congestion iterations.
 
+A trial of the first start's flow from route 6's clock-tree database, on
+six threads, read the same -0.390 ns at global route and stopped at the same
+gate (trial H).
+
+Three syntheses of the second start's RTL with ABC delay targets of 7,353,
+6,350 and 5,000 ps, and two with the target also given to ``map``,
+``upsize`` and ``dnsize`` in an ABC script of their own (5,500 and
+4,500 ps), wrote the same netlist byte for byte. ABC reported a critical
+path of 854,316 ps, so no target shorter than that changes its mapping. The
+flow's synthesis was therefore left as it was, and FRAME_COUNT was changed
+in the RTL instead. A static timing run of the unplaced netlists without
+wires moved FRAME_COUNT's path from -3.47 ns to +0.78 ns with the change,
+and the slicer's distance path from -3.61 ns (route 6's RTL) to +0.96 ns.
+
 Through the stages
 ------------------
 
@@ -112,6 +126,17 @@ The global route now reads ACS paths worst (-0.249 ns), where route 6 read
 the slicer's at -0.518 ns, and the extraction of the detailed routes reads
 0.20 ns better than the global route, as the gate allows for. The pin order
 is the same as route 6's (``runs/pin_order.csv``).
+
+Checks before the recorded run
+------------------------------
+
+Before the pending list was emptied, ``signoff run`` limited to slack,
+clocks and electrical (revision A) and to slack, clocks, electrical, frozen
+and goals (revision B) ran on the built databases, each with its own output
+folder. Every item passed except the pending rows themselves, which read
+"nothing fails under the pending row ... remove the row". Revision B's
+goals could not be judged in a limited run (figures of other checks
+missing), and were judged in the recorded run.
 
 Sign-off
 --------

@@ -34,3 +34,8 @@ route 7 a,route_7_signoff.rst,global_route (stopped),-0.390,-3.14,,0,,,"flow of 
 route 7 b,route_7_signoff.rst,global_route (stopped),-0.940,-4.04,,,,,"RTL of caf1ed2 (slicer distances by one-hot size and table): clock tree -0.940 ns on FRAME_COUNT's ripple increment; global route stopped with GRT-0116"
 route 7,route_7_signoff.rst,signoff,0.012,0.00,0.060,0,0,896499,"RTL d3b2c9f (frozen), flow of d3b2c9f from an empty build at the project's root; signed at 7b52e44: SIGNOFF PASS, --release PASS; global route -0.249 ns, extraction after detailed routing -0.052 ns"
 revb 3,revb_3_eco.rst,signoff,0.043,0.00,0.040,0,0,896500,"revision B ECO on route 7's final database: 0 cells added, 1 resized, largest move 0.48 um; SIGNOFF PASS"
+trial H,route_7_signoff.rst,global_route (stopped),-0.390,-3.14,,0,,,"route 7 a's flow from route 6's 7_cts database on 6 threads: the same -0.390 ns at global route, stopped at the gate"
+abc delay target,route_7_signoff.rst,synthesis,,,,,,,"ABC delay targets 7353/6350/5000 ps and an own script with map/upsize/dnsize -D 5500/4500 wrote identical netlists (ABC critical path 854,316 ps); FRAME_COUNT changed in the RTL instead"
+route 7 checks,route_7_signoff.rst,signoff (slack clocks electrical frozen),0.012,,0.060,,,,"limited sign-off runs of both revisions before the recorded run: only the stale pending rows failed; list emptied at 7b52e44"
+route 7 release b1,route_7_signoff.rst,signoff --release (failed),0.043,,0.040,,0,,"revision B's first --release run, started before its recorded row existed: 30 passed, record failed"
+route 7 release,route_7_signoff.rst,signoff --release,0.012,,0.060,,0,,"make release-b at 2a83e44 and revision A's --release at 7b52e44: SIGNOFF PASS for both (31 and 30 checks)"

@@ -94,9 +94,9 @@ Closed:
   `make handoff-revb`, and the pin order is unchanged since route 6.
 
 Open:
-- Skew: 0.330 ns at the slow corner against the specification's 0.25 ns
-  (route 6 0.297 ns). Sign-off has no skew limit of its own, and setup and
-  hold are met with it.
+- Skew: 0.330 ns at the slow corner in route 7 against the specification's
+  0.25 ns (route 6 0.297 ns), listed in `signoff/pending` as `clock_skew`.
+  Sign-off has no skew limit of its own, and setup and hold are met with it.
 - At 4 taps the interpolator's error at a half-sample phase is 1.07
   constellation steps rms at 4096-QAM (model), so 4096-QAM decodes only with
   the sampling phase near a sample. The decision-directed loops pull in
