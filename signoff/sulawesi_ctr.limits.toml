@@ -78,3 +78,13 @@ min = 782
 [[goal]]
 figure = "die_area_um2"
 max = 1982000
+
+# power on the 4096-QAM workload, measured over the whole run at the typical corner
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+[[goal]]
+figure = "power_mw"
+max = 52.0
