@@ -622,28 +622,71 @@ placed database, and the README reports both figures.
 Power
 -----
 
-The standard-cell rails are on Metal1. The grid has horizontal stripes on
-Metal5 and vertical stripes on TopMetal1. The TopMetal1 stripes are the
-block's supply pins, and TopMetal2 carries nothing of the block.
+The standard-cell rails are on Metal1. The grid adds vertical stripes on
+TopMetal1 over the whole core and horizontal stripes on Metal5 over the SRAMs
+only. The TopMetal1 stripes are the block's supply pins, and TopMetal2
+carries nothing of the block.
 
-Each rail joins each TopMetal1 stripe it crosses through a via stack. Over
-the rows the grid has no Metal5 stripes. Metal5 runs in the same direction as
-the Metal1 rails, and a stripe there could join them only through TopMetal1.
-It would also have to keep 0.5 um from the centre of each rail to leave room
-for the via stack of the rail. Such stripes would carry no current between
-the rails and TopMetal1, and they would take 12 of every 234 Metal5 tracks.
-The rails reach TopMetal1 directly, and the static drop with the workload
-(58.1 mW) is 1.71% against the 3% limit (route 4). Metal5 over the rows is
-therefore left to signals.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 22 26
 
-Over each SRAM, Metal5 stripes cross the macro's Metal4 supply pins. ``VDD!``
-and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
+   * - layer
+     - direction
+     - where
+     - width, spacing, pitch (um)
+     - joined to
+   * - Metal1
+     - horizontal
+     - rails of every row
+     - 0.44, rows 3.78 apart
+     - TopMetal1, by a via stack at each crossing, except as below
+   * - Metal5
+     - horizontal
+     - over each SRAM
+     - 2.0, 2.0, 20.0
+     - the SRAM's Metal4 supply pins and TopMetal1
+   * - TopMetal1
+     - vertical
+     - whole core, 22 stripes of each net
+     - 2.2, 2.2, 75.6
+     - block pins
+
+Over the rows the grid has no Metal5 stripes. Metal5 runs in the same
+direction as the Metal1 rails, and a stripe there could join them only
+through TopMetal1. It would also have to keep 0.5 um from the centre of each
+rail to leave room for the via stack of the rail. Such stripes would carry
+no current between the rails and TopMetal1, and they would take 12 of every
+234 Metal5 tracks. Metal5 over the rows is therefore left to signals.
+
+Over each SRAM the Metal5 stripes cross the macro's Metal4 supply pins.
+``VDD!`` and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
+
+The grid generator (pdngen) lays no via stack on two rails where they pass
+the macros. These are the ``VSS`` rail at y = 370.44 um above the
+deinterleaver pair, east of its stack at x = 865.4 um, and the ``VDD`` rail
+at y = 790.02 um below the decoder memories, between its stacks at
+x = 643.0 and 1,550.2 um. Each is the first rail that runs the full width of
+the core beside its macro group. It lies 10.2 um from the macro edge, and its
+stacks would reach into the 10 um halo that the floorplan stage gives each
+macro. Current on those stretches flows along Metal1 to the
+nearest stack, up to 822 um away. Every other rail has a stack at each
+TopMetal1 stripe that it crosses.
 
 For IR drop the block is fed at the crossings of its TopMetal1 stripes with
-chip TopMetal2 straps, assumed horizontal at a 100 um pitch. These feed points
-are given to sign-off as ``power.sources``. The static drop is limited to 3%
-on each rail. This limit is the share of the block only, because the drop of
-the chip in TopMetal2 adds to it.
+chip TopMetal2 straps, assumed horizontal at a 100 um pitch, which gives 242
+points on each rail. These feed points are given to sign-off as
+``power.sources``. The static drop is limited to 3% on each rail. This limit
+is the share of the block only, because the drop of the chip in TopMetal2
+adds to it.
+
+With the workload (61.2 mW) the static drop of route 7 is 0.34% (4.08 mV)
+on ``VSS`` and 0.26% on ``VDD``, and both worst nodes lie on the two rails
+without stacks. Routes 4 and 6 read 1.71% and 1.31% on the same grid and
+feed points because clock buffers had been placed on the unfed stretch of the
+``VSS`` rail. With the missing stacks added to the databases, the drop is at
+most 0.15% on either rail (run record "Static IR drop: two rails without via
+stacks"). Until pdngen lays those stacks, the figure depends on placement.
 
 Clock trees
 -----------
@@ -683,10 +726,41 @@ The tree stage works towards these figures after the builder has run. A
 clock net with more than 8 loads has its loads split by position under new
 buffers. Registers that the builder placed between two buffer levels are
 moved one level down, and a leaf whose registers span more than 150 um is
-split by copies of its buffer. The stage then routes globally. Register
-groups that arrive early against the 90th percentile of arrivals are delayed
-by buffers of about 90 ps, whole gated subtrees first. The stage stops if any
-clock net drives more than 8 loads.
+split by copies of its buffer. The builder adds no dummy loads.
+
+Every clock buffer is then sized to its own load at the slow corner on the
+placement estimate, from the leaves up, so that each buffer sees the input
+capacitance of the buffers below it as they will be built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - sizes allowed
+     - transition at its loads, slow corner
+   * - leaf (drives registers, clock gates or memories)
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
+     - 150 ps
+   * - branch (drives buffers only)
+     - ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+     - 100 ps
+
+The smallest size that meets the figure is used. The clock-pin limit of
+sign-off is 150 ps at the typical corner, about 180 ps at the slow one, and
+the repair after routing strengthens the driver of any register clock pin
+over 180 ps at the slow corner. Route 7's clock pins read at most 11% slower
+after extraction than on the placement estimate and 17% slower than on
+global routes, so a leaf sized to 150 ps stays under 180 ps and is not sized
+again after routing. Branch buffers are kept at ``sg13g2_buf_8`` or larger,
+because a path to the farthest registers passes up to 19 of them and
+smaller ones spread the arrivals further than the trim below can correct.
+The ``clk_axi`` delay chain keeps ``sg13g2_buf_16``.
+
+The stage then routes globally. Register groups that arrive early against
+the 90th percentile of arrivals are delayed by ``sg13g2_buf_1`` trim buffers
+of about 90 ps, whole gated subtrees first. At these loads an
+``sg13g2_buf_1`` delays a group as much as an ``sg13g2_buf_2`` and takes
+less power. The stage stops if any clock net drives more than 8 loads.
 
 The six SRAM clock gates are kept out of the tree while it is built. Each is
 then connected to the tree buffer whose arrival, with the gate delay added,

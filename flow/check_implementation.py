@@ -159,15 +159,17 @@ def check_budget(figures):
     counts = {}
     for corner in ("slow", "fast"):
         values = {fields[0]: int(fields[1]) for fields in figures.get(corner, []) if len(fields) == 2 and fields[1].isdigit()}
-        for name in ("hold_under_20ps", "slew_0.7_to_1.0", "slew_over_1.0"):
+        for name in ("hold_under_20ps", "setup_under_20ps", "slew_0.7_to_1.0", "slew_over_1.0"):
             if name not in values:
                 report("revision B budget", False, f"no {name} count at the {corner} corner")
                 return
             counts[corner, name] = values[name]
     hold = counts["slow", "hold_under_20ps"] + counts["fast", "hold_under_20ps"]
+    setup = counts["slow", "setup_under_20ps"] + counts["fast", "setup_under_20ps"]
     slew = sum(counts[corner, name] for corner in ("slow", "fast") for name in ("slew_0.7_to_1.0", "slew_over_1.0"))
-    total = hold + slew
-    detail = ", ".join(f"{corner} {counts[corner, 'hold_under_20ps']} endpoints under 20 ps of hold slack and "
+    total = hold + setup + slew
+    detail = ", ".join(f"{corner} {counts[corner, 'hold_under_20ps']} endpoints under 20 ps of hold slack, "
+                       f"{counts[corner, 'setup_under_20ps']} under 20 ps of setup slack and "
                        f"{counts[corner, 'slew_0.7_to_1.0']} nets at 0.7 to 1.0 ns ({counts[corner, 'slew_over_1.0']} over 1.0)"
                        for corner in ("slow", "fast"))
     report("revision B budget", total < ECO_BUDGET, f"{total} in all, limit {ECO_BUDGET}: {detail}")

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_settings.tcl
 load_stage 6_detail_place
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
@@ -23,10 +24,11 @@ foreach pair $memory_gates {
 }
 
 # Liberty's fanout limit of 8 binds the clock nets too. At 100 um between
-# trunk buffers the path to the east macros took 19 levels.
+# trunk buffers the path to the east macros took 19 levels. Dummy loads are
+# left out, because the leaves are sized to their own loads afterwards.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers $clock_buffer_distance -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -repair_clock_nets
+  -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -207,6 +209,58 @@ read_sdc flow/constraints/func.sdc
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# clock buffers sized to their own loads, leaves first
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+  }
+  return $worst
+}
+
+proc size_clock_buffers {only_up} {
+  set nets [concat [clock_tree_nets clk_core] [clock_tree_nets clk_axi]]
+  set changed 0
+  foreach net [lreverse $nets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || [string match clk_axi_delay_* [$inst getName]]} continue
+    set leaf 0
+    foreach iterm [clock_loads $net] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    set target [expr {$leaf ? $::clock_leaf_slew : $::clock_branch_slew}]
+    set sizes [expr {$leaf ? $::clock_leaf_sizes : $::clock_branch_sizes}]
+    if {$only_up} {
+      if {[load_slew $net] <= $target} continue
+      set sizes [lrange $::clock_leaf_sizes [expr {[lsearch $::clock_leaf_sizes $master] + 1}] end]
+    }
+    foreach size $sizes {
+      replace_cell [get_cells [$inst getName]] $size
+      if {[load_slew $net] <= $target} break
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+puts "clock buffers resized: [size_clock_buffers 0]"
+puts "clock buffers made stronger after their drivers shrank: [size_clock_buffers 1]"
+estimate_parasitics -placement
+set sizes [dict create]
+foreach port {clk_core clk_axi} {
+  foreach net [lrange [clock_tree_nets $port] 1 end] {
+    dict incr sizes [[[[driver_of $net] getInst] getMaster] getName]
+  }
+}
+puts "clock tree cells: $sizes"
+
 proc late_arrival {pin clock corner} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set arrival ""
@@ -273,8 +327,10 @@ proc trim_groups {level target ceiling} {
     set headroom [expr {$ceiling - [tcl::mathfunc::max {*}$arrivals]}]
     set count [expr {min(int(round($shortfall / $::clock_trim_step)), int($headroom / $::clock_trim_step))}]
     if {$shortfall < $::clock_trim_tolerance || $count < 1} continue
+    # sg13g2_buf_1 delays a group as much as sg13g2_buf_2 at these loads, for
+    # less power
     for {set index 0} {$index < $count} {incr index} {
-      clock_buffer sg13g2_buf_2 [list $handle] clktrim
+      clock_buffer sg13g2_buf_1 [list $handle] clktrim
     }
     incr delayed
   }

@@ -45,10 +45,10 @@ SOURCES_scan := flow/scan.tcl $(SETUP)
 SOURCES_pdn := flow/pdn.tcl $(SETUP)
 SOURCES_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC)
 SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(SDC)
-SOURCES_cts := flow/cts.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_cts := flow/cts.tcl flow/clock_settings.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
-SOURCES_route_repair := flow/route_repair.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_route_repair := flow/route_repair.tcl flow/clock_settings.tcl flow/downsize.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk
 SOURCES_revb := flow/eco_revb.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
@@ -143,6 +143,12 @@ handoff: $(BUILD)/final.gds
 
 handoff-revb: $(REVB)/final.gds
 	$(call views,$(REVB),flow/constraints/revb.sdc)
+
+# Power of a stage database at the typical corner, on the activity that a
+# sign-off power run wrote for the workload (make power-estimate-7_cts)
+ACTIVITY ?= build/signoff/full/activity/activity.tcl
+power-estimate-%: $(BUILD)/%.odb
+	STAGE=$* ACTIVITY=$(ACTIVITY) $(OPENROAD) -log $(BUILD)/logs/power_$*.log flow/power_estimate.tcl
 
 # revision B trial on the routed database, as a measurement only
 eco-trial: $(BUILD)/final.odb

@@ -115,6 +115,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endp
 }
 puts "figure $corner hold_under_20ps [dict size $endpoints]"
 
+# revision B's setup repair works to 20 ps
+set endpoints [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0.020] {
+  dict set endpoints [get_full_name [$path pin]] 1
+}
+puts "figure $corner setup_under_20ps [dict size $endpoints]"
+
 set between 0
 set over 0
 foreach net [get_nets *] {

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_settings.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
 
@@ -19,9 +20,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 eco_begin
 
 # Sign-off limits register clock pins to 150 ps at the typical corner, about
-# 190 ps at the slow one. Drivers of pins over 180 ps are made stronger, and
-# a far register on an sg13g2_buf_16 gets a buffer of its own beside it.
-set clock_slew_limit 0.18
+# 190 ps at the slow one. Drivers of pins over the flow's clock-pin figure
+# are made stronger, and a far register on an sg13g2_buf_16 gets a buffer of
+# its own beside it.
+set clock_slew_limit $clock_pin_slew
 set resized_clock_drivers {}
 set buffered_clock_pins 0
 sta::worst_slack_cmd max
@@ -60,6 +62,13 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 puts "[llength $resized_clock_drivers] clock drivers made stronger, $buffered_clock_pins register clock pins buffered"
+
+# The first round sizes down where setup allows, ahead of its repairs. The
+# second round then repairs what the new routes of the resized cells cost.
+if {$input eq "9_detail_route"} {
+  source flow/downsize.tcl
+  downsize
+}
 
 # Slew, hold and setup repaired on the extracted parasitics, with the same
 # margins as before routing.
