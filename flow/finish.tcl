@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 11_route_repair_2
+load_stage 12_route_repair_3
 
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,10 +15,10 @@ EARLY_OUT := build/signoff/early
 
 export FLOW_HOME PDK_ROOT
 
-STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair 11_route_repair_2
+STAGES := 1_synth 2_floorplan 3_scan 4_pdn 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_route_repair 11_route_repair_2 12_route_repair_3
 
 .PHONY: FORCE synth floorplan scan pdn global-place detail-place place cts global-route detail-route route \
-        route-repair route-repair-2 finish gds handoff handoff-revb eco-trial revb ci-place synth-sizes check-floorplan \
+        route-repair route-repair-2 route-repair-3 finish gds handoff handoff-revb eco-trial revb ci-place synth-sizes check-floorplan \
         $(addprefix from-,synth floorplan scan pdn global-place detail-place cts global-route detail-route route-repair finish)
 
 synth: $(BUILD)/1_synth.odb
@@ -32,6 +32,7 @@ global-route: $(BUILD)/8_global_route.odb
 detail-route route: $(BUILD)/9_detail_route.odb
 route-repair: $(BUILD)/10_route_repair.odb
 route-repair-2: $(BUILD)/11_route_repair_2.odb
+route-repair-3: $(BUILD)/12_route_repair_3.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -98,7 +99,12 @@ $(BUILD)/10_route_repair.odb: $(BUILD)/9_detail_route.odb $(STAMPS)/route_repair
 $(BUILD)/11_route_repair_2.odb: $(BUILD)/10_route_repair.odb $(STAMPS)/route_repair.sum
 	INPUT=10_route_repair OUTPUT=11_route_repair_2 $(OPENROAD) -log $(BUILD)/logs/11_route_repair_2.log flow/route_repair.tcl
 
-$(BUILD)/final.odb: $(BUILD)/11_route_repair_2.odb $(STAMPS)/finish.sum
+# A third round, since the first round's downsizing routes thousands of
+# nets again and the second round's own routes can still cost a few ps.
+$(BUILD)/12_route_repair_3.odb: $(BUILD)/11_route_repair_2.odb $(STAMPS)/route_repair.sum
+	INPUT=11_route_repair_2 OUTPUT=12_route_repair_3 $(OPENROAD) -log $(BUILD)/logs/12_route_repair_3.log flow/route_repair.tcl
+
+$(BUILD)/final.odb: $(BUILD)/12_route_repair_3.odb $(STAMPS)/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
 
 # GDS: the routed DEF streamed with the kit's cell and memory layouts
@@ -169,15 +175,15 @@ $(REVB)/final.gds: $(REVB)/final.odb $(STAMPS)/gds.sum
 # restart from a stage: drop its database and every later one
 LAST := gds
 from-synth: ; rm -f $(BUILD)/1_synth.v $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-detail-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 6,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-cts: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 7,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-global-route: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 8,11,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-detail-route: ; rm -f $(BUILD)/9_detail_route.odb $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
-from-route-repair: ; rm -f $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-floorplan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 2,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-scan: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 3,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-pdn: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 4,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 5,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-place: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 6,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-cts: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 7,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-global-route: ; rm -f $(addprefix $(BUILD)/,$(addsuffix .odb,$(wordlist 8,12,$(STAGES)))) $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-detail-route: ; rm -f $(BUILD)/9_detail_route.odb $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/12_route_repair_3.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
+from-route-repair: ; rm -f $(BUILD)/10_route_repair.odb $(BUILD)/11_route_repair_2.odb $(BUILD)/12_route_repair_3.odb $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
 from-finish: ; rm -f $(BUILD)/final.* && $(MAKE) -f flow/flow.mk $(LAST)
 
 # ci: synthesis through global placement, held to the constraints and the floorplan
