@@ -11,7 +11,9 @@ the reason for keeping the plan, and the test or run that covers it. A later
 change to the architecture is reviewed in the same way and added here.
 
 Findings 11 to 14 come from a second reading of the plan against the
-requirements, with nothing run, and each was then tested on the design. The
+requirements, with nothing run, and each was then tested on the design.
+Findings 15 to 19 come from the review of the power recovery of release 1.1
+against its budgets. The
 data path rates, the SRAM accesses per cycle, the frame fill and drain times,
 the port budgets, the pin counts and a rough static IR estimate were worked
 through as well and held.
@@ -212,3 +214,57 @@ through as well and held.
      - ``test=restart_drain`` (RESTART and RESYNC while a frame drains with
        a byte held by ``rs_ready`` low, with the whole frame and the later
        frames of the new stream checked)
+   * - 15
+     - The power goal was not tied to where the power goes. Of the 9.2 mW
+       between 61.2 and 52 mW, the SRAMs, the trim buffers and the
+       ``clk_axi`` delay chain cannot move without RTL or skew, and the
+       levers left about 8 mW unexplained.
+     - serious
+     - The power of release 1.0 is split by group from sign-off's
+       per-instance report, and each lever has a budget. The split showed
+       every clock tree buffer at ``sg13g2_buf_16``, so the tree is sized
+       first. Gathering the deinterleaver's byte writes is kept as an RTL
+       change for use only if the flow levers fall short.
+     - budget against measured table in the run record "Power recovery";
+       sign-off's ``power_mw`` goal on both configurations
+   * - 16
+     - Downsizing to zero setup slack spends revision B's ECO budget,
+       because the ECO repairs setup to 20 ps and resizes every endpoint
+       left between 0 and 20 ps.
+     - serious
+     - Downsizing after routing keeps a setup margin of 20 ps at the slow
+       corner and is followed by the hold (60 ps) and transition (0.65 ns)
+       repairs. The implementation checks count endpoints under 20 ps of
+       setup slack beside the other revision B counts.
+     - ``make implementation-checks`` on route 8; ``make eco-trial`` and
+       revision B's ``eco_cells`` goal on revb 4
+   * - 17
+     - Leaves sized up to the 150 ps clock-pin limit are strengthened again
+       by the repair after routing, which acts above 180 ps at the slow
+       corner (about 142 ps at the typical one), after the skew was set.
+     - serious
+     - Leaves are sized to 150 ps at the slow corner on the placement
+       estimate, below 180 ps by more than the estimate-to-extraction error
+       measured on route 7, and the repair after routing uses the same
+       180 ps figure from the same settings file.
+     - count of clock drivers changed after routing in route 8's record;
+       sign-off's clock-pin transition
+   * - 18
+     - A tree without trim buffers is not shown to meet the skew target.
+       Every recorded tree missed 0.25 ns even with trims.
+     - moderate
+     - The trim step stays, with ``sg13g2_buf_1`` in place of
+       ``sg13g2_buf_2`` at the same delay, and skew is measured at global
+       route before any change to it.
+     - skew at global route and at sign-off in the run record
+       "Power recovery"
+   * - 19
+     - The synthesis lever cannot work as written, because scan enable is
+       connected after synthesis and the floorplan stage removes ABC's
+       buffers, and doing the tree before the netlist forces rebuilds.
+     - moderate
+     - The netlist is settled first by one synthesis trial, judged on the
+       unplaced netlist after the floorplan stage. The trial did not bind
+       its target and is not kept, so the tree and sizing were iterated on
+       release 1.0's placement.
+     - run record "Synthesis: ABC delay target"

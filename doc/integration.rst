@@ -277,6 +277,13 @@ to the block must meet the same 60 ps of hold uncertainty when revision B
 is used, and the uncertainty between ``clk_core`` and ``clk_axi`` rises by
 the same 20 ps (0.16 ns for hold).
 
+Revision A is built with revision B's margins: hold is repaired 60 ps beyond
+its 40 ps uncertainty, transitions to 0.65 ns, and the downsizing after
+routing stops 20 ps short of zero setup slack. The ECO therefore has little
+left to change on a current revision A database (1 cell on route 7). Its
+runs on databases built before those margins show that it repairs what it
+must: 99 cells on route 4 (run revb 1) and 13 on route 6 (run revb 2).
+
 .. list-table:: What was checked on each revision
    :header-rows: 1
    :widths: 30 35 35

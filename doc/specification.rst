@@ -682,11 +682,16 @@ adds to it.
 
 With the workload (61.2 mW) the static drop of route 7 is 0.34% (4.08 mV)
 on ``VSS`` and 0.26% on ``VDD``, and both worst nodes lie on the two rails
-without stacks. Routes 4 and 6 read 1.71% and 1.31% on the same grid and
+without stacks. Route 8 reads 0.30% (3.59 mV) at 50.05 mW. Routes 4 and 6 read 1.71% and 1.31% on the same grid and
 feed points because clock buffers had been placed on the unfed stretch of the
 ``VSS`` rail. With the missing stacks added to the databases, the drop is at
 most 0.15% on either rail (run record "Static IR drop: two rails without via
 stacks"). Until pdngen lays those stacks, the figure depends on placement.
+
+The block draws at most 52.0 mW at the typical corner over the whole
+4096-QAM workload run (``test=workload``) in functional mode. Route 8 draws
+50.05 mW, 9.2 mW of it in the clock network and 6.6 mW in the SRAMs (run
+record "Power recovery").
 
 Clock trees
 -----------
@@ -962,6 +967,10 @@ record "Correlation with sign-off's parasitics").
    * - repair after routing
      - 0
      - nothing, since it works on sign-off's own extraction
+   * - downsizing after routing
+     - 0.02 ns
+     - revision B's setup repair, which works to 20 ps and would resize
+       every endpoint left under it
 
 Detailed routing starts only from a global route without overflow that
 comes within 0.3 ns of setup at the slow corner, because the global-route
@@ -979,6 +988,13 @@ routing therefore makes a clock driver one size larger where its registers
 see more than 180 ps at the slow corner. A far register on an
 ``sg13g2_buf_16``, where the wire sets the transition, gets a buffer of its
 own beside it.
+
+The first repair round after routing sizes cells one step down where the
+output of the cell has more than 0.3 ns of setup slack, and undoes each
+change on a path that then ends under 20 ps. The resized cells are routed
+again, and the second and third rounds repair with sizing alone what the new
+routes cost. Hold and transitions are repaired after the downsizing with the
+usual margins.
 
 Hold buffers and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,3 +54,23 @@ so the ECO script will need spare room near those cells, or buffers in place
 of upsizing. Sign-off's own extraction at the slow corner reads these nets
 slower than this trial's nominal extraction (sign-off's run found 65 pins
 over 1.0 ns), so the real counts will be higher.
+
+Route 8, after downsizing
+-------------------------
+
+``make eco-trial`` on route 8's final database, whose first repair round
+had sized 2,376 cells down to a 20 ps setup margin:
+
+.. code-block:: text
+
+   before: hold slow 0 failing endpoints
+   before: hold fast 0 failing endpoints
+   before: setup WNS 0.023 ns
+   cells added 0, resized 0, together 0 (budget 1500)
+   largest move 0.00 um (limit 5 um)
+   hold buffer area 5103.9 um2, 0.60% of standard-cell area (limit 8%)
+
+The downsizing left nothing for the trial's repairs at 60 ps and 0.7 ns.
+The trial does not repair setup, so the endpoints under 20 ps of setup
+slack are counted by ``make implementation-checks`` instead, and the ECO
+itself is run as revb 4.
