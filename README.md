@@ -139,7 +139,7 @@ the `record` check, and the run after the row was committed passed.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command, run by CI: model round trip, the testbench, coverage and mutants through `signoff`, the four-state reset check, and the flow through global placement with its constraint, floorplan and early sign-off checks |
-| `make gds` | revision A: synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, two rounds of repair after routing, fill and GDS into `build/sulawesi_ctr/` (about 2 hours on 8 threads) |
+| `make gds` | revision A: synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, three rounds of repair after routing (the first sizes cells down where setup allows), fill and GDS into `build/sulawesi_ctr/` (about 2 hours on 8 threads) |
 | `make handoff` | revision A's views for chip integration in `build/sulawesi_ctr/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and SDC |
 | `make revb`, `make handoff-revb` | revision B: the ECO on a copy of revision A's final database, to GDS and views, in `build/sulawesi_ctr_revb/` |
 | `make signoff` | both revisions from a clean checkout: the function checks, revision A to GDS and views, its `signoff run` beside revision B's ECO and views, then revision B's `signoff run` and ECO checks beside the scan shift simulation, the implementation checks and the four-state reset check (`RECORD=--record` writes both sign-off runs to `runs/signoff.csv`) |
@@ -148,6 +148,8 @@ the `record` check, and the run after the row was committed passed.
 | `make implementation-checks` | utilization, hold-buffer area, clock-tree balance and SRAM clock lead, revision B counts, loop latencies and the clear-path structure, on the final database |
 | `make eco-trial` | the revision B measurement on the final database (`runs/eco_trial.rst`) |
 | `make from-STAGE` | redo the flow from one stage (`synth`, `floorplan`, `scan`, `pdn`, `global-place`, `detail-place`, `cts`, `global-route`, `detail-route`, `route-repair`, `finish`); a stage also reruns by itself when the content of its scripts or settings changes |
+| `make power-estimate-STAGE` | the power of a stage's database (for example `7_cts`) at the typical corner on the workload's activity from a sign-off power run (`ACTIVITY=`), by group; calibration in `runs/power_recovery.rst` |
+| `python3 flow/power_split.py INSTANCES` | splits sign-off's `power/instances.tsv` by group (clock tree, trims, gates, registers, SRAMs, other logic) |
 | `make synth-sizes` | cells per module at `INTERP_TAPS` 4, 6 and 8 into `runs/synthesis_sizes.csv` |
 | `make cases` | regenerates the testbench cases in `tests/cases/` from the model |
 | `python3 -m model.near_tie` | regenerates the testbench's near-tie table (`NEAR_TIE_SYMBOLS`) |
