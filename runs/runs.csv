@@ -39,3 +39,11 @@ abc delay target,route_7_signoff.rst,synthesis,,,,,,,"ABC delay targets 7353/635
 route 7 checks,route_7_signoff.rst,signoff (slack clocks electrical frozen),0.012,,0.060,,,,"limited sign-off runs of both revisions before the recorded run: only the stale pending rows failed; list emptied at 7b52e44"
 route 7 release b1,route_7_signoff.rst,signoff --release (failed),0.043,,0.040,,0,,"revision B's first --release run, started before its recorded row existed: 30 passed, record failed"
 route 7 release,route_7_signoff.rst,signoff --release,0.012,,0.060,,0,,"make release-b at 2a83e44 and revision A's --release at 7b52e44: SIGNOFF PASS for both (31 and 30 checks)"
+synthesis delay target,synthesis_delay_target.rst,floorplan,-29.036,,,,,688017,"ABC with the wire-load model off, flop outputs buffered and a 5,700 ps target: ABC's delay 846,940 -> 4,726 ps, the target did not bind; 0.7% less standard-cell area, unplaced timing unchanged; not kept (baseline -29.036 ns worst clk_core slack unplaced)"
+clock sizing 1,power_recovery.rst,clock_tree (stopped),,,,,,,"every clock buffer to the smallest meeting 150 ps: 1,133 sg13g2_buf_2, late arrivals 2.91 to 4.42 ns on global routes; stopped with EST-0104 at the first trim buffer"
+clock sizing rules,power_recovery.rst,clock_tree (estimate),,,,,,,"four sizing rules on route 7's tree stage database: 52.52 / 50.76 / 51.88 / 49.80 mW calibrated; leaves to 150 ps with branches sg13g2_buf_8 or larger kept"
+route 8 a,power_recovery.rst,global_route,-0.167,-1.57,,0,,,"sized tree with sg13g2_buf_2 trims and the builder's dummy loads: 612 trims, global-route estimate 52.04 mW calibrated; the tree stage was built again"
+route 8 b,power_recovery.rst,clock_tree,,,,,,,"late gated subtrees hung from earlier tree buffers (3 gates): after the trim 2.644 to 2.995 ns with 619 trims, no gain; not kept"
+route 8 c,power_recovery.rst,final,-0.066,-0.200,,0,,,"downsizing in the second repair round (2,423 cells, 4,602 nets routed again) left -0.066 ns with no round after it; downsizing moved to the first round"
+route 8,power_recovery.rst,signoff,0.023,0.00,0.055,0,0,845572,"flow of 4d4d51c, stages to detail placement reused from route 7 (same stamps): sized clock tree, no dummy loads, sg13g2_buf_1 trims, downsizing, three repair rounds; SIGNOFF PASS, 50.05 mW, skew 0.458 ns; global route -0.199 ns"
+revb 4,power_recovery.rst,signoff,0.022,0.00,0.035,0,0,845572,"revision B ECO on route 8's final database: 0 cells added or resized; SIGNOFF PASS, 50.05 mW"

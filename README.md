@@ -15,47 +15,49 @@ maximum transition.
 
 ![Routed layout](runs/layout.png)
 
-The picture is revision A's final database from run route 7, made by
+The picture is revision A's final database from run route 8, made by
 `make runs/layout.png`: memories dark grey, flip-flops coloured by unit
 (interpolator orange, timing loop yellow, derotator light blue, NCO and
 carrier loop blue, slicer green, ACS pink, LMS rotator red, traceback and
 re-slice purple, deinterleaver olive, registers grey), other cells light grey.
 
-Both revisions are signed off. Revision A's sign-off run (route 7) ends in
-SIGNOFF PASS, and so does revision B's (revb 3), whose ECO changed one cell.
+Both revisions are signed off. Release 1.0 (route 7 and revb 3) drew
+61.2 mW on the 4096-QAM workload. The flow of release 1.1 sizes the clock
+tree to its loads and sizes cells down after routing, and run route 8 with
+its ECO revb 4 gives SIGNOFF PASS for both revisions at 50.05 mW against the
+52.0 mW goal. Release 1.1 itself is not named yet (section Releases).
 
 ## Targets and results
 
-Revision A's figures come from run route 7 (`runs/route_7_signoff.rst`).
-It built revision A from an empty build folder at the project's root at
-commit d3b2c9f, where the RTL is frozen, and revision B's ECO at commit
-18cb946. `make signoff RECORD=--record` then signed both at commit 7b52e44.
-No commit after d3b2c9f changed an input of the flow, and the record gives
-the order. Revision B's figures come from run revb 3
-(`runs/revb_3_eco.rst`), the ECO that the same run made on route 7's final
-database. Both sign-off runs are in
-`runs/signoff.csv`. "Same" marks a figure that revision B shares by
-construction, and "frozen" one that its `[frozen]` table holds.
+Revision A's figures come from run route 8 (`runs/power_recovery.rst`), made
+with the flow of commit 4d4d51c on eight threads. It reused the stages up to
+detail placement from route 7's build, whose content stamps they match, and
+built the clock tree, routing, the three repair rounds and the GDS again.
+`make signoff RECORD=--record` signed it at commit 4d4d51c with documents
+uncommitted, and its rows are in `runs/signoff.csv`. Revision B's figures
+come from run revb 4, the ECO that the same command made on route 8's final
+database. "Same" marks a figure that revision B shares by construction, and
+"frozen" one that its `[frozen]` table holds.
 
-| target | requirement | revision A (route 7) | revision B (revb 3) | source |
+| target | requirement | revision A (route 8) | revision B (revb 4) | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.012 ns (func); typical +1.716 ns, fast +2.355 ns; shift +16.98 ns | met, WNS +0.043 ns (func); typical +1.715 ns, fast +2.355 ns | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.060 ns (fast), +0.187 ns (slow) | met with 60 ps, worst +0.040 ns (fast), +0.167 ns (slow) | `signoff run` |
-| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B), the Liberty limits, fanout 8 with clocks | met at every corner | met at every corner, worst transition 0.658 ns | `signoff run` |
-| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, worst 89.4 ps | frozen | `signoff run` |
-| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | **0.330 ns**; insertion about 2.02 ns mean | frozen | `signoff run` |
-| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners; port skew 0.157 ns | frozen | `make implementation-checks`, `signoff run` |
-| hold buffers | under 8% of standard-cell area | 0.32% (174 cells, 2,841 um2) | 0.32% (174 cells) | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 0.34% (4.08 mV), fed at 242 assumed TopMetal2 crossings a rail | 0.34% (4.08 mV) | `signoff run` |
-| power | none set | 61.2 mW on the 4096-QAM workload, 19.8 mW of it in the clock | 61.2 mW | `signoff run` |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.023 ns (func); typical +1.710 ns, fast +2.363 ns; shift +16.86 ns | met, WNS +0.022 ns (func) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.055 ns (fast), +0.140 ns (slow) | met with 60 ps, worst +0.035 ns (fast) | `signoff run` |
+| max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B), the Liberty limits, fanout 8 with clocks | met at every corner | met at every corner | `signoff run` |
+| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, worst 128.5 ps | frozen | `signoff run` |
+| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | **0.458 ns**; insertion about 2.50 ns mean | frozen | `signoff run` |
+| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners; port skew 0.170 ns | frozen | `make implementation-checks`, `signoff run` |
+| hold buffers | under 8% of standard-cell area | 0.60% (313 cells, 5,104 um2) | 0.60% (313 cells) | `make implementation-checks`, `flow/check_revb.py` |
+| static IR drop | 3% per rail | 0.30% (3.59 mV), fed at 242 assumed TopMetal2 crossings a rail | same grid and cells | `signoff run` |
+| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 50.05 mW, 9.2 mW of it in the clock | 50.05 mW | `signoff run` |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff run` |
-| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps and 0.7 ns: 0 | 1 cell (0 added, 1 resized), largest move 0.48 um | `make implementation-checks`, `flow/check_revb.py` |
+| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21 in this run) | same | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | same | `test=latency` |
 | size | planned 57,000 cells (corrected from the estimate of about 32,000) | 56,243 cells without buffers and ties at `INTERP_TAPS` = 4 | same | sign-off size check |
-| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 64.4% in the final database; sign-off's `utilisation_pct` 70.0% | frozen | `make implementation-checks` |
+| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.8% in the final database; sign-off's `utilisation_pct` 67.3% | frozen | `make implementation-checks` |
 | outline | fixed at RTL freeze, die at most 1,982,000 um2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um (1,981,880 um2) | frozen | sign-off goals |
 | scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | same | `signoff run` |
@@ -63,49 +65,94 @@ construction, and "frozen" one that its `[frozen]` table holds.
 | gate-level simulation, equivalence | every run on both netlists, netlist equal to the RTL | pass | pass, against the frozen RTL | `signoff run` |
 | no control output unknown after reset | four-state simulation | 10 outputs known within 12 reset cycles | same | `make reset-xcheck` |
 
+## Releases
+
+| figure | release 1.0: route 7, revb 3 | release 1.1 candidate: route 8, revb 4 |
+| --- | --- | --- |
+| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | 4d4d51c |
+| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) |
+| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW |
+| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW |
+| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none |
+| setup, slow corner | +0.012 ns | +0.023 ns |
+| hold, fast corner | +0.060 ns | +0.055 ns |
+| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns |
+| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps |
+
+Release 1.0 is commit 7b52e44, the commit at which route 7's
+`make signoff RECORD=--record` signed both revisions. Later commits add only
+its records and documents. `make release` (`signoff run --release` on both
+configurations, on route 7's build) gave SIGNOFF PASS for both revisions
+(30 and 31 checks passed). The first such run for revision B had started
+before revision B's recorded row was in `runs/signoff.csv` and failed only
+the `record` check, and the run after the row was committed passed. A
+`make signoff` from a clean checkout at commit be12b6b, with every stage
+built from an empty build folder on eight threads, gave SIGNOFF PASS for
+both revisions with route 7's figures exactly (revision A setup +0.012 ns,
+hold +0.060 ns, 61.178 mW, skew 0.330 ns; revision B setup +0.043 ns, hold
++0.040 ns at 60 ps, one cell resized), and every own check passed, in
+5 h 31 min. Release 1.0 therefore still builds from its commit.
+
+Release 1.1 is not named yet. Its record must come from one
+`make signoff RECORD=--record` from an empty build folder at the release
+commit, followed by `make release`. Route 8 reused route 7's placement
+stages and is not such a run.
+
 ## Status
 
 Closed:
-- Revision A meets every limit of its sign-off configuration (run route 7,
-  SIGNOFF PASS), and the project's own checks pass on it: scan shift through
-  all 8 chains, the implementation checks, the clear-path check and the
-  four-state reset check.
-- Revision B meets every limit of its own configuration (run revb 3,
-  SIGNOFF PASS) with 1 cell resized and none added, largest move 0.48 um,
-  and `flow/check_revb.py` passes (flops, memories and clock tree
-  untouched, hold buffers 0.32%). Revision A already met 60 ps and 0.7 ns,
-  since it is repaired with margins for them, so the ECO's only change came
-  from its setup repair.
+- Revision A meets every limit of its sign-off configuration, the power
+  goal included (run route 8, SIGNOFF PASS), and the project's own checks
+  pass on it: scan shift through all 8 chains, the implementation checks,
+  the clear-path check and the four-state reset check.
+- Revision B meets every limit of its own configuration (run revb 4,
+  SIGNOFF PASS) with no cell added or resized, and `flow/check_revb.py`
+  passes (flops, memories and clock tree untouched, hold buffers 0.60%).
+  Revision A is repaired with revision B's margins (hold 60 ps, transitions
+  0.65 ns, setup 20 ps for the downsizing), so the ECO finds nothing to do
+  on it. Its runs on databases built before those margins changed 99 cells
+  (revb 1 on route 4) and 13 (revb 2 on route 6).
+- Power: every clock buffer is sized to its own load (leaves from
+  `sg13g2_buf_2` to 150 ps, branches `sg13g2_buf_8` or larger to 100 ps at
+  the slow corner), the tree builder adds no dummy loads, trims are
+  `sg13g2_buf_1`, and cells are sized down after routing to a 20 ps setup
+  margin. The flow's power estimate is calibrated to sign-off, so tree and
+  sizing ideas are judged at the clock-tree and global-route stages
+  (`runs/power_recovery.rst`).
 - The RTL at full size with all six SRAMs, frozen at commit d3b2c9f
   (specification, section RTL freeze, with the latencies, the outline and
   the two changes made after the first freeze at commit d17297e). The
   reference model and the testbench check every byte on `rs_` and every
   `eq_err_` value in twelve runs; coverage, mutants and the gate-level runs
-  pass.
-- The slicer's squared distances, which missed setup on every earlier routed
-  database, take the constellation size as a one-hot select and square by
-  table. FRAME_COUNT's carry into its upper half is a register. Both changes
-  are proved equal to the old logic in Yosys, and the latencies are
-  unchanged.
+  pass. The testbench and its cases are held unchanged for the power work.
 - The flow extracts as sign-off does and reads its final slack exactly
   (`runs/correlation.rst`). The repair after routing is an ECO that routes
-  again only the nets it changed (181 and 6 in route 7).
+  again only the nets it changed (4,704, 68 and 24 in route 8's three
+  rounds, the first after the downsizing).
 - Hand-off views of both revisions are built by `make handoff` and
   `make handoff-revb`, and the pin order is unchanged since route 6.
 
 Open:
-- Skew: 0.330 ns at the slow corner in route 7 against the specification's
-  0.25 ns (route 6 0.297 ns), listed in `signoff/pending` as `clock_skew`.
-  Sign-off has no skew limit of its own, and setup and hold are met with it.
+- Skew: 0.458 ns at the slow corner in route 8 against the specification's
+  0.25 ns (route 6 0.297 ns, route 7 0.330 ns), listed in `signoff/pending`
+  as `clock_skew`. The sized tree leaves the deep gated subtrees late, and
+  the trim only delays early groups. Sign-off has no skew limit of its own,
+  and setup and hold are met with it.
+- Release 1.1 has no release run yet (section Releases).
 - At 4 taps the interpolator's error at a half-sample phase is 1.07
   constellation steps rms at 4096-QAM (model), so 4096-QAM decodes only with
   the sampling phase near a sample. The decision-directed loops pull in
   from about 0.003 turn and 0.02 sample at 4096-QAM, with no acquisition aid
   beyond `CARRIER_FREQ_INIT` (specification, section Known limitations).
-- Synthesis: the flow's ABC script has no delay target, and ABC's own
-  critical-path estimate (about 854 ns, set by unbuffered high-fanout nets)
-  leaves every other path to area recovery. A ripple chain can therefore
-  appear with any change to the netlist, as FRAME_COUNT's did.
+- Synthesis: the flow's ABC script has no delay target that binds. The
+  trial in `runs/synthesis_delay_target.rst` found the cause (the kit's
+  wire-load model gives the 581-load flush net over 22 pF, and `-D` never
+  reaches ABC's script) and gave 0.7% less area with unchanged timing, so it
+  was not kept. A ripple chain can therefore still appear with a change to
+  the netlist, as FRAME_COUNT's did.
+- Power grid: pdngen lays no via stack on two Metal1 rails beside the macro
+  groups (`runs/ir_drop.rst`). The drop stays far under 3%, but it depends on
+  what is placed on those rails. Not fixed.
 - Three mutants survive, each shown to change nothing at the ports:
   `u_timing_loop.loop_valid` without its clear (its D input is cleared by
   the same core clear, and every register behind it is held by that clear),
@@ -114,8 +161,6 @@ Open:
   bounds it at larger sizes), and `traceback.job_parity` inverted (it
   mirrors the reversal buffer's addresses and halves for writes and reads
   alike).
-- The static IR drop read 0.34% in route 7 and 1.31% in route 6 on the same
-  grid and feed points. The cause of the difference was not looked into.
 - The four-state reset check runs once, from time 0, with no traffic, and
   the scan shift simulation has no delays.
 - duplicates: the derotator and LMS rotators and the three SRAM wrappers
@@ -123,16 +168,6 @@ Open:
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply to it.
-
-## Release
-
-Release 1.0 is commit 7b52e44, the commit at which route 7's
-`make signoff RECORD=--record` signed both revisions. Later commits add only
-its records and documents. `make release` (`signoff run --release` on both
-configurations, on route 7's build) gave SIGNOFF PASS for both revisions
-(30 and 31 checks passed). The first such run for revision B had started
-before revision B's recorded row was in `runs/signoff.csv` and failed only
-the `record` check, and the run after the row was committed passed.
 
 ## Using the repository
 
