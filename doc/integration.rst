@@ -161,8 +161,8 @@ The block's static IR drop is checked at 3% of the supply on each rail, fed at
 the crossings of its TopMetal1 stripes with chip TopMetal2 straps assumed to
 run east to west at a 100 um pitch. The chip's drop down to those straps
 adds to the block's, so the chip's budget must leave room for it. A coarser
-strap pitch raises the block's drop. On revision A (run route 7) the static drop
-is 0.34% (4.08 mV) at 61.2 mW of the 4096-QAM workload, fed at 242 such
+strap pitch raises the block's drop. On revision A (run route 8) the static drop
+is 0.30% (3.59 mV) at 50.05 mW of the 4096-QAM workload, fed at 242 such
 points on each rail.
 
 Scan
@@ -280,32 +280,33 @@ the same 20 ps (0.16 ns for hold).
 Revision A is built with revision B's margins: hold is repaired 60 ps beyond
 its 40 ps uncertainty, transitions to 0.65 ns, and the downsizing after
 routing stops 20 ps short of zero setup slack. The ECO therefore has little
-left to change on a current revision A database (1 cell on route 7). Its
-runs on databases built before those margins show that it repairs what it
-must: 99 cells on route 4 (run revb 1) and 13 on route 6 (run revb 2).
+left to change on a current revision A database (1 cell on route 7, none on
+route 8). Its runs on databases built before those margins show that it
+repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
+(run revb 2).
 
 .. list-table:: What was checked on each revision
    :header-rows: 1
    :widths: 30 35 35
 
    * - check
-     - revision A (run route 7)
-     - revision B (run revb 3)
+     - revision A (run route 8)
+     - revision B (run revb 4)
    * - setup, slow / typical / fast
-     - met, +0.012 / +1.716 / +2.355 ns
-     - met, WNS +0.043 ns (func); typical +1.715 ns, fast +2.355 ns
+     - met, +0.023 / +1.710 / +2.363 ns
+     - met, WNS +0.022 ns (func)
    * - hold, every corner
-     - met with 40 ps of uncertainty, worst +0.060 ns
-     - met with 60 ps, worst +0.040 ns (fast), +0.167 ns (slow)
+     - met with 40 ps of uncertainty, worst +0.055 ns
+     - met with 60 ps, worst +0.035 ns (fast)
    * - transition, capacitance, fanout
      - met (1.0 ns)
-     - met at every corner, worst transition 0.658 ns
+     - met at every corner (0.7 ns)
    * - clock-pin transition at the typical corner
-     - met, worst 89.4 ps against 150 ps
+     - met, worst 128.5 ps against 150 ps
      - met, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
-     - clean, 0.34%, 61.2 mW
-     - clean
+     - clean, 0.30%, 50.05 mW
+     - clean, 50.05 mW
    * - equivalence and gate-level simulation
      - pass
      - pass, against the frozen RTL
@@ -314,7 +315,8 @@ must: 99 cells on route 4 (run revb 1) and 13 on route 6 (run revb 2).
      - not run again, flops and chains frozen
    * - ECO size and displacement
      - not applicable
-     - 1 cell (0 added, 1 resized), largest move 0.48 um
+     - no cell added or resized
 
-Both revisions are signed off: revision A by run route 7 and revision B by
-run revb 3, each with SIGNOFF PASS. The README lists what stays open.
+Both revisions are signed off: revision A by run route 8 and revision B by
+run revb 4, each with SIGNOFF PASS, and the release run of release 1.1
+reproduced both. The README lists what stays open.

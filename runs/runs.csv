@@ -47,4 +47,4 @@ route 8 b,power_recovery.rst,clock_tree,,,,,,,"late gated subtrees hung from ear
 route 8 c,power_recovery.rst,final,-0.066,-0.200,,0,,,"downsizing in the second repair round (2,423 cells, 4,602 nets routed again) left -0.066 ns with no round after it; downsizing moved to the first round"
 route 8,power_recovery.rst,signoff,0.023,0.00,0.055,0,0,845572,"flow of 4d4d51c, stages to detail placement reused from route 7 (same stamps): sized clock tree, no dummy loads, sg13g2_buf_1 trims, downsizing, three repair rounds; SIGNOFF PASS, 50.05 mW, skew 0.458 ns; global route -0.199 ns"
 revb 4,power_recovery.rst,signoff,0.022,0.00,0.035,0,0,845572,"revision B ECO on route 8's final database: 0 cells added or resized; SIGNOFF PASS, 50.05 mW"
-release 1.1,power_recovery.rst,signoff,0.023,0.00,0.055,0,0,845572,"make signoff RECORD=--record at b210158 from an empty build folder on eight threads (00:13 to 02:25): route 8 and revb 4 reproduced exactly, SIGNOFF PASS for both, own checks pass"
+release 1.1,power_recovery.rst,signoff --release,0.023,0.00,0.055,0,0,845572,"make signoff RECORD=--record at b210158 from an empty build folder on eight threads (00:13 to 02:25): route 8 and revb 4 reproduced exactly, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"

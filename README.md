@@ -25,7 +25,7 @@ Both revisions are signed off. Release 1.0 (route 7 and revb 3) drew
 61.2 mW on the 4096-QAM workload. The flow of release 1.1 sizes the clock
 tree to its loads and sizes cells down after routing, and run route 8 with
 its ECO revb 4 gives SIGNOFF PASS for both revisions at 50.05 mW against the
-52.0 mW goal. Release 1.1 itself is not named yet (section Releases).
+52.0 mW goal. Release 1.1 is commit b210158 (section Releases).
 
 ## Targets and results
 
@@ -67,9 +67,9 @@ database. "Same" marks a figure that revision B shares by construction, and
 
 ## Releases
 
-| figure | release 1.0: route 7, revb 3 | release 1.1 candidate: route 8, revb 4 |
+| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 |
 | --- | --- | --- |
-| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | 4d4d51c |
+| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) |
 | power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) |
 | sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW |
 | clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW |
@@ -93,10 +93,15 @@ hold +0.060 ns, 61.178 mW, skew 0.330 ns; revision B setup +0.043 ns, hold
 +0.040 ns at 60 ps, one cell resized), and every own check passed, in
 5 h 31 min. Release 1.0 therefore still builds from its commit.
 
-Release 1.1 is not named yet. Its record must come from one
-`make signoff RECORD=--record` from an empty build folder at the release
-commit, followed by `make release`. Route 8 reused route 7's placement
-stages and is not such a run.
+Release 1.1 is commit b210158. `make signoff RECORD=--record` ran at that
+commit from an empty build folder on eight threads (00:13 to 02:25), so
+every stage from synthesis on was built again. It reproduced route 8 and
+revb 4 exactly: SIGNOFF PASS for both revisions with the figures above
+(revision A setup +0.023 ns, hold +0.055 ns, 50.054 mW; revision B 0 ECO
+cells, setup +0.022 ns, hold +0.035 ns at 60 ps), the recorded rows of
+`runs/signoff.csv` unchanged, and every own check passing. `make release`
+then gave SIGNOFF PASS (30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for revision B. Later commits
+add only records and documents.
 
 ## Status
 
@@ -138,7 +143,6 @@ Open:
   as `clock_skew`. The sized tree leaves the deep gated subtrees late, and
   the trim only delays early groups. Sign-off has no skew limit of its own,
   and setup and hold are met with it.
-- Release 1.1 has no release run yet (section Releases).
 - At 4 taps the interpolator's error at a half-sample phase is 1.07
   constellation steps rms at 4096-QAM (model), so 4096-QAM decodes only with
   the sampling phase near a sample. The decision-directed loops pull in
