@@ -126,3 +126,80 @@ smaller halo during pdngen changes anything after it. The stacks added for
 the IR runs were not checked against the signal routes that now pass those
 places. Route 6 was not run again with the stacks. Current density and the
 reason for pdngen's exact margin (one stack at 9.9 um) were not looked into.
+
+Fix in the grid script
+----------------------
+
+``flow/pdn.tcl`` sets the memory halos to zero before the grids are defined
+and puts the 10 um halos back after pdngen. Clearing them only around the
+``pdngen`` command changed nothing, because pdngen takes the halos when the
+grids are defined. A zero halo and a 9 um halo gave the same grid, shape for
+shape. The stage then reads the special wiring of ``VDD`` and ``VSS`` and
+stops without writing its database when a Metal1 rail lacks a via of any
+level, Metal1 up to TopMetal1, at a TopMetal1 stripe of its net that it
+crosses outside the macros.
+
+The stage was run on release 1.1's scan database at four threads. It laid
+11 stacks on the ``VDD`` rail at y = 790.02 um (stripes from x = 718.56 to
+1,474.56 um) and 10 on the ``VSS`` rail at y = 370.44 um (x = 940.96 to
+1,621.36 um), and removed or moved no other supply shape. Every one of the
+2,474 ``VDD`` and 2,477 ``VSS`` crossings outside the macros now has a stack,
+and ``check_power_grid`` passes on both nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shapes per net
+     - release 1.1 ``VDD``
+     - fixed ``VDD``
+     - release 1.1 ``VSS``
+     - fixed ``VSS``
+   * - Metal1 rails
+     - 166
+     - 166
+     - 166
+     - 166
+   * - TopMetal1 stripes
+     - 22
+     - 22
+     - 22
+     - 22
+   * - Metal5 stripes over the SRAMs
+     - 36
+     - 36
+     - 36
+     - 36
+   * - rail stacks (one via of each level and a Metal5 patch)
+     - 2,463
+     - 2,474
+     - 2,467
+     - 2,477
+   * - Metal4 to Metal5 arrays over the SRAMs
+     - 1,776
+     - 1,776
+     - 1,776
+     - 1,776
+   * - Metal5 to TopMetal1 arrays over the SRAMs
+     - 264
+     - 264
+     - 264
+     - 264
+
+Written as DEF, the new grid database matches release 1.1's outside the
+special nets, halos, rows and pins included. Global placement on it at four
+threads gave the same location for every instance as release 1.1's global
+placement at eight threads, and the same scan chains, and the two DEFs differ
+only in the 126 added supply shapes.
+
+With the halo clearing taken out of a copy of the script, the stage stops on
+the same scan database and writes no database:
+
+.. code-block:: text
+
+   VDD rail at y = 790.02 um, stripe at x = 1474.56 um: no via above Metal1, Metal2, Metal3, Metal4, Metal5
+   ...
+   VSS rail at y = 370.44 um, stripe at x = 940.96 um: no via above Metal1, Metal2, Metal3, Metal4, Metal5
+   Error: pdn.tcl, 135 21 rail crossings have no full via stack
+
+Not checked: the stages after global placement, DRC and LVS of the new
+stacks against the signal routes, and the IR drop of a rebuild.
