@@ -46,12 +46,12 @@ SOURCES_scan := flow/scan.tcl $(SETUP)
 SOURCES_pdn := flow/pdn.tcl $(SETUP)
 SOURCES_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC)
 SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(SDC)
-SOURCES_cts := flow/cts.tcl flow/clock_settings.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_cts := flow/cts.tcl flow/clock_tree.tcl flow/clock_settings.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
 SOURCES_route_repair := flow/route_repair.tcl flow/clock_settings.tcl flow/downsize.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
-SOURCES_gds := flow/flow.mk
+SOURCES_gds := flow/flow.mk flow/gds_timestamps.py
 SOURCES_revb := flow/eco_revb.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
 
 $(STAMPS)/%.sum: FORCE
@@ -115,7 +115,9 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
   $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
 LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
 
-# stream a folder's final.def with the kit's cell and memory layouts
+# Stream a folder's final.def with the kit's cell and memory layouts. KLayout
+# dates every structure with the time of writing, so the dates are then set to
+# zero to make two streams of one DEF identical byte for byte.
 define stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(1)) \
@@ -124,6 +126,7 @@ define stream
 	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def -rd in_files="$(LAYOUT_GDS)" \
 	  -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/12_gds.log 2>&1 || { tail -20 $(1)/logs/12_gds.log; exit 1; }
+	python3 flow/gds_timestamps.py $(1)/final.gds
 endef
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sum
