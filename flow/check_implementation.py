@@ -5,6 +5,7 @@ Run from the repository root as:
       [--spef-slow FILE --spef-fast FILE] [--bench-log LOG] [--results FILE] [--perturb FILE]
 
 flow/check_implementation_bad.json is the bad input: every judged check must fail on it.
+flow/check_implementation_setup_bad.json fails the revision B budget on its setup count alone.
 """
 
 import argparse
@@ -24,6 +25,8 @@ HOLD_BUFFER_SHARE = 0.08
 HOLD_BUFFER = re.compile(r"hold\d+")
 CLOCKS = ("clk_core", "clk_axi")
 BALANCE_NS = 0.100
+INSERTION_NS = 1.5
+CLOCK_CELLS = 10
 ECO_BUDGET = 1500
 CARRIER_LIMIT = 16
 ERROR_LATENCY = 13
@@ -74,13 +77,14 @@ def check_area(block, units, settings, perturbation):
 
 
 def clock_network(block, port):
-    """Buffers of the tree below a clock port, and the clock pins that no buffer drives."""
+    """Buffers of the tree below a clock port, the clock pins that no buffer drives, and the clock cells above each register."""
     buffers = 0
     unbuffered = []
-    frontier = [(block.findBTerm(port).getNet(), False)]
+    register_cells = []
+    frontier = [(block.findBTerm(port).getNet(), False, 0)]
     seen = set()
     while frontier:
-        net, buffered = frontier.pop()
+        net, buffered, cells = frontier.pop()
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
@@ -91,12 +95,15 @@ def clock_network(block, port):
             master = inst.getMaster().getName()
             if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
                 buffers += 1
-                frontier.append((next(out for out in inst.getITerms() if out.isOutputSignal()).getNet(), True))
+                frontier.append((next(out for out in inst.getITerms() if out.isOutputSignal()).getNet(), True, cells + 1))
             elif pin == "CLK" and master.startswith("sg13g2_slgcp"):
-                frontier.append((inst.findITerm("GCLK").getNet(), buffered))
-            elif pin in ("CLK", "A_CLK") and not buffered:
-                unbuffered.append(inst.getName())
-    return buffers, unbuffered
+                frontier.append((inst.findITerm("GCLK").getNet(), buffered, cells + 1))
+            elif pin in ("CLK", "A_CLK"):
+                if not buffered:
+                    unbuffered.append(inst.getName())
+                if pin == "CLK":
+                    register_cells.append(cells)
+    return buffers, unbuffered, register_cells
 
 
 def run_timing(args, perturbation):
@@ -123,7 +130,7 @@ def run_timing(args, perturbation):
 def check_clocks(block, figures):
     failures = []
     for port in CLOCKS:
-        buffers, unbuffered = clock_network(block, port)
+        buffers, unbuffered, _ = clock_network(block, port)
         print(f"{port}: {buffers} buffers in the tree, {len(unbuffered)} clock pins on no buffer")
         if not buffers or unbuffered:
             failures.append(f"{port} has no clock tree ({len(unbuffered)} clock pins on no buffer)")
@@ -153,6 +160,45 @@ def check_clocks(block, figures):
             failures.append(f"clk_axi {1000 * difference:+.0f} ps from clk_core at the {corner} corner")
     report("clock trees", not failures,
            "; ".join(failures) or f"both trees built, clk_axi within {1000 * BALANCE_NS:.0f} ps of clk_core at both corners")
+
+
+def check_insertion(block, figures, perturbation):
+    chain = perturbation.get("clock_chain")
+    if chain:
+        master = block.getDataBase().findMaster(chain["master"])
+        net = block.findBTerm(chain["port"]).getNet()
+        for index in range(chain["count"]):
+            inst = odb.dbInst.create(block, master, f"clock_chain{index}")
+            output = odb.dbNet.create(block, f"clock_chain{index}")
+            for load in [iterm for iterm in net.getITerms() if iterm.isInputSignal()]:
+                load.disconnect()
+                load.connect(output)
+            inst.findITerm("A").connect(net)
+            inst.findITerm("X").connect(output)
+            net = output
+
+    for port in CLOCKS:
+        _, _, cells = clock_network(block, port)
+        arrivals = next((fields[2:6] for fields in figures.get("slow", []) if fields[:2] == [port, "registers"]), None)
+        if arrivals is None or len(cells) != int(arrivals[0]):
+            report(f"{port} insertion", False,
+                   f"{len(cells)} register clock pins below the port, "
+                   f"{arrivals[0] if arrivals else 'no'} register arrivals at the slow corner")
+            continue
+        count, low, high, mean = int(arrivals[0]), *map(float, arrivals[1:])
+        if port != "clk_core":
+            report(f"{port} insertion", None,
+                   f"mean {mean:.3f} ns over {count} register clock pins at the slow corner, skew {high - low:.3f} ns, "
+                   f"{min(cells)} to {max(cells)} clock cells from the port to a register clock pin")
+            continue
+        report(f"{port} insertion", mean <= INSERTION_NS,
+               f"mean {mean:.3f} ns over {count} register clock pins at the slow corner, limit {INSERTION_NS} ns")
+        report(f"{port} clock cells", max(cells) <= CLOCK_CELLS,
+               f"up to {max(cells)} buffers, inverters and clock gates from the port to a register clock pin, "
+               f"limit {CLOCK_CELLS}")
+        report(f"{port} skew and depth", None,
+               f"skew {high - low:.3f} ns at the slow corner ({low:.3f} to {high:.3f} ns), "
+               f"at least {min(cells)} clock cells to a register clock pin")
 
 
 def check_budget(figures):
@@ -225,6 +271,7 @@ def main():
         figures = {} if missing else run_timing(args, perturbation)
         check_area(block, units, read_settings(args.settings), perturbation)
         check_clocks(block, figures)
+        check_insertion(block, figures, perturbation)
         check_budget(figures)
     check_latencies(args.bench_log, perturbation)
 

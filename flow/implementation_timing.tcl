@@ -38,11 +38,17 @@ foreach clock [all_clocks] {
 }
 
 # deliberate faults for the bad-input run
-if {[info exists ::env(EXTRA_HOLD_UNCERTAINTY)]} {
-  set_clock_uncertainty -hold [expr {0.040 + $::env(EXTRA_HOLD_UNCERTAINTY)}] [all_clocks]
+foreach {check uncertainty crossing} {hold 0.040 0.140 setup 0.220 0.320} {
+  set extra EXTRA_[string toupper $check]_UNCERTAINTY
+  if {![info exists ::env($extra)]} continue
+  set_clock_uncertainty -$check [expr {$uncertainty + $::env($extra)}] [all_clocks]
   foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
-    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.140 + $::env(EXTRA_HOLD_UNCERTAINTY)}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -$check [expr {$crossing + $::env($extra)}]
   }
+}
+if {[info exists ::env(CLOCK_CELL_SCALE)]} {
+  set_timing_derate -early -clock -cell_delay [expr {0.95 * $::env(CLOCK_CELL_SCALE)}]
+  set_timing_derate -late -clock -cell_delay [expr {1.05 * $::env(CLOCK_CELL_SCALE)}]
 }
 if {[info exists ::env(CLK_AXI_ROOT_CELL)]} {
   set root [[[ord::get_db_block] findBTerm clk_axi] getNet]

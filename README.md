@@ -197,7 +197,9 @@ apply to it.
 Each project check fails on a committed bad input:
 `tests/scan_shift/run.py DATABASE --perturb tests/scan_shift/swapped_links.json`
 (or `cut_link.json`), `flow/check_implementation.py DATABASE --perturb
-flow/check_implementation_bad.json`, `flow/check_clear_paths.py NETLIST
+flow/check_implementation_bad.json` (or `check_implementation_setup_bad.json`,
+which fails the revision B budget on its setup count alone),
+`flow/check_clear_paths.py NETLIST
 --perturb flow/check_clear_paths_bad.json`, `flow/check_floorplan.py DATABASE
 --perturb flow/check_floorplan_bad.json`, `flow/check_revb.py REVISION_A
 REVISION_B --perturb flow/check_revb_bad.json` and `tests/reset_xcheck/run.sh
