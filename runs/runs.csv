@@ -48,3 +48,4 @@ route 8 c,power_recovery.rst,final,-0.066,-0.200,,0,,,"downsizing in the second 
 route 8,power_recovery.rst,signoff,0.023,0.00,0.055,0,0,845572,"flow of 4d4d51c, stages to detail placement reused from route 7 (same stamps): sized clock tree, no dummy loads, sg13g2_buf_1 trims, downsizing, three repair rounds; SIGNOFF PASS, 50.05 mW, skew 0.458 ns; global route -0.199 ns"
 revb 4,power_recovery.rst,signoff,0.022,0.00,0.035,0,0,845572,"revision B ECO on route 8's final database: 0 cells added or resized; SIGNOFF PASS, 50.05 mW"
 release 1.1,power_recovery.rst,signoff --release,0.023,0.00,0.055,0,0,845572,"make signoff RECORD=--record at b210158 from an empty build folder on eight threads (00:13 to 02:25): route 8 and revb 4 reproduced exactly, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"
+common latency,clock_common_latency.rst,signoff database re-timed,-0.042,-0.112,0.058,,,845572,"route 8's final database at the slow corner with every register at an ideal 1.5 ns and 0.150 ns of extra setup uncertainty: 8 endpoints below +0.023 ns in three gated groups; with 0.075 ns +0.033 ns and none"
