@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 8_global_route
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 detailed_route \
   -output_drc $reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1

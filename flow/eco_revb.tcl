@@ -11,7 +11,7 @@ read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/revb.sdc
 source $platform/setRC.tcl
 wire_rc
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 set start_time [clock seconds]
 

@@ -25,7 +25,7 @@ proc eco_begin {} {
   }
 
   # routing layers and adjustments of the global routing stage
-  set_routing_layers -signal $::routing_layers
+  set_routing_layers -signal $::routing_layers -clock $::clock_layers
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 7_cts
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Metal2 and Metal3 carry most of the pin access and are kept lighter, which
 # halves the detailed router's time on this kit.

@@ -50,7 +50,7 @@ foreach inst [sta::network_leaf_instances] {
   set cell [get_property $inst ref_name]
   if {[string match RM_* $cell]} {
     set group memory
-  } elseif {[regexp {^(clkbuf|clksplit|clklevel|clkleaf|clktrim|clk_axi_delay|clock_pin_buffer|clock_gate_buffer|delaybuf)} $name]} {
+  } elseif {[regexp {^(clkbuf|clktrunk|clkroot|clktap|clksplit|clkmatch|clkgatebuf|clkaxiroot|clklevel|clkleaf|clktrim|clk_axi_delay|clock_pin_buffer|clock_gate_buffer|delaybuf)} $name]} {
     set group clock_buffer
   } elseif {[string match sg13g2_sdf* $cell]} {
     set group register

@@ -8,7 +8,7 @@ import csv
 import re
 import sys
 
-CLOCK_BUFFER = re.compile(r"^(clkbuf|clksplit|clklevel|clkleaf|clktrim|clk_axi_delay|clock_pin_buffer|clock_gate_buffer|delaybuf)")
+CLOCK_BUFFER = re.compile(r"^(clkbuf|clktrunk|clkroot|clktap|clksplit|clkmatch|clkgatebuf|clkaxiroot|clklevel|clkleaf|clktrim|clk_axi_delay|clock_pin_buffer|clock_gate_buffer|delaybuf)")
 
 
 def group_of(name, cell):

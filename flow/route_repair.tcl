@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "9_detail_route"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "10_route_repair"}]
 load_stage $input
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 set start_time [clock seconds]
 
 # parasitics of the routed wires at each corner

@@ -18,20 +18,13 @@ set axi_chains 1
 # instead of spreading the design evenly, which shortens the loop paths.
 set place_density 0.72
 set routing_layers Metal2-Metal5
+# clock nets that drive only clock cells
+set clock_layers Metal4-Metal5
 set max_wire_length 450
 
 # setup margin and gate at global route
 set route_margin 0.15
 set route_gate 0.3
-
-# clock tree
-set clock_buffer_distance 200
-set clock_leaf_span 150
-
-# clock tree trim buffers
-set clock_trim_quantile 0.9
-set clock_trim_step 0.09
-set clock_trim_tolerance 0.045
 
 # margins kept for revision B
 set hold_margin 0.06

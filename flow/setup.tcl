@@ -192,6 +192,30 @@ proc balance_clk_axi {location target} {
   return [clock_gap]
 }
 
+# The last buffer of the chain is then sized to bring the gap nearer the
+# target than a whole buffer can.
+proc trim_clk_axi {target} {
+  set last [lindex [clk_axi_delays] end]
+  if {$last eq ""} {
+    return [clock_gap]
+  }
+  set best ""
+  foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    replace_cell [get_cells $last] $size
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [clock_gap]
+    puts "clk_axi gap [format %.3f $gap] ns with $last as $size"
+    if {$best eq "" || abs($gap - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $size $gap]
+    }
+  }
+  replace_cell [get_cells $last] [lindex $best 0]
+  detailed_placement
+  estimate_parasitics -placement
+  return [lindex $best 1]
+}
+
 proc clk_axi_delays {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
