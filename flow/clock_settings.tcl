@@ -24,7 +24,7 @@ set clock_match_cell sg13g2_buf_2
 
 # first sizes, each kind to a transition at its loads
 set clock_sizing {
-  clkleaf {{sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.12}
+  clkleaf {{sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.15}
   clkgatebuf {{sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.10}
   clksplit {{sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.08}
 }
