@@ -13,7 +13,8 @@ change to the architecture is reviewed in the same way and added here.
 Findings 11 to 14 come from a second reading of the plan against the
 requirements, with nothing run, and each was then tested on the design.
 Findings 15 to 19 come from the review of the power recovery of release 1.1
-against its budgets. The
+against its budgets, and findings 20 to 23 from the review of the clock
+distribution of release 1.2 against its budgets and at mode changes. The
 data path rates, the SRAM accesses per cycle, the frame fill and drain times,
 the port budgets, the pin counts and a rough static IR estimate were worked
 through as well and held.
@@ -268,3 +269,52 @@ through as well and held.
        its target and is not kept, so the tree and sizing were iterated on
        release 1.0's placement.
      - run record "Synthesis: ABC delay target"
+   * - 20
+     - A clock gate cannot take the place of a buffer level. An
+       ``sg13g2_slgcp_1`` has the output stage of an ``sg13g2_buf_1`` and
+       takes about 0.36 ns on eight leaves, so gated and ungated groups would
+       sit 0.18 to 0.30 ns apart, and trimming the ungated ones breaks the
+       10-cell limit.
+     - serious
+     - Every gate drives one buffer beside it, and an ungated group gets a
+       matching ``sg13g2_buf_2`` in the gate's place and the same buffer
+       after it, so every path passes seven cells before trims.
+     - clock cells and insertion of every register path in the
+       implementation checks; sign-off's skew; run record "Clock
+       distribution of release 1.2"
+   * - 21
+     - A gate hung on a distribution wire breaks the 0.7 ns clock-net rule.
+       A distribution net of about 100 fF gives an ``sg13g2_slgcp_1`` 0.61 to
+       0.72 ns of transition and 0.55 to 0.63 ns of delay, and revision B
+       cannot change the tree.
+     - serious
+     - No gate drives more than its own buffer. A gate whose registers span
+       regions is copied once for each group with the same enable nets, and
+       sign-off's equivalence takes the copies as enables.
+     - sign-off's transition check of revision B (0.7 ns) on the clock
+       nets; equivalence on the tree stage database and in the release run
+   * - 22
+     - A balanced tree takes back skew that the slicer's paths borrow. In
+       route 8 the deep gated subtrees captured up to 0.3 ns after the
+       trimmed early groups, and the same paths failed at -0.43 ns in route 6
+       with an early capture clock.
+     - serious
+     - Route 8 was timed with every register at one latency before the
+       tree was built. With no common clock path credited 8 endpoints fell
+       under +0.023 ns (worst -0.042 ns), behind three gates outside the
+       slicer, and none with half the path shared. No late offset was
+       designed. The setup repairs at the tree stage, at global route and
+       after routing work on the new tree's arrivals.
+     - run record "Route 8 at a common clock latency"; setup WNS of the
+       release run against +0.023 ns
+   * - 23
+     - The shorter insertion moves the ports at the chip by about 1 ns. On a
+       chip clock balanced to release 1.1, release 1.2 captures every input
+       about 1 ns earlier and changes every output earlier, which the
+       block's own sign-off cannot see.
+     - serious
+     - The integration notes state the insertion of both clocks at both
+       corners for each release, and release 1.2 replaces release 1.1 only
+       with the chip's clock balance redone. No port budget changes.
+     - the hand-off Liberty's clock-to-port arcs of both releases in the run
+       record "Clock distribution of release 1.2"

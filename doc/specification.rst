@@ -640,7 +640,7 @@ carries nothing of the block.
      - horizontal
      - rails of every row
      - 0.44, rows 3.78 apart
-     - TopMetal1, by a via stack at each crossing, except as below
+     - TopMetal1, by a via stack at each crossing
    * - Metal5
      - horizontal
      - over each SRAM
@@ -662,16 +662,15 @@ no current between the rails and TopMetal1, and they would take 12 of every
 Over each SRAM the Metal5 stripes cross the macro's Metal4 supply pins.
 ``VDD!`` and ``VDDARRAY!`` both join ``VDD``, and ``VSS!`` joins ``VSS``.
 
-The grid generator (pdngen) lays no via stack on two rails where they pass
-the macros. These are the ``VSS`` rail at y = 370.44 um above the
-deinterleaver pair, east of its stack at x = 865.4 um, and the ``VDD`` rail
-at y = 790.02 um below the decoder memories, between its stacks at
-x = 643.0 and 1,550.2 um. Each is the first rail that runs the full width of
-the core beside its macro group. It lies 10.2 um from the macro edge, and its
-stacks would reach into the 10 um halo that the floorplan stage gives each
-macro. Current on those stretches flows along Metal1 to the
-nearest stack, up to 822 um away. Every other rail has a stack at each
-TopMetal1 stripe that it crosses.
+Every rail has a via stack at each TopMetal1 stripe of its net that it
+crosses outside the SRAMs, and the grid stage stops if one is missing. Two
+rails, the ``VSS`` rail at y = 370.44 um above the deinterleaver pair and the
+``VDD`` rail at y = 790.02 um below the decoder memories, lie 10.2 um from
+the macro edge, and their stacks reach into the 10 um halo that the
+floorplan stage gives each macro. The grid generator (pdngen) drops such
+stacks, so the halos are cleared while the grids are defined and laid, and
+set back before placement (run record "Static IR drop: two rails without via
+stacks").
 
 For IR drop the block is fed at the crossings of its TopMetal1 stripes with
 chip TopMetal2 straps, assumed horizontal at a 100 um pitch, which gives 242
@@ -680,13 +679,10 @@ points on each rail. These feed points are given to sign-off as
 is the share of the block only, because the drop of the chip in TopMetal2
 adds to it.
 
-With the workload (61.2 mW) the static drop of route 7 is 0.34% (4.08 mV)
-on ``VSS`` and 0.26% on ``VDD``, and both worst nodes lie on the two rails
-without stacks. Route 8 reads 0.30% (3.59 mV) at 50.05 mW. Routes 4 and 6 read 1.71% and 1.31% on the same grid and
-feed points because clock buffers had been placed on the unfed stretch of the
-``VSS`` rail. With the missing stacks added to the databases, the drop is at
-most 0.15% on either rail (run record "Static IR drop: two rails without via
-stacks"). Until pdngen lays those stacks, the figure depends on placement.
+Without those 21 stacks, the static drop of routes 4 to 8 followed whatever
+the placer put on the two rails (1.71%, 1.31%, 0.34% and 0.30%). With the
+stacks added to route 4's and route 7's databases it was at most 0.15% on
+either rail.
 
 The block draws at most 52.0 mW at the typical corner over the whole
 4096-QAM workload run (``test=workload``) in functional mode. Route 8 draws
@@ -698,57 +694,168 @@ Clock trees
 
 ``clk_core`` enters on the west edge and ``clk_axi`` on the south edge.
 Register groups with an enable are clocked through the ``clock_gate`` wrapper
-(``sg13g2_slgcp_1``), and each SRAM clock is gated per bank.
+(``sg13g2_slgcp_1``), and each SRAM clock is gated per bank. About 92% of the
+4,423 ``clk_core`` registers sit behind a gate. Every clock net keeps to a
+fanout of 8, because the fanout limit of 8 in the PDK applies to clock nets
+as well, and meets 0.7 ns transition in revision A already, because the
+revision B ECO cannot change the tree.
 
-The clock tree keeps to a fanout of 8. The tree builder puts at most 8
-registers on a leaf buffer, because the fanout limit of 8 in the PDK applies
-to clock nets as well. Each clock gate gets a separate subtree, and the
-builder balances the gated subtrees against the ungated registers with delay
-buffers near the root. Every clock net meets 0.7 ns transition in revision A
-already, because the revision B ECO cannot change the tree.
+The ``clk_core`` tree is built to a skew of at most 0.25 ns and a mean
+insertion delay of at most 1.5 ns among its registers at the slow corner,
+with at most 10 clock cells (buffers and gates) from the port to any
+register. Skew and insertion are measured as sign-off measures them, with one
+corner loaded, clocks propagated, and the mean of the early and late arrival
+of each register. The SRAM clock pins are left out, since they are clocked
+about 0.5 ns early on purpose.
 
-The ``clk_core`` tree is built to a skew of at most 0.25 ns and an insertion
-delay of about 2.0 ns among its registers at the slow corner, both measured
-as sign-off measures them, with one corner loaded and clocks propagated. The
-SRAM clock pins are left out, since they are clocked about 0.5 ns early on
-purpose. Skew counts against the 7.353 ns period on each path whose
-capturing register is early. A skew of 0.25 ns therefore costs at most 3.4%
-of the cycle, beside the 0.22 ns setup uncertainty. A lower figure cannot be
-held reliably. The tree stage brings the register groups to within about
-45 ps of a common arrival with buffers of about 90 ps, and the final routes
-then move single branches by up to about 0.1 ns against the global routes on
-which the stage judged them.
+Structure
+~~~~~~~~~
 
-The insertion delay follows from the floorplan. ``clk_core`` enters on the
-west edge, and the farthest registers and the macro channels lie about 1.6 mm
-east. That distance takes about eight buffer stages at 200 um spacing,
-followed by a clock gate of about 0.2 ns and up to five levels of fanout 8
-below it, at 0.1 to 0.15 ns each. A longer insertion costs setup through the
-5% derates on the part of the clock paths of two registers that they do not
-share, 0.1 ns for each nanosecond of insertion.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
 
-The tree stage works towards these figures after the builder has run. A
-clock net with more than 8 loads has its loads split by position under new
-buffers. Registers that the builder placed between two buffer levels are
-moved one level down, and a leaf whose registers span more than 150 um is
-split by copies of its buffer. The builder adds no dummy loads.
+   * - level
+     - what it is
+     - cells
+     - routed on
+   * - trunk
+     - one buffer at the ``clk_core`` port, driving about 820 um to the root
+     - ``sg13g2_buf_16``
+     - Metal4, Metal5, double spacing
+   * - root
+     - at the centroid of the ``clk_core`` registers, about (840, 589) um
+     - ``sg13g2_buf_16``
+     - Metal4, Metal5, double spacing
+   * - taps
+     - one for each of eight regions, halfway between the root and the
+       region's centre
+     - ``sg13g2_buf_16``
+     - Metal4, Metal5, double spacing
+   * - splitters
+     - at the centre of at most 8 groups of one region within 400 um
+     - ``sg13g2_buf_8`` or ``_16``
+     - Metal4, Metal5, double spacing
+   * - gate
+     - at the centre of its group, at most 64 registers of one gate within one
+       region; ungated registers take a matching buffer instead
+     - ``sg13g2_slgcp_1``, or ``sg13g2_buf_2``
+     - Metal4, Metal5
+   * - gate buffer
+     - beside the gate, its only load
+     - ``sg13g2_buf_2`` to ``_16``
+     - Metal4, Metal5
+   * - leaf
+     - at the centre of at most 8 registers within 150 um
+     - ``sg13g2_buf_1`` to ``_16``
+     - signal layers
 
-Every clock buffer is then sized to its own load at the slow corner on the
-placement estimate, from the leaves up, so that each buffer sees the input
-capacitance of the buffers below it as they will be built.
+The regions are found from the register positions by halving them three
+times across the wider side of their box at the median, so that each holds
+the same number of registers. A gate whose registers lie in several regions,
+or more than 64 of them, is copied once for each group, with the same enable
+and test-enable nets. Sign-off's equivalence takes each copy as a clock
+enable. A gate of this kit has the output stage of an ``sg13g2_buf_1``. On
+eight leaves it would take about 0.36 ns, and on a distribution wire it would
+break the 0.7 ns transition of revision B, so each gate drives only its own
+buffer. Trunk, root, taps and splitters are the flow's own cells at
+coordinates derived from the register positions. The tree builder is not
+used.
+
+Nets that drive only clock cells are routed on Metal4 and Metal5, and the
+nets from the port to the splitters keep double spacing to their neighbours.
+The leaf nets reach the register clock pins on the signal layers.
+
+Levels and insertion
+~~~~~~~~~~~~~~~~~~~~
+
+At a fanout of 8, 4,423 registers need five levels of drivers below the
+port, since 8^4 = 4,096 is too few. The structure has root, taps,
+splitters, gate buffers and leaves as those five levels, and the gate one
+cell more between splitter and gate buffer. With the trunk buffer every path
+passes seven cells.
+
+An ``sg13g2_buf_16`` takes 0.13 ns at the slow corner even without load, at
+an input transition of 0.1 ns, and Metal2 to Metal5 have about 0.36 ohm and
+0.14 to 0.17 fF per um there. On the global routes of the tree stage the
+stages take (run record "Clock distribution of release 1.2", trial 18):
+
+.. list-table:: stage delays, slow corner, late, global-route estimate
+   :header-rows: 1
+
+   * - stage
+     - load
+     - delay, ns
+   * - port and trunk buffer
+     - about 820 um to the root
+     - 0.23
+   * - root
+     - eight taps, about 1,900 um
+     - 0.27
+   * - tap
+     - up to 8 splitters
+     - 0.23 to 0.26
+   * - splitter
+     - up to 8 gates
+     - 0.16 to 0.29
+   * - gate
+     - its buffer
+     - 0.16 to 0.27
+   * - gate buffer
+     - up to 8 leaves
+     - 0.11 to 0.24
+   * - leaf
+     - up to 8 registers
+     - 0.10 to 0.25
+
+The late arrivals total about 1.54 ns on average, and sign-off's mean of
+early and late arrivals is about 5% lower. A shorter insertion would need
+fewer stages, and the fanout limit and the 1.7 mm width of the core leave
+none to spare.
+
+Balance
+~~~~~~~
+
+The arrivals of each level spread with the wire length and the load of the
+cells above it, most at the splitters and taps. After the first sizing the
+tree stage routes globally and brings every group towards the mean arrival
+of all registers:
+
+- each gate buffer goes one size up where its registers arrive more than
+  25 ps late, and one size down where they arrive more than 25 ps early;
+- each leaf goes one size down where its registers arrive early, and one size
+  up only where they arrive more than 50 ps late, since a larger leaf loads
+  its gate buffer;
+- a cell made smaller that then misses 150 ps at its loads is restored and
+  kept;
+- a group or leaf that is still early by more than 45 ps gets one or two
+  ``sg13g2_buf_1`` trims of about 0.1 ns ahead of its gate buffer or leaf.
+
+A trimmed path passes eight or nine cells. The repair after routing may add
+one buffer beside a far register, which keeps every path within 10 cells.
+
+First sizes
+~~~~~~~~~~~
+
+Each cell is first sized to its own load at the slow corner on the placement
+estimate, one kind at a time from the registers up, because a resized cell
+loses the wire estimate of the net at its input until the next estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - buffer
+   * - cell
      - sizes allowed
      - transition at its loads, slow corner
-   * - leaf (drives registers, clock gates or memories)
-     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
+   * - leaf
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
      - 150 ps
-   * - branch (drives buffers only)
-     - ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+   * - gate buffer
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
      - 100 ps
+   * - splitter
+     - ``sg13g2_buf_4`` to ``sg13g2_buf_16``
+     - 80 ps
 
 The smallest size that meets the figure is used. The clock-pin limit of
 sign-off is 150 ps at the typical corner, about 180 ps at the slow one, and
@@ -756,33 +863,34 @@ the repair after routing strengthens the driver of any register clock pin
 over 180 ps at the slow corner. Route 7's clock pins read at most 11% slower
 after extraction than on the placement estimate and 17% slower than on
 global routes, so a leaf sized to 150 ps stays under 180 ps and is not sized
-again after routing. Branch buffers are kept at ``sg13g2_buf_8`` or larger,
-because a path to the farthest registers passes up to 19 of them and
-smaller ones spread the arrivals further than the trim below can correct.
-The ``clk_axi`` delay chain keeps ``sg13g2_buf_16``.
+again after routing.
 
-The stage then routes globally. Register groups that arrive early against
-the 90th percentile of arrivals are delayed by ``sg13g2_buf_1`` trim buffers
-of about 90 ps, whole gated subtrees first. At these loads an
-``sg13g2_buf_1`` delays a group as much as an ``sg13g2_buf_2`` and takes
-less power. The stage stops if any clock net drives more than 8 loads.
+Memories and ``clk_axi``
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The six SRAM clock gates are kept out of the tree while it is built. Each is
-then connected to the tree buffer whose arrival, with the gate delay added,
-lies nearest 0.5 ns ahead of the mean arrival at the registers that take the
-read data of the memory. Only buffers within 400 um of the gate and with
-fewer than 8 loads are used.
+then connected to the root, a tap or a splitter whose arrival, with 0.25 ns
+of gate delay added, lies nearest 0.5 ns ahead of the mean arrival at the
+registers that take the read data of the memory. Only cells within 400 um of
+the gate and with fewer than 8 loads are used.
 
-The ``clk_axi`` tree is much smaller than the ``clk_core`` tree. It is
-lengthened at its root by a chain of ``sg13g2_buf_16`` until its mean register
-arrival at the slow corner is within about 60 ps of that of ``clk_core``, so
+The 88 ``clk_axi`` registers lie together near their port. One
+``sg13g2_buf_16`` at their centre drives their four gates and the matching
+buffer of the ungated ones, with gate buffers and leaves as in ``clk_core``.
+A chain of ``sg13g2_buf_16`` at the port then brings the mean register
+arrival of ``clk_axi`` within about 60 ps of that of ``clk_core`` at the
+slow corner, and the last buffer of the chain is sized to the remainder, so
 that paths between the two clocks need hold buffers only for the 100 ps port
 skew.
+
+Constraints and scan
+~~~~~~~~~~~~~~~~~~~~
 
 After the tree is built the constraints are read again, so that the port
 budgets count from the mean register arrival of each clock. The scan chains
 are then reordered. Each chain keeps its flops, grouped by the clock net that
-reaches them, and most shift paths stay within one leaf.
+reaches them, and most shift paths stay within one leaf. Shift mode runs on
+the same tree with every gate open.
 
 Setup, hold and transitions are repaired after the tree, after global routing
 and again on the extracted parasitics of the routed database. Hold is repaired

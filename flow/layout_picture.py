@@ -1,4 +1,6 @@
-"""Placement picture: memories dark grey, standard cells coloured by unit.
+"""Placement picture: memories dark grey, standard cells coloured by unit, and
+the clk_core distribution (trunk, root, taps and splitters) drawn from each
+driver to its loads.
 
 Run as: openroad -no_splash -python -exit flow/layout_picture.py DATABASE IMAGE
 """
@@ -26,6 +28,7 @@ UNIT_COLOURS = {
     "regs": (150, 150, 150),
 }
 OTHER = (200, 200, 200)
+CLOCK_LEVELS = {"clktrunk": (200, 0, 0), "clkroot": (200, 0, 0), "clktap": (0, 0, 0), "clksplit": (90, 90, 90)}
 MEMORY = (70, 70, 70)
 BACKGROUND = (255, 255, 255)
 
@@ -73,6 +76,43 @@ for inst in block.getInsts():
     fill(inst.getBBox(), UNIT_COLOURS.get(unit, OTHER))
 for inst in memories:
     fill(inst.getBBox(), MEMORY)
+
+def point(x, y):
+    return int((x - die.xMin()) * scale), height - 1 - int((y - die.yMin()) * scale)
+
+
+def dot(x, y, colour, size):
+    for row in range(y - size, y + size + 1):
+        for column in range(x - size, x + size + 1):
+            if 0 <= row < height and 0 <= column < WIDTH:
+                pixels[(row * WIDTH + column) * 3:(row * WIDTH + column) * 3 + 3] = bytes(colour)
+
+
+def line(start, end, colour):
+    (x0, y0), (x1, y1) = start, end
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for step in range(steps + 1):
+        dot(x0 + (x1 - x0) * step // steps, y0 + (y1 - y0) * step // steps, colour, 1)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# clk_core distribution, each driver joined to its loads
+drivers = [inst for inst in block.getInsts() if inst.getName().split("_")[0] in CLOCK_LEVELS]
+for inst in drivers:
+    colour = CLOCK_LEVELS[inst.getName().split("_")[0]]
+    output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+    for load in output.getNet().getITerms():
+        if load.isInputSignal():
+            line(centre(inst), centre(load.getInst()), colour)
+port = block.findBTerm("clk_core").getBBox()
+for inst in drivers:
+    colour = CLOCK_LEVELS[inst.getName().split("_")[0]]
+    dot(*centre(inst), colour, 2 if inst.getName().startswith("clksplit") else 5)
+dot(*point(port.xMin(), (port.yMin() + port.yMax()) // 2), (200, 0, 0), 5)
 
 # die outline
 for x in range(WIDTH):
