@@ -70,8 +70,8 @@ if {$input eq "9_detail_route"} {
   downsize
 }
 
-# Slew, hold and setup repaired on the extracted parasitics, with the same
-# margins as before routing.
+# Slew and hold repaired on the extracted parasitics with the margins of
+# revision B, setup with the repair rounds' own margin.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -cap_margin 10
@@ -81,9 +81,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # A second round sizes only, because rebuffering there stopped with RSZ-0074
 # on nets that the first round rerouted.
 if {$input eq "9_detail_route"} {
-  repair_timing -setup -skip_last_gasp -max_passes 10 -skip_buffer_removal
+  repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp -max_passes 10 -skip_buffer_removal
 } else {
-  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
+  repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
 }
 eco_legalize {new resized}
 check_placement -verbose

@@ -28,6 +28,11 @@ set route_gate 0.3
 
 # margins kept for revision B
 set hold_margin 0.06
+
+# Setup margin of the repair rounds on extracted routes. With none, the
+# rounds stop at any positive slack (+0.011 ns at sign-off on the first
+# release 1.2 run) below the release 1.1 figure of +0.023 ns.
+set repair_setup_margin 0.05
 set slew_margin 35
 
 # setup margin at the clock tree
