@@ -21,6 +21,20 @@ The picture is revision A's final database from run route 8, made by
 carrier loop blue, slicer green, ACS pink, LMS rotator red, traceback and
 re-slice purple, deinterleaver olive, registers grey), other cells light grey.
 
+Release 1.2 replaces the clock tree with a designed `clk_core`
+distribution (trunk buffer at the port, root at the register centroid,
+eight taps, splitters, one buffer behind each clock gate, leaves of eight;
+`runs/clock_distribution.rst`) and lays a supply via stack at every
+TopMetal1 stripe that a Metal1 rail crosses. Run route 9, made by
+`make signoff RECORD=--record` from an empty build folder at commit
+f0d403c on eight threads, gave SIGNOFF PASS for revision A: `clk_core` skew
+0.230 ns (0.25 ns in the specification; release 1.1 0.458 ns), mean
+insertion 1.356 ns at the slow corner (release 1.1 about 2.50 ns), setup
++0.0066 ns, hold +0.062 ns, 48.56 mW, IR drop 0.13%. Its setup is below
+release 1.1's +0.023 ns, which is open in `signoff/pending`. Until the
+figures of revision B and `make release` are entered below, release 1.1
+stays the released design.
+
 Both revisions are signed off. Release 1.0 (route 7 and revb 3) drew
 61.2 mW on the 4096-QAM workload. The flow of release 1.1 sizes the clock
 tree to its loads and sizes cells down after routing, and run route 8 with
