@@ -209,3 +209,102 @@ estimate. None was routed in detail before the release run, and sign-off's
 skew after extraction spread route 8's arrivals by about a quarter more
 than its global routes did. The 0.25 ns skew and 1.5 ns insertion are
 judged on the release run below.
+
+Release run: route 9 and revb 5
+-------------------------------
+
+``make signoff RECORD=--record`` ran at commit f0d403c from an empty build
+folder on eight threads, 11:25 to 15:14, and ``make release`` after it. An
+earlier run of the same command at commit d0b7703 (route 9 a, without the
+repair rounds' setup margin) was ended by a machine shutdown during
+revision B; its revision A record read setup +0.0107 ns, hold +0.062 ns and
+48.55 mW, and its logs and databases were lost with the machine.
+
+.. list-table:: Slow corner on sign-off's extraction unless stated
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (route 8, revb 4)
+     - release 1.2 (route 9, revb 5)
+     - budget
+   * - ``clk_core`` skew (sign-off)
+     - 0.458 ns
+     - 0.230 ns
+     - 0.25 ns, met
+   * - mean register insertion (sign-off's mean arrival), slow / typical / fast
+     - 2.501 / 1.537 / 0.996 ns
+     - 1.356 / 0.872 / 0.595 ns
+     - 1.5 ns, met
+   * - clock cells from port to register (implementation checks)
+     - up to 19 branch buffers
+     - 7 to 9
+     - 10, met
+   * - ``clk_axi`` mean insertion, gap to ``clk_core``
+     - 2.505 ns
+     - 1.388 ns, 0.032 ns late
+     - 60 ps, met
+   * - setup WNS, func
+     - +0.023 ns
+     - +0.0066 ns
+     - +0.023 ns, **missed** (``signoff/pending``)
+   * - hold WNS, fast corner, func / shift
+     - +0.055 ns
+     - +0.062 / +0.064 ns
+     - met at 60 ps beyond the 40 ps uncertainty
+   * - hold buffers
+     - 313 cells, 5,104 um2 (0.60%)
+     - 182 cells, 2,972 um2 (0.35%)
+     - 8%
+   * - power on the workload, typical corner
+     - 50.05 mW
+     - 48.56 mW
+     - 50.05 mW, met
+   * - clock / sequential / combinational / macro
+     - 9.20 / 18.56 / 15.72 / 6.57 mW
+     - 7.62 / 18.57 / 15.80 / 6.57 mW
+     -
+   * - static IR drop (worst node, rail)
+     - 0.30% (3.59 mV)
+     - 0.13% (VSS 1.51 mV; VDD 1.15 mV, 0.10%)
+     - below 0.30%, met
+   * - revision B
+     - 0 cells, setup +0.022 ns, hold +0.035 ns at 60 ps
+     - 0 cells, no move, setup +0.018 ns, hold +0.042 ns at 60 ps
+     - 1,500 cells, 5 um, met
+
+Power by group of route 9, from ``flow/power_split.py`` on sign-off's
+``power/instances.tsv``: clock tree buffers 1,065 cells 6.51 mW (519
+``sg13g2_buf_2``, 169 ``sg13g2_buf_1``, 157 ``sg13g2_buf_8``, 127
+``sg13g2_buf_4``, the rest larger), trims 65 ``sg13g2_buf_1`` 0.06 mW,
+``clk_axi`` chain 7 cells 0.08 mW, clock gates 190 ``sg13g2_slgcp_1``
+0.96 mW, registers 18.57 mW, SRAMs 6.57 mW, other logic 15.80 mW. Route 8's
+split by the same script is not in this record: its build was lost with the
+machine, and only sign-off's group figures above remain from it.
+
+The setup miss. The two worst endpoints, ``u_tcm_acs.timing_select[3]``
+and ``[2]``, are launched from ``u_tcm_acs.path_metric[76]`` whose clock
+arrives at 1.440 ns (late, derated) and captured at 1.270 ns (early,
+derated): 0.17 ns of the period goes to skew and OCV on this path. The
+repair rounds, which worked to 0.05 ns, left them at +0.007 ns and
++0.008 ns; the flow's extraction reads the same slack as sign-off. The next
+worst are the slicer's ``b_timing_b[18]`` (+0.054 ns), the interpolator's
+``select_tap[16]`` and ``reslice.term[41]`` (+0.06 ns). These are the paths
+that route 8's late gated subtrees lent skew to (run record "Route 8 at a
+common clock latency"); no late offset was designed for them, so the
+lending is gone and the repairs did not make it up.
+
+Clock pessimism of route 9, from ``flow/clock_pessimism.tcl`` (slow corner,
+the 100 worst ``clk_core`` register-to-register endpoints): the OCV part of
+the two clock paths is 0.135 ns on average, of which the timer gives back
+0.046 ns as common-path pessimism; on the worst path 0.135 ns and
+0.041 ns. Route 8's figures are not in this record for the reason above:
+the rebuild of release 1.1 for them had not reached its final database when
+this record was written.
+
+Hand-off views. Release 1.2's views are written without the environment's
+port driving cells, which ``write_timing_model`` counts into every arc of a
+port. The slow view gives ``clk_core`` insertion 1.346 to 1.389 ns and
+``clk_axi`` 1.323 to 1.342 ns (max), and clock to output 1.70 to 2.22 ns on
+the data ports. The arc-by-arc comparison with release 1.1's views
+(``flow/liberty_arcs.py``) needs release 1.1's views, which were lost with
+the machine, and was not made.
