@@ -320,3 +320,31 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
 Both revisions are signed off: revision A by run route 8 and revision B by
 run revb 4, each with SIGNOFF PASS, and the release run of release 1.1
 reproduced both. The README lists what stays open.
+
+Clock insertion at the ports
+----------------------------
+
+Sign-off's mean register clock arrival, measured from each clock port
+(release 1.1: route 8; release 1.2: route 9):
+
+.. list-table:: ns, slow / typical / fast corner
+   :header-rows: 1
+
+   * - clock
+     - release 1.1
+     - release 1.2
+   * - ``clk_core``
+     - 2.501 / 1.537 / 0.996
+     - 1.356 / 0.872 / 0.595
+   * - ``clk_axi``
+     - 2.505 / 1.585 / 1.092
+     - 1.388 / 0.878 / 0.600
+
+Release 1.2 captures inputs about 1.1 ns earlier at the slow corner (0.4 ns
+at the fast corner) and drives outputs correspondingly earlier, against a
+chip clock balanced to release 1.1. Release 1.2 replaces release 1.1 only
+with the chip's clock balance redone to the 1.2 hand-off views. No port
+budget of the block changes. The 1.2 views are also written without the
+environment's port driving cells, which the 1.1 views counted into every arc
+of a port. An arc-by-arc comparison of the two releases' Liberty views was
+not made, since release 1.1's views were not at hand when this was written.

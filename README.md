@@ -114,7 +114,7 @@ every stage from synthesis on was built: SIGNOFF PASS for revision A
 (route 9: setup +0.0066 ns, hold +0.062 ns, 48.558 mW, skew 0.230 ns) and
 revision B (revb 5: 0 ECO cells, setup +0.018 ns, hold +0.042 ns at 60 ps),
 and every own check passing. Its recorded rows and the pending list were
-committed after it. `make release` on that build: RELEASE_RESULT. Later
+committed after it. `make release` on that build then gave SIGNOFF PASS (30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for revision B. Later
 commits add only records and documents. Release 1.2 changes the clock
 insertion seen at the ports by about 1.1 ns at the slow corner; a chip
 clocked to release 1.1's balance must redo its clock balance before taking
