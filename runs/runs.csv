@@ -53,3 +53,4 @@ route 9 a,clock_distribution.rst,signoff of revision A,0.011,,0.062,,,841150,"ma
 route 9,clock_distribution.rst,signoff,0.007,0.00,0.062,0,0,841190,"make signoff RECORD=--record at f0d403c from an empty build folder on eight threads (11:25 to 15:14): designed clk_core distribution, repair rounds to a 0.05 ns setup margin, views without port driving cells; SIGNOFF PASS, 48.56 mW, skew 0.230 ns, mean insertion 1.356 ns, at most 9 clock cells; setup below release 1.1's +0.023 ns (pending)"
 revb 5,clock_distribution.rst,signoff,0.018,0.00,0.042,0,0,841190,"revision B ECO on route 9's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.56 mW, hold buffers 182 cells (0.35%)"
 release 1.2,clock_distribution.rst,signoff --release,0.007,0.00,0.062,0,0,841190,"make signoff RECORD=--record at f0d403c from an empty build folder on eight threads (11:25 to 15:14): route 9 and revb 5, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"
+tree trials 1-20,clock_distribution.rst,global route,-0.176,,,,,,"designed clk_core distribution judged at the tree stage and global route before any detailed route (table of 20 trials and failed ideas in the record); trial 18 global route -0.176 ns against route 8 -0.199 ns; trial 20 tree-stage power estimate 49.87 mW"
