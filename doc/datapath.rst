@@ -32,12 +32,20 @@ holds the value.
    * - 1, 3
      - ``derotator``
      - products as sum and carry words
+   * - 1, 3
+     - ``carrier_nco``, ``timing_loop``
+     - carrier phase and :math:`\mu` with the frequency term of the first and
+       second symbol, the phasor of that symbol in its queue
    * - 2, 4
      - ``derotator``
      - derotated symbol :math:`z`
    * - 3, 5
      - ``tcm_slicer``
      - stage A: nearest point and error of each index parity
+   * - 3, 5
+     - ``carrier_nco``
+     - phasor copy at the derotator with the frequency term of the first and
+       second symbol
    * - 4, 6
      - ``tcm_slicer``
      - stage B: 2D distances and error products
@@ -55,31 +63,35 @@ holds the value.
      - ``tcm_acs``
      - best state, decision selects, path metric differences
    * - 10
-     - ``tcm_acs``
-     - tentative decision, selected error terms, ``step_`` outputs
+     - ``tcm_acs``, ``carrier_nco``
+     - tentative decision, selected error terms, ``step_`` outputs, phasor
+       copy at the error rotator for the first symbol
    * - 11
      - ``carrier_loop``, ``timing_loop``, ``lms_error``
      - loop filter outputs, products of the first symbol's error
    * - 12
      - ``carrier_nco``, ``timing_loop``, ``lms_error``
-     - carrier phase, :math:`\mu` and window, sums of the first error
+     - carrier phase, :math:`\mu` and window with the proportional terms,
+       phasor copy at the error rotator for the second symbol, sums of the
+       first error
    * - 13
      - ``carrier_nco``, ``lms_error``
      - table outputs, ``eq_err_`` of the first symbol, products of the second
    * - 14
      - ``carrier_nco``, ``lms_error``
-     - phasor copy at the derotator, sums of the second error
+     - phasor copy at the derotator with the proportional term, sums of the
+       second error
    * - 15
      - ``lms_error``
      - ``eq_err_`` of the second symbol
-   * - 24
-     - ``carrier_nco``
-     - phasor copy at the error rotator
 
 Each stage is started by a valid bit of its own. A pair whose second symbol
-arrives later than cycle 2 (after SLIP_PAIR) is processed from the arrival of
-the second symbol. All its step events move by the same delay, and the error
-of the first symbol leaves two cycles later than 13 cycles after it entered.
+arrives later than cycle 2 (after SLIP_PAIR, or with a gap in
+``eq_sym_valid``) is processed from the arrival of the second symbol, and all
+its step events move by the same delay. The error of the second symbol leaves
+13 cycles after its own cycle 0, and that of the first symbol two cycles
+before it. The first symbol's error is still rotated back by the phasor that
+derotated it, which waits in its queue (section Carrier NCO).
 
 Derotator
 ---------
@@ -90,8 +102,8 @@ and second of a pair, starting with a first symbol after reset, RESTART or
 RESYNC.
 
 The phasor at the derotator is :math:`(C, S)`, 12 bits each, the cosine and
-sine of the carrier phase at scale 2048. With the input symbol :math:`(y_i,
-y_q)`:
+sine of the carrier phase at scale 2048, as the derotator's copy holds it in
+the symbol's cycle 0. With the input symbol :math:`(y_i, y_q)`:
 
 .. math::
 
@@ -105,7 +117,8 @@ rotator is built the same way.
 SLIP_PAIR is pending from the edge at which ``slip_pair`` is sampled high,
 that edge included, until the next edge at which ``eq_sym_valid`` is sampled
 high. The symbol sampled at that edge is discarded and gets no ``eq_err_``
-output.
+output, but it advances the carrier phase and :math:`\mu` like any other
+sampled symbol.
 
 Slicer
 ------
@@ -274,11 +287,36 @@ Carrier NCO
 -----------
 
 The 24-bit phase :math:`\theta` (turn :math:`= 2^{24}`) is zero after reset
-and restart, and once a step
+and restart. It advances by the frequency term for every symbol sampled on
+``eq_sym_`` and by the proportional term for every carrier loop update, modulo
+:math:`2^{24}`:
 
-.. math::
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
 
-   \theta \leftarrow (\theta + 2I + P) \bmod 2^{24}
+   * - event
+     - edge
+     - add
+   * - symbol sampled at edge :math:`E`
+     - :math:`E+1`, the end of the symbol's cycle 0
+     - :math:`\theta \leftarrow \theta + I`
+   * - carrier loop update of a pair
+     - the end of cycle 11 of the pair
+     - :math:`\theta \leftarrow \theta + P`
+   * - both at one edge
+     -
+     - :math:`\theta \leftarrow \theta + I + P`
+
+:math:`I` is the value that CARRIER_FREQ holds in the symbol's cycle 0, the
+cycle after edge :math:`E`. It is the integrator after the latest loop update
+loaded by then. :math:`P` is the proportional term of the update. Every
+sampled symbol counts: accepted ones, the one that SLIP_PAIR discards, and
+those that a RESTART or RESYNC flush drops. At a RESTART flush edge
+:math:`\theta` becomes zero and no add is made. RESYNC changes neither
+:math:`\theta` nor :math:`I`. In regular traffic the phase therefore takes a
+frequency term in every odd cycle of a pair and the proportional term in
+cycle 12.
 
 The phasor is computed from :math:`q = \theta[23:22]`,
 :math:`c = \theta[21:16]` and :math:`f = \theta[15:10] - 32`. The quarter-wave
@@ -313,16 +351,31 @@ quadrant give
      - :math:`(s, -u)`
 
 Phase 0 gives (2047, 0), which is also the reset value of both phasor copies.
-The largest error against the exact cosine and sine is 1.25 LSB. The copy at
-the derotator is loaded two cycles after the phase. The copy at the error
-rotator receives the same value ten cycles later through a three-entry
-queue. The error of a symbol is therefore rotated back by the phasor that
-derotated it.
+The largest error against the exact cosine and sine is 1.25 LSB. The table
+is one register stage and the copy at the derotator is loaded in the next
+cycle, so the phase of cycle :math:`t` is in the derotator's copy in cycle
+:math:`t+2`. The frequency term of a symbol is first used for the symbol in
+the input register in its cycle 4, two symbols later in regular traffic. The
+proportional term of a pair is first used for the symbol at cycle 14.
+
+The copy at the error rotator is loaded through two queues of three entries,
+one for first symbols and one for second symbols. In cycle 0 of each
+accepted symbol the derotator's copy, which is the phasor that derotates the
+symbol, is written into the queue of its position in the pair. The first
+symbol's phasor is read into the error rotator's copy in the cycle before the
+pair's decision, and the second symbol's phasor in the cycle before its
+rotation, two cycles later. Each error is therefore rotated back by the
+phasor that derotated its symbol, however long a first symbol waits for its
+partner. Three entries are needed because the first symbols of cycles 0, 4
+and 8 are written before the read in cycle 9, and likewise for second
+symbols. A RESTART or RESYNC flush discards the queued phasors of the pairs
+not yet decided.
 
 LMS error
 ---------
 
-With the error copy :math:`(C, S)` and the selected error :math:`(e_i, e_q)`:
+With the phasor :math:`(C, S)` that derotated the symbol, from the error
+rotator's copy, and the selected error :math:`(e_i, e_q)`:
 
 .. math::
 
@@ -344,8 +397,32 @@ shifts of TIMING_GAIN:
    I_t \leftarrow \operatorname{sat}_{16}(I_t + \operatorname{rnd}(N_t, k - 1 + \mathrm{KI}))
 
 :math:`I_t` is TIMING_FREQ in :math:`2^{-16}` sample per symbol, zero after
-reset and restart. Once a step, with :math:`A = \operatorname{sat}_{17}(2I_t +
-P_t)` and :math:`p = \mu + A`:
+reset and restart. The fractional delay :math:`\mu` (16 bits) and the window
+offset :math:`W` advance by a step :math:`A` for every symbol sampled on
+``eq_sym_`` and for every timing loop update, at the same edges as the carrier
+phase (section Carrier NCO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - event
+     - edge
+     - step
+   * - symbol sampled at edge :math:`E`
+     - :math:`E+1`, the end of the symbol's cycle 0
+     - :math:`A = I_t`
+   * - timing loop update of a pair
+     - the end of cycle 11 of the pair
+     - :math:`A = P_t`
+   * - both at one edge
+     -
+     - :math:`A = \operatorname{sat}_{17}(I_t + P_t)`
+
+:math:`I_t` is the value that TIMING_FREQ holds in the symbol's cycle 0.
+Every sampled symbol counts, and a RESTART flush edge makes no add, as for
+the carrier phase. RESYNC changes neither :math:`\mu`, :math:`W` nor
+:math:`I_t`. With :math:`p = \mu + A`, each step gives
 
 .. math::
 
@@ -356,8 +433,9 @@ P_t)` and :math:`p = \mu + A`:
 The window offset :math:`W` is 2 after reset and restart and stays within 0
 to 4. A result of -1 sets :math:`W` to 1 and pulses ``history_high``, because
 the window ran off the newest end. A result of 5 sets it to 3 and pulses
-``history_low``. Either recentring moves the interpolation position by one
-symbol, and one symbol is then repeated or skipped.
+``history_low``. The pulse is high in the cycle after the edge that made the
+step. Either recentring moves the interpolation position by one symbol, and
+one symbol is then repeated or skipped.
 
 Interpolator
 ------------
@@ -374,13 +452,133 @@ selected. With :math:`W = 2` and :math:`\mu = 0`, output :math:`n` is sample
 
    v_m = \Big(\sum_{j=0}^{N-1} C_m[j]\, x_j\Big) \gg 9, \qquad m = 0 \ldots 3
 
-The coefficients :math:`C_m[j]` are integers at scale :math:`2^{13}`, written
-by ``model/farrow_design.py`` into ``rtl/farrow_coefficients_pkg.sv``. They are
-a least-squares fit of the ideal fractional delay over 0 to 0.32 cycle per
-sample and over :math:`\mu` in [0, 1). In the band up to 0.3125 cycle per
-sample, the largest error of the rounded coefficients is -20 dB at 4 taps,
--32 dB at 6 taps and -42 dB at 8 taps, at the band edge. The evaluation uses
-the upper 12 bits :math:`\mu_h = \lfloor \mu / 16 \rfloor`:
+The coefficients :math:`C_m[j]` are integers at scale :math:`2^{13}`,
+generated by ``model/farrow_design.py``, which writes them into
+``rtl/farrow_coefficients_pkg.sv``. They are a least-squares fit of the ideal
+fractional delay over 0 to 0.32 cycle per sample and over :math:`\mu` in
+[0, 1), rounded to integers, and the tables below give the values that the
+design uses. In the band up to 0.3125 cycle per sample, the largest error of
+the rounded coefficients is -20 dB at 4 taps, -32 dB at 6 taps and -42 dB at
+8 taps, at the band edge.
+
+.. list-table:: :math:`C_m[j]` at 4 taps
+   :header-rows: 1
+
+   * - :math:`m`
+     - :math:`j` = 0
+     - 1
+     - 2
+     - 3
+   * - 0
+     - 17
+     - 8178
+     - -6
+     - 13
+   * - 1
+     - -5090
+     - -1791
+     - 8460
+     - -2804
+   * - 2
+     - 7365
+     - -12508
+     - 5838
+     - 530
+   * - 3
+     - -2278
+     - 6115
+     - -6115
+     - 2278
+
+.. list-table:: :math:`C_m[j]` at 6 taps
+   :header-rows: 1
+
+   * - :math:`m`
+     - :math:`j` = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - 0
+     - -12
+     - 25
+     - 8173
+     - -6
+     - 18
+     - -10
+   * - 1
+     - 1477
+     - -6279
+     - -991
+     - 8334
+     - -3290
+     - 1060
+   * - 2
+     - -1888
+     - 9246
+     - -14221
+     - 6878
+     - 323
+     - -649
+   * - 3
+     - 413
+     - -2974
+     - 7033
+     - -7033
+     - 2974
+     - -413
+
+.. list-table:: :math:`C_m[j]` at 8 taps
+   :header-rows: 1
+
+   * - :math:`m`
+     - :math:`j` = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 5
+     - -18
+     - 31
+     - 8170
+     - -7
+     - 22
+     - -14
+     - 4
+   * - 1
+     - -503
+     - 2132
+     - -6948
+     - -561
+     - 8298
+     - -3586
+     - 1485
+     - -400
+   * - 2
+     - 604
+     - -2769
+     - 10282
+     - -15110
+     - 7373
+     - 252
+     - -847
+     - 298
+   * - 3
+     - -102
+     - 641
+     - -3344
+     - 7494
+     - -7494
+     - 3344
+     - -641
+     - 102
+
+The evaluation uses the upper 12 bits :math:`\mu_h = \lfloor \mu / 16 \rfloor`:
 
 .. math::
 
@@ -401,19 +599,24 @@ timing loop register holds it.
 Restart
 -------
 
-A restart returns the loop state to its reset values. This state contains
-the valid bits, the slip and pair state, path metrics, the previous-step
-terms, the loop integrators, phase, :math:`\mu`, window, phasor copies, the
-queue and the output registers. Pipeline data registers and the sample
-history are not cleared, because nothing reads them before new values arrive
-behind a valid bit.
+A restart returns the loop state to its reset values, apart from the carrier
+loop integrator, which takes CARRIER_FREQ_INIT. This state contains the valid
+bits, the slip and pair state, path metrics, the previous-step terms, the
+loop integrators, phase, :math:`\mu`, window, phasor copies, phasor queues and
+the output registers. Pipeline data registers and the sample history are not
+cleared, because nothing reads them before new values arrive behind a valid
+bit.
 
 A RESYNC returns only the part of this state that belongs to the derotator
 and the decoder to its reset values. That part is the valid bits, the slip
-and pair state, path metrics and the previous-step terms. The loop
-integrators, phase, :math:`\mu`, window, phasor copies, the queue and the
-LMS error pipeline keep running, and the datapath takes the new QAM_K for the
-first symbol of pair 0. The gain shifts KP and KI of both loops are the
+and pair state, path metrics and the previous-step terms, and the queued
+phasors of the pairs not yet decided are discarded. The loop integrators,
+phase, :math:`\mu`, window, phasor copies and the LMS error pipeline keep
+running. The phase and :math:`\mu` advance by the frequency terms for every
+symbol sampled during and after the RESYNC, the dropped ones included, while
+no loop update is made. Pair 0 therefore meets the phase and :math:`\mu` that
+the running loops would have given it, less the proportional terms of the
+discarded steps, and the datapath slices it at the new QAM_K. The gain shifts KP and KI of both loops are the
 values in force for the loop update of the step (interface specification,
 section Loop gains). They can therefore change between two steps without any
 other effect.

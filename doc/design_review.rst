@@ -115,8 +115,8 @@ through as well and held.
        first on the symbol of cycle 16, which is the limit, and any added
        stage moves it to 18.
      - minor
-     - The NCO phase add is merged into the loop filter cycle, so the phasor
-       lands at cycle 14 of at most 16.
+     - The NCO add of the proportional term is merged into the loop filter
+       cycle, so the phasor lands at cycle 14 of at most 16.
      - ``test=latency`` (a phase step on the first symbol of a pair,
        measured at ``eq_err_`` against the frozen figure)
    * - 8
@@ -192,16 +192,28 @@ through as well and held.
        phase, frequency and :math:`\mu`, and so did a size change.
      - serious
      - CARRIER_GAIN and TIMING_GAIN reach the loop filters without a command
-       (interface specification, section Loop gains). A pair whose first symbol was
-       sampled up to the handshake edge keeps the old shifts, and every later
-       pair gets the new ones. The new command RESYNC (COMMAND bit 5) loads
-       QAM_K and flushes only the derotator, the decoder and the frame being
-       filled, keeping the interpolator, both loop integrators,
-       :math:`\mu` and the NCO. CARRIER_FREQ_INIT still needs RESTART.
+       (interface specification, section Loop gains). A pair whose second
+       symbol is sampled at edge A+3 or later, for a handshake at edge A,
+       makes its update with the new shifts, and every earlier pair uses the
+       old ones. The command RESYNC (COMMAND bit 5) loads QAM_K and flushes
+       only the derotator, the decoder and the frame being filled, keeping
+       the interpolator, both loop integrators, :math:`\mu` and the NCO.
+       The NCO phase and :math:`\mu` advance by the frequency terms for
+       every symbol sampled, including those that RESYNC or SLIP_PAIR
+       discards, so the symbols after either meet the phase that the
+       running loop would have given them, less the proportional terms of
+       the discarded steps. Each error on ``eq_err_`` is
+       rotated back by the phasor that derotated its symbol, which a queue
+       keeps while a first symbol waits for its partner. CARRIER_FREQ_INIT
+       still needs RESTART.
      - ``test=gear_shift`` (both gains narrowed by register writes in
        traffic with every byte and the CARRIER_FREQ and TIMING_FREQ readings
-       checked, and a size change through RESYNC with the loops kept locked
-       and every byte checked after realignment)
+       checked, a RESYNC from 16-QAM to 256-QAM with every byte of the new
+       stream checked, and a RESYNC from 16-QAM to 4096-QAM under a carrier
+       offset of 0.001 turn per symbol with every byte checked from the
+       second frame of the new stream). ``test=commands`` (a SLIP_PAIR under
+       a carrier offset, with the first symbol's ``eq_err_`` checked against
+       the phasor that derotated it)
    * - 14
      - The restart command emptied both deinterleaver banks. A byte offered
        with ``rs_valid`` high and ``rs_ready`` low was withdrawn while the RS

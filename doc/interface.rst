@@ -137,8 +137,9 @@ numbered from the most negative coordinate.
 
 For each symbol, ``eq_err_`` gives the difference between the derotated
 symbol and its tentative decision, rotated back by the carrier phasor that
-derotated that symbol. It is given in ``eq_sym_`` LSBs and saturated to
-14 bits, and it is the error for the LMS update of the equalizer.
+derotated that symbol, also when the symbol waits for a late partner. It is
+given in ``eq_sym_`` LSBs and saturated to 14 bits, and it is the error for
+the LMS update of the equalizer.
 
 Data path timing
 ----------------
@@ -151,8 +152,8 @@ a resync as the first symbol of a 4D pair and the next one as the second
 (section Start of reception).
 
 The latencies below are fixed and are measured at the ports. Cycle 0 is the
-cycle in which a symbol is in the ``eq_sym_`` input register, one cycle after
-the edge at which ``eq_sym_valid`` was sampled high.
+cycle after the edge at which ``eq_sym_valid`` is sampled high, in which the
+symbol is in the ``eq_sym_`` input register.
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +197,16 @@ empty. Sample 0 is the value on ``adc_i`` and ``adc_q`` at a fixed edge:
   ``clk_axi`` edge at which the command's write handshake completes (edge A+3
   when that edge is A).
 
-With the fractional delay :math:`\mu = 0` and the window in its starting
-position, symbol :math:`n` is interpolated at sample :math:`2n + 4`. Provided
-the timing offset lies within half a sample, the transmitted symbol whose
-ideal sampling instant is nearest to sample :math:`2n + 4` is therefore
-decoded as symbol :math:`n`. Symbol 0 is the first symbol of pair 0,
-step 0 begins the bit stream at bit 0 of byte 0, and byte 0 is byte 0 of
-codeword 0 of a frame. Slip commands move these boundaries later.
+After a core reset, the first symbol sampled on ``eq_sym_`` at edge R+6 or
+later is symbol 0. After a RESTART, the first symbol sampled at edge A+3 or
+later is symbol 0, and earlier ones are discarded. With the fractional delay
+:math:`\mu = 0` and the window in its starting position, symbol :math:`n` is
+interpolated at sample :math:`2n + 4`. Provided the timing offset lies within
+half a sample, the transmitted symbol whose ideal sampling instant is nearest
+to sample :math:`2n + 4` is therefore decoded as symbol :math:`n`. Symbol 0
+is the first symbol of pair 0, step 0 begins the bit stream at bit 0 of
+byte 0, and byte 0 is byte 0 of codeword 0 of a frame. Slip commands move
+these boundaries later.
 
 A RESYNC command restarts the decoder on the symbols that keep arriving,
 while the interpolator, both loops and the NCO run on. With the write
@@ -221,10 +225,12 @@ follows:
   after a RESTART. The trellis state, :math:`q_{prev}` and the path
   metrics start from zero.
 
-The loops are not updated while symbols are discarded, so the NCO phase does
-not advance for those steps (about three). The phase then lags by twice
-CARRIER_FREQ for each such step, and the carrier loop removes this like any
-other phase error.
+The NCO phase and :math:`\mu` advance by their frequency terms (CARRIER_FREQ
+and TIMING_FREQ) for every symbol sampled on ``eq_sym_``, discarded ones
+included, and only the loop updates stop while symbols are discarded
+(datapath arithmetic, sections Carrier NCO and Timing loop). Pair 0 after a
+RESYNC is therefore derotated at the phase that the running loop would have
+given it, less the proportional terms of the discarded steps.
 
 Register port
 -------------
@@ -327,7 +333,7 @@ below, and uses the reset values after a core reset.
      - STATUS
      - RO, W1C
      - 0
-     - Bit 0 HISTORY_LOW and bit 1 HISTORY_HIGH are sticky. They are set when the interpolator window ran off the oldest or newest end of its history and was recentred, and a write of 1 clears them. Bit 2 LOCKED_FRAMES (read only) is set when at least one frame of the current stream has been delivered since the last RESTART or RESYNC.
+     - Bit 0 HISTORY_LOW and bit 1 HISTORY_HIGH are sticky. They are set when the interpolator window ran off the oldest or newest end of its history and was recentred, and a write of 1 clears them. A bit is set in cycle 13 of the pair whose loop update recentred the window, or in cycle 2 of the symbol whose frequency term did. Bit 2 LOCKED_FRAMES (read only) is set when at least one frame of the current stream has been delivered since the last RESTART or RESYNC.
    * - 0x01C
      - FRAME_COUNT
      - RO
@@ -342,12 +348,12 @@ below, and uses the reset values after a core reset.
      - CARRIER_FREQ
      - RO
      - 0
-     - [23:0] carrier loop integrator, sign-extended to 32 bits, same units as CARRIER_FREQ_INIT
+     - [23:0] carrier loop integrator, sign-extended to 32 bits, same units as CARRIER_FREQ_INIT. It holds a pair's update from cycle 11 of the pair.
    * - 0x028
      - TIMING_FREQ
      - RO
      - 0
-     - [15:0] timing loop integrator, sign-extended to 32 bits, in units of :math:`2^{-16}` sample per symbol; positive when the ideal sampling instants drift later
+     - [15:0] timing loop integrator, sign-extended to 32 bits, in units of :math:`2^{-16}` sample per symbol, positive when the ideal sampling instants drift later. It holds a pair's update from cycle 11 of the pair.
    * - 0x02C
      - COMMAND_COUNT
      - RO
@@ -359,30 +365,33 @@ reading. A history event in the same cycle as a write of 1 to its STATUS bit
 leaves the bit set, and the event is not lost.
 
 CLEAR_COUNTERS sets FRAME_COUNT, OVERFLOW_COUNT and the three slip counts of
-COMMAND_COUNT to zero. The restart count is cleared only by a core reset. An
-event in the same cycle as the clear is not counted.
+COMMAND_COUNT to zero. The restart count is cleared only by a core reset.
+FRAME_COUNT and LOCKED_FRAMES change at the edge after the transfer of a
+frame's first byte, and OVERFLOW_COUNT at the edge after a frame is dropped.
+With its handshake at edge A, CLEAR_COUNTERS acts at edge A+1, and an
+increment due at that edge is lost.
 
 A RESTART or RESYNC command clears LOCKED_FRAMES and leaves the other
 registers and the counters unchanged, apart from the restart count of a
 RESTART. RESYNC commands are not counted. A frame may already be complete
 when the command acts and be delivered after it (section Deinterleaver and
 RS port). Such a frame is counted in FRAME_COUNT at the transfer of its first
-byte, like any frame, but does not set LOCKED_FRAMES.
+byte, like any frame, but does not set LOCKED_FRAMES. A first byte that
+transfers at the command's handshake edge A or later sets LOCKED_FRAMES only
+for a frame of the new stream.
 
 Loop gains
 ~~~~~~~~~~
 
 A write to CARRIER_GAIN or TIMING_GAIN changes the shifts of the loop filters
 without a command and without touching the loop state (phase, both
-integrators, :math:`\mu`, window and NCO). Let the write handshake be at
-``clk_axi`` edge A, with symbols arriving every two cycles. A pair whose first
-symbol is sampled on ``eq_sym_`` at edge A+1 or later makes its loop update
-with the new shifts. A pair whose first symbol was sampled at edge A or
-earlier uses the old ones. A pair has one loop update, which serves both of
-its symbols. The update is made eight cycles after the second symbol of the
-pair is sampled. In general the new shifts therefore apply from the pair
-whose second symbol is sampled at edge A+3 or later. Gains can be narrowed
-after acquisition (gear shifting) while the block keeps lock.
+integrators, :math:`\mu`, window and NCO). A pair has one loop update, which
+serves both of its symbols and is made eight cycles after its second symbol
+is sampled. With the write handshake at ``clk_axi`` edge A, a pair whose
+second symbol is sampled on ``eq_sym_`` at edge A+3 or later makes its loop
+update with the new shifts, and every earlier pair uses the old ones. Gains
+can be narrowed after acquisition (gear shifting) while the block keeps
+lock.
 
 Commands
 --------
@@ -410,13 +419,21 @@ strobe short, and a write either acts whole or not at all (section Resets).
      - The next symbol that arrives on ``eq_sym_`` is discarded, so the pair
        boundary moves one symbol later. With the handshake at edge A, the
        first symbol sampled on ``eq_sym_`` at edge A+2 or later is discarded,
-       and one sampled at A+1 is kept.
+       and one sampled at A+1 is kept. The discarded symbol still advances
+       the NCO phase and :math:`\mu` by their frequency terms.
    * - SLIP_BYTE
      - The next information bit from the decoder is discarded, so the byte
-       boundary moves one bit later.
+       boundary moves one bit later. With the handshake at edge A, the pulse
+       is sampled at edge A+2, and the first bit of the first step appended
+       to the byte packer after that edge is discarded (decoder back end,
+       section Byte packing).
    * - SLIP_FRAME
      - The byte that would start the next frame in the filling bank is
        discarded, so that frame and every later one start one byte later.
+       With the handshake at edge A, the pulse is sampled at edge A+2, and
+       the discarded byte is the first that the deinterleaver accepts after
+       that edge as byte 0 of a frame (decoder back end, section
+       Deinterleaver banks).
    * - CLEAR_COUNTERS
      - As stated under Registers.
    * - RESYNC
@@ -425,9 +442,10 @@ strobe short, and a write either acts whole or not at all (section Resets).
        differential decoder and byte packer) and the filling side of the
        deinterleaver. The interpolator, the timing loop (integrator,
        :math:`\mu` and window), the carrier loop integrator, the NCO phase
-       and the LMS error output run on untouched. The pair, byte and frame
-       boundaries restart as stated in section Start of reception. A frame being
-       drained is completed. Used to change the constellation size without
+       and the LMS error output run on. The NCO phase and :math:`\mu` keep
+       advancing for every symbol sampled, the dropped ones included. The
+       pair, byte and frame boundaries restart as stated in section Start of
+       reception. A frame being drained is completed. Used to change the constellation size without
        losing lock.
 
 A RESTART or RESYNC whose handshake is at edge A flushes at edge A+2. After a
@@ -438,14 +456,16 @@ After a RESYNC, ``eq_smp_valid`` keeps its cadence and ``eq_err_valid`` is
 missing only for the discarded symbols. After either command ``rs_valid``
 goes on with the frame being drained, if there is one.
 
-After a SLIP_PAIR the discarded symbol gets no error on ``eq_err_``. The
-first symbol of the pair that follows it has its error two cycles later than
-stated in the latency table (section Data path timing), because it waits for
-its partner.
+After a SLIP_PAIR the discarded symbol gets no error on ``eq_err_``. When it
+would have been the second symbol of a pair, the first symbol waits for the
+next one as its partner, and its error leaves two cycles later than the
+latency table gives (section Data path timing). That error is still rotated
+back by the phasor that derotated the first symbol.
 
 Several commands written together act in the same cycle. RESTART and RESYNC
 written together act as RESTART. A slip written together with either is
-cleared by it, and so is a slip still pending.
+cleared by it, and so is a slip still pending. A slip cleared this way is
+still counted in COMMAND_COUNT.
 
 Resets
 ------

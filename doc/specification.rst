@@ -33,8 +33,9 @@ Data flow
    * - ``derotator``
      - complex multiply of the equalized symbol by the carrier phasor
    * - ``carrier_nco``
-     - phase accumulator, quarter-wave sin/cos table, phasor registers
-       duplicated for the derotator and for ``lms_error``
+     - phase accumulator, quarter-wave sin/cos table, phasor registers for
+       the derotator and, through a queue for each symbol of a pair, for
+       ``lms_error``
    * - ``carrier_loop``
      - decision-directed phase detector and second-order loop filter
    * - ``tcm_slicer``
@@ -257,9 +258,11 @@ input register. The second symbol arrives at cycle 2.
    * - 10
      - tentative decisions and the selected phase, timing and LMS error terms
    * - 11
-     - carrier loop filter with the NCO phase add (gains are shifts), timing loop filter
+     - carrier loop filter with the add of its proportional term to the NCO
+       phase (gains are shifts), timing loop filter
    * - 12
-     - carrier phase and timing :math:`\mu` registers updated (timing loop 12 of at most 15)
+     - carrier phase and timing :math:`\mu` registers updated with the
+       proportional terms (timing loop 12 of at most 15)
    * - 13
      - sin/cos table
    * - 14
@@ -269,7 +272,10 @@ input register. The second symbol arrives at cycle 2.
 
 Symbols enter on even cycles only, and a phasor that landed on an odd cycle
 would act at the next even one. The table leaves one even step of margin in
-the carrier loop and three cycles in the timing loop.
+the carrier loop and three cycles in the timing loop. The loop integrators
+do not wait for the loop update. They are added to the phase and :math:`\mu`
+as frequency terms for every symbol sampled, at the end of the symbol's
+cycle 0 (datapath arithmetic, sections Carrier NCO and Timing loop).
 
 Clocks and resets
 -----------------
@@ -393,7 +399,8 @@ RESTART. A size applied directly would reach the slicer and the re-slicer on
 the same edge, with about 96 steps between them, and those steps would be
 demapped at the wrong size. RESTART flushes the interpolator, the loops, the
 NCO and the decoder, and is used for first acquisition. RESYNC flushes only
-the derotator and the decoder and keeps the loops running. A size can
+the derotator and the decoder and keeps the loops running, with the phase
+and :math:`\mu` advancing for every symbol that the flush drops. A size can
 therefore be changed while the loops stay locked. Both commands discard the
 frame being filled and let a frame being drained finish, which keeps the
 valid/ready rule of the RS port.
@@ -558,8 +565,8 @@ registers placed, before the outline is fixed.
 The SRAMs are placed unrotated (R0 or MX only), because their supply pins run
 vertically on Metal4 and must be crossed by horizontal Metal5 stripes. In R0
 the pin edge is the south edge. The upper macro of a pair is therefore placed
-in R0 and the lower one in MX. Each macro has a hard halo of 5 um. The deinterleaver
-channel carries up to 692 signal pins, the most of any channel.
+in R0 and the lower one in MX. Each macro has a hard halo of 10 um. The
+deinterleaver channel carries up to 692 signal pins, the most of any channel.
 
 Logic placement
 ~~~~~~~~~~~~~~~
@@ -579,11 +586,6 @@ before global placement just outside the macro halo, facing its ``A_DOUT``
 pin, and is held there while the logic is placed around it. After
 legalization each of these registers lies within 25 um of its pin, which the
 floorplan check verifies.
-
-Synthesis merges registers that hold the same value. The second-symbol select
-of the LMS rotator and ``phase_valid`` of the NCO are both ``decision_valid``
-delayed by two cycles. The floorplan stage splits the merged register again,
-and the copy drives only the loads whose logic ends in the LMS unit.
 
 .. list-table::
    :header-rows: 1
@@ -608,11 +610,14 @@ The starting utilization is 56%, measured as
 
 .. math::
 
-   U = \frac{A_\mathrm{cells}}{W H - \sum_i (w_i + 2h)(h_i + 2h)}
+   U = \frac{A_\mathrm{cells}}{W H - B}
 
 where :math:`A_\mathrm{cells}` is the standard-cell area of the synthesized
-netlist with scan flops, :math:`W \times H` is the core, :math:`w_i \times h_i`
-are the macro footprints and :math:`h` = 5 um is the halo. The requirement
+netlist with scan flops and :math:`W \times H` is the core. :math:`B` is the
+area of the macro footprints, each grown by the halo of 10 um on every side
+and clipped to the core. The macro groups stand in the north-east and
+south-east corners of the core, so the halos on the sides that face the core
+edges lie outside the core and are not counted. The requirement
 calls 56% the high end and expects it to make setup hard to meet, and only
 this measure gives that density. Sign-off counts the macros as used area in
 ``utilisation_pct``, which reads about 65% for the same design, nearly ten
@@ -1018,14 +1023,19 @@ Outline
 
 The planned estimate of the standard-cell area, with scan flops, is 0.65 mm2.
 At 56% it needs 1.16 mm2 of core outside the macros. The six macros cover
-0.41 mm2 and their 5 um halos another 0.04 mm2. The core is then about
-1.61 mm2, which at 3:2 is about 1,550 x 1,040 um, and the die is about
-1,590 x 1,080 um. The two macro groups take 680 um of the core height and
-leave a band of about 360 um between them. Where the groups need more height than 3:2 gives, the
-height is set by the groups and the width by the area. The outline was fixed
-from the synthesized cell area of the RTL at commit d17297e (1,667.52 x
-1,115.10 um core at 56.0%) and has been held since. The floorplan stage
-stops if a netlist needs a larger core at 56%.
+0.41 mm2 and their 10 um halos another 0.06 mm2 inside the core. The core is
+then about 1.63 mm2, which at 3:2 is about 1,560 x 1,040 um, and the die is
+about 1,600 x 1,090 um. The two macro groups take 680 um of the core height
+and leave a band of about 360 um between them. Where the groups need more
+height than 3:2 gives, the height is set by the groups and the width by the
+area.
+
+The outline was fixed from the synthesized cell area of the RTL at commit
+d17297e and has been held since. Its core of 1,667.52 x 1,115.10 um covers
+1,859,452 um2. The macros take 405,676 um2 of it and their halos inside the
+core 62,421 um2, which leaves 1,391,354 um2 for the standard cells. That
+netlist, about 779,000 um2 with scan flops, filled 56.0% of it. The
+floorplan stage stops if a netlist needs a larger core at 56%.
 
 .. list-table::
    :header-rows: 1
@@ -1041,11 +1051,11 @@ stops if a netlist needs a larger core at 56%.
      - 0.41
      - 25%
    * - macro halos
-     - 0.04
-     - 3%
+     - 0.06
+     - 4%
    * - free area between the cells
      - 0.51
-     - 32%
+     - 31%
 
 Setup margins by stage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1262,15 +1272,41 @@ Acquisition range
 ~~~~~~~~~~~~~~~~~
 
 Both loops are decision directed, and their pull-in range shrinks with the
-constellation. In the datapath of the reference model, run closed-loop on the
-generated cases, they lock from about 0.003 turn and 0.02 sample at
-4096-QAM and from about 0.005 turn and 0.03 sample at 1024-QAM. From 64-QAM
-up, the first frame after a restart is not decoded cleanly. The block has no
-acquisition aid beyond a carrier frequency loaded from CARRIER_FREQ_INIT, and
-a restart flushes both loops. Larger phase or timing offsets are therefore
-not acquired at the largest sizes. Acquiring at a smaller size, moving to the
-larger one with RESYNC and narrowing the gains once locked keeps the state of
-the loops.
+constellation. The table gives static carrier phase and timing offsets from
+which the loops decode every byte from the second frame after a restart. The
+figures come from closed-loop runs of the reference model on two-frame cases
+from the case generator's transmitter and channel, with every combination of
+the offsets' signs, at 4 and 8 taps, seeds 1 to 128. At 1024-QAM all 1,024
+runs decoded the second frame. At 4096-QAM 1,022 of 1,024 did, and the two
+others (seed 54, +0.0024 turn with -0.016 sample, at both tap counts) decoded
+from the fourth frame at 8 taps and not within four frames at 4 taps. At 0.003 turn
+and 0.02 sample, 163 of 192 runs at 4096-QAM (seeds 1 to 24) decoded the
+second frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - size
+     - carrier phase offset (turn)
+     - timing offset (sample)
+   * - 1024-QAM
+     - 0.004
+     - 0.024
+   * - 4096-QAM
+     - 0.0024
+     - 0.016
+
+From 64-QAM up, the first frame after a restart is not decoded cleanly. The
+block has no acquisition aid beyond a carrier frequency loaded from
+CARRIER_FREQ_INIT, and a restart flushes both loops. Larger phase or timing
+offsets are therefore not acquired at the largest sizes. They are acquired at
+a smaller size, and RESYNC then moves to the larger one. RESYNC keeps the
+loop integrators, the phase and :math:`\mu`, which advance by the frequency
+terms for every symbol while the decoder restarts. The new stream therefore
+starts at the phase and timing of the running loops, less only the
+proportional terms of the two or three discarded steps. The gains can then be
+narrowed.
 
 RTL freeze
 ----------

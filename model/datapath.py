@@ -2,21 +2,24 @@
 
 The interpolator, derotator, slicer, add-compare-select, carrier loop and
 NCO, timing loop and LMS error rotator use the specified integer arithmetic.
-The model works symbol by symbol and takes the loop latencies as fixed step
-offsets. The phase of step s is first applied to the second symbol of step
-s + 3. The timing of step s first moves output 2s + j, where j follows from the
-equalizer's return delay (j = 19 for 17 cycles from the eq_smp_valid cycle to
-the eq_sym_ input register cycle). The NCO phase and the timing position
-are advanced with the integrator values that already include the step's own
-error. The equalizer returns eq_smp_ times 4. Samples outside the ADC record
-read as zero. Gain writes in traffic are given as the first step whose loop
-update uses the new shifts. Slips, resets in traffic and port timing are not
-modelled.
+The model works symbol by symbol and takes the loop latencies as fixed cycle
+offsets. Symbol i sits in the eq_sym_ input register in cycle 2i, and step s
+holds symbols 2s and 2s + 1. The loop filter registers hold step s's update
+from cycle 4s + 11. The NCO phase and mu hold each symbol's integrator add
+from cycle 2i + 1, with the integrator value of cycle 2i, and each step's
+proportional add from cycle 4s + 12. Symbol i is derotated with the phase of
+cycle 2i - 2. Output n is interpolated with the mu and window of cycle
+2n - 8 - d, where d is the equalizer's return delay from the eq_smp_valid
+cycle to the eq_sym_ input register cycle (17). The equalizer returns eq_smp_
+times 4. Samples outside the ADC record read as zero. Gain writes in traffic
+are given as the first step whose loop update uses the new shifts. Slips, gaps
+in eq_sym_valid, resets in traffic and port timing are not modelled.
 
 A resync is modelled at step level: the loop updates of the steps just before
 it are left out, and from its step on the path metrics and the previous-step
 terms start from zero and the slicer uses the new size, while the
-interpolator, both loop integrators, the NCO and mu run on.
+interpolator, both loop integrators, the NCO and mu run on, and every symbol
+makes its integrator adds.
 """
 
 from dataclasses import dataclass, field
@@ -56,9 +59,6 @@ class Settings:
     resync_step: int = -1
     resync_k: int = 0
     resync_skipped: int = 3
-
-    def timing_offset(self):
-        return -(-(20 + self.return_delay) // 2)
 
 
 @dataclass
@@ -141,20 +141,35 @@ def select(candidates, indices):
     return indices[0]
 
 
+def loop_add(cycle, integrators, initial, proportional):
+    """Add into a loop register at the edge that starts the cycle.
+
+    In cycle 2i + 1 it is symbol i's integrator as held in cycle 2i, and in
+    cycle 4s + 12 step s's proportional term. The integrators hold step s's
+    update from cycle 4s + 11.
+    """
+    step = (cycle - 12) // 4
+    if cycle % 2:
+        return integrators[step] if step >= 0 else initial
+    if step >= 0 and cycle % 4 == 0:
+        return proportional[step]
+    return 0
+
+
 def run(samples, settings, steps):
     """Run the loops over ADC samples (N, 2) for the given number of steps."""
     k = settings.k
     coefficients = farrow_design.quantized(settings.taps)
     trace = Trace()
     path = [0] * STATES
-    phase = 0
+    phase, phase_cycle = 0, 0
     carrier_freq = settings.carrier_freq_init
-    mu, window, timing_freq = 0, 2, 0
-    timing_after = []
-    phase_after = []
+    carrier_steps = []
+    mu, window, timing_cycle = 0, 2, 0
+    timing_freq = 0
+    timing_steps = []
     previous_scaled = (0, 0)
     previous_decision = (0, 0)
-    offset = settings.timing_offset()
     carrier_kp, carrier_ki = settings.carrier_kp, settings.carrier_ki
     timing_kp, timing_ki = settings.timing_kp, settings.timing_ki
 
@@ -172,13 +187,34 @@ def run(samples, settings, steps):
         phasors = []
         for half in (0, 1):
             output = 2 * step + half
-            source = (output - offset) // 2
-            output_mu, output_window = timing_after[source] if source >= 0 else (0, 2)
-            sample = interpolate(samples, output, output_mu, output_window, coefficients)
+
+            # mu and window in the output's selection cycle
+            # Symbol adds land in odd cycles and step adds in even ones. Each
+            # is wrapped and recentred on its own, in cycle order.
+            while timing_cycle < 2 * output - 8 - settings.return_delay:
+                timing_cycle += 1
+                position = mu + loop_add(timing_cycle, trace.timing_freq, 0, timing_steps)
+                mu = position % MU_ONE
+                window -= position // MU_ONE
+                if window == -1:
+                    window = 1
+                    trace.history_events.append((timing_cycle, "high"))
+                elif window == 5:
+                    window = 3
+                    trace.history_events.append((timing_cycle, "low"))
+            sample = interpolate(samples, output, mu, window, coefficients)
             trace.eq_smp.append(sample)
+            trace.mu.append(mu)
+            trace.window.append(window)
             symbol = (sample[0] * 4, sample[1] * 4)
-            source = step - 4 + half
-            phasor = carrier_table.phasor(phase_after[source] if source >= 0 else 0)
+
+            # phase two cycles before the input register cycle
+            while phase_cycle < 2 * output - 2:
+                phase_cycle += 1
+                phase += loop_add(phase_cycle, trace.carrier_freq, settings.carrier_freq_init, carrier_steps)
+            phase %= PHASE_TURN
+            trace.phase.append(phase)
+            phasor = carrier_table.phasor(phase)
             z = derotate(symbol, phasor)
             phasors.append(phasor)
             derotated.append(z)
@@ -217,13 +253,12 @@ def run(samples, settings, steps):
             cosine, sine = phasors[half]
             trace.eq_err.append((sat((e_i * cosine - e_q * sine + 1024) >> 11, 14),
                                  sat((e_q * cosine + e_i * sine + 1024) >> 11, 14)))
+
+        # skipped steps make no proportional add
         if skipped:
-            phase_after.append(phase)
-            timing_after.append((mu, window))
-            trace.phase.append(phase)
+            carrier_steps.append(0)
+            timing_steps.append(0)
             trace.carrier_freq.append(carrier_freq)
-            trace.mu.append(mu)
-            trace.window.append(window)
             trace.timing_freq.append(timing_freq)
             continue
         first_decision = sliced[0][chosen[0]][0]
@@ -233,29 +268,14 @@ def run(samples, settings, steps):
         previous_decision = sliced[1][chosen[1]][0]
 
         normalized = phase_error * (1 << (10 - k))
-        proportional = sat(rnd(normalized, carrier_kp), 24)
+        carrier_steps.append(sat(rnd(normalized, carrier_kp), 24))
         carrier_freq = sat(carrier_freq + rnd(normalized, carrier_ki), 24)
-        phase = (phase + 2 * carrier_freq + proportional) % PHASE_TURN
-        phase_after.append(phase)
 
         normalized = 16 * timing_error
-        proportional = sat(rnd(normalized, k - 1 + timing_kp), 17)
+        timing_steps.append(sat(rnd(normalized, k - 1 + timing_kp), 17))
         timing_freq = sat(timing_freq + rnd(normalized, k - 1 + timing_ki), 16)
-        position = mu + sat(2 * timing_freq + proportional, 17)
-        mu = position % MU_ONE
-        window -= position // MU_ONE
-        if window == -1:
-            window = 1
-            trace.history_events.append((step, "high"))
-        elif window == 5:
-            window = 3
-            trace.history_events.append((step, "low"))
-        timing_after.append((mu, window))
 
-        trace.phase.append(phase)
         trace.carrier_freq.append(carrier_freq)
-        trace.mu.append(mu)
-        trace.window.append(window)
         trace.timing_freq.append(timing_freq)
     return trace
 

@@ -5,7 +5,12 @@ module carrier_nco
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               flush,
+  input  logic               decoder_flush,
 
+  input  logic               sampled,
+  input  logic               input_valid,
+  input  logic               input_second,
+  input  logic               best_valid,
   input  logic               loop_valid,
   input  logic signed [23:0] carrier_freq,
   input  logic signed [23:0] carrier_step,
@@ -17,10 +22,12 @@ module carrier_nco
   output logic signed [11:0] error_sin
 );
 
-  localparam int ErrorDelay = 10;
   localparam logic signed [11:0] UnitCos = 12'sd2047;
 
   logic [23:0]        phase;
+  logic [23:0]        frequency_term;
+  logic [23:0]        proportional_term;
+  logic               round_term;
   logic [23:0]        step_sum;
   logic [23:0]        step_carry;
   logic               phase_valid;
@@ -35,10 +42,14 @@ module carrier_nco
   logic               table_clock;
   logic               rotator_clock;
 
-  // phase accumulator, two symbols a step
+  // phase accumulator
+  // The frequency term is added once for every symbol sampled on the port,
+  // discarded ones included, so the phase keeps running while a resync, a
+  // slip or a gap leaves steps without a loop update. The proportional term
+  // comes with each update.
   clock_gate phase_gate (
     .clk(clk),
-    .enable(loop_valid | flush),
+    .enable(sampled | loop_valid | flush),
     .test_enable(scan_en),
     .gated_clk(phase_clock)
   );
@@ -53,8 +64,11 @@ module carrier_nco
 
   // three operands, so one carry-save level ahead of the adder, whose free
   // carry input takes the proportional term's rounding bit
-  assign step_sum = phase ^ {carrier_freq[22:0], 1'b0} ^ carrier_step;
-  assign step_carry = {(phase[22:0] & {carrier_freq[21:0], 1'b0}) | (phase[22:0] & carrier_step[22:0]) | ({carrier_freq[21:0], 1'b0} & carrier_step[22:0]), carrier_round};
+  assign frequency_term = sampled ? carrier_freq : '0;
+  assign proportional_term = loop_valid ? carrier_step : '0;
+  assign round_term = loop_valid & carrier_round;
+  assign step_sum = phase ^ frequency_term ^ proportional_term;
+  assign step_carry = {(phase[22:0] & frequency_term[22:0]) | (phase[22:0] & proportional_term[22:0]) | (frequency_term[22:0] & proportional_term[22:0]), round_term};
 
   // quarter-wave table at the interval midpoints
   // The quadrant is applied here: it picks the entry and the signs of the
@@ -150,33 +164,51 @@ module carrier_nco
       rotator_sin <= next_sin;
     end
 
-  // The error rotator needs the phasor that derotated each symbol, ten cycles after
-  // the derotator used it. Updates are at least four cycles apart, so three queued
-  // phasors cover the delay.
-  logic [ErrorDelay-1:0] pending;
-  logic [23:0]           queue [3];
-  logic [1:0]            write_slot;
-  logic [1:0]            read_slot;
-  logic                  queue_clock;
-  logic                  error_clock;
+  // error phasor queue
+  // Each accepted symbol's phasor is queued while the symbol is in the
+  // derotator's input register and read for its error rotation, because a
+  // late partner delays the first symbol's rotation by any number of cycles.
+  // The first symbol is read one cycle before its pair's decision and the
+  // second two cycles later. A symbol waits at least nine cycles and
+  // decisions come at least four apart, so at most five are queued. A flush
+  // of the decoder drops the symbols of pairs not yet decided.
+  localparam int QueueDepth = 5;
 
-  clock_gate queue_gate (
-    .clk(clk),
-    .enable(table_valid),
-    .test_enable(scan_en),
-    .gated_clk(queue_clock)
-  );
+  logic [23:0] queue [QueueDepth];
+  logic [2:0]  write_slot;
+  logic [2:0]  read_slot;
+  logic        first_read;
+  logic [1:0]  second_delay;
+  logic        second_due;
+  logic        error_clock;
 
-  always_ff @(posedge queue_clock or negedge rst_n)
-    if (!rst_n)
-      for (int i = 0; i < 3; i++)
-        queue[i] <= '0;
-    else
-      queue[write_slot] <= {next_cos, next_sin};
+  assign first_read = best_valid & ~decoder_flush;
+  assign second_due = second_delay[0] | second_delay[1];
 
+  for (genvar entry = 0; entry < QueueDepth; entry++) begin : queue_entry
+    logic        entry_clock;
+    logic [23:0] phasor;
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(input_valid & (write_slot == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n)
+      if (!rst_n)
+        phasor <= '0;
+      else
+        phasor <= {rotator_cos, rotator_sin};
+
+    assign queue[entry] = phasor;
+  end
+
+  // error rotator's copy
   clock_gate error_gate (
     .clk(clk),
-    .enable(pending[ErrorDelay-1] | flush),
+    .enable(first_read | second_delay[1] | flush),
     .test_enable(scan_en),
     .gated_clk(error_clock)
   );
@@ -198,24 +230,37 @@ module carrier_nco
     if (!rst_n) begin
       phase_valid <= 1'b0;
       table_valid <= 1'b0;
-      pending <= '0;
-      write_slot <= '0;
-      read_slot <= '0;
     end else if (flush) begin
       phase_valid <= 1'b0;
       table_valid <= 1'b0;
-      pending <= '0;
+    end else begin
+      phase_valid <= sampled | loop_valid;
+      table_valid <= phase_valid;
+    end
+
+  // A resync keeps the second symbol of a pair whose decision is made.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       write_slot <= '0;
       read_slot <= '0;
+      second_delay <= '0;
+    end else if (flush) begin
+      write_slot <= '0;
+      read_slot <= '0;
+      second_delay <= '0;
     end else begin
-      phase_valid <= loop_valid;
-      table_valid <= phase_valid;
-      pending <= {pending[ErrorDelay-2:0], table_valid};
-      if (table_valid)
-        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
-      if (pending[ErrorDelay-1])
-        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+      second_delay <= {second_delay[0], first_read};
+      if (first_read | second_delay[1])
+        read_slot <= next_slot(read_slot);
+      if (decoder_flush)
+        write_slot <= second_due ? next_slot(read_slot) : read_slot;
+      else if (input_valid)
+        write_slot <= next_slot(write_slot);
     end
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(QueueDepth - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   function automatic logic signed [11:0] limit(input logic signed [13:0] value);
     if (value > 14'sd2047)

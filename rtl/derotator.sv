@@ -12,6 +12,9 @@ module derotator (
   input  logic signed [11:0] phasor_cos,
   input  logic signed [11:0] phasor_sin,
 
+  output logic               sampled,
+  output logic               input_valid,
+  output logic               input_second,
   output logic               rotated_valid,
   output logic               rotated_second,
   output logic signed [15:0] rotated_i,
@@ -21,8 +24,6 @@ module derotator (
   logic               slip_pending;
   logic               pair_second;
   logic               accept;
-  logic               input_valid;
-  logic               input_second;
   logic signed [15:0] input_i;
   logic signed [15:0] input_q;
   logic               product_valid;
@@ -75,6 +76,14 @@ module derotator (
       rotated_valid <= product_valid;
       rotated_second <= product_second;
     end
+
+  // Every symbol sampled on the port advances both NCOs, so this flag is
+  // kept apart from the pair logic and is not cleared by a flush.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sampled <= 1'b0;
+    else
+      sampled <= eq_sym_valid;
 
   // input register
   clock_gate input_gate (

@@ -175,6 +175,9 @@ module sulawesi_ctr #(
   logic signed [11:0] rotator_sin;
   logic signed [11:0] error_cos;
   logic signed [11:0] error_sin;
+  logic               symbol_sampled;
+  logic               symbol_held;
+  logic               symbol_held_second;
   logic               rotated_valid;
   logic               rotated_second;
   logic signed [15:0] rotated_i;
@@ -198,6 +201,7 @@ module sulawesi_ctr #(
   logic signed [11:0] symbol0_q;
   logic signed [11:0] symbol1_i;
   logic signed [11:0] symbol1_q;
+  logic               best_valid;
   logic               decision_valid;
   logic signed [20:0] phase_error;
   logic signed [20:0] timing_error;
@@ -244,6 +248,7 @@ module sulawesi_ctr #(
     .cfg_qam_k(cfg_qam_k),
     .cfg_timing_kp(cfg_timing_kp),
     .cfg_timing_ki(cfg_timing_ki),
+    .sampled(symbol_sampled),
     .decision_valid(decision_valid),
     .timing_error(timing_error),
     .mu(interp_mu),
@@ -264,6 +269,9 @@ module sulawesi_ctr #(
     .eq_sym_q(eq_sym_q),
     .phasor_cos(rotator_cos),
     .phasor_sin(rotator_sin),
+    .sampled(symbol_sampled),
+    .input_valid(symbol_held),
+    .input_second(symbol_held_second),
     .rotated_valid(rotated_valid),
     .rotated_second(rotated_second),
     .rotated_i(rotated_i),
@@ -330,6 +338,7 @@ module sulawesi_ctr #(
     .step_sym0_q(step_sym0_q),
     .step_sym1_i(step_sym1_i),
     .step_sym1_q(step_sym1_q),
+    .best_valid(best_valid),
     .decision_valid(decision_valid),
     .phase_error(phase_error),
     .timing_error(timing_error),
@@ -364,6 +373,11 @@ module sulawesi_ctr #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .flush(flush),
+    .decoder_flush(decoder_flush),
+    .sampled(symbol_sampled),
+    .input_valid(symbol_held),
+    .input_second(symbol_held_second),
+    .best_valid(best_valid),
     .loop_valid(carrier_loop_valid),
     .carrier_freq(carrier_freq),
     .carrier_step(carrier_step),

@@ -30,6 +30,7 @@ module tcm_acs (
   output logic signed [11:0] step_sym1_i,
   output logic signed [11:0] step_sym1_q,
 
+  output logic               best_valid,
   output logic               decision_valid,
   output logic signed [20:0] phase_error,
   output logic signed [20:0] timing_error,
@@ -47,7 +48,6 @@ module tcm_acs (
   logic [1:0]             survivor [8];
   logic                   acs_valid;
   logic [2:0]             best_state;
-  logic                   best_valid;
 
   // add, compare, select
   // A compare is the sign of the difference of two predecessor metrics plus

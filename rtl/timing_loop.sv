@@ -10,6 +10,7 @@ module timing_loop
   input  logic [3:0]         cfg_timing_kp,
   input  logic [3:0]         cfg_timing_ki,
 
+  input  logic               sampled,
   input  logic               decision_valid,
   input  logic signed [20:0] timing_error,
 
@@ -110,9 +111,13 @@ module timing_loop
       timing_step <= proportional;
 
   // fractional delay and window offset
-  // The three outcomes of the saturated step are added to mu side by side,
-  // each with its window move, and the saturation test only selects among them.
-  logic signed [17:0] doubled_freq;
+  // The frequency term is added once for every symbol sampled on eq_sym_,
+  // discarded ones included, and the proportional term with each update. The
+  // three outcomes of the saturated sum are added to mu side by side, each
+  // with its window move, and the saturation test only selects among them.
+  logic signed [17:0] frequency_term;
+  logic signed [16:0] proportional_term;
+  logic               position_update;
   logic signed [17:0] advance;
   logic signed [18:0] position_free;
   logic signed [18:0] position_high;
@@ -123,9 +128,11 @@ module timing_loop
   logic [4:0]         move_low;
   logic [4:0]         move;
 
-  assign doubled_freq = {timing_freq[15], timing_freq, 1'b0};
-  assign advance = doubled_freq + 18'(timing_step);
-  assign position_free = 19'(mu) + 19'(doubled_freq) + 19'(timing_step);
+  assign frequency_term = sampled ? 18'(timing_freq) : '0;
+  assign proportional_term = loop_valid ? timing_step : '0;
+  assign position_update = sampled | loop_valid;
+  assign advance = frequency_term + 18'(proportional_term);
+  assign position_free = 19'(mu) + 19'(frequency_term) + 19'(proportional_term);
   assign position_high = 19'(mu) + 19'sd65535;
   assign position_low = 19'(mu) - 19'sd65535;
   assign move_free = window_move(window, position_free[18:16]);
@@ -146,7 +153,7 @@ module timing_loop
 
   clock_gate position_gate (
     .clk(clk),
-    .enable(loop_valid | flush),
+    .enable(position_update | flush),
     .test_enable(scan_en),
     .gated_clk(position_clock)
   );
@@ -174,8 +181,8 @@ module timing_loop
       history_high <= 1'b0;
     end else begin
       loop_valid <= decision_valid;
-      history_low <= loop_valid & move[4];
-      history_high <= loop_valid & move[3];
+      history_low <= position_update & move[4];
+      history_high <= position_update & move[3];
     end
 
   // window after a move by the whole samples of the position, recentred when

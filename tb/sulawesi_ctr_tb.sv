@@ -72,6 +72,7 @@ module sulawesi_ctr_tb;
   localparam int SLACK_LOW = 700;
   localparam int STALL_CYCLES = 6000;
   localparam int RECORD_DEPTH = 512;
+  localparam int LEAD_DEPTH = 4096;
   localparam int NEVER = 32'h3fff_ffff;
 
   // clocks
@@ -394,6 +395,11 @@ module sulawesi_ctr_tb;
   int symbol_count;
   int delayed_pairs;
   int perturbed_symbol;
+  int symbols_queued;
+  int gap_symbol;
+  int gap_cycles;
+  logic [31:0] lead_sym [0:LEAD_DEPTH-1];
+  int lead_symbols;
   int record_pass;
   int pass_base [0:3];
   int recorded_symbols [0:3];
@@ -410,6 +416,8 @@ module sulawesi_ctr_tb;
   endfunction
 
   function automatic void flush_equalizer();
+    bit dropped;
+    dropped = rst_core_n && symbols_driven.size() != 0 && symbols_driven[$].edge_number == core_edge - 1;
     foreach (eq_pipe[index]) eq_pipe[index] = '0;
     foreach (err_expected[index]) err_expected[index] = 1'b0;
     foreach (err_predicted[index]) err_predicted[index] = 1'b0;
@@ -417,7 +425,14 @@ module sulawesi_ctr_tb;
     pair_slips.delete();
     second_due = 1'b0;
     reference_restart();
+
+    // the symbol sampled at the flush edge of a restart is dropped, and adds the restarted integrators one edge later
+    if (dropped) count_symbol(core_edge - 1);
     symbol_count = 0;
+    symbols_queued = 0;
+    gap_symbol = NEVER;
+    gap_cycles = 0;
+    lead_symbols = 0;
   endfunction
 
   // rotated by 20 degrees and grown by 1.25
@@ -456,22 +471,34 @@ module sulawesi_ctr_tb;
             16'($signed(symbol[15:0]) + timing_push * ($signed(previous[15:0]) >>> 2))};
   endfunction
 
-  // turned by 1/64 turn a symbol, so that the carrier phasor changes at every step
+  // turned by spin_rate turn a symbol, 1/64 unless a test sets a carrier offset, so that the carrier phasor
+  // changes at every step
+  real spin_rate;
+
   function automatic logic [31:0] turn(logic [31:0] symbol, int index);
     real angle;
     real in_phase;
     real quadrature;
-    angle = 2.0 * 3.141592653589793 * real'(index % 64) / 64.0;
+    real turns;
+    turns = real'(index) * spin_rate;
+    angle = 2.0 * 3.141592653589793 * (turns - $floor(turns));
     in_phase = real'($signed(symbol[31:16]));
     quadrature = real'($signed(symbol[15:0]));
     return {16'(int'($floor(in_phase * $cos(angle) - quadrature * $sin(angle) + 0.5))),
             16'(int'($floor(in_phase * $sin(angle) + quadrature * $cos(angle) + 0.5)))};
   endfunction
 
+  // ideal symbols: the lead symbols of a test first, if any, then those of the case. from symbol gap_symbol on the
+  // return path is gap_cycles longer, which leaves a gap before that symbol
   always @(posedge clk_core) begin : equalizer
     logic [32:0] returned;
     logic [31:0] symbol;
-    eq_pipe[(core_edge + EQ_DELAY - 1) % 32] = eq_smp_valid && !stale_sample(core_edge) ? {1'b1, eq_smp_i, 2'b00, eq_smp_q, 2'b00} : '0;
+    int delay;
+    if (eq_smp_valid && !stale_sample(core_edge)) begin
+      delay = symbols_queued >= gap_symbol ? EQ_DELAY + gap_cycles : EQ_DELAY;
+      eq_pipe[(core_edge + delay - 1) % 32] = {1'b1, eq_smp_i, 2'b00, eq_smp_q, 2'b00};
+      symbols_queued++;
+    end
     if (!rst_core_n || core_edge == restart_edge + RESTART_FLUSH) flush_equalizer();
     expect_errors();
     returned = eq_pipe[core_edge % 32];
@@ -479,7 +506,8 @@ module sulawesi_ctr_tb;
     if (returned[32]) begin
       symbol = returned[31:0];
       if (eq_mode == EQ_IDEAL) begin
-        symbol = symbol_count < case_symbols ? case_sym[symbol_count] : '0;
+        if (symbol_count < lead_symbols) symbol = lead_sym[symbol_count];
+        else symbol = symbol_count - lead_symbols < case_symbols ? case_sym[symbol_count - lead_symbols] : '0;
         if (symbol_count == perturbed_symbol) symbol = perturb(symbol);
         if (timing_push != 0 && symbol_count % 2 == 0 && symbol_count > 0 && symbol_count <= case_symbols)
           symbol = push(symbol, case_sym[symbol_count - 1]);
@@ -971,6 +999,18 @@ module sulawesi_ctr_tb;
   localparam int STATES = 8;
   localparam int METRIC_MODULO = 1 << 15;
   localparam int MU_ONE = 1 << 16;
+
+  // loop terms, in edges after the edge that drives a symbol or after a pair's step edge S (the edge that drives
+  // its first symbol, or two edges before a late partner's). each symbol adds the integrators to the phase and mu
+  // at its own edge + SYMBOL_ADD, with the values of the pairs whose S lies FREQUENCY_FROM or more edges before
+  // it, and a pair's proportional terms load at S + PAIR_ADD. a phase loaded at edge X derotates the symbols
+  // driven from X + PHASOR_DELAY, and mu and the window loaded at X move the eq_smp_ samples seen from
+  // X + WINDOW_SELECT
+  localparam int SYMBOL_ADD = 2;
+  localparam int FREQUENCY_FROM = 11;
+  localparam int PAIR_ADD = 13;
+  localparam int PHASOR_DELAY = 1;
+  localparam int WINDOW_SELECT = 9;
   localparam int SUBSET_I [0:3] = '{0, 1, 1, 0};
   localparam int SUBSET_Q [0:3] = '{0, 0, 1, 1};
   localparam int SUBSET_PAIRS [0:7][0:1][0:1] = '{
@@ -995,6 +1035,11 @@ module sulawesi_ctr_tb;
   } timing_update_t;
 
   typedef struct {
+    int edge_number;
+    longint value;
+  } loop_term_t;
+
+  typedef struct {
     int handshake;
     int k;
   } resync_t;
@@ -1015,17 +1060,26 @@ module sulawesi_ctr_tb;
   longint carrier_integral;
   longint carrier_phase;
   longint timing_integral;
+  longint carrier_frequency;
+  longint timing_frequency;
   int mu;
   int window;
   int previous_scaled_i;
   int previous_scaled_q;
   int previous_decision_i;
   int previous_decision_q;
-  logic [23:0] phasor_now;
-  logic [24+31:0] phasor_updates [$];
+  loop_term_t carrier_frequencies [$];
+  loop_term_t timing_frequencies [$];
+  loop_term_t phase_adds [$];
+  loop_term_t timing_steps [$];
   timing_update_t timing_updates [$];
   timing_update_t timing_now;
   sliced_t first_sliced;
+
+  // the phasor of two cycles before a late partner, and the waiting first symbols whose error differs when it is
+  // rotated back by that phasor instead of its own
+  logic [23:0] partner_phasor;
+  int telling_waits;
   int position_errors;
   int positions_checked;
 
@@ -1109,8 +1163,10 @@ module sulawesi_ctr_tb;
     end
     resyncs.delete();
     carrier_integral = core_in_reset ? 0 : longint'($signed(shadow[4][23:0]));
+    carrier_frequency = carrier_integral;
     carrier_phase = 0;
     timing_integral = 0;
+    timing_frequency = 0;
     mu = 0;
     window = 2;
     foreach (path_metric[state]) path_metric[state] = 0;
@@ -1118,8 +1174,10 @@ module sulawesi_ctr_tb;
     previous_scaled_q = 0;
     previous_decision_i = 0;
     previous_decision_q = 0;
-    phasor_now = {12'd2047, 12'd0};
-    phasor_updates.delete();
+    carrier_frequencies.delete();
+    timing_frequencies.delete();
+    phase_adds.delete();
+    timing_steps.delete();
     timing_updates.delete();
     timing_now = '{0, 0, 2};
   endfunction
@@ -1184,11 +1242,15 @@ module sulawesi_ctr_tb;
     return ((a - b) % METRIC_MODULO + METRIC_MODULO) % METRIC_MODULO >= METRIC_MODULO / 2;
   endfunction
 
-  // ACS compares decided by a margin of 1 to 4, and timing steps saturated at one sample
+  // ACS compares decided by a margin of 1 to 4, timing steps saturated at one sample, and those among them whose
+  // sum of a symbol's integrator term and a pair's proportional term lay beyond it
   int close_compares;
   int saturated_up;
   int saturated_up_at_one;
   int saturated_down;
+  int clipped_up;
+  int clipped_up_at_zero;
+  int clipped_down;
 
   // carrier loop terms at the limits of their 24 bits: proportional and integrator, upward and downward
   int carrier_limits [0:3];
@@ -1216,9 +1278,61 @@ module sulawesi_ctr_tb;
     return {14'(saturate((e_i * cosine - e_q * sine + 1024) >>> 11, 14)), 14'(saturate((e_q * cosine + e_i * sine + 1024) >>> 11, 14))};
   endfunction
 
+  // the phasor that derotates a symbol driven at the given edge, from every phase add loaded before it
   function automatic logic [23:0] phasor_for(int edge_number);
-    while (phasor_updates.size() != 0 && int'(phasor_updates[0][55:24]) <= edge_number) phasor_now = phasor_updates.pop_front()[23:0];
-    return phasor_now;
+    for (int index = phase_adds.size() - 1; index >= 0; index--)
+      if (phase_adds[index].edge_number + PHASOR_DELAY <= edge_number) begin
+        carrier_phase = (carrier_phase + phase_adds[index].value) & 64'hff_ffff;
+        phase_adds.delete(index);
+      end
+    return phasor_of(carrier_phase);
+  endfunction
+
+  // one step of mu and the window, loaded at the given edge
+  function automatic void move_timing(int edge_number, longint step);
+    longint limited;
+    longint position;
+    limited = saturate(step, 17);
+    if (limited == MU_ONE - 1) begin
+      saturated_up++;
+      if (window == 1) saturated_up_at_one++;
+    end
+    if (limited == 1 - MU_ONE) saturated_down++;
+    if (step > limited) begin
+      clipped_up++;
+      if (window == 0 && mu != 0) clipped_up_at_zero++;
+    end
+    if (step < limited) clipped_down++;
+    position = mu + limited;
+    mu = int'(position & (MU_ONE - 1));
+    window = window - int'(position >>> 16);
+    if (window == -1) window = 1;
+    else if (window == 5) window = 3;
+    timing_updates.push_back('{edge_number + WINDOW_SELECT, mu, window});
+  endfunction
+
+  // proportional timing steps loaded at or before the given edge
+  function automatic void advance_timing(int edge_number);
+    while (timing_steps.size() != 0 && timing_steps[0].edge_number <= edge_number) begin
+      move_timing(timing_steps[0].edge_number, timing_steps[0].value);
+      void'(timing_steps.pop_front());
+    end
+  endfunction
+
+  // every sampled symbol, kept, slipped or discarded by a resync, adds the integrators held in its cycle 0 to the
+  // phase and to mu at the edge after its cycle 0; a pair's proportional step loaded at the same edge joins it
+  function automatic void count_symbol(int edge_number);
+    longint step;
+    while (carrier_frequencies.size() != 0 && carrier_frequencies[0].edge_number <= edge_number)
+      carrier_frequency = carrier_frequencies.pop_front().value;
+    while (timing_frequencies.size() != 0 && timing_frequencies[0].edge_number <= edge_number)
+      timing_frequency = timing_frequencies.pop_front().value;
+    phase_adds.push_back('{edge_number + SYMBOL_ADD, carrier_frequency});
+    advance_timing(edge_number + SYMBOL_ADD - 1);
+    step = timing_frequency;
+    if (timing_steps.size() != 0 && timing_steps[0].edge_number == edge_number + SYMBOL_ADD)
+      step += timing_steps.pop_front().value;
+    move_timing(edge_number + SYMBOL_ADD, step);
   endfunction
 
   // one trellis step; the first symbol's cycle 0 is its driven edge, or two edges before a late partner
@@ -1240,7 +1354,6 @@ module sulawesi_ctr_tb;
     longint timing_error;
     longint normalized;
     longint proportional;
-    longint position;
     longint integral;
     logic [27:0] errors [0:1];
 
@@ -1290,6 +1403,8 @@ module sulawesi_ctr_tb;
     previous_decision_q = second.n_q[chosen[1]];
     errors[0] = lms_error(first.e_i[chosen[0]], first.e_q[chosen[0]], first.phasor);
     errors[1] = lms_error(second.e_i[chosen[1]], second.e_q[chosen[1]], second.phasor);
+    if (step_edge != first_edge && lms_error(first.e_i[chosen[0]], first.e_q[chosen[0]], partner_phasor) != errors[0])
+      telling_waits++;
     err_prediction[(step_edge + ERR_LATENCY + 2) % 64] = errors[0];
     err_predicted[(step_edge + ERR_LATENCY + 2) % 64] = 1'b1;
     err_prediction[(step_edge + ERR_LATENCY + 4) % 64] = errors[1];
@@ -1304,40 +1419,34 @@ module sulawesi_ctr_tb;
     if (integral != saturate(integral, 24)) carrier_limits[integral > 0 ? 2 : 3]++;
     proportional = saturate(proportional, 24);
     carrier_integral = saturate(integral, 24);
-    carrier_phase = (carrier_phase + 2 * carrier_integral + proportional) & 64'hff_ffff;
-    phasor_updates.push_back({32'(step_edge + CARRIER_LATENCY), phasor_of(carrier_phase)});
+    carrier_frequencies.push_back('{step_edge + FREQUENCY_FROM, carrier_integral});
+    phase_adds.push_back('{step_edge + PAIR_ADD, proportional});
 
     // timing loop
     normalized = 16 * timing_error;
     proportional = saturate(round_shift(normalized, reference_k - 1 + timing_kp), 17);
     timing_integral = saturate(timing_integral + round_shift(normalized, reference_k - 1 + timing_ki), 16);
-    position = mu + saturate(2 * timing_integral + proportional, 17);
-    if (2 * timing_integral + proportional > MU_ONE - 1) begin
-      saturated_up++;
-      if (window == 1) saturated_up_at_one++;
-    end
-    if (2 * timing_integral + proportional < 1 - MU_ONE) saturated_down++;
-    mu = int'(position & (MU_ONE - 1));
-    window = window - int'(position >>> 16);
-    if (window == -1) window = 1;
-    else if (window == 5) window = 3;
-    timing_updates.push_back('{step_edge + TIMING_LATENCY_AT_SMP + 2, mu, window});
+    timing_frequencies.push_back('{step_edge + FREQUENCY_FROM, timing_integral});
+    timing_steps.push_back('{step_edge + PAIR_ADD, proportional});
   endfunction
 
   // errors due for the symbols driven RESYNC_REACH or more edges ago, by which time every SLIP_PAIR or RESYNC
   // handshake that reaches them is known; the first symbol of a pair has its error two cycles before its
   // partner's. a SLIP_PAIR handshaken at edge A acts at A+1 and discards the first symbol sampled after that
-  // edge, so one sampled at A+1 itself is kept. a symbol driven at edge D is sampled at D+1
+  // edge, so one sampled at A+1 itself is kept. a symbol driven at edge D is sampled at D+1. proportional
+  // timing steps are applied once every symbol add that can precede them is known
   function automatic void expect_errors();
     driven_t driven;
     sliced_t sliced;
     while (symbols_driven.size() != 0 && symbols_driven[0].edge_number <= core_edge - RESYNC_REACH) begin
       driven = symbols_driven.pop_front();
       while (resyncs.size() != 0 && driven.edge_number + 1 >= resyncs[0].handshake + RESYNC_FIRST) apply_resync(resyncs.pop_front());
+      count_symbol(driven.edge_number);
       if (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) begin
         while (pair_slips.size() != 0 && pair_slips[0] < driven.edge_number) void'(pair_slips.pop_front());
         continue;
       end
+      if (second_due && driven.edge_number != first_symbol_edge + 2) partner_phasor = phasor_for(driven.edge_number - 2);
       sliced = slice(driven.value, phasor_for(driven.edge_number));
       if (!second_due) begin
         second_due = 1'b1;
@@ -1357,6 +1466,7 @@ module sulawesi_ctr_tb;
         reference_step(first_sliced, sliced, driven.edge_number - 2, first_symbol_edge);
       end
     end
+    advance_timing(core_edge - RESYNC_REACH + SYMBOL_ADD);
   endfunction
 
   // on the sawtooth, output n lies at sample 2n + 6 - W + mu of the stream, with mu and W those of the
@@ -2033,6 +2143,8 @@ module sulawesi_ctr_tb;
     end
   endtask
 
+  localparam int TIMING_GAP_SYMBOL = 55;
+
   task automatic test_latency();
     int pair;
     int first;
@@ -2137,18 +2249,26 @@ module sulawesi_ctr_tb;
     read_check(STATUS_ADDR, 0, 32'h3, "STATUS after both bits were cleared");
     group_end($sformatf("%0d positions judged", positions_checked - checked));
 
-    // with both timing shifts 0, a push of eleven quarter symbols saturates the timing step at one sample
-    // and the window moves at every step, upward through 0 before it is recentred to 1, downward up to 4
-    // before it is recentred to 3. the carrier loop is slowed so that the decisions hold
+    // with both timing shifts 0, a push of eleven quarter symbols saturates the timing steps at one sample
+    // and moves the window upward through 0 before it is recentred to 1, downward up to 4 before it is
+    // recentred to 3. a gap of one cycle before symbol TIMING_GAP_SYMBOL brings the integrator terms of
+    // later symbols to the edges of earlier pairs' proportional steps, where their sum is limited, once with
+    // the window at 0 so that the limited step itself recentres it. the carrier loop is slowed so that the
+    // decisions hold
     group_begin("window at a timing step saturated each way");
     checked = positions_checked;
     saturated_up = 0;
     saturated_up_at_one = 0;
     saturated_down = 0;
+    clipped_up = 0;
+    clipped_up_at_zero = 0;
+    clipped_down = 0;
     write_ok(CARRIER_GAIN_ADDR, 32'h0000_0f0f);
     write_ok(TIMING_GAIN_ADDR, 32'h0000_0000);
     timing_push = 11;
     issue(RESTART);
+    gap_symbol = TIMING_GAP_SYMBOL;
+    gap_cycles = 1;
     wait_core(200);
     timing_push = 0;
     read_check(STATUS_ADDR, 32'h2, 32'h3, "STATUS after saturated steps upward");
@@ -2157,6 +2277,8 @@ module sulawesi_ctr_tb;
     // the first step of the new stream
     timing_push = -11;
     issue(RESTART);
+    gap_symbol = TIMING_GAP_SYMBOL;
+    gap_cycles = 1;
     write_ok(STATUS_ADDR, 32'h3);
     wait_core(200);
     timing_push = 0;
@@ -2167,8 +2289,12 @@ module sulawesi_ctr_tb;
     if (saturated_up_at_one == 0 || saturated_down == 0)
       fail($sformatf("the pushes saturated %0d steps upward with the window at 1 and %0d downward", saturated_up_at_one,
                      saturated_down));
-    group_end($sformatf("%0d steps saturated upward, %0d of them from window 1, %0d downward, %0d positions judged",
-                        saturated_up, saturated_up_at_one, saturated_down, positions_checked - checked));
+    if (clipped_up == 0 || clipped_down == 0)
+      fail($sformatf("%0d steps upward and %0d downward were limited to one sample", clipped_up, clipped_down));
+    if (clipped_up_at_zero == 0)
+      fail("no step limited to one sample ran the window off the newest end");
+    group_end($sformatf("%0d steps saturated upward, %0d of them from window 1, %0d downward, %0d and %0d limited, %0d positions judged",
+                        saturated_up, saturated_up_at_one, saturated_down, clipped_up, clipped_down, positions_checked - checked));
 
     // inside the constellation every branch metric of a step is the same modulo 16, and so is every ACS
     // candidate. about the outermost points the distance level of one parity clamps and the other's does
@@ -2490,6 +2616,13 @@ module sulawesi_ctr_tb;
     group_end($sformatf("%0d writes and %0d reads in all", write_handshakes, read_handshakes));
   endtask
 
+  // a pair slip under a carrier offset of 0.004 turn a symbol, about 300 cycles after the restart
+  localparam logic [31:0] SLIP_CARRIER_FREQ = 32'h0001_0625;
+  localparam real SLIP_SPIN_RATE = 0.004;
+  localparam int SLIP_GAP_SYMBOL = 71;
+  localparam int SLIP_GAP_CYCLES = 3;
+  localparam int SLIP_SYMBOL = 132;
+
   task automatic test_commands();
     logic [31:0] data;
     logic [31:0] frames_before;
@@ -2502,7 +2635,11 @@ module sulawesi_ctr_tb;
     int fill_position;
     int pairs_before;
     int pair_slips_issued;
+    int waits_before;
+    int checked;
+    int judged;
     bit coincided;
+    bit hit;
 
     group_begin("byte and frame slips in traffic");
     adc_mode = ADC_CASE;
@@ -2643,6 +2780,56 @@ module sulawesi_ctr_tb;
     read_check(STATUS_ADDR, 0, '1, "STATUS after the core reset");
     wait_frames(case_acquisition + 1, case_samples);
     group_end($sformatf("released at edge %0d, %0d frames checked after it", core_released, frames_checked));
+
+    // with the carrier turning 0.004 turn a symbol the phasor moves between a first symbol and a late partner. a
+    // gap of three cycles before symbol SLIP_GAP_SYMBOL makes one partner late and moves the later symbols to even
+    // edges, so that the slip can be handshaken at the clk_axi edge before a first symbol is sampled. the loop tracks
+    // the ideal symbols so closely that their errors are too small to show the phasor, so both waiting first symbols
+    // are perturbed
+    group_begin("pair slip and gap with the carrier turning");
+    checked = errors_compared;
+    judged = positions_checked;
+    pairs_before = delayed_pairs;
+    waits_before = telling_waits;
+    eq_mode = EQ_IDEAL;
+    load_case("size_256");
+    arm_stream(0, 0);
+    write_ok(CONFIG_ADDR, 32'(case_k));
+    write_ok(CARRIER_FREQ_INIT_ADDR, SLIP_CARRIER_FREQ);
+    spin_rate = SLIP_SPIN_RATE;
+    spin = 1'b1;
+
+    // the samples of the stream before the restart are not judged on the ramp
+    sample_from = NEVER;
+    adc_mode = ADC_RAMP;
+    issue(RESTART);
+    gap_symbol = SLIP_GAP_SYMBOL;
+    gap_cycles = SLIP_GAP_CYCLES;
+    perturbed_symbol = SLIP_GAP_SYMBOL - 1;
+    while (symbol_count < SLIP_SYMBOL - 4 && core_edge < deadline) @(posedge clk_core);
+    settle();
+    perturbed_symbol = SLIP_SYMBOL;
+    handshake = symbol_driven_edge[symbol_count - 1] + 2 * (SLIP_SYMBOL - symbol_count + 1);
+    write_timed(handshake, COMMAND_ADDR, SLIP_PAIR, 4'h1, hit);
+    wait_core(60);
+    if (symbol_driven_edge[SLIP_SYMBOL] != handshake)
+      fail($sformatf("first symbol %0d was sampled at edge %0d, not at %0d after the SLIP_PAIR handshake at %0d", SLIP_SYMBOL,
+                     symbol_driven_edge[SLIP_SYMBOL] + 1, handshake + 1, handshake));
+    if (delayed_pairs - pairs_before != 2)
+      fail($sformatf("%0d first symbols waited for their partner, not 2 (the gap and the slip)", delayed_pairs - pairs_before));
+    if (telling_waits - waits_before != delayed_pairs - pairs_before)
+      fail($sformatf("only %0d of %0d waiting first symbols have an error that tells their own phasor from the partner's",
+                     telling_waits - waits_before, delayed_pairs - pairs_before));
+    read_check(COMMAND_COUNT_ADDR, 32'h0000_0101, '1, "COMMAND_COUNT after RESTART and SLIP_PAIR");
+    perturbed_symbol = -1;
+    spin = 1'b0;
+    spin_rate = 1.0 / 64.0;
+    eq_mode = EQ_LOOP;
+    adc_mode = ADC_ZERO;
+    write_ok(CARRIER_FREQ_INIT_ADDR, 0);
+    group_end($sformatf("RESTART at edge %0d, gap of %0d cycles before symbol %0d, SLIP_PAIR at edge %0d, %0d first symbols waited, %0d eq_err_ values and %0d eq_smp_ positions compared",
+                        restart_edge, SLIP_GAP_CYCLES, SLIP_GAP_SYMBOL, handshake, delayed_pairs - pairs_before, errors_compared - checked,
+                        positions_checked - judged));
   endtask
 
   task automatic test_axi_back_to_back();
@@ -2726,6 +2913,13 @@ module sulawesi_ctr_tb;
   localparam logic [31:0] NARROW_CARRIER_GAIN = 32'h0000_0c05;
   localparam logic [31:0] NARROW_TIMING_GAIN = 32'h0000_0e07;
 
+  // 16-QAM symbols ahead of the 4096-QAM stream, about 4,000 cycles, and the frames of the new stream checked, the
+  // first for framing only
+  localparam int RESYNC_LEAD = 2000;
+  localparam int RESYNC_FRAMES = 3;
+  localparam real RESYNC_SPIN_RATE = 0.001;
+  localparam int RESYNC_CARRIER_FREQ = 16777;
+
   task automatic test_gear_shift();
     int stated;
     int narrowed_edge;
@@ -2737,6 +2931,9 @@ module sulawesi_ctr_tb;
     int cut_before;
     int checked;
     int judged;
+    int acquired;
+    int kept;
+    logic [31:0] frequency;
     logic [31:0] carrier_values [3];
     logic [31:0] timing_values [3];
 
@@ -2858,6 +3055,52 @@ module sulawesi_ctr_tb;
     group_end($sformatf("%0d eq_err_ values compared, integrator limited %0d and %0d times, proportional %0d times, largest N %0d",
                         errors_compared - checked, carrier_limits[2], carrier_limits[3], carrier_limits[0] + carrier_limits[1],
                         largest_normalized));
+
+    // the channel turns by 0.001 turn a symbol from a restart at 16-QAM to the end. the RESYNC discards about three
+    // steps, in which the channel turns by about 0.006 turn, more than 4096-QAM can pull in, so the carrier phase
+    // must run on through them. the far end starts the 4096-QAM stream of workload_4096 from its symbol 0 at the
+    // first symbol of pair 0
+    group_begin("RESYNC to 4096-QAM under a carrier offset");
+    checked = errors_compared;
+    eq_mode = EQ_IDEAL;
+    load_case("size_16");
+    for (int index = 0; index < RESYNC_LEAD; index++) lead_sym[index] = case_sym[index];
+    load_case("workload_4096");
+    arm_stream(0, 0);
+    spin_rate = RESYNC_SPIN_RATE;
+    spin = 1'b1;
+    deadline = core_edge + 2 * RESYNC_LEAD + (RESYNC_FRAMES + 2) * SLACK_PERIOD + 4000;
+    reset_both(8);
+    adc_mode = ADC_RAMP;
+    write_ok(CONFIG_ADDR, 32'h2);
+    issue(RESTART);
+    lead_symbols = RESYNC_LEAD;
+    while (symbol_count < RESYNC_LEAD - 100 && core_edge < deadline) @(posedge clk_core);
+    settle();
+    read_value(CARRIER_FREQ_ADDR, frequency);
+    acquired = int'($signed(frequency));
+    if (2 * (acquired > RESYNC_CARRIER_FREQ ? acquired - RESYNC_CARRIER_FREQ : RESYNC_CARRIER_FREQ - acquired) > RESYNC_CARRIER_FREQ)
+      fail($sformatf("CARRIER_FREQ is %0d after %0d symbols at 16-QAM, not near the channel's %0d", acquired, symbol_count,
+                     RESYNC_CARRIER_FREQ));
+    write_ok(CONFIG_ADDR, 32'h6);
+    cut_before = pairs_cut;
+    arm_stream(RESYNC_FRAMES, 0);
+    armed_acquisition = 1;
+    resync_at_symbol(RESYNC_LEAD, handshake);
+    wait_frames(RESYNC_FRAMES, (RESYNC_FRAMES + 2) * SLACK_PERIOD);
+    read_value(CARRIER_FREQ_ADDR, frequency);
+    kept = int'($signed(frequency));
+    if (2 * (kept > RESYNC_CARRIER_FREQ ? kept - RESYNC_CARRIER_FREQ : RESYNC_CARRIER_FREQ - kept) > RESYNC_CARRIER_FREQ)
+      fail($sformatf("CARRIER_FREQ is %0d after %0d frames at 4096-QAM, not near the channel's %0d", kept, frames_checked,
+                     RESYNC_CARRIER_FREQ));
+    read_check(STATUS_ADDR, 32'h4, 32'h4, "LOCKED_FRAMES after a frame of the 4096-QAM stream");
+    spin = 1'b0;
+    spin_rate = 1.0 / 64.0;
+    eq_mode = EQ_LOOP;
+    adc_mode = ADC_ZERO;
+    group_end($sformatf("RESYNC at edge %0d, %0d pairs discarded, CARRIER_FREQ %0d before and %0d after for %0d, frames 1 to %0d compared, %0d eq_err_ values compared",
+                        handshake, pairs_cut - cut_before, acquired, kept, RESYNC_CARRIER_FREQ, frames_checked - 1,
+                        errors_compared - checked));
   endtask
 
   // a byte offered and not taken when a RESTART or RESYNC acts stays offered, and the frame it belongs to is
@@ -3328,6 +3571,8 @@ module sulawesi_ctr_tb;
     second_due = 1'b0;
     first_symbol_edge = 0;
     perturbed_symbol = -1;
+    spin_rate = 1.0 / 64.0;
+    telling_waits = 0;
     timing_push = 0;
     spin = 1'b0;
     scatter = 1'b0;
@@ -3338,6 +3583,8 @@ module sulawesi_ctr_tb;
     saturated_up = 0;
     saturated_up_at_one = 0;
     saturated_down = 0;
+    clipped_up = 0;
+    clipped_down = 0;
     record_pass = -1;
     error_count = 0;
     sample_started = 1'b0;
