@@ -261,9 +261,29 @@ delays.
      - parasitics of the routed block, at 1.12 and 0.88 of the nominal
        capacitance
    * - SDC
-     - ``func.sdc``, ``shift.sdc``, ``environment.sdc``
-     - the block's constraints in the functional and shift modes, and the
-       clocks' uncertainty, derates and port loads that both modes read
+     - ``sulawesi_ctr_func.sdc``, ``sulawesi_ctr_shift.sdc``
+     - the block's constraints in the functional and scan shift modes,
+       resolved on the routed block
+
+Each SDC file is written by ``write_sdc`` (``flow/handoff_sdc.tcl``) in a
+session that reads the routed database, its SPEF at both corners and the
+mode's sign-off constraints, and for revision B also the hold uncertainty and
+maximum transition of section Revisions. A file reads no other file and needs
+no sign-off tool. It states the clocks, clock uncertainties, derates, case
+analysis, transition and fanout limits, driving cells, port loads and port
+delays of its mode. Times are in ns and loads in pF.
+
+The port delays count from the clock's arrival at one register, which each
+delay names by ``-reference_pin``. That register is the one whose arrival lies
+nearest the mean arrival of its clock's registers at both corners. The
+budgets of section Ports therefore hold against the block's mean register
+arrival and not against the clock port. The clocks are propagated, and the
+files are meant to be read with the hand-off netlist and its SPEF.
+
+The block is timed and signed off with the standard-cell Liberty of the IHP
+platform in the OpenROAD flow scripts. The PDK's own Liberty is a later
+revision with other delay tables and pin capacitances for some cells, and a
+session that reads it gives a different slack.
 
 Revisions
 ---------

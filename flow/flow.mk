@@ -140,7 +140,10 @@ define views
 	cp $(1)/final.v $(1)/handoff/sulawesi_ctr.v
 	cp $(1)/final.slow.spef $(1)/handoff/sulawesi_ctr_slow.spef
 	cp $(1)/final.fast.spef $(1)/handoff/sulawesi_ctr_fast.spef
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/environment.sdc $(2) $(1)/handoff/
+	rm -f $(1)/handoff/*.sdc
+	for mode in func shift; do \
+	  FLOW_BUILD=$(1) MODE=$$mode EXTRA_SDC="$(2)" openroad -no_splash -exit -log $(1)/logs/13_sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
+	done
 	FLOW_BUILD=$(1) openroad -no_splash -exit -log $(1)/logs/13_abstract.log flow/abstract.tcl
 	for corner in slow fast; do \
 	  FLOW_BUILD=$(1) CORNER=$$corner EXTRA_SDC="$(2)" openroad -no_splash -exit -log $(1)/logs/13_timing_$$corner.log flow/timing_view.tcl || exit 1; \

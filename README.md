@@ -188,7 +188,7 @@ apply to it.
 | --- | --- |
 | `make test` | the test command, run by CI: model round trip, the testbench, coverage and mutants through `signoff`, the four-state reset check, and the flow through global placement with its constraint, floorplan and early sign-off checks |
 | `make gds` | revision A: synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, three rounds of repair after routing (the first sizes cells down where setup allows), fill and GDS into `build/sulawesi_ctr/` (about 2 hours on 8 threads) |
-| `make handoff` | revision A's views for chip integration in `build/sulawesi_ctr/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and SDC |
+| `make handoff` | revision A's views for chip integration in `build/sulawesi_ctr/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, and one SDC a mode that loads on its own (`flow/handoff_sdc.tcl`) |
 | `make revb`, `make handoff-revb` | revision B: the ECO on a copy of revision A's final database, to GDS and views, in `build/sulawesi_ctr_revb/` |
 | `make signoff` | both revisions from a clean checkout: the function checks, revision A to GDS and views, its `signoff run` beside revision B's ECO and views, then revision B's `signoff run` and ECO checks beside the scan shift simulation, the implementation checks and the four-state reset check (`RECORD=--record` writes both sign-off runs to `runs/signoff.csv`) |
 | `make release` | `signoff run --release` on both configurations, on what `make signoff` built |
