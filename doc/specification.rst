@@ -1311,7 +1311,7 @@ narrowed.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d3b2c9f. A later change needs a reason from a
+The RTL is frozen at commit 72c8a5f. A later change needs a reason from a
 report, a review or a failing test. The figures below are fixed with the
 frozen RTL and are measured at the ports by the ``test=latency`` run of the
 testbench.
@@ -1334,6 +1334,18 @@ register of its own, loaded at each count with the lower half's test for
 0xfffe, so each half's increment is 16 bits wide. The count seen at the
 register port is unchanged (an induction proof in Yosys of the old and new
 counters).
+
+Commit 72c8a5f changed the carrier NCO, the timing loop and the error
+rotator's phasor, because two tests of the testbench failed. After a RESYNC
+from 16-QAM to 4096-QAM under a carrier offset of 0.001 turn per symbol
+(``test=gear_shift``) the new stream was not decoded, since the phase and
+:math:`\mu` took their frequency terms only with loop updates and fell behind
+over the discarded steps. After a late partner (``test=commands``) the first
+symbol's error was rotated back by a later phasor. The frequency terms are now
+added for every sampled symbol and each symbol's phasor is queued until its
+error rotation (datapath arithmetic, sections Carrier NCO, LMS error and
+Timing loop). The latencies below are unchanged, and the netlist fills 55.1%
+of the core at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -1359,7 +1371,7 @@ counters).
      -
 
 The outline is that of section Outline, and sign-off holds it as goals in
-its configuration. The netlist of commit d3b2c9f fills 55.1% of it at the
-floorplan. The pin order along each edge is listed in
+its configuration. The netlist of commit 72c8a5f fills 55.1% of it at the
+floorplan (766,130 um2 of standard cells with scan flops). The pin order along each edge is listed in
 ``runs/pin_order.csv``, written from the final database by
 ``flow/pin_order.py``.

@@ -33,6 +33,15 @@ mean insertion 1.356 ns (2.50 ns), 48.56 mW, IR drop 0.13%. Its setup
 margin, +0.0066 ns, is below release 1.1's +0.023 ns and is open in
 `signoff/pending`. Release 1.2 is commit f0d403c (section Releases).
 
+Release 1.3 changes the RTL at commit 72c8a5f: the carrier NCO and the
+timing loop add their frequency terms for every symbol sampled on `eq_sym_`,
+so a RESYNC, a slip or a gap no longer leaves the phase and the fractional
+delay behind, and each symbol's `eq_err_` is rotated back by its own phasor
+however late its partner (`runs/loop_repairs.rst`). The hand-off SDC is
+written resolved, one file a mode that loads on its own. Its layout, run
+route 10 with revb 6, is not yet recorded, so the figures below are still
+release 1.2's.
+
 ## Targets and results
 
 Revision A's figures come from run route 9 (`runs/clock_distribution.rst`),
@@ -140,11 +149,13 @@ Closed:
 - Revision B: 0 cells added or resized on route 9, hold buffers 0.35%.
 - GDS streams are byte-repeatable (dates written as zero;
   `runs/gds_repeatability.rst`).
-- The RTL at full size with all six SRAMs, frozen at commit d3b2c9f
+- The RTL at full size with all six SRAMs, frozen at commit 72c8a5f
   (specification, section RTL freeze). The reference model and the
   testbench check every byte on `rs_` and every `eq_err_` value in twelve
-  runs; coverage, mutants and the gate-level runs pass. The testbench and
-  its cases are held unchanged.
+  runs, including a RESYNC from 16-QAM to 4096-QAM under a carrier offset of
+  0.001 turn per symbol and a slip and a gap under a carrier offset; both
+  fail on the release 1.2 RTL. Coverage and mutants pass (`make function`
+  at commit 72c8a5f). The cases are held unchanged.
 - The flow extracts as sign-off does and reads its final slack exactly
   (route 9: +0.0066 ns in both). The repair after routing is an ECO that
   routes again only the nets it changed.
@@ -166,14 +177,19 @@ Open:
   change as well as the tree's.
 - At 4 taps the interpolator's error at a half-sample phase is 1.07
   constellation steps rms at 4096-QAM (model), so 4096-QAM decodes only with
-  the sampling phase near a sample. The decision-directed loops pull in
-  from about 0.003 turn and 0.02 sample at 4096-QAM, with no acquisition aid
-  beyond `CARRIER_FREQ_INIT` (specification, section Known limitations).
+  the sampling phase near a sample. The decision-directed loops decode from
+  the second frame after a restart at static offsets of 0.0024 turn and
+  0.016 sample at 4096-QAM in 1,022 of 1,024 model runs, and of 0.004 turn
+  and 0.024 sample at 1024-QAM in all 1,024, with no acquisition aid beyond
+  `CARRIER_FREQ_INIT` (specification, section Known limitations;
+  `python3 -m model.acquisition`).
 - Synthesis: the flow's ABC script has no delay target that binds
   (`runs/synthesis_delay_target.rst`).
-- Three mutants survive, each shown to change nothing at the ports:
+- Four mutants survive, each argued to change nothing at the ports:
   `u_timing_loop.loop_valid` without its clear, the carrier loop's upper
-  limit on the proportional term, and `traceback.job_parity` inverted.
+  limit on the proportional term, `traceback.job_parity` inverted, and
+  `u_derotator.sampled` without its clear (one add of the integrators, zero
+  after a core reset; `runs/loop_repairs.rst`).
 - The four-state reset check runs once, from time 0, with no traffic, and
   the scan shift simulation has no delays.
 - duplicates: the derotator and LMS rotators and the three SRAM wrappers
