@@ -313,7 +313,9 @@ cycle after edge :math:`E`. It is the integrator after the latest loop update
 loaded by then. :math:`P` is the proportional term of the update. Every
 sampled symbol counts: accepted ones, the one that SLIP_PAIR discards, and
 those that a RESTART or RESYNC flush drops. At a RESTART flush edge
-:math:`\theta` becomes zero and no add is made. RESYNC changes neither
+:math:`\theta` becomes zero and no add is made. A symbol sampled at that edge
+belongs to the old stream and still adds, at the next edge, the CARRIER_FREQ
+that the restart loaded (CARRIER_FREQ_INIT). RESYNC changes neither
 :math:`\theta` nor :math:`I`. In regular traffic the phase therefore takes a
 frequency term in every odd cycle of a pair and the proportional term in
 cycle 12.

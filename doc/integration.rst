@@ -119,9 +119,11 @@ Equalizer
 The block sends one interpolated sample every two cycles on ``eq_smp_`` and
 expects the equalized symbols back on ``eq_sym_``, one every two cycles and
 not in two consecutive cycles. It returns the LMS error of each symbol on
-``eq_err_`` at a fixed latency. The scales of all three ports and the
-latencies are given in the interface specification, sections Sample and
-symbol scales and Data path timing.
+``eq_err_`` at a fixed latency, rotated back by the phasor that derotated
+that symbol, also when a gap in ``eq_sym_valid`` or a slip delays its
+partner. The scales of all three ports and the latencies are given in the
+interface specification, sections Sample and symbol scales and Data path
+timing.
 
 The equalizer is expected to return a symbol 16 cycles after the sample at its
 centre leaves on ``eq_smp_``. These 16 cycles are part of the timing loop but
