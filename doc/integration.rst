@@ -303,7 +303,7 @@ Revision A is built with revision B's margins: hold is repaired 60 ps beyond
 its 40 ps uncertainty, transitions to 0.65 ns, and the downsizing after
 routing stops 20 ps short of zero setup slack. The ECO therefore has little
 left to change on a current revision A database (1 cell on route 7, none on
-route 8). Its runs on databases built before those margins show that it
+routes 8, 9 and 10). Its runs on databases built before those margins show that it
 repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
 (run revb 2).
 
@@ -312,23 +312,23 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
    :widths: 30 35 35
 
    * - check
-     - revision A (run route 8)
-     - revision B (run revb 4)
+     - revision A (run route 10)
+     - revision B (run revb 6)
    * - setup, slow / typical / fast
-     - met, +0.023 / +1.710 / +2.363 ns
-     - met, WNS +0.022 ns (func)
+     - met, +0.061 / +1.972 / +2.529 ns
+     - met, WNS +0.061 ns (func)
    * - hold, every corner
-     - met with 40 ps of uncertainty, worst +0.055 ns
-     - met with 60 ps, worst +0.035 ns (fast)
+     - met with 40 ps of uncertainty, worst +0.061 ns
+     - met with 60 ps, worst +0.041 ns (fast)
    * - transition, capacitance, fanout
      - met (1.0 ns)
      - met at every corner (0.7 ns)
    * - clock-pin transition at the typical corner
-     - met, worst 128.5 ps against 150 ps
+     - met, worst 111.6 ps against 150 ps
      - met, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
-     - clean, 0.30%, 50.05 mW
-     - clean, 50.05 mW
+     - clean, 0.11%, 48.98 mW
+     - clean, 48.98 mW
    * - equivalence and gate-level simulation
      - pass
      - pass, against the frozen RTL
@@ -339,15 +339,15 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
      - not applicable
      - no cell added or resized
 
-Both revisions are signed off: revision A by run route 8 and revision B by
-run revb 4, each with SIGNOFF PASS, and the release run of release 1.1
-reproduced both. The README lists what stays open.
+Both revisions are signed off: revision A by run route 10 and revision B by
+run revb 6, each with SIGNOFF PASS in the release run of release 1.3. The
+README lists what stays open.
 
 Clock insertion at the ports
 ----------------------------
 
 Sign-off's mean register clock arrival, measured from each clock port
-(release 1.1: route 8; release 1.2: route 9):
+(release 1.1: route 8; release 1.2: route 9; release 1.3: route 10):
 
 .. list-table:: ns, slow / typical / fast corner
    :header-rows: 1
@@ -355,12 +355,15 @@ Sign-off's mean register clock arrival, measured from each clock port
    * - clock
      - release 1.1
      - release 1.2
+     - release 1.3
    * - ``clk_core``
      - 2.501 / 1.537 / 0.996
      - 1.356 / 0.872 / 0.595
+     - 1.357 / 0.873 / 0.596
    * - ``clk_axi``
      - 2.505 / 1.585 / 1.092
      - 1.388 / 0.878 / 0.600
+     - 1.387 / 0.878 / 0.602
 
 Release 1.2 captures inputs about 1.1 ns earlier at the slow corner (0.4 ns
 at the fast corner) and drives outputs correspondingly earlier, against a
@@ -370,3 +373,8 @@ budget of the block changes. The 1.2 views are also written without the
 environment's port driving cells, which the 1.1 views counted into every arc
 of a port. An arc-by-arc comparison of the two releases' Liberty views was
 not made, since release 1.1's views were not at hand when this was written.
+
+Release 1.3 moves the mean arrivals by at most 2 ps, so it replaces release
+1.2 on the same chip clock balance. Its pin order is unchanged. Its SDC
+files differ in form: one resolved file a mode replaces the sign-off
+constraints (section Hand-off views).

@@ -54,3 +54,6 @@ route 9,clock_distribution.rst,signoff,0.007,0.00,0.062,0,0,841190,"make signoff
 revb 5,clock_distribution.rst,signoff,0.018,0.00,0.042,0,0,841190,"revision B ECO on route 9's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.56 mW, hold buffers 182 cells (0.35%)"
 release 1.2,clock_distribution.rst,signoff --release,0.007,0.00,0.062,0,0,841190,"make signoff RECORD=--record at f0d403c from an empty build folder on eight threads (11:25 to 15:14): route 9 and revb 5, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"
 tree trials 1-20,clock_distribution.rst,global route,-0.176,,,,,,"designed clk_core distribution judged at the tree stage and global route before any detailed route (table of 20 trials and failed ideas in the record); trial 18 global route -0.176 ns against route 8 -0.199 ns; trial 20 tree-stage power estimate 49.87 mW"
+queue trial 1,loop_repairs.rst,floorplan,,,,,,,"RTL with two three-entry error phasor queues: the floorplan stage stopped, the netlist needs 1863012 um2 of core (about 56.1%); replaced by one five-entry queue (55.4%, then 55.1% as committed at 72c8a5f)"
+route 10,route_10_signoff.rst,signoff,0.061,0.00,0.061,0,0,844006,"make signoff RECORD=--record at cc23b86 from an empty build folder on eight threads (04:36 to 06:55): RTL of 72c8a5f, release 1.2 flow; SIGNOFF PASS, 48.98 mW, IR 0.11%, mean insertion 1.357 ns; skew 0.261 ns against 0.25 ns (pending); global route -0.145 ns"
+revb 6,route_10_signoff.rst,signoff,0.061,0.00,0.041,0,0,844006,"revision B ECO on route 10's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.98 mW, hold buffers 184 cells (0.36%)"

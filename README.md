@@ -15,83 +15,79 @@ maximum transition.
 
 ![Routed layout](runs/layout.png)
 
-The picture is revision A's final database from run route 9, made by
+The picture is revision A's final database from run route 10, made by
 `make runs/layout.png`: memories dark grey, flip-flops coloured by unit
 (interpolator orange, timing loop yellow, derotator light blue, NCO and
 carrier loop blue, slicer green, ACS pink, LMS rotator red, traceback and
 re-slice purple, deinterleaver olive, registers grey), other cells light grey; the `clk_core` distribution drawn from each driver to its loads (trunk and root red, taps black, splitters grey).
 
 Both revisions are signed off. Release 1.0 (route 7 and revb 3) drew
-61.2 mW on the 4096-QAM workload, release 1.1 (route 8 and revb 4) 50.05 mW.
-Release 1.2 replaces the clock tree with a designed `clk_core`
-distribution (a trunk buffer at the port, a root at the register centroid,
-eight taps, splitters, one buffer behind each clock gate and leaves of
-eight; `runs/clock_distribution.rst`) and lays a supply via stack at every
-TopMetal1 stripe that a Metal1 rail crosses. Run route 9 with its ECO revb 5
-gives SIGNOFF PASS for both revisions: skew 0.230 ns (0.458 ns in 1.1),
-mean insertion 1.356 ns (2.50 ns), 48.56 mW, IR drop 0.13%. Its setup
-margin, +0.0066 ns, is below release 1.1's +0.023 ns and is open in
-`signoff/pending`. Release 1.2 is commit f0d403c (section Releases).
-
-Release 1.3 changes the RTL at commit 72c8a5f: the carrier NCO and the
-timing loop add their frequency terms for every symbol sampled on `eq_sym_`,
-so a RESYNC, a slip or a gap no longer leaves the phase and the fractional
-delay behind, and each symbol's `eq_err_` is rotated back by its own phasor
-however late its partner (`runs/loop_repairs.rst`). The hand-off SDC is
-written resolved, one file a mode that loads on its own. Its layout, run
-route 10 with revb 6, is not yet recorded, so the figures below are still
-release 1.2's.
+61.2 mW on the 4096-QAM workload and release 1.1 (route 8 and revb 4)
+50.05 mW. Release 1.2 (route 9 and revb 5, commit f0d403c) replaced the clock
+tree with a designed `clk_core` distribution (`runs/clock_distribution.rst`).
+Release 1.3 repairs two faults of the loops and the hand-off constraints.
+The carrier NCO and the timing loop add their frequency terms for every
+symbol sampled on `eq_sym_`, so a RESYNC, a slip or a gap no longer leaves
+the phase and the fractional delay behind, and each symbol's `eq_err_` is
+rotated back by its own phasor however late its partner
+(`runs/loop_repairs.rst`). The hand-off SDC is written resolved, one file a
+mode that loads on its own. Run route 10 with its ECO revb 6 gives SIGNOFF
+PASS for both revisions at commit cc23b86: setup +0.061 ns (release 1.2:
++0.0066 ns), 48.98 mW, IR drop 0.11%. Its `clk_core` skew, 0.261 ns, misses
+the specification's 0.25 ns and is open in `signoff/pending`
+(`runs/route_10_signoff.rst`). Release 1.3 is commit cc23b86 (section
+Releases).
 
 ## Targets and results
 
-Revision A's figures come from run route 9 (`runs/clock_distribution.rst`),
-made by `make signoff RECORD=--record` at commit f0d403c from an empty build
+Revision A's figures come from run route 10 (`runs/route_10_signoff.rst`),
+made by `make signoff RECORD=--record` at commit cc23b86 from an empty build
 folder on eight threads; its rows are in `runs/signoff.csv`. Revision B's
-figures come from run revb 5, the ECO that the same command made on route
-9's final database. "Same" marks a figure that revision B shares by
+figures come from run revb 6, the ECO that the same command made on route
+10's final database. "Same" marks a figure that revision B shares by
 construction, and "frozen" one that its `[frozen]` table holds. Figures of
-release 1.1 are in section Releases.
+earlier releases are in section Releases.
 
 | target | requirement | revision A (route 9) | revision B (revb 5) | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.0066 ns (func), below release 1.1's +0.023 ns (open); typical +1.941 ns, fast +2.507 ns; shift +17.31 ns | met, WNS +0.018 ns (func) | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.062 ns (fast), +0.141 ns (slow); shift +0.064 ns | met with 60 ps, worst +0.042 ns (fast) | `signoff run` |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.061 ns (func); typical +1.972 ns, fast +2.529 ns; shift +17.08 ns | met, WNS +0.061 ns (func) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.061 ns (fast), +0.172 ns (slow); shift +0.063 ns | met with 60 ps, worst +0.041 ns (fast); shift +0.043 ns | `signoff run` |
 | max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B), the Liberty limits, fanout 8 with clocks | met at every corner | met at every corner | `signoff run` |
-| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 113.3 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
-| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | 0.230 ns; mean insertion 1.356 ns (limit 1.5), 7 to 9 clock cells from port to register (limit 10) | frozen | `signoff run` |
-| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.032 ns after `clk_core` at the slow corner; port skew 0.116 ns | frozen | `make implementation-checks`, `signoff run` |
-| hold buffers | under 8% of standard-cell area | 0.35% (182 cells, 2,972 um2) | 0.35% (182 cells) | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 0.13% (1.51 mV, VSS; VDD 0.10%), a via stack at every TopMetal1 stripe a Metal1 rail crosses | same grid and cells | `signoff run` |
-| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.56 mW, 7.6 mW of it in the clock | 48.56 mW | `signoff run` |
+| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 111.6 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
+| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | missed, 0.261 ns (open); mean insertion 1.357 ns (limit 1.5), 7 to 10 clock cells from port to register (limit 10) | frozen | `signoff run`, `make implementation-checks` |
+| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.030 ns after `clk_core` at the slow corner; port skew 0.118 ns | frozen | `make implementation-checks`, `signoff run` |
+| hold buffers | under 8% of standard-cell area | 0.36% (184 cells, 3,005 um2) | 0.36% (184 cells) | `make implementation-checks`, `flow/check_revb.py` |
+| static IR drop | 3% per rail | 0.11% (1.35 mV, VSS; VDD 0.09%) | same grid and cells | `signoff run` |
+| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.98 mW, 7.8 mW of it in the clock | 48.98 mW | `signoff run` |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff run` |
-| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 2 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
+| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21 in this run) | same | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | same | `test=latency` |
-| size | planned 57,000 cells (corrected from the estimate of about 32,000) | 56,243 cells without buffers and ties at `INTERP_TAPS` = 4 | same | sign-off size check |
-| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.5% in the final database (cells and macros 67.1%) | frozen | `make implementation-checks` |
+| size | planned 57,000 cells (corrected from the estimate of about 32,000) | 56,127 cells without buffers and ties at `INTERP_TAPS` = 4 | same | sign-off size check |
+| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.7% in the final database (cells and macros 67.2%) | frozen | `make implementation-checks` |
 | outline | fixed at RTL freeze, die at most 1,982,000 um2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um (1,981,880 um2) | frozen | sign-off goals |
-| scan | 8 chains, no chain mixing clocks | 7 chains of 631 or 632 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | same | `signoff run` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | same | `signoff run` |
+| scan | 8 chains, no chain mixing clocks | 7 chains of 638 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same | `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same | `signoff run` |
 | gate-level simulation, equivalence | every run on both netlists, netlist equal to the RTL | pass | pass, against the frozen RTL | `signoff run` |
 | no control output unknown after reset | four-state simulation | 10 outputs known within 12 reset cycles | same | `make reset-xcheck` |
 
 ## Releases
 
-| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 |
-| --- | --- | --- | --- |
-| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c |
-| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW |
-| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW |
-| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW |
-| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none |
-| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns |
-| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns |
-| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) |
-| static IR drop, slow corner | not listed here | 0.30% | 0.13% |
-| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps |
+| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 | release 1.3: route 10, revb 6 |
+| --- | --- | --- | --- | --- |
+| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c | cc23b86 (RTL of 72c8a5f) |
+| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW | 48.98 mW |
+| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW | 7.80 / 18.80 / 15.81 / 6.57 mW |
+| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW | 1,085 (533 `sg13g2_buf_2`, 200 `sg13g2_buf_8`, 161 `sg13g2_buf_1`, 96 `sg13g2_buf_4`, the rest larger), 6.60 mW; 200 clock gates 1.04 mW |
+| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none | 82 `sg13g2_buf_1`, 7, none |
+| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns | +0.061 ns |
+| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns | +0.061 ns |
+| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) | 0.261 ns (open); mean insertion 1.357 ns |
+| static IR drop, slow corner | not listed here | 0.30% | 0.13% | 0.11% |
+| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps | 0 cells; setup +0.061 ns, hold +0.041 ns at 60 ps |
 
 Release 1.0 is commit 7b52e44, the commit at which route 7's
 `make signoff RECORD=--record` signed both revisions. Later commits add only
@@ -133,48 +129,57 @@ clocked to release 1.1's balance must redo its clock balance before taking
 
 Closed:
 - Both revisions meet every limit of their sign-off configurations, the
-  power goal included (route 9 and revb 5, SIGNOFF PASS at commit f0d403c),
-  and the project's own checks pass on them: scan shift through all 8
-  chains, the implementation checks, the clear-path check, the four-state
-  reset check and `flow/check_revb.py`.
-- Clock distribution: `clk_core` skew 0.230 ns against the specification's
-  0.25 ns, mean insertion 1.356 ns against 1.5 ns, 7 to 9 clock cells from
-  the port to a register against 10, `clk_axi` 32 ps after `clk_core`
-  (implementation checks and sign-off, route 9). Every clock gate sits at
-  the centre of its registers and drives one buffer; gates over several
-  regions are copied per region, which sign-off's equivalence accepted.
+  power goal included (route 10 and revb 6, SIGNOFF PASS at commit
+  cc23b86), and the project's own checks pass on them: scan shift through
+  all 8 chains, the implementation checks, the clear-path check, the
+  four-state reset check and `flow/check_revb.py`.
+- Loops: the NCO phase and the fractional delay advance by their frequency
+  terms for every symbol sampled on `eq_sym_`, and each `eq_err_` is
+  rotated back by the phasor that derotated its symbol. A RESYNC from
+  16-QAM to 4096-QAM under a carrier offset of 0.001 turn per symbol
+  decodes every byte from the second frame of the new stream, and a slip
+  and a gap under a carrier offset give every `eq_err_` its own phasor
+  (`test=gear_shift`, `test=commands`; both fail on the release 1.2 RTL,
+  `runs/loop_repairs.rst`). The loop latencies are unchanged (14, 12 and
+  13 cycles).
+- Setup: +0.061 ns at the slow corner, above release 1.1's +0.023 ns, so
+  release 1.2's setup margin row is closed.
+- Hand-off constraints: one SDC a mode, written resolved, which loads in a
+  plain STA session with the hand-off netlist and SPEF
+  (`doc/integration.rst`, section Hand-off views).
+- Clock distribution: mean insertion 1.357 ns against 1.5 ns, at most 10
+  clock cells from the port to a register against 10, `clk_axi` 30 ps after
+  `clk_core` (implementation checks and sign-off, route 10).
 - Supply rails: `flow/pdn.tcl` lays a via stack at every TopMetal1 stripe
   that a Metal1 rail crosses and stops if one lacks it; static IR drop
-  0.13%.
-- Revision B: 0 cells added or resized on route 9, hold buffers 0.35%.
+  0.11%.
+- Revision B: 0 cells added or resized on route 10, hold buffers 0.36%.
 - GDS streams are byte-repeatable (dates written as zero;
   `runs/gds_repeatability.rst`).
 - The RTL at full size with all six SRAMs, frozen at commit 72c8a5f
   (specification, section RTL freeze). The reference model and the
   testbench check every byte on `rs_` and every `eq_err_` value in twelve
-  runs, including a RESYNC from 16-QAM to 4096-QAM under a carrier offset of
-  0.001 turn per symbol and a slip and a gap under a carrier offset; both
-  fail on the release 1.2 RTL. Coverage and mutants pass (`make function`
-  at commit 72c8a5f). The cases are held unchanged.
-- The flow extracts as sign-off does and reads its final slack exactly
-  (route 9: +0.0066 ns in both). The repair after routing is an ECO that
-  routes again only the nets it changed.
+  runs; coverage, mutants and the gate-level runs pass. The cases are held
+  unchanged.
+- The flow extracts as sign-off does and reads its final slack
+  (route 10: +0.06 ns in the flow's final report, +0.061 ns in sign-off).
+  The repair after routing is an ECO that routes again only the nets it
+  changed.
 
 Open:
-- Setup margin: +0.0066 ns at the slow corner against release 1.1's
-  +0.023 ns (`signoff/pending`, `setup_margin`). The worst endpoints,
-  `u_tcm_acs.timing_select[3]` and `[2]`, are captured 0.17 ns earlier than
-  they are launched (skew and OCV together), and the repair rounds with a
-  0.05 ns margin did not raise them. No late offset was designed for the
-  paths that route 8's late subtrees had lent skew to. Sign-off's setup is
-  met.
-- The arc-by-arc comparison of release 1.1's and 1.2's hand-off Liberty, and
-  route 8's clock pessimism and power split by group, were not made: route
-  8's build was lost with a machine, and its rebuild had not finished.
-  Insertion at the ports is compared from sign-off's figures instead.
-- The hand-off views of 1.2 are written without the port driving cells
-  that 1.1's views counted into every arc; a chip reading both sees that
-  change as well as the tree's.
+- `clk_core` skew: 0.261 ns at the slow corner against the specification's
+  0.25 ns (`signoff/pending`, `clock_skew`; release 1.2: 0.230 ns). The six
+  latest registers, `u_tcm_acs.lms_error` bits behind three leaves of one
+  gate buffer, arrive at 1.495 to 1.534 ns; one leaf (`sg13g2_buf_2`) drives
+  two registers 97 um apart. Without them the skew is 0.208 ns. The cause is
+  the tree stage's local clustering, which this release did not change, and
+  no second layout was run. Sign-off has no skew limit and passes.
+- The arc-by-arc comparison of the hand-off Liberty of releases 1.1, 1.2 and
+  1.3 was not made. Insertion at the ports is compared from sign-off's
+  figures instead (`doc/integration.rst`, section Clock insertion at the
+  ports).
+- The hand-off views since 1.2 are written without the port driving cells
+  that 1.1's views counted into every arc.
 - At 4 taps the interpolator's error at a half-sample phase is 1.07
   constellation steps rms at 4096-QAM (model), so 4096-QAM decodes only with
   the sampling phase near a sample. The decision-directed loops decode from
@@ -183,8 +188,13 @@ Open:
   and 0.024 sample at 1024-QAM in all 1,024, with no acquisition aid beyond
   `CARRIER_FREQ_INIT` (specification, section Known limitations;
   `python3 -m model.acquisition`).
+- The testbench applies a gain write from the pair whose first symbol is
+  sampled at A+1 or later, the interface specification from the pair whose
+  second symbol is sampled at A+3 or later. They differ only for a late
+  partner, which no test combines with a gain write.
 - Synthesis: the flow's ABC script has no delay target that binds
-  (`runs/synthesis_delay_target.rst`).
+  (`runs/synthesis_delay_target.rst`), and its sizing moves the netlist's
+  area by several thousand um2 between small RTL changes.
 - Four mutants survive, each argued to change nothing at the ports:
   `u_timing_loop.loop_valid` without its clear, the carrier loop's upper
   limit on the proportional term, `traceback.job_parity` inverted, and
