@@ -7,7 +7,8 @@ was built from the RTL of commit 72c8a5f (loop frequency terms for every
 sampled symbol and the error phasor queue, ``runs/loop_repairs.rst``) with
 the flow of release 1.2 less the floorplan stage's register split, which the
 new netlist no longer needs. Both sign-off runs end in SIGNOFF PASS, and the
-project's own checks pass.
+project's own checks pass. ``make release`` on that build then gave SIGNOFF
+PASS for revision A (30 checks) and revision B (31 checks).
 
 ::
 

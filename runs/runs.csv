@@ -57,3 +57,4 @@ tree trials 1-20,clock_distribution.rst,global route,-0.176,,,,,,"designed clk_c
 queue trial 1,loop_repairs.rst,floorplan,,,,,,,"RTL with two three-entry error phasor queues: the floorplan stage stopped, the netlist needs 1863012 um2 of core (about 56.1%); replaced by one five-entry queue (55.4%, then 55.1% as committed at 72c8a5f)"
 route 10,route_10_signoff.rst,signoff,0.061,0.00,0.061,0,0,844006,"make signoff RECORD=--record at cc23b86 from an empty build folder on eight threads (04:36 to 06:55): RTL of 72c8a5f, release 1.2 flow; SIGNOFF PASS, 48.98 mW, IR 0.11%, mean insertion 1.357 ns; skew 0.261 ns against 0.25 ns (pending); global route -0.145 ns"
 revb 6,route_10_signoff.rst,signoff,0.061,0.00,0.041,0,0,844006,"revision B ECO on route 10's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.98 mW, hold buffers 184 cells (0.36%)"
+release 1.3,route_10_signoff.rst,signoff --release,0.061,0.00,0.061,0,0,844006,"make signoff RECORD=--record at cc23b86 from an empty build folder on eight threads (04:36 to 06:55): route 10 and revb 6, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"

@@ -125,6 +125,20 @@ insertion seen at the ports by about 1.1 ns at the slow corner; a chip
 clocked to release 1.1's balance must redo its clock balance before taking
 1.2 (`doc/integration.rst`, section Clock insertion at the ports).
 
+Release 1.3 is commit cc23b86. `make signoff RECORD=--record` ran at that
+commit from an empty build folder on eight threads (04:36 to 06:55), so
+every stage from synthesis on was built: SIGNOFF PASS for revision A
+(route 10: setup +0.061 ns, hold +0.061 ns, 48.979 mW, skew 0.261 ns) and
+revision B (revb 6: 0 ECO cells, setup +0.061 ns, hold +0.041 ns at 60 ps),
+and every own check passing. Its recorded rows and the pending list were
+committed after it. `make release` on that build then gave SIGNOFF PASS
+(30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for
+revision B. Later commits add only records and documents. Release 1.3
+changes the function at the ports (the loop repairs of
+`runs/loop_repairs.rst`) and the form of the hand-off SDC, and keeps the
+outline, pins, pin order, latencies and the clock insertion at the ports
+within 2 ps of release 1.2.
+
 ## Status
 
 Closed:
