@@ -13,8 +13,9 @@ level and without cycle timing.
 The loop datapath (datapath) uses the integer arithmetic of the datapath
 specification for the interpolator, derotator, slicer, add-compare-select,
 both loops, the NCO and the LMS error. It runs symbol by symbol, with the loop
-latencies as fixed step offsets, so its values match the block's only while
-symbols arrive without gaps and as long as those offsets hold. It does not
+latencies as fixed cycle offsets of a regular symbol stream, so its values
+match the block's only while symbols arrive without gaps and as long as those
+offsets hold. It does not
 model slips, resets in traffic or port timing, and it models a resync only at
 step level.
 

@@ -40,9 +40,9 @@ Every case starts with one frame for acquisition, because the loops start
 from zero phase and zero timing offset and the first symbols of the larger
 constellations are sliced wrong until they have converged. The bytes of that
 frame are listed like the others. The decision-directed loops pull in only
-from small offsets at the largest sizes (about 0.003 turn and 0.02 sample at
-4096-QAM, 0.005 turn and 0.03 sample at 1024-QAM in the datapath model), so
-workload_4096 and size_1024 start closer to lock than the smaller sizes.
+from small offsets at the largest sizes (specification, section Known
+limitations), so workload_4096 and size_1024 start closer to lock than the
+smaller sizes.
 
 Every case ends with at least 256 steps of random bits after the step that
 holds the last bit of its last expected frame, so that a decoder's delay
