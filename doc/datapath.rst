@@ -35,7 +35,7 @@ holds the value.
    * - 1, 3
      - ``carrier_nco``, ``timing_loop``
      - carrier phase and :math:`\mu` with the frequency term of the first and
-       second symbol, the phasor of that symbol in its queue
+       second symbol, the phasor of that symbol in the queue
    * - 2, 4
      - ``derotator``
      - derotated symbol :math:`z`
@@ -91,7 +91,7 @@ arrives later than cycle 2 (after SLIP_PAIR, or with a gap in
 its step events move by the same delay. The error of the second symbol leaves
 13 cycles after its own cycle 0, and that of the first symbol two cycles
 before it. The first symbol's error is still rotated back by the phasor that
-derotated it, which waits in its queue (section Carrier NCO).
+derotated it, which waits in the queue (section Carrier NCO).
 
 Derotator
 ---------
@@ -356,22 +356,22 @@ Phase 0 gives (2047, 0), which is also the reset value of both phasor copies.
 The largest error against the exact cosine and sine is 1.25 LSB. The table
 is one register stage and the copy at the derotator is loaded in the next
 cycle, so the phase of cycle :math:`t` is in the derotator's copy in cycle
-:math:`t+2`. The frequency term of a symbol is first used for the symbol in
-the input register in its cycle 4, two symbols later in regular traffic. The
-proportional term of a pair is first used for the symbol at cycle 14.
+:math:`t+2`. The frequency term of a symbol sampled at edge E is first used
+for a symbol sampled at edge E+3 or later, the next symbol but one in
+regular traffic. The proportional term of a pair is first used for the
+symbol at cycle 14.
 
-The copy at the error rotator is loaded through two queues of three entries,
-one for first symbols and one for second symbols. In cycle 0 of each
-accepted symbol the derotator's copy, which is the phasor that derotates the
-symbol, is written into the queue of its position in the pair. The first
-symbol's phasor is read into the error rotator's copy in the cycle before the
-pair's decision, and the second symbol's phasor in the cycle before its
-rotation, two cycles later. Each error is therefore rotated back by the
-phasor that derotated its symbol, however long a first symbol waits for its
-partner. Three entries are needed because the first symbols of cycles 0, 4
-and 8 are written before the read in cycle 9, and likewise for second
-symbols. A RESTART or RESYNC flush discards the queued phasors of the pairs
-not yet decided.
+The copy at the error rotator is loaded from a queue of five entries. In
+cycle 0 of each accepted symbol the derotator's copy, which is the phasor
+that derotates the symbol, is written into the queue in arrival order. The
+entries are read in the same order, a first symbol's in the cycle before its
+pair's decision and a second symbol's two cycles later, so each error is
+rotated back by the phasor that derotated its symbol, however long a first
+symbol waits for its partner. A symbol waits at least nine cycles and
+decisions come at least four cycles apart, so at most five phasors are held.
+A RESYNC drops the entries of the pairs not yet decided and keeps the
+second symbol's entry of a pair whose decision is made, and a RESTART
+empties the queue.
 
 LMS error
 ---------
@@ -604,7 +604,7 @@ Restart
 A restart returns the loop state to its reset values, apart from the carrier
 loop integrator, which takes CARRIER_FREQ_INIT. This state contains the valid
 bits, the slip and pair state, path metrics, the previous-step terms, the
-loop integrators, phase, :math:`\mu`, window, phasor copies, phasor queues and
+loop integrators, phase, :math:`\mu`, window, phasor copies, the phasor queue and
 the output registers. Pipeline data registers and the sample history are not
 cleared, because nothing reads them before new values arrive behind a valid
 bit.

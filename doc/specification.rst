@@ -34,7 +34,7 @@ Data flow
      - complex multiply of the equalized symbol by the carrier phasor
    * - ``carrier_nco``
      - phase accumulator, quarter-wave sin/cos table, phasor registers for
-       the derotator and, through a queue for each symbol of a pair, for
+       the derotator and, through a queue of each symbol's phasor, for
        ``lms_error``
    * - ``carrier_loop``
      - decision-directed phase detector and second-order loop filter

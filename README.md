@@ -48,7 +48,7 @@ figures come from run revb 6, the ECO that the same command made on route
 construction, and "frozen" one that its `[frozen]` table holds. Figures of
 earlier releases are in section Releases.
 
-| target | requirement | revision A (route 9) | revision B (revb 5) | source |
+| target | requirement | revision A (route 10) | revision B (revb 6) | source |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.061 ns (func); typical +1.972 ns, fast +2.529 ns; shift +17.08 ns | met, WNS +0.061 ns (func) | `signoff run` |
 | hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.061 ns (fast), +0.172 ns (slow); shift +0.063 ns | met with 60 ps, worst +0.041 ns (fast); shift +0.043 ns | `signoff run` |
