@@ -738,12 +738,14 @@ Structure
      - ``sg13g2_buf_16``
      - Metal4, Metal5, double spacing
    * - splitters
-     - at the centre of at most 8 groups of one region within 400 um
+     - at the centre of at most 8 groups of one region within 400 um and on
+       one side of every SRAM
      - ``sg13g2_buf_8`` or ``_16``
      - Metal4, Metal5, double spacing
    * - gate
      - at the centre of its group, at most 64 registers of one gate within one
-       region; ungated registers take a matching buffer instead
+       region and on one side of every SRAM; ungated registers take a
+       matching buffer instead
      - ``sg13g2_slgcp_1``, or ``sg13g2_buf_2``
      - Metal4, Metal5
    * - gate buffer
@@ -751,15 +753,21 @@ Structure
      - ``sg13g2_buf_2`` to ``_16``
      - Metal4, Metal5
    * - leaf
-     - at the centre of at most 8 registers within 150 um
+     - at the centre of at most 8 registers within 150 um and on one side of
+       every SRAM
      - ``sg13g2_buf_1`` to ``_16``
      - signal layers
 
 The regions are found from the register positions by halving them three
 times across the wider side of their box at the median, so that each holds
-the same number of registers. A gate whose registers lie in several regions,
-or more than 64 of them, is copied once for each group, with the same enable
-and test-enable nets. Sign-off's equivalence takes each copy as a clock
+the same number of registers. Registers that lie on opposite sides of an
+SRAM, within its width or height, are cut apart at the SRAM's middle before
+groups, leaves and splitters are formed. A net between them would have to
+go round the SRAM, which blocks Metal1 to Metal4, and a cell at their
+centre would be placed on the SRAM and legalized to one side of it. A gate
+whose registers lie in several regions, on both sides of an SRAM, or more
+than 64 of them, is copied once for each group, with the same enable and
+test-enable nets. Sign-off's equivalence takes each copy as a clock
 enable. A gate of this kit has the output stage of an ``sg13g2_buf_1``. On
 eight leaves it would take about 0.36 ns, and on a distribution wire it would
 break the 0.7 ns transition of revision B, so each gate drives only its own

@@ -26,6 +26,7 @@ HOLD_BUFFER = re.compile(r"hold\d+")
 CLOCKS = ("clk_core", "clk_axi")
 BALANCE_NS = 0.100
 INSERTION_NS = 1.5
+SKEW_NS = 0.25
 CLOCK_CELLS = 10
 ECO_BUDGET = 1500
 CARRIER_LIMIT = 16
@@ -196,8 +197,8 @@ def check_insertion(block, figures, perturbation):
         report(f"{port} clock cells", max(cells) <= CLOCK_CELLS,
                f"up to {max(cells)} buffers, inverters and clock gates from the port to a register clock pin, "
                f"limit {CLOCK_CELLS}")
-        report(f"{port} skew and depth", None,
-               f"skew {high - low:.3f} ns at the slow corner ({low:.3f} to {high:.3f} ns), "
+        report(f"{port} skew", high - low <= SKEW_NS,
+               f"{high - low:.3f} ns at the slow corner ({low:.3f} to {high:.3f} ns), limit {SKEW_NS} ns; "
                f"at least {min(cells)} clock cells to a register clock pin")
 
 

@@ -85,22 +85,83 @@ proc span {iterms} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# the fewest parts of at most size pins, each within the span
-proc split_to_size {iterms size limit} {
-  set count [expr {([llength $iterms] + $size - 1) / $size}]
-  while 1 {
-    set parts [partition $iterms $count]
-    set wide 0
-    foreach part $parts {
-      if {[llength $part] > 1 && [span $part] > $limit} {
-        set wide 1
+# Pins on opposite sides of a memory, within its width or height, are cut
+# apart at its middle first. A clock net between them would have to go round
+# the memory, which blocks Metal1 to Metal4, and a cell placed at their centre
+# would land on the memory and be legalized to one side of it.
+proc cut_at_memories {iterms} {
+  if {![info exists ::memory_boxes]} {
+    set ::memory_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend ::memory_boxes [$inst getBBox]
       }
     }
-    if {!$wide || $count >= [llength $iterms]} {
-      return $parts
-    }
-    incr count
   }
+  foreach box $::memory_boxes {
+    set sides [dict create]
+    foreach iterm $iterms {
+      lassign [location [$iterm getInst]] x y
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        if {$y < [$box yMin]} {
+          dict set sides below 1
+        } elseif {$y > [$box yMax]} {
+          dict set sides above 1
+        }
+      }
+      if {$y > [$box yMin] && $y < [$box yMax]} {
+        if {$x < [$box xMin]} {
+          dict set sides left 1
+        } elseif {$x > [$box xMax]} {
+          dict set sides right 1
+        }
+      }
+    }
+    if {[dict exists $sides below] && [dict exists $sides above]} {
+      set axis 1
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {[dict exists $sides left] && [dict exists $sides right]} {
+      set axis 0
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      continue
+    }
+    set first {}
+    set second {}
+    foreach iterm $iterms {
+      if {[lindex [location [$iterm getInst]] $axis] < $middle} {
+        lappend first $iterm
+      } else {
+        lappend second $iterm
+      }
+    }
+    return [concat [cut_at_memories $first] [cut_at_memories $second]]
+  }
+  return [list $iterms]
+}
+
+# the fewest parts of at most size pins, each within the span and on one
+# side of every memory
+proc split_to_size {iterms size limit} {
+  set parts {}
+  foreach side [cut_at_memories $iterms] {
+    set count [expr {([llength $side] + $size - 1) / $size}]
+    while 1 {
+      set cuts [partition $side $count]
+      set wide 0
+      foreach part $cuts {
+        if {[llength $part] > 1 && [span $part] > $limit} {
+          set wide 1
+        }
+      }
+      if {!$wide || $count >= [llength $side]} {
+        break
+      }
+      incr count
+    }
+    lappend parts {*}$cuts
+  }
+  return $parts
 }
 
 # a clock cell placed at x, y in um, driving a new clock net
@@ -183,17 +244,20 @@ proc register_groups {port} {
   return $groups
 }
 
-# parts of at most the group size, each with at most eight leaves
+# parts of at most the group size on one side of every memory, each with at
+# most eight leaves
 proc group_parts {registers} {
   set parts {}
-  set count [expr {([llength $registers] + $::clock_group_size - 1) / $::clock_group_size}]
-  foreach part [partition $registers $count] {
-    if {[llength [split_to_size $part $::clock_leaf_size $::clock_leaf_span]] > 8} {
-      foreach half [partition $part 2] {
-        lappend parts {*}[group_parts $half]
+  foreach side [cut_at_memories $registers] {
+    set count [expr {([llength $side] + $::clock_group_size - 1) / $::clock_group_size}]
+    foreach part [partition $side $count] {
+      if {[llength [split_to_size $part $::clock_leaf_size $::clock_leaf_span]] > 8} {
+        foreach half [partition $part 2] {
+          lappend parts {*}[group_parts $half]
+        }
+      } else {
+        lappend parts $part
       }
-    } else {
-      lappend parts $part
     }
   }
   return $parts
