@@ -303,7 +303,7 @@ Revision A is built with revision B's margins: hold is repaired 60 ps beyond
 its 40 ps uncertainty, transitions to 0.65 ns, and the downsizing after
 routing stops 20 ps short of zero setup slack. The ECO therefore has little
 left to change on a current revision A database (1 cell on route 7, none on
-routes 8, 9 and 10). Its runs on databases built before those margins show that it
+routes 8 to 11). Its runs on databases built before those margins show that it
 repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
 (run revb 2).
 
@@ -312,23 +312,23 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
    :widths: 30 35 35
 
    * - check
-     - revision A (run route 10)
-     - revision B (run revb 6)
+     - revision A (run route 11)
+     - revision B (run revb 7)
    * - setup, slow / typical / fast
-     - met, +0.061 / +1.972 / +2.529 ns
-     - met, WNS +0.061 ns (func)
+     - met, +0.057 / +1.998 / +2.537 ns
+     - met, WNS +0.058 ns (func)
    * - hold, every corner
-     - met with 40 ps of uncertainty, worst +0.061 ns
-     - met with 60 ps, worst +0.041 ns (fast)
+     - met with 40 ps of uncertainty, worst +0.059 ns
+     - met with 60 ps, worst +0.039 ns (fast)
    * - transition, capacitance, fanout
      - met (1.0 ns)
      - met at every corner (0.7 ns)
    * - clock-pin transition at the typical corner
-     - met, worst 111.6 ps against 150 ps
+     - met, worst 106.8 ps against 150 ps
      - met, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
-     - clean, 0.11%, 48.98 mW
-     - clean, 48.98 mW
+     - clean, 0.10%, 48.64 mW
+     - clean, 48.64 mW
    * - equivalence and gate-level simulation
      - pass
      - pass, against the frozen RTL
@@ -339,15 +339,16 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
      - not applicable
      - no cell added or resized
 
-Both revisions are signed off: revision A by run route 10 and revision B by
-run revb 6, each with SIGNOFF PASS in the release run of release 1.3. The
+Both revisions are signed off: revision A by run route 11 and revision B by
+run revb 7, each with SIGNOFF PASS in the release run of release 1.4. The
 README lists what stays open.
 
 Clock insertion at the ports
 ----------------------------
 
 Sign-off's mean register clock arrival, measured from each clock port
-(release 1.1: route 8; release 1.2: route 9; release 1.3: route 10):
+(release 1.1: route 8; release 1.2: route 9; release 1.3: route 10;
+release 1.4: route 11):
 
 .. list-table:: ns, slow / typical / fast corner
    :header-rows: 1
@@ -356,14 +357,17 @@ Sign-off's mean register clock arrival, measured from each clock port
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - ``clk_core``
      - 2.501 / 1.537 / 0.996
      - 1.356 / 0.872 / 0.595
      - 1.357 / 0.873 / 0.596
+     - 1.356 / 0.871 / 0.595
    * - ``clk_axi``
      - 2.505 / 1.585 / 1.092
      - 1.388 / 0.878 / 0.600
      - 1.387 / 0.878 / 0.602
+     - 1.392 / 0.881 / 0.604
 
 Release 1.2 captures inputs about 1.1 ns earlier at the slow corner (0.4 ns
 at the fast corner) and drives outputs correspondingly earlier, against a
@@ -378,3 +382,10 @@ Release 1.3 moves the mean arrivals by at most 2 ps, so it replaces release
 1.2 on the same chip clock balance. Its pin order is unchanged. Its SDC
 files differ in form: one resolved file a mode replaces the sign-off
 constraints (section Hand-off views).
+
+Release 1.4 has the RTL, outline, pins and pin order of release 1.3 and a
+new layout. Against release 1.3 its mean ``clk_core`` arrival moves by
+-1 / -2 / -1 ps and its mean ``clk_axi`` arrival by +5 / +3 / +2 ps at the
+slow, typical and fast corner, so it replaces release 1.3 on the same chip
+clock balance. Its SDC files have the same form, and each names the
+reference register nearest the new mean arrival.

@@ -700,7 +700,7 @@ Clock trees
 ``clk_core`` enters on the west edge and ``clk_axi`` on the south edge.
 Register groups with an enable are clocked through the ``clock_gate`` wrapper
 (``sg13g2_slgcp_1``), and each SRAM clock is gated per bank. About 92% of the
-4,423 ``clk_core`` registers sit behind a gate. Every clock net keeps to a
+4,466 ``clk_core`` registers sit behind a gate. Every clock net keeps to a
 fanout of 8, because the fanout limit of 8 in the PDK applies to clock nets
 as well, and meets 0.7 ns transition in revision A already, because the
 revision B ECO cannot change the tree.
@@ -711,7 +711,8 @@ with at most 10 clock cells (buffers and gates) from the port to any
 register. Skew and insertion are measured as sign-off measures them, with one
 corner loaded, clocks propagated, and the mean of the early and late arrival
 of each register. The SRAM clock pins are left out, since they are clocked
-about 0.5 ns early on purpose.
+about 0.5 ns early on purpose. ``make implementation-checks`` holds the
+routed database to all three figures.
 
 Structure
 ~~~~~~~~~
@@ -782,7 +783,7 @@ The leaf nets reach the register clock pins on the signal layers.
 Levels and insertion
 ~~~~~~~~~~~~~~~~~~~~
 
-At a fanout of 8, 4,423 registers need five levels of drivers below the
+At a fanout of 8, 4,466 registers need five levels of drivers below the
 port, since 8^4 = 4,096 is too few. The structure has root, taps,
 splitters, gate buffers and leaves as those five levels, and the gate one
 cell more between splitter and gate buffer. With the trunk buffer every path

@@ -15,7 +15,7 @@ maximum transition.
 
 ![Routed layout](runs/layout.png)
 
-The picture is revision A's final database from run route 10, made by
+The picture is revision A's final database from run route 11, made by
 `make runs/layout.png`: memories dark grey, flip-flops coloured by unit
 (interpolator orange, timing loop yellow, derotator light blue, NCO and
 carrier loop blue, slicer green, ACS pink, LMS rotator red, traceback and
@@ -31,34 +31,35 @@ symbol sampled on `eq_sym_`, so a RESYNC, a slip or a gap no longer leaves
 the phase and the fractional delay behind, and each symbol's `eq_err_` is
 rotated back by its own phasor however late its partner
 (`runs/loop_repairs.rst`). The hand-off SDC is written resolved, one file a
-mode that loads on its own. Run route 10 with its ECO revb 6 gives SIGNOFF
-PASS for both revisions at commit cc23b86: setup +0.061 ns (release 1.2:
-+0.0066 ns), 48.98 mW, IR drop 0.11%. Its `clk_core` skew, 0.261 ns, misses
-the specification's 0.25 ns and is open in `signoff/pending`
-(`runs/route_10_signoff.rst`). Release 1.3 is commit cc23b86 (section
-Releases).
+mode that loads on its own. Release 1.4 keeps that RTL and lays it out
+again with a tree stage that keeps every clock group, leaf and splitter on
+one side of each SRAM, which brings the `clk_core` skew from 0.261 ns back
+to 0.172 ns (`runs/route_11_signoff.rst`). Run route 11 with its ECO
+revb 7 gives SIGNOFF PASS for both revisions at commit ccd96a9: setup
++0.057 ns, 48.64 mW, IR drop 0.10%. Release 1.4 is commit ccd96a9
+(section Releases).
 
 ## Targets and results
 
-Revision A's figures come from run route 10 (`runs/route_10_signoff.rst`),
-made by `make signoff RECORD=--record` at commit cc23b86 from an empty build
+Revision A's figures come from run route 11 (`runs/route_11_signoff.rst`),
+made by `make signoff RECORD=--record` at commit ccd96a9 from an empty build
 folder on eight threads; its rows are in `runs/signoff.csv`. Revision B's
-figures come from run revb 6, the ECO that the same command made on route
-10's final database. "Same" marks a figure that revision B shares by
+figures come from run revb 7, the ECO that the same command made on route
+11's final database. "Same" marks a figure that revision B shares by
 construction, and "frozen" one that its `[frozen]` table holds. Figures of
 earlier releases are in section Releases.
 
-| target | requirement | revision A (route 10) | revision B (revb 6) | source |
+| target | requirement | revision A (route 11) | revision B (revb 7) | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.061 ns (func); typical +1.972 ns, fast +2.529 ns; shift +17.08 ns | met, WNS +0.061 ns (func) | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.061 ns (fast), +0.172 ns (slow); shift +0.063 ns | met with 60 ps, worst +0.041 ns (fast); shift +0.043 ns | `signoff run` |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.057 ns (func); typical +1.998 ns, fast +2.537 ns; shift +17.15 ns | met, WNS +0.058 ns (func) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.059 ns (fast), +0.172 ns (slow); shift +0.066 ns | met with 60 ps, worst +0.039 ns (fast); shift +0.046 ns | `signoff run` |
 | max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B), the Liberty limits, fanout 8 with clocks | met at every corner | met at every corner | `signoff run` |
-| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 111.6 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
-| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | missed, 0.261 ns (open); mean insertion 1.357 ns (limit 1.5), 7 to 10 clock cells from port to register (limit 10) | frozen | `signoff run`, `make implementation-checks` |
-| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.030 ns after `clk_core` at the slow corner; port skew 0.118 ns | frozen | `make implementation-checks`, `signoff run` |
-| hold buffers | under 8% of standard-cell area | 0.36% (184 cells, 3,005 um2) | 0.36% (184 cells) | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 0.11% (1.35 mV, VSS; VDD 0.09%) | same grid and cells | `signoff run` |
-| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.98 mW, 7.8 mW of it in the clock | 48.98 mW | `signoff run` |
+| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 106.8 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
+| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | met, 0.172 ns; mean insertion 1.356 ns (limit 1.5), 7 to 9 clock cells from port to register (limit 10) | frozen | `signoff run`, `make implementation-checks` |
+| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.037 ns after `clk_core` at the slow corner; port skew 0.118 ns | frozen | `make implementation-checks`, `signoff run` |
+| hold buffers | under 8% of standard-cell area | 0.34% (176 cells, 2,874 um2) | 0.34% (176 cells) | `make implementation-checks`, `flow/check_revb.py` |
+| static IR drop | 3% per rail | 0.10% (1.18 mV, VSS; VDD 0.09%) | same grid and cells | `signoff run` |
+| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.64 mW, 7.5 mW of it in the clock | 48.64 mW | `signoff run` |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff run` |
 | revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
@@ -66,7 +67,7 @@ earlier releases are in section Releases.
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21 in this run) | same | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | same | `test=latency` |
 | size | planned 57,000 cells (corrected from the estimate of about 32,000) | 56,127 cells without buffers and ties at `INTERP_TAPS` = 4 | same | sign-off size check |
-| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.7% in the final database (cells and macros 67.2%) | frozen | `make implementation-checks` |
+| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.6% in the final database (cells and macros 67.1%) | frozen | `make implementation-checks` |
 | outline | fixed at RTL freeze, die at most 1,982,000 um2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um (1,981,880 um2) | frozen | sign-off goals |
 | scan | 8 chains, no chain mixing clocks | 7 chains of 638 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same | `signoff run` |
@@ -76,18 +77,18 @@ earlier releases are in section Releases.
 
 ## Releases
 
-| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 | release 1.3: route 10, revb 6 |
-| --- | --- | --- | --- | --- |
-| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c | cc23b86 (RTL of 72c8a5f) |
-| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW | 48.98 mW |
-| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW | 7.80 / 18.80 / 15.81 / 6.57 mW |
-| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW | 1,085 (533 `sg13g2_buf_2`, 200 `sg13g2_buf_8`, 161 `sg13g2_buf_1`, 96 `sg13g2_buf_4`, the rest larger), 6.60 mW; 200 clock gates 1.04 mW |
-| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none | 82 `sg13g2_buf_1`, 7, none |
-| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns | +0.061 ns |
-| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns | +0.061 ns |
-| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) | 0.261 ns (open); mean insertion 1.357 ns |
-| static IR drop, slow corner | not listed here | 0.30% | 0.13% | 0.11% |
-| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps | 0 cells; setup +0.061 ns, hold +0.041 ns at 60 ps |
+| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 | release 1.3: route 10, revb 6 | release 1.4: route 11, revb 7 |
+| --- | --- | --- | --- | --- | --- |
+| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c | cc23b86 (RTL of 72c8a5f) | ccd96a9 (RTL of 72c8a5f) |
+| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW | 48.98 mW | 48.64 mW |
+| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW | 7.80 / 18.80 / 15.81 / 6.57 mW | 7.50 / 18.79 / 15.77 / 6.57 mW |
+| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW | 1,085 (533 `sg13g2_buf_2`, 200 `sg13g2_buf_8`, 161 `sg13g2_buf_1`, 96 `sg13g2_buf_4`, the rest larger), 6.60 mW; 200 clock gates 1.04 mW | 1,063 (538 `sg13g2_buf_2`, 175 `sg13g2_buf_8`, 142 `sg13g2_buf_1`, 123 `sg13g2_buf_4`, the rest larger), 6.33 mW; 196 clock gates 1.01 mW |
+| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none | 82 `sg13g2_buf_1`, 7, none | 84 `sg13g2_buf_1`, 7, none |
+| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns | +0.061 ns | +0.057 ns |
+| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns | +0.061 ns | +0.059 ns |
+| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) | 0.261 ns (missed); mean insertion 1.357 ns | 0.172 ns; mean insertion 1.356 ns |
+| static IR drop, slow corner | not listed here | 0.30% | 0.13% | 0.11% | 0.10% |
+| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps | 0 cells; setup +0.061 ns, hold +0.041 ns at 60 ps | 0 cells; setup +0.058 ns, hold +0.039 ns at 60 ps |
 
 Release 1.0 is commit 7b52e44, the commit at which route 7's
 `make signoff RECORD=--record` signed both revisions. Later commits add only
@@ -139,12 +140,24 @@ changes the function at the ports (the loop repairs of
 outline, pins, pin order, latencies and the clock insertion at the ports
 within 2 ps of release 1.2.
 
+Release 1.4 is commit ccd96a9. `make signoff RECORD=--record` ran in a
+clean checkout of that commit from an empty build folder on eight threads (13:20 to 15:13), so
+every stage from synthesis on was built: SIGNOFF PASS for revision A
+(route 11: setup +0.057 ns, hold +0.059 ns, 48.638 mW, skew 0.172 ns) and
+revision B (revb 7: 0 ECO cells, setup +0.058 ns, hold +0.039 ns at 60 ps),
+and every own check passing. Its recorded rows and the pending list were
+committed after it. `make release` on that build then gave SIGNOFF PASS
+(30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for
+revision B. Later commits add only records and documents. Release 1.4 keeps the RTL, outline, pins, pin
+order and latencies of release 1.3, and moves the clock insertion at the
+ports by at most 5 ps.
+
 ## Status
 
 Closed:
 - Both revisions meet every limit of their sign-off configurations, the
-  power goal included (route 10 and revb 6, SIGNOFF PASS at commit
-  cc23b86), and the project's own checks pass on them: scan shift through
+  power goal included (route 11 and revb 7, SIGNOFF PASS at commit
+  ccd96a9), and the project's own checks pass on them: scan shift through
   all 8 chains, the implementation checks, the clear-path check, the
   four-state reset check and `flow/check_revb.py`.
 - Loops: the NCO phase and the fractional delay advance by their frequency
@@ -156,18 +169,20 @@ Closed:
   (`test=gear_shift`, `test=commands`; both fail on the release 1.2 RTL,
   `runs/loop_repairs.rst`). The loop latencies are unchanged (14, 12 and
   13 cycles).
-- Setup: +0.061 ns at the slow corner, above release 1.1's +0.023 ns, so
-  release 1.2's setup margin row is closed.
+- Setup: +0.057 ns at the slow corner, above release 1.1's +0.023 ns.
 - Hand-off constraints: one SDC a mode, written resolved, which loads in a
   plain STA session with the hand-off netlist and SPEF
   (`doc/integration.rst`, section Hand-off views).
-- Clock distribution: mean insertion 1.357 ns against 1.5 ns, at most 10
-  clock cells from the port to a register against 10, `clk_axi` 30 ps after
-  `clk_core` (implementation checks and sign-off, route 10).
+- Clock distribution: skew 0.172 ns against 0.25 ns, mean insertion
+  1.356 ns against 1.5 ns, at most 9 clock cells from the port to a
+  register against 10, `clk_axi` 37 ps after `clk_core` (implementation
+  checks and sign-off, route 11). The tree stage keeps every clock group,
+  leaf and splitter on one side of each SRAM, and the implementation
+  checks fail a skew over 0.25 ns (route 10's 0.261 ns fails them).
 - Supply rails: `flow/pdn.tcl` lays a via stack at every TopMetal1 stripe
   that a Metal1 rail crosses and stops if one lacks it; static IR drop
-  0.11%.
-- Revision B: 0 cells added or resized on route 10, hold buffers 0.36%.
+  0.10%.
+- Revision B: 0 cells added or resized on route 11, hold buffers 0.34%.
 - GDS streams are byte-repeatable (dates written as zero;
   `runs/gds_repeatability.rst`).
 - The RTL at full size with all six SRAMs, frozen at commit 72c8a5f
@@ -176,20 +191,16 @@ Closed:
   runs; coverage, mutants and the gate-level runs pass. The cases are held
   unchanged.
 - The flow extracts as sign-off does and reads its final slack
-  (route 10: +0.06 ns in the flow's final report, +0.061 ns in sign-off).
+  (route 11: +0.06 ns in the flow's final report, +0.057 ns in sign-off).
   The repair after routing is an ECO that routes again only the nets it
   changed.
 
 Open:
-- `clk_core` skew: 0.261 ns at the slow corner against the specification's
-  0.25 ns (`signoff/pending`, `clock_skew`; release 1.2: 0.230 ns). The six
-  latest registers, `u_tcm_acs.lms_error` bits behind three leaves of one
-  gate buffer, arrive at 1.495 to 1.534 ns; one leaf (`sg13g2_buf_2`) drives
-  two registers 97 um apart. Without them the skew is 0.208 ns. The cause is
-  the tree stage's local clustering, which this release did not change, and
-  no second layout was run. Sign-off has no skew limit and passes.
-- The arc-by-arc comparison of the hand-off Liberty of releases 1.1, 1.2 and
-  1.3 was not made. Insertion at the ports is compared from sign-off's
+- The tree stage's cut at the SRAMs was laid out on one netlist only (skew
+  trial 1 and route 11, which are the same layout), so the skew margin it
+  keeps on other netlists is not measured.
+- The arc-by-arc comparison of the hand-off Liberty of releases 1.1 to 1.4 was
+  not made. Insertion at the ports is compared from sign-off's
   figures instead (`doc/integration.rst`, section Clock insertion at the
   ports).
 - The hand-off views since 1.2 are written without the port driving cells
@@ -233,7 +244,7 @@ apply to it.
 | `make signoff` | both revisions from a clean checkout: the function checks, revision A to GDS and views, its `signoff run` beside revision B's ECO and views, then revision B's `signoff run` and ECO checks beside the scan shift simulation, the implementation checks and the four-state reset check (`RECORD=--record` writes both sign-off runs to `runs/signoff.csv`) |
 | `make release` | `signoff run --release` on both configurations, on what `make signoff` built |
 | `make scan-shift` | shifts a pattern through all 8 chains of `build/sulawesi_ctr/final.odb` (or `DB=`) and checks length and order against the flow's chain listing |
-| `make implementation-checks` | utilization, hold-buffer area, clock-tree balance and SRAM clock lead, revision B counts, loop latencies and the clear-path structure, on the final database |
+| `make implementation-checks` | utilization, hold-buffer area, clock-tree balance and SRAM clock lead, `clk_core` skew, insertion and depth, revision B counts, loop latencies and the clear-path structure, on the final database |
 | `make eco-trial` | the revision B measurement on the final database (`runs/eco_trial.rst`) |
 | `make from-STAGE` | redo the flow from one stage (`synth`, `floorplan`, `scan`, `pdn`, `global-place`, `detail-place`, `cts`, `global-route`, `detail-route`, `route-repair`, `finish`); a stage also reruns by itself when the content of its scripts or settings changes |
 | `make power-estimate-STAGE` | the power of a stage's database (for example `7_cts`) at the typical corner on the workload's activity from a sign-off power run (`ACTIVITY=`), by group; calibration in `runs/power_recovery.rst` |
