@@ -169,3 +169,8 @@ Not checked
 The hand-off Liberty was not compared arc by arc with release 1.3's. No
 layout other than skew trial 1 and route 11 was run with the mended stage,
 so how much margin to 0.25 ns it keeps on other netlists is not measured.
+The per-register arrivals of the Cause section, the net lengths and the
+counts of drivers with loads across an SRAM were read in short OpenROAD
+sessions on the tree stage, detailed-route and final databases. Those
+scripts are not part of the repository, so these figures are not remade by
+any make target.

@@ -58,6 +58,7 @@ queue trial 1,loop_repairs.rst,floorplan,,,,,,,"RTL with two three-entry error p
 route 10,route_10_signoff.rst,signoff,0.061,0.00,0.061,0,0,844006,"make signoff RECORD=--record at cc23b86 from an empty build folder on eight threads (04:36 to 06:55): RTL of 72c8a5f, release 1.2 flow; SIGNOFF PASS, 48.98 mW, IR 0.11%, mean insertion 1.357 ns; skew 0.261 ns against 0.25 ns (pending); global route -0.145 ns"
 revb 6,route_10_signoff.rst,signoff,0.061,0.00,0.041,0,0,844006,"revision B ECO on route 10's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.98 mW, hold buffers 184 cells (0.36%)"
 release 1.3,route_10_signoff.rst,signoff --release,0.061,0.00,0.061,0,0,844006,"make signoff RECORD=--record at cc23b86 from an empty build folder on eight threads (04:36 to 06:55): route 10 and revb 6, SIGNOFF PASS for both, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"
+route 10 skew check,route_11_signoff.rst,implementation checks,,,,,,844006,"make implementation-checks with the new clk_core skew check on route 10's final database, as release 1.3's release run built it: FAIL clk_core skew 0.261 ns against 0.25 ns, every other check passes"
 skew trial 1,route_11_signoff.rst,final,,,,0,0,842660,"mended tree stage (groups, leaves and splitters cut at SRAMs) on route 10's placement, not signed off; global route -0.147 ns; the flow's final report shows no setup or hold miss; skew 0.175 ns after detailed routing, 0.172 ns on the final database (implementation checks); its final DEF equals route 11's"
 route 11,route_11_signoff.rst,signoff,0.057,0.00,0.059,0,0,842660,"make signoff RECORD=--record at ccd96a9 from an empty build folder on eight threads (13:20 to 15:13): RTL of 72c8a5f, mended tree stage; SIGNOFF PASS, 48.64 mW, IR 0.10%, skew 0.172 ns, mean insertion 1.356 ns"
 revb 7,route_11_signoff.rst,signoff,0.058,0.00,0.039,0,0,842660,"revision B ECO on route 11's final database in the same command: 0 cells added or resized; SIGNOFF PASS, 48.64 mW, hold buffers 176 cells (0.34%)"
