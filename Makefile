@@ -3,6 +3,7 @@ CONFIG := signoff/sulawesi_ctr.toml
 include flow/flow.mk
 
 .PHONY: test model-check function reset-xcheck cases scan-shift implementation-checks signoff signoff-a signoff-revb signoff-b \
+        antenna-check-a antenna-check-b antenna-check-bad \
         release release-a release-b
 
 # what CI runs
@@ -48,6 +49,27 @@ implementation-checks:
 	openroad -no_splash -python -exit flow/check_clear_paths.py $(BUILD)/final.odb --results $(RESULTS) || status=1; \
 	cat $(RESULTS); exit $$status
 
+# Antennas on each revision's GDS, the memories' own gates and wiring
+# included, which check_antennas does not see
+ANTENNA_THREADS ?= 3
+antenna-check-a: ANTENNA_DIR := $(BUILD)/antenna
+antenna-check-a: ANTENNA_GDS := $(BUILD)/final.gds
+antenna-check-a: ANTENNA_DB := --db $(BUILD)/final.odb
+antenna-check-b: ANTENNA_DIR := $(REVB)/antenna
+antenna-check-b: ANTENNA_GDS := $(REVB)/final.gds
+antenna-check-b: ANTENNA_DB := --db $(REVB)/final.odb
+antenna-check-bad: ANTENNA_DIR := build/antenna_bad
+antenna-check-bad: ANTENNA_GDS := build/antenna_bad/antenna_bad.gds
+antenna-check-bad: ANTENNA_DB :=
+antenna-check-a antenna-check-b antenna-check-bad:
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/results.txt
+	if [ $@ = antenna-check-bad ]; then $(PYTHON_EXE) flow/antenna_bad_gds.py $(ANTENNA_GDS); fi
+	flow/antenna_deck.sh $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$$(basename $(ANTENNA_GDS) .gds | sed 's/final/$(DESIGN)/') \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1
+	openroad -no_splash -python -exit flow/check_antennas_gds.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DB) --results $(ANTENNA_DIR)/results.txt
+
 # The whole level from a clean checkout: the flow to GDS and the hand-off
 # views, the sign-off command, and the project's own checks. Revision B's
 # ECO runs beside revision A's sign-off, and revision B's sign-off beside the
@@ -58,7 +80,7 @@ signoff:
 	$(MAKE) function
 	$(MAKE) handoff
 	$(MAKE) -j 2 signoff-a handoff-revb
-	$(MAKE) -j 4 signoff-b scan-shift implementation-checks reset-xcheck
+	$(MAKE) -j 6 signoff-b scan-shift implementation-checks reset-xcheck antenna-check-a antenna-check-b
 	test "$$(cat build/signoff/full.status)" = 0
 	test "$$(cat build/signoff/revb.status)" = 0
 
@@ -72,7 +94,7 @@ REVB_CONFIG := signoff/sulawesi_ctr_revb.toml
 REVB_RESULTS := $(REVB)/reports/revb_checks.txt
 signoff-revb:
 	$(MAKE) handoff-revb
-	$(MAKE) signoff-b
+	$(MAKE) -j 2 signoff-b antenna-check-b
 	test "$$(cat build/signoff/revb.status)" = 0
 
 signoff-b:

@@ -603,6 +603,28 @@ floorplan check verifies.
    * - south
      - ``clk_axi``, ``rst_axi_n``, ``s_axi_``, ``scan_``
 
+Antenna diodes at the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM input has an ``sg13g2_antennanp`` diode of its own on its net,
+placed just outside the macro halo in line with the pin, and every input
+that an SRAM output drives has one placed beside it. The gates of a memory
+and its own wiring up to the pin lie inside the macro, and a driver or diode
+protects a gate only from the metal layer that joins them. A net that reaches
+a memory pin through Metal5 can therefore exceed the technology LEF's
+cumulative ratio of 200 in the GDS while the routed database passes
+``check_antennas``. The diodes are placed before global routing. Each stage
+that repairs after that places them again where a new buffer has separated a
+pin from its diode, and removes a diode left without a memory pin, so every
+pin has a diode within 60 um on its own net.
+
+The project's antenna check (``make antenna-check-a``, ``make
+antenna-check-b``) runs the kit's antenna deck on each revision's GDS, with a
+driver or diode counted only from the metal layer that joins it, and reads
+every gate over 200 on a metal layer. A ratio up to 220 stands, as the
+sign-off manual's notes for this kit allow, and any higher ratio or any via
+or diode rule fails.
+
 Utilization
 ~~~~~~~~~~~
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco_route.tcl
+source flow/memory_diodes.tcl
 set ::clock_tree_built 1
 
 # copy of revision A's final database
@@ -68,6 +69,8 @@ repair_timing -hold -hold_margin 0.01 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_passes 10 -sequence "sizeup,buffer"
+
+memory_diodes memory_diode_revb
 
 # New cells are legalized first, then resized ones within 3 um and one row
 # (4.8 um at most). A resized cell that finds no place gets its old size back.

@@ -47,12 +47,12 @@ SOURCES_pdn := flow/pdn.tcl $(SETUP)
 SOURCES_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC)
 SOURCES_detail_place := flow/detail_place.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_cts := flow/cts.tcl flow/clock_tree.tcl flow/clock_settings.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
-SOURCES_global_route := flow/global_route.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_global_route := flow/global_route.tcl flow/memory_diodes.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
-SOURCES_route_repair := flow/route_repair.tcl flow/clock_settings.tcl flow/downsize.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
+SOURCES_route_repair := flow/route_repair.tcl flow/memory_diodes.tcl flow/clock_settings.tcl flow/downsize.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk flow/gds_timestamps.py
-SOURCES_revb := flow/eco_revb.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
+SOURCES_revb := flow/eco_revb.tcl flow/memory_diodes.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
 
 $(STAMPS)/%.sum: FORCE
 	@python3 flow/content_stamp.py $@ $(SOURCES_$*)

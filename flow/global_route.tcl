@@ -3,6 +3,12 @@ set ::clock_tree_built 1
 load_stage 7_cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
+source flow/memory_diodes.tcl
+memory_diodes memory_diode
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Metal2 and Metal3 carry most of the pin access and are kept lighter, which
 # halves the detailed router's time on this kit.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -66,6 +72,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+memory_diodes memory_diode_route
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_antennas.rpt
 check_placement -verbose

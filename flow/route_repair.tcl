@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/clock_settings.tcl
 source flow/eco_route.tcl
+source flow/memory_diodes.tcl
 set ::clock_tree_built 1
 
 # A further round reads the database of the round before.
@@ -85,6 +86,7 @@ if {$input eq "9_detail_route"} {
 } else {
   repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
 }
+memory_diodes memory_diode_$output
 eco_legalize {new resized}
 check_placement -verbose
 puts "cells [eco_counts]"
