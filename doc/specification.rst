@@ -613,10 +613,13 @@ and its own wiring up to the pin lie inside the macro, and a driver or diode
 protects a gate only from the metal layer that joins them. A net that reaches
 a memory pin through Metal5 can therefore exceed the technology LEF's
 cumulative ratio of 200 in the GDS while the routed database passes
-``check_antennas``. The diodes are placed before global routing. Each stage
-that repairs after that places them again where a new buffer has separated a
-pin from its diode, and removes a diode left without a memory pin, so every
-pin has a diode within 60 um on its own net.
+``check_antennas``. The diodes are placed before global routing. A repair
+that buffers a net can leave a pin's diode on the other side of the new
+buffer, so each stage that repairs after that matches pins and diodes again.
+A pin without a diode of its own within 60 um on its net takes the one beside
+it from the other net or a new one, and a diode that no pin claims is
+removed. A diode is never added past the fanout limit of 8, and a stage that
+leaves a pin without one lists it in its log.
 
 The project's antenna check (``make antenna-check-a``, ``make
 antenna-check-b``) runs the kit's antenna deck on each revision's GDS, with a

@@ -4,7 +4,7 @@ load_stage 7_cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 source flow/memory_diodes.tcl
-memory_diodes memory_diode
+memory_diodes memory_diode 0
 global_connect
 detailed_placement
 check_placement -verbose
