@@ -39,6 +39,15 @@ revb 7 gives SIGNOFF PASS for both revisions at commit ccd96a9: setup
 +0.057 ns, 48.64 mW, IR drop 0.10%. Release 1.4 is commit ccd96a9
 (section Releases).
 
+Route 11's GDS breaks the antenna rule on one memory net in both revisions
+(243 on Metal4 against the technology LEF's 200, on the net to
+`reslice.symbol_store.memory/A_ADDR[5]`), which sign-off's antenna check
+does not see. Commit 81ac6ea places an antenna diode beside every SRAM input
+and every input that an SRAM drives, and adds the project's antenna check on
+each GDS (`runs/route_12_signoff.rst`). No build of that commit has been
+signed off yet, so release 1.4 is the latest release and its GDS keeps the
+fault.
+
 ## Targets and results
 
 Revision A's figures come from run route 11 (`runs/route_11_signoff.rst`),
@@ -61,6 +70,7 @@ earlier releases are in section Releases.
 | static IR drop | 3% per rail | 0.10% (1.18 mV, VSS; VDD 0.09%) | same grid and cells | `signoff run` |
 | power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.64 mW, 7.5 mW of it in the clock | 48.64 mW | `signoff run` |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff run` |
+| antennas in the GDS, the memories' own gates and wiring included | the technology LEF's cumulative ratio of 200 (up to 220 stands) | missed, 243 on Metal4 on the net to `reslice.symbol_store.memory/A_ADDR[5]` | missed, the same net | the kit's antenna deck counting a driver from the metal that joins it; now `make antenna-check-a`, `make antenna-check-b` |
 | revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
@@ -196,6 +206,18 @@ Closed:
   changed.
 
 Open:
+- Antennas in the GDS: route 11 (release 1.4) breaks the technology LEF's
+  ratio on one memory net in both revisions, and sign-off's antenna check,
+  which runs `check_antennas` on the routed database and sees a memory only
+  through its LEF, passes it (`signoff/pending`, tool row `antenna_gds`).
+  `make antenna-check-a` and `make antenna-check-b` stand in. The mend at
+  commit 81ac6ea (diodes at every memory pin and at every load of a memory
+  output) has a build in progress, route 12, with neither its sign-off nor
+  its antenna check finished, so it is not signed off.
+- In route 12's build up to its second repair round, one SRAM input,
+  `deinterleave.bank[1].memory.memory/A_BM[59]`, has no diode of its own,
+  because its net is at the fanout limit of 8; the diode stage lists it in
+  its log.
 - The tree stage's cut at the SRAMs was laid out on one netlist only (skew
   trial 1 and route 11, which are the same layout), so the skew margin it
   keeps on other netlists is not measured.
@@ -241,9 +263,10 @@ apply to it.
 | `make gds` | revision A: synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, three rounds of repair after routing (the first sizes cells down where setup allows), fill and GDS into `build/sulawesi_ctr/` (about 2 hours on 8 threads) |
 | `make handoff` | revision A's views for chip integration in `build/sulawesi_ctr/handoff/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, and one SDC a mode that loads on its own (`flow/handoff_sdc.tcl`) |
 | `make revb`, `make handoff-revb` | revision B: the ECO on a copy of revision A's final database, to GDS and views, in `build/sulawesi_ctr_revb/` |
-| `make signoff` | both revisions from a clean checkout: the function checks, revision A to GDS and views, its `signoff run` beside revision B's ECO and views, then revision B's `signoff run` and ECO checks beside the scan shift simulation, the implementation checks and the four-state reset check (`RECORD=--record` writes both sign-off runs to `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout: the function checks, revision A to GDS and views, its `signoff run` beside revision B's ECO and views, then revision B's `signoff run` and ECO checks beside the scan shift simulation, the implementation checks, the four-state reset check and the antenna check of both GDS files (`RECORD=--record` writes both sign-off runs to `runs/signoff.csv`) |
 | `make release` | `signoff run --release` on both configurations, on what `make signoff` built |
 | `make scan-shift` | shifts a pattern through all 8 chains of `build/sulawesi_ctr/final.odb` (or `DB=`) and checks length and order against the flow's chain listing |
+| `make antenna-check-a`, `make antenna-check-b` | the kit's antenna deck on each revision's GDS, the memories' own gates and wiring included, with a driver or diode counted only from the metal layer that joins it (`flow/antenna_deck.sh` writes that copy at run time), judged by `flow/check_antennas_gds.py` |
 | `make implementation-checks` | utilization, hold-buffer area, clock-tree balance and SRAM clock lead, `clk_core` skew, insertion and depth, revision B counts, loop latencies and the clear-path structure, on the final database |
 | `make eco-trial` | the revision B measurement on the final database (`runs/eco_trial.rst`) |
 | `make from-STAGE` | redo the flow from one stage (`synth`, `floorplan`, `scan`, `pdn`, `global-place`, `detail-place`, `cts`, `global-route`, `detail-route`, `route-repair`, `finish`); a stage also reruns by itself when the content of its scripts or settings changes |
@@ -262,8 +285,9 @@ which fails the revision B budget on its setup count alone),
 `flow/check_clear_paths.py NETLIST
 --perturb flow/check_clear_paths_bad.json`, `flow/check_floorplan.py DATABASE
 --perturb flow/check_floorplan_bad.json`, `flow/check_revb.py REVISION_A
-REVISION_B --perturb flow/check_revb_bad.json` and `tests/reset_xcheck/run.sh
-+keep_reset`.
+REVISION_B --perturb flow/check_revb_bad.json`, `tests/reset_xcheck/run.sh
++keep_reset` and `make antenna-check-bad` (a memory with a 100 um Metal2
+strip on one address pin, drawn by `flow/antenna_bad_gds.py`).
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT`, the
