@@ -107,9 +107,9 @@ has 9 loads against the fanout limit of 8:
    clkgatebuf_254/X                          8      9        (VIOLATED)
 
 No later stage repairs the fanout of a clock net, so sign-off's electrical
-check is expected to fail on this build. ``repair_antennas`` has placed
-diodes without regard to fanout since release 1.0; it has not met a full
-net before. The same holds for ``A_BM[59]``, which the memory diode stage
+check is expected to fail on this build. ``repair_antennas`` places diodes
+without regard to fanout; every earlier release passed sign-off's fanout
+check. The same holds for ``A_BM[59]``, which the memory diode stage
 leaves without a diode of its own because its net is at the limit.
 
 When this record was written the run was in its second repair round; its
