@@ -109,7 +109,15 @@ has 9 loads against the fanout limit of 8:
 No later stage repairs the fanout of a clock net, so sign-off's electrical
 check is expected to fail on this build. ``repair_antennas`` places diodes
 without regard to fanout; every earlier release passed sign-off's fanout
-check. The same holds for ``A_BM[59]``, which the memory diode stage
+check.
+
+A jumper in place of that diode was tried on a copy of route 12's
+detailed-route database: ``ANTENNA_10`` removed, ``repair_antennas
+sg13g2_antennanp -iterations 1 -jumper_only``, then ``detailed_route``. The
+violation stayed (``check_antennas`` still finds 1 net), so jumpers are not a
+mend for a net at the fanout limit here. Leaving room for a diode on such a
+net (at most seven loads on a clock leaf's driver) or a buffer of its own
+for the violating load are not tried. The same holds for ``A_BM[59]``, which the memory diode stage
 leaves without a diode of its own because its net is at the limit.
 
 When this record was written the run was in its second repair round; its
