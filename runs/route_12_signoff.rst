@@ -120,6 +120,19 @@ net (at most seven loads on a clock leaf's driver) or a buffer of its own
 for the violating load are not tried. The same holds for ``A_BM[59]``, which the memory diode stage
 leaves without a diode of its own because its net is at the limit.
 
-When this record was written the run was in its second repair round; its
-sign-off and antenna check figures are not in it, and the antenna faults of
-route 11 are not yet shown to be mended on a GDS.
+Route 12's revision A GDS was read with the changed deck (the command of
+``make antenna-check-a``, on a copy of the GDS, four threads, 01:13 to
+01:37, beside the sign-off run) and judged by
+``flow/check_antennas_gds.py``:
+
+.. code-block:: text
+
+   strict antenna deck: 10 items, 2 gates over 200 on a metal layer
+     stands 200.0 on Metal3 at (1076.285, 195.525) fanout25084 (sg13g2_buf_1)
+     stands 200.0 on Metal3 at (1076.285, 193.800) fanout25084 (sg13g2_buf_1)
+   antenna_gds PASS: 0 failing, 2 standing up to 220
+
+No memory gate is over 200, so route 11's fault on the net to
+``reslice.symbol_store.memory/A_ADDR[5]`` is gone from revision A's GDS.
+The two standing gates are the inputs of one buffer, not a memory's. The
+revision B GDS was not read before this record was written.
