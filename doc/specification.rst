@@ -618,8 +618,9 @@ that buffers a net can leave a pin's diode on the other side of the new
 buffer, so each stage that repairs after that matches pins and diodes again.
 A pin without a diode of its own within 60 um on its net takes the one beside
 it from the other net or a new one, and a diode that no pin claims is
-removed. A diode is never added past the fanout limit of 8, and a stage that
-leaves a pin without one lists it in its log.
+removed. A diode is never added past the fanout limit of 8, counted with
+the diodes as loads, and a stage that leaves a pin without one lists it in
+its log.
 
 The project's antenna check (``make antenna-check-a``, ``make
 antenna-check-b``) runs the kit's antenna deck on each revision's GDS, with a

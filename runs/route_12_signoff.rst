@@ -42,7 +42,7 @@ runs again after the last repair at global route, in each repair round after
 routing and in the revision B ECO. There each pin claims the nearest free
 diode on its net within 60 um, a pin without one takes the diode beside it
 from the other net or a new one, a diode that no pin claims is removed, and
-no diode takes a net past the fanout limit of 8.
+no diode takes a net past the fanout limit of 8, counting diodes as loads.
 
 ``make antenna-check-a`` and ``make antenna-check-b`` run the changed deck
 (written at run time by ``flow/antenna_deck.sh``) on each revision's GDS and
@@ -65,15 +65,15 @@ then left 22 SRAM inputs (``A_DIN`` and ``A_BM`` of the deinterleaver banks)
 without a diode on their net, and some diodes up to 107 um from any pin
 (median 21 um), as read in a short OpenROAD session on its database. Antenna trial 2 (commit 9c411b3) added the second pass at
 the end of global routing: 26 placed, 25 removed, every pin with a diode on
-its net, but one extra diode took ``fanout27504`` to 9 loads against 8.
+its net, but one extra diode took ``fanout27504`` to 9 loads against 8, as OpenROAD counts loads.
 Commit 81ac6ea matches pins and diodes nearest pair first, moves a stranded
 diode back to its pin's net and keeps every net within the fanout limit. A
 second call on the same database changes nothing. Neither trial was
 routed to the end: trial 2's detailed routing was stopped when the release
 run started.
 
-Route 12, unfinished
---------------------
+Route 12
+--------
 
 ``make signoff RECORD=--record`` started at commit 81ac6ea in a clean
 checkout with an empty build folder on eight threads at 21:07. The function
@@ -106,19 +106,64 @@ has 9 loads against the fanout limit of 8:
 
    clkgatebuf_254/X                          8      9        (VIOLATED)
 
-No later stage repairs the fanout of a clock net, so sign-off's electrical
-check is expected to fail on this build. ``repair_antennas`` places diodes
-without regard to fanout; every earlier release passed sign-off's fanout
-check.
+OpenROAD's ``report_check_types`` counts the diode as a load. Sign-off's
+electrical check does not, and passed route 12 with this note:
 
-A jumper in place of that diode was tried on a copy of route 12's
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 441 s
+           note: antenna diodes count as capacitance, and not as fanout
+
+The memory diode stage counts diodes as loads, as OpenROAD does, and so left
+``A_BM[59]`` without a diode of its own although sign-off would have
+accepted one. Counting loads as sign-off does would give that pin its diode;
+that change is not made or built.
+
+Before sign-off's note was read, a jumper in place of that diode was tried on a copy of route 12's
 detailed-route database: ``ANTENNA_10`` removed, ``repair_antennas
 sg13g2_antennanp -iterations 1 -jumper_only``, then ``detailed_route``. The
-violation stayed (``check_antennas`` still finds 1 net), so jumpers are not a
-mend for a net at the fanout limit here. Leaving room for a diode on such a
-net (at most seven loads on a clock leaf's driver) or a buffer of its own
-for the violating load are not tried. The same holds for ``A_BM[59]``, which the memory diode stage
+violation stayed (``check_antennas`` still finds 1 net), so a jumper does
+not mend that net. The same holds for ``A_BM[59]``, which the memory diode stage
 leaves without a diode of its own because its net is at the limit.
+
+Revision A's sign-off in the same run ended in SIGNOFF PASS (29 passed),
+and revision B's ECO on it added and resized no cell:
+
+.. code-block:: text
+
+   SIGNOFF PASS sulawesi_ctr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   cells new 0 resized 0 moved 0 kept 66935 removed 0
+
+.. list-table:: Revision A, sign-off figures, slow corner unless stated
+   :header-rows: 1
+
+   * - figure
+     - route 11 (release 1.4)
+     - route 12
+   * - setup WNS
+     - +0.057 ns
+     - +0.058 ns
+   * - hold, fast corner
+     - +0.059 ns
+     - +0.063 ns
+   * - ``clk_core`` skew, mean insertion
+     - 0.172 ns, 1.356 ns
+     - 0.174 ns, 1.353 ns
+   * - clock-pin transition, typical corner
+     - 106.8 ps
+     - 106.9 ps
+   * - power on the workload, typical corner
+     - 48.64 mW
+     - 48.71 mW
+   * - clock / sequential / combinational / macro
+     - 7.50 / 18.79 / 15.77 / 6.57 mW
+     - 7.51 / 18.80 / 15.83 / 6.58 mW
+   * - static IR drop
+     - 0.10%
+     - 0.09% (1.12 mV)
+   * - standard-cell area
+     - 842,660 um2
+     - 851,008 um2
 
 Route 12's revision A GDS was read with the changed deck (the command of
 ``make antenna-check-a``, on a copy of the GDS, four threads, 01:13 to

@@ -212,12 +212,13 @@ Open:
   through its LEF, passes it (`signoff/pending`, tool row `antenna_gds`).
   `make antenna-check-a` and `make antenna-check-b` stand in. The mend at
   commit 81ac6ea (diodes at every memory pin and at every load of a memory
-  output) has a build in progress, route 12, with neither its sign-off nor
-  its antenna check finished, so it is not signed off.
-- In route 12's build up to its second repair round, one SRAM input,
-  `deinterleave.bank[1].memory.memory/A_BM[59]`, has no diode of its own,
-  because its net is at the fanout limit of 8; the diode stage lists it in
-  its log.
+  output) was built as route 12: revision A's sign-off gives SIGNOFF PASS,
+  and its GDS shows no memory gate over 200 (two gates of one buffer at
+  200.0 stand), but route 12 is not yet a release.
+- In route 12 one SRAM input, `deinterleave.bank[1].memory.memory/A_BM[59]`,
+  has no diode of its own. The diode stage counts diodes as loads and found
+  its net at the fanout limit of 8, while sign-off counts diodes as
+  capacitance only, so the diode could have been placed.
 - The tree stage's cut at the SRAMs was laid out on one netlist only (skew
   trial 1 and route 11, which are the same layout), so the skew margin it
   keeps on other netlists is not measured.
