@@ -179,5 +179,15 @@ Route 12's revision A GDS was read with the changed deck (the command of
 
 No memory gate is over 200, so route 11's fault on the net to
 ``reslice.symbol_store.memory/A_ADDR[5]`` is gone from revision A's GDS.
-The two standing gates are the inputs of one buffer, not a memory's. The
-revision B GDS was not read before this record was written.
+The two standing gates are the inputs of one buffer, not a memory's. In the
+run itself ``make antenna-check-a`` and ``make antenna-check-b`` gave the
+same lines for each revision's GDS, ``antenna_gds PASS: 0 failing, 2
+standing up to 220``. The other own checks passed: scan shift (18 passed),
+the implementation checks (skew 0.174 ns, mean insertion 1.353 ns, at most
+9 clock cells, hold buffers 0.34%, revision B budget 0), the clear paths and
+the four-state reset check.
+
+When this record was written, revision B's sign-off had passed 28 checks
+and was still running, and ``make release`` had not been run, so route 12
+and revb 8 are not a release. Revision A's recorded row is in
+``runs/signoff.csv``.

@@ -212,9 +212,12 @@ Open:
   through its LEF, passes it (`signoff/pending`, tool row `antenna_gds`).
   `make antenna-check-a` and `make antenna-check-b` stand in. The mend at
   commit 81ac6ea (diodes at every memory pin and at every load of a memory
-  output) was built as route 12: revision A's sign-off gives SIGNOFF PASS,
-  and its GDS shows no memory gate over 200 (two gates of one buffer at
-  200.0 stand), but route 12 is not yet a release.
+  output) was built as route 12 by `make signoff RECORD=--record` from an
+  empty build folder: revision A's sign-off gives SIGNOFF PASS, both GDS
+  files pass the project's antenna check with no memory gate over 200 (two
+  gates of one buffer at 200.0 stand), and the other own checks pass, but
+  revision B's sign-off had not finished and `make release` was not run, so
+  route 12 is not a release (`runs/route_12_signoff.rst`).
 - In route 12 one SRAM input, `deinterleave.bank[1].memory.memory/A_BM[59]`,
   has no diode of its own. The diode stage counts diodes as loads and found
   its net at the fanout limit of 8, while sign-off counts diodes as
