@@ -44,9 +44,9 @@ Route 11's GDS breaks the antenna rule on one memory net in both revisions
 `reslice.symbol_store.memory/A_ADDR[5]`), which sign-off's antenna check
 does not see. Commit 81ac6ea places an antenna diode beside every SRAM input
 and every input that an SRAM drives, and adds the project's antenna check on
-each GDS (`runs/route_12_signoff.rst`). No build of that commit has been
-signed off yet, so release 1.4 is the latest release and its GDS keeps the
-fault.
+each GDS (`runs/route_12_signoff.rst`). Its build, route 12, passes the
+antenna check on both GDS files and revision A's sign-off, but is not yet a
+release, so release 1.4 is the latest release and its GDS keeps the fault.
 
 ## Targets and results
 
