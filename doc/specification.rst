@@ -606,9 +606,9 @@ floorplan check verifies.
 Antenna diodes at the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM input has an ``sg13g2_antennanp`` diode of its own on its net,
-placed just outside the macro halo in line with the pin, and every input
-that an SRAM output drives has one placed beside it. The gates of a memory
+Every SRAM input is given an ``sg13g2_antennanp`` diode of its own on its
+net, placed just outside the macro halo in line with the pin, and every
+input that an SRAM output drives is given one placed beside it. The gates of a memory
 and its own wiring up to the pin lie inside the macro, and a driver or diode
 protects a gate only from the metal layer that joins them. A net that reaches
 a memory pin through Metal5 can therefore exceed the technology LEF's

@@ -66,3 +66,4 @@ release 1.4,route_11_signoff.rst,signoff --release,0.057,0.00,0.059,0,0,842660,"
 antenna trial 1,route_12_signoff.rst,global route,-0.184,-0.70,,0,,,"memory diodes placed once at the start of global routing on the release 1.4 flow's tree stage (1,468 diodes); repair_design then left 22 SRAM inputs without a diode on their net, diodes up to 107 um from a pin; not routed"
 antenna trial 2,route_12_signoff.rst,global route,-0.184,-0.70,,0,,,"commit 9c411b3: second diode pass after the last repair at global route (26 placed, 25 removed), every pin with a diode on its net; fanout27504 at 9 loads against 8; detailed routing stopped unfinished"
 route 12,route_12_signoff.rst,route repair round 2 (unfinished),-0.077,-0.11,,0,,,"make signoff RECORD=--record at 81ac6ea from an empty build folder on eight threads, started 21:07; function checks pass; A_BM[59] of deinterleave bank 1 without a diode at the fanout limit; ANTENNA_10 from the antenna repair after detailed routing takes clkgatebuf_254's clock net to 9 loads against 8; figures are the flow's extraction after the first repair round"
+jumper trial,route_12_signoff.rst,detailed route (copy of route 12's),,,,,,,"ANTENNA_10 removed from clkgatebuf_254's clock net on a copy of route 12's detailed-route database, repair_antennas -jumper_only, detailed_route: check_antennas still finds 1 net; not kept"
