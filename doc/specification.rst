@@ -618,9 +618,9 @@ that buffers a net can leave a pin's diode on the other side of the new
 buffer, so each stage that repairs after that matches pins and diodes again.
 A pin without a diode of its own within 60 um on its net takes the one beside
 it from the other net or a new one, and a diode that no pin claims is
-removed. A diode is never added past the fanout limit of 8, counted with
-the diodes as loads, and a stage that leaves a pin without one lists it in
-its log.
+removed. A diode counts as capacitance, not as fanout, as sign-off counts
+it, so every pin gets its diode, and a stage that leaves a pin without a
+diode of its own within 60 um ends in an error.
 
 The project's antenna check (``make antenna-check-a``, ``make
 antenna-check-b``) runs the kit's antenna deck on each revision's GDS, with a
@@ -727,7 +727,8 @@ Clock trees
 Register groups with an enable are clocked through the ``clock_gate`` wrapper
 (``sg13g2_slgcp_1``), and each SRAM clock is gated per bank. About 92% of the
 4,466 ``clk_core`` registers sit behind a gate. Every clock net keeps to a
-fanout of 8, because the fanout limit of 8 in the PDK applies to clock nets
+fanout of 8, an antenna diode counting as capacitance and not as fanout as
+in every other net, because the fanout limit of 8 in the PDK applies to clock nets
 as well, and meets 0.7 ns transition in revision A already, because the
 revision B ECO cannot change the tree.
 

@@ -103,6 +103,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supply_pins
+check_memory_diodes
 puts "repair [expr {$repair_time - $start_time}] s, routing and fill [expr {[clock seconds] - $repair_time}] s"
 
 write_db $build/final.odb

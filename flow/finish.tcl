@@ -7,6 +7,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supply_pins
+source flow/memory_diodes.tcl
+check_memory_diodes
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -50,7 +50,7 @@ SOURCES_cts := flow/cts.tcl flow/clock_tree.tcl flow/clock_settings.tcl flow/clo
 SOURCES_global_route := flow/global_route.tcl flow/memory_diodes.tcl flow/report_timing.tcl $(SETUP) $(SDC)
 SOURCES_detail_route := flow/detail_route.tcl $(SETUP) $(SDC)
 SOURCES_route_repair := flow/route_repair.tcl flow/memory_diodes.tcl flow/clock_settings.tcl flow/downsize.tcl flow/eco_route.tcl flow/clock_gap.tcl flow/one_corner.tcl flow/report_timing.tcl $(SETUP) $(SDC)
-SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
+SOURCES_finish := flow/finish.tcl flow/memory_diodes.tcl $(SETUP) $(SDC)
 SOURCES_gds := flow/flow.mk flow/gds_timestamps.py
 SOURCES_revb := flow/eco_revb.tcl flow/memory_diodes.tcl flow/eco_route.tcl flow/report_timing.tcl flow/constraints/revb.sdc $(SETUP) $(SDC)
 

@@ -4,7 +4,7 @@ load_stage 7_cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 source flow/memory_diodes.tcl
-memory_diodes memory_diode 0
+memory_diodes memory_diode
 global_connect
 detailed_placement
 check_placement -verbose
@@ -76,6 +76,7 @@ memory_diodes memory_diode_route
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_antennas.rpt
 check_placement -verbose
+check_memory_diodes
 global_connect
 check_supply_pins
 

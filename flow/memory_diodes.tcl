@@ -8,11 +8,10 @@
 # new buffer, so each stage that repairs calls this again. Pins claim free
 # diodes on their own nets within diode_reach, nearest first. A pin left
 # without one takes the diode beside it from the other net, or a new one,
-# and diodes that no pin claims are removed. Unless a repair of the fanout
-# follows, a diode never takes a net past the fanout limit, and a pin left
-# without one is reported.
+# and diodes that no pin claims are removed. A diode counts as capacitance,
+# not as fanout, as sign-off counts it, so no pin goes without one, and a
+# stage that leaves a pin without a diode of its own ends in an error.
 set diode_reach 60.0
-set diode_fanout 8
 
 proc diode_pins {memory} {
   set pins {}
@@ -36,23 +35,13 @@ proc is_diode {inst} {
   return [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
 }
 
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 proc pin_distance {pin diode} {
   set box [$pin getBBox]
   lassign [$diode getLocation] x y
   return [expr {abs([$box xMin] + [$box xMax] - 2 * $x) / 2 + abs([$box yMin] + [$box yMax] - 2 * $y) / 2}]
 }
 
-proc memory_diodes {prefix {limit 1}} {
+proc memory_diodes {prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -118,7 +107,6 @@ proc memory_diodes {prefix {limit 1}} {
 
   set moved 0
   set placed 0
-  set missing {}
   foreach entry $unmatched {
     lassign $entry pin x y
     set net [$pin getNet]
@@ -138,10 +126,6 @@ proc memory_diodes {prefix {limit 1}} {
         [$diode findITerm A] disconnect
         break
       }
-    }
-    if {$limit && [net_loads $net] >= $::diode_fanout} {
-      lappend missing "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      continue
     }
     if {$best ne ""} {
       [$best findITerm A] disconnect
@@ -164,7 +148,61 @@ proc memory_diodes {prefix {limit 1}} {
     incr removed
   }
   puts "memory diodes: [llength $pins] pins, $placed placed, $moved moved to their pin's net, $removed removed"
-  if {[llength $missing]} {
-    puts "memory diodes: [llength $missing] pins without a diode, their nets at the fanout limit: [join $missing]"
+  check_memory_diodes
+}
+
+# Each pin must have a diode of its own: a matching of pins to diodes on
+# their nets within diode_reach that covers every pin (augmenting paths, so
+# no order of the pins can hide one). Ends in an error naming the pins left.
+proc check_memory_diodes {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::diode_reach * [$block getDbUnitsPerMicron]}]
+  set pins {}
+  foreach memory [$block getInsts] {
+    if {[[$memory getMaster] isBlock]} {
+      lappend pins {*}[diode_pins $memory]
+    }
   }
+  set ::diode_choices [dict create]
+  set index 0
+  foreach pin $pins {
+    set choices {}
+    foreach iterm [[$pin getNet] getITerms] {
+      set diode [$iterm getInst]
+      if {[is_diode $diode] && [pin_distance $pin $diode] <= $reach} {
+        lappend choices [$diode getName]
+      }
+    }
+    dict set ::diode_choices $index $choices
+    incr index
+  }
+  set ::diode_owner [dict create]
+  set missing {}
+  set index 0
+  foreach pin $pins {
+    set ::diode_seen [dict create]
+    if {![diode_augment $index]} {
+      lappend missing "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    incr index
+  }
+  if {[llength $pins] == 0} {
+    error "memory diodes: no memory pins found"
+  }
+  if {[llength $missing]} {
+    error "memory diodes: [llength $missing] of [llength $pins] pins without a diode of their own within $::diode_reach um on their net: [join $missing]"
+  }
+  puts "memory diodes: all [llength $pins] pins have a diode of their own within $::diode_reach um on their net"
+}
+
+proc diode_augment {index} {
+  foreach diode [dict get $::diode_choices $index] {
+    if {[dict exists $::diode_seen $diode]} continue
+    dict set ::diode_seen $diode 1
+    if {![dict exists $::diode_owner $diode] || [diode_augment [dict get $::diode_owner $diode]]} {
+      dict set ::diode_owner $diode $index
+      return 1
+    }
+  }
+  return 0
 }

@@ -89,6 +89,7 @@ if {$input eq "9_detail_route"} {
 memory_diodes memory_diode_$output
 eco_legalize {new resized}
 check_placement -verbose
+check_memory_diodes
 puts "cells [eco_counts]"
 
 # only the nets whose pins changed or moved are routed again
