@@ -70,11 +70,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_passes 10 -sequence "sizeup,buffer"
 
-memory_diodes memory_diode_revb
-
-# New cells are legalized first, then resized ones within 3 um and one row
-# (4.8 um at most). A resized cell that finds no place gets its old size back.
-eco_legalize new
+# New cells are legalized first, memory diodes among them, then resized ones
+# within 3 um and one row (4.8 um at most). A resized cell that finds no
+# place gets its old size back.
+settle_memory_diodes memory_diode_revb {eco_legalize new}
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![catch {tee -variable placement_log {eco_legalize resized -max_displacement {3 4}}} message]} break
   if {![string match DPL-* $message] || $attempt == 3} {

@@ -72,8 +72,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-memory_diodes memory_diode_route
-detailed_placement
+settle_memory_diodes memory_diode_route detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/8_congestion_antennas.rpt
 check_placement -verbose
 check_memory_diodes

@@ -151,6 +151,38 @@ proc memory_diodes {prefix} {
   check_memory_diodes
 }
 
+# memory_diodes, then the stage's legalization (a command), with every memory
+# diode that this pass did not create held in place, so that legalizing new
+# cells does not push a matched diode out of reach. A pin whose new diode
+# lands out of reach gets another pass, and after the third the check ends
+# the stage in an error.
+proc settle_memory_diodes {prefix legalize} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set name [expr {$pass == 1 ? $prefix : "${prefix}_pass$pass"}]
+    memory_diodes $name
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[is_diode $inst] && [string match memory_diode* [$inst getName]]
+          && ![string match ${name}_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    set status [catch {uplevel #0 $legalize} message]
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    if {$status} {
+      error $message
+    }
+    if {![catch {check_memory_diodes} message]} {
+      return
+    }
+    puts "memory diodes, pass $pass: $message"
+  }
+  check_memory_diodes
+}
+
 # Each pin must have a diode of its own: a matching of pins to diodes on
 # their nets within diode_reach that covers every pin (augmenting paths, so
 # no order of the pins can hide one). Ends in an error naming the pins left.

@@ -86,10 +86,8 @@ if {$input eq "9_detail_route"} {
 } else {
   repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp -max_passes 10 -sequence "sizeup,swap,clone"
 }
-memory_diodes memory_diode_$output
-eco_legalize {new resized}
+settle_memory_diodes memory_diode_$output {eco_legalize {new resized}}
 check_placement -verbose
-check_memory_diodes
 puts "cells [eco_counts]"
 
 # only the nets whose pins changed or moved are routed again

@@ -1,10 +1,12 @@
-Route 12 and revb 8: release 1.5
-================================
+Route 12 and revb 8
+===================
 
-Release 1.5 lays out the RTL of commit 72c8a5f again with antenna diodes at
-the memories. Route 11's GDS (release 1.4) was read with the kit's antenna
-deck changed to count a driver or diode only from the metal layer that joins
-it, and one net broke the technology LEF's cumulative ratio of 200 in both
+Route 12 lays out the RTL of commit 72c8a5f again with antenna diodes at
+the memories (commit 81ac6ea). It is not a release: route 13
+(``runs/route_13_signoff.rst``) builds the diode stage as mended after it.
+
+Route 11's GDS (release 1.4) was read with the kit's antenna deck changed to
+count a driver or diode only from the metal layer that joins it, and one net broke the technology LEF's cumulative ratio of 200 in both
 revisions:
 
 .. code-block:: text
