@@ -619,8 +619,10 @@ buffer, so each stage that repairs after that matches pins and diodes again.
 A pin without a diode of its own within 60 um on its net takes the one beside
 it from the other net or a new one, and a diode that no pin claims is
 removed. A diode counts as capacitance, not as fanout, as sign-off counts
-it, so every pin gets its diode, and a stage that leaves a pin without a
-diode of its own within 60 um ends in an error.
+it, so every pin gets its diode. The legalization that follows holds every
+matched diode in place, and a pin whose new diode lands out of reach gets
+another pass, up to three. A stage that leaves a pin without a diode of its
+own within 60 um ends in an error.
 
 The project's antenna check (``make antenna-check-a``, ``make
 antenna-check-b``) runs the kit's antenna deck on each revision's GDS, with a
