@@ -67,3 +67,5 @@ antenna trial 1,route_12_signoff.rst,global route,-0.184,-0.70,,0,,,"memory diod
 antenna trial 2,route_12_signoff.rst,global route,-0.184,-0.70,,0,,,"commit 9c411b3: second diode pass after the last repair at global route (26 placed, 25 removed), every pin with a diode on its net; fanout27504 at 9 loads against 8; detailed routing stopped unfinished"
 route 12,route_12_signoff.rst,route repair round 2 (unfinished),-0.077,-0.11,,0,,,"make signoff RECORD=--record at 81ac6ea from an empty build folder on eight threads, started 21:07; function checks pass; A_BM[59] of deinterleave bank 1 without a diode at the fanout limit; ANTENNA_10 from the antenna repair after detailed routing takes clkgatebuf_254's clock net to 9 loads against 8; figures are the flow's extraction after the first repair round"
 jumper trial,route_12_signoff.rst,detailed route (copy of route 12's),,,,,,,"ANTENNA_10 removed from clkgatebuf_254's clock net on a copy of route 12's detailed-route database, repair_antennas -jumper_only, detailed_route: check_antennas still finds 1 net; not kept"
+antenna trial 3,route_13_signoff.rst,global route (stopped),,,,,,,"make signoff RECORD=--record at ec452cb from an empty build folder on eight threads, from 06:27: every memory pin given a diode, fanout guard removed; the legalization after the last diode pass left 5 of 1,468 pins without a diode within 60 um (4 at the symbol store), and check_memory_diodes ended the stage in an error"
+route 13,route_13_signoff.rst,signoff,0.060,0.00,0.063,0,0,851012,"make signoff RECORD=--record at 9db395d from an empty build folder on eight threads, from 07:40: RTL of 72c8a5f, a diode of its own at each of the 1,468 memory pins; revision A SIGNOFF PASS, 48.72 mW, IR 0.09%, skew 0.172 ns; global route -0.184 ns; one buffer put in series in each repair round on the net of deinterleave bank 1 A_BM[56:59], which OpenROAD counts at 9 inputs with a diode"

@@ -39,14 +39,16 @@ revb 7 gives SIGNOFF PASS for both revisions at commit ccd96a9: setup
 +0.057 ns, 48.64 mW, IR drop 0.10%. Release 1.4 is commit ccd96a9
 (section Releases).
 
-Route 11's GDS breaks the antenna rule on one memory net in both revisions
-(243 on Metal4 against the technology LEF's 200, on the net to
+Release 1.4's GDS breaks the technology LEF's antenna ratio of 200 on one
+memory net in both revisions (243 on Metal4, on the net to
 `reslice.symbol_store.memory/A_ADDR[5]`), which sign-off's antenna check
-does not see. Commit 81ac6ea places an antenna diode beside every SRAM input
-and every input that an SRAM drives, and adds the project's antenna check on
-each GDS (`runs/route_12_signoff.rst`). Its build, route 12, passes the
-antenna check on both GDS files and revision A's sign-off, but is not yet a
-release, so release 1.4 is the latest release and its GDS keeps the fault.
+does not see. Commit 9db395d gives every SRAM input, and every input that an
+SRAM output drives, an antenna diode of its own, and `make signoff` checks
+each GDS with the kit's antenna deck (`make antenna-check-a`,
+`make antenna-check-b`). Its build from an empty build folder, route 13,
+gives SIGNOFF PASS for revision A (`runs/route_13_signoff.rst`); revision
+B's sign-off, the antenna checks and `make release` on that build were
+still running when this was written, so release 1.4 is the latest release.
 
 ## Targets and results
 
@@ -206,26 +208,16 @@ Closed:
   changed.
 
 Open:
-- Antennas in the GDS: route 11 (release 1.4) breaks the technology LEF's
-  ratio on one memory net in both revisions, and sign-off's antenna check,
-  which runs `check_antennas` on the routed database and sees a memory only
-  through its LEF, passes it (`signoff/pending`, tool row `antenna_gds`).
-  `make antenna-check-a` and `make antenna-check-b` stand in. The mend at
-  commit 81ac6ea (diodes at every memory pin and at every load of a memory
-  output) was built as route 12 by `make signoff RECORD=--record` from an
-  empty build folder: revision A's sign-off gives SIGNOFF PASS, both GDS
-  files pass the project's antenna check with no memory gate over 200 (two
-  gates of one buffer at 200.0 stand), and the other own checks pass, but
-  revision B's sign-off had not finished and `make release` was not run, so
-  route 12 is not a release (`runs/route_12_signoff.rst`).
-- In route 12 one SRAM input, `deinterleave.bank[1].memory.memory/A_BM[59]`,
-  has no diode of its own. The diode stage counts diodes as loads and found
-  its net at the fanout limit of 8, while sign-off counts diodes as
-  capacitance only, so the diode could have been placed.
+- Sign-off's antenna check runs `check_antennas` on the routed database,
+  which sees a memory only through its LEF and so not the memory's own
+  gates and wiring behind each pin (`signoff/pending`, tool row
+  `antenna_gds`). `make antenna-check-a` and `make antenna-check-b`, the
+  kit's antenna deck on each GDS with a driver or diode counted only from
+  the metal layer that joins it, stand in.
 - The tree stage's cut at the SRAMs was laid out on one netlist only (skew
-  trial 1 and route 11, which are the same layout), so the skew margin it
-  keeps on other netlists is not measured.
-- The arc-by-arc comparison of the hand-off Liberty of releases 1.1 to 1.4 was
+  trial 1 and routes 11 to 13, all from the RTL of commit 72c8a5f), so the
+  skew margin it keeps on other netlists is not measured.
+- The arc-by-arc comparison of the hand-off Liberty of releases 1.1 to 1.5 was
   not made. Insertion at the ports is compared from sign-off's
   figures instead (`doc/integration.rst`, section Clock insertion at the
   ports).
