@@ -140,6 +140,37 @@ Revision A's sign-off ended in SIGNOFF PASS:
      - 851,008 um2
      - 851,012 um2
 
-When this record was first written, revision B's sign-off, the antenna
-checks of both GDS files and the other own checks were running, and
-``make release`` had not been run.
+Revision B's ECO on route 13's final database added that one buffer and
+resized nothing, and its sign-off ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   pass largest move: 0.00 um (none), limit 5 um
+   pass frozen cells: 0 changes to 5917 flops, memories and clock-tree cells
+   pass hold buffers: 176 cells, 2874 um2, 0.34% of 851019 um2 of standard cells, limit 8%
+   pass cells added and resized: 1 added, 0 resized, 1 in all, limit 1500; 0 removed
+   SIGNOFF PASS sulawesi_ctr_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision B: setup +0.060 ns, hold +0.043 ns at the fast corner with 60 ps
+of uncertainty (shift +0.043 ns), 48.72 mW, IR drop 0.09%.
+
+Both GDS files were read by ``make antenna-check-a`` and ``make
+antenna-check-b`` in the same command:
+
+.. code-block:: text
+
+   strict antenna deck: 8 items, 2 gates over 200 on a metal layer
+     stands 200.6 on Metal4 at (222.845, 1032.960) fanout26398 (sg13g2_buf_1)
+     stands 200.6 on Metal4 at (222.845, 1034.685) fanout26398 (sg13g2_buf_1)
+   antenna_gds PASS: 0 failing, 2 standing up to 220
+
+The same lines came for each revision. No memory gate is over 200. The two
+standing gates are the inputs of one buffer, not a memory's. The other own
+checks passed: scan shift (18 passed), the implementation checks (skew
+0.172 ns from 1.282 to 1.454 ns, mean insertion 1.355 ns, at most 9 clock
+cells, hold buffers 0.34%, revision B budget 0, loop latencies as stated), the clear paths and the four-state reset check (10 outputs known). The
+command ended at 12:42 with exit status 0. The pin order written from
+route 13's final database equals ``runs/pin_order.csv``.
+
+When this part of the record was written, ``make release`` was running on
+that build.
