@@ -303,7 +303,7 @@ Revision A is built with revision B's margins: hold is repaired 60 ps beyond
 its 40 ps uncertainty, transitions to 0.65 ns, and the downsizing after
 routing stops 20 ps short of zero setup slack. The ECO therefore has little
 left to change on a current revision A database (1 cell on route 7, none on
-routes 8 to 11). Its runs on databases built before those margins show that it
+routes 8 to 11, and on route 13 the buffer described below). Its runs on databases built before those margins show that it
 repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
 (run revb 2).
 
@@ -312,43 +312,56 @@ repairs what it must: 99 cells on route 4 (run revb 1) and 13 on route 6
    :widths: 30 35 35
 
    * - check
-     - revision A (run route 11)
-     - revision B (run revb 7)
+     - revision A (run route 13)
+     - revision B (run revb 9)
    * - setup, slow / typical / fast
-     - met, +0.057 / +1.998 / +2.537 ns
-     - met, WNS +0.058 ns (func)
+     - met, +0.060 / +1.973 / +2.523 ns
+     - met, WNS +0.060 ns (func)
    * - hold, every corner
-     - met with 40 ps of uncertainty, worst +0.059 ns
-     - met with 60 ps, worst +0.039 ns (fast)
+     - met with 40 ps of uncertainty, worst +0.063 ns
+     - met with 60 ps, worst +0.043 ns (fast)
    * - transition, capacitance, fanout
      - met (1.0 ns)
      - met at every corner (0.7 ns)
    * - clock-pin transition at the typical corner
-     - met, worst 106.8 ps against 150 ps
+     - met, worst 107.0 ps against 150 ps
      - met, clock tree frozen
    * - DRC, LVS, antennas, IR drop, power
-     - clean, 0.10%, 48.64 mW
-     - clean, 48.64 mW
+     - clean, 0.09%, 48.72 mW
+     - clean, 48.72 mW
    * - equivalence and gate-level simulation
      - pass
      - pass, against the frozen RTL
    * - scan shift, four-state reset check
      - pass
      - not run again, flops and chains frozen
+   * - antennas in the GDS, the memories' own gates included
+     - met, no memory gate over 200
+     - met, no memory gate over 200
    * - ECO size and displacement
      - not applicable
-     - no cell added or resized
+     - 1 cell added (a buffer), none resized, largest move 0 um
 
-Both revisions are signed off: revision A by run route 11 and revision B by
-run revb 7, each with SIGNOFF PASS in the release run of release 1.4. The
+Both revisions are signed off: revision A by run route 13 and revision B by
+run revb 9, each with SIGNOFF PASS in the release run of release 1.5. The
 README lists what stays open.
+
+Every SRAM input, and every input that an SRAM output drives, has an
+``sg13g2_antennanp`` diode of its own beside it: 1,468 diodes, which count
+as capacitance and not as fanout. OpenROAD counts them as fanout, so its
+``report_check_types`` on the hand-off database lists two nets at 9 against
+8 that sign-off passes: ``clkgatebuf_254``'s clock net and the net of
+deinterleave bank 1's ``A_BM[56]`` to ``A_BM[59]``. Release 1.4's GDS
+breaks the technology LEF's antenna ratio on the net to
+``reslice.symbol_store.memory/A_ADDR[5]`` (243 on Metal4 against 200); use
+release 1.5 in its place.
 
 Clock insertion at the ports
 ----------------------------
 
 Sign-off's mean register clock arrival, measured from each clock port
 (release 1.1: route 8; release 1.2: route 9; release 1.3: route 10;
-release 1.4: route 11):
+release 1.4: route 11; release 1.5: route 13):
 
 .. list-table:: ns, slow / typical / fast corner
    :header-rows: 1
@@ -358,16 +371,19 @@ release 1.4: route 11):
      - release 1.2
      - release 1.3
      - release 1.4
+     - release 1.5
    * - ``clk_core``
      - 2.501 / 1.537 / 0.996
      - 1.356 / 0.872 / 0.595
      - 1.357 / 0.873 / 0.596
      - 1.356 / 0.871 / 0.595
+     - 1.355 / 0.871 / 0.595
    * - ``clk_axi``
      - 2.505 / 1.585 / 1.092
      - 1.388 / 0.878 / 0.600
      - 1.387 / 0.878 / 0.602
      - 1.392 / 0.881 / 0.604
+     - 1.383 / 0.876 / 0.601
 
 Release 1.2 captures inputs about 1.1 ns earlier at the slow corner (0.4 ns
 at the fast corner) and drives outputs correspondingly earlier, against a
@@ -389,3 +405,10 @@ new layout. Against release 1.3 its mean ``clk_core`` arrival moves by
 slow, typical and fast corner, so it replaces release 1.3 on the same chip
 clock balance. Its SDC files have the same form, and each names the
 reference register nearest the new mean arrival.
+
+Release 1.5 has the RTL, outline, pins, pin order and clock tree of release
+1.4 and a new layout with the memory diodes. Against release 1.4 its mean
+``clk_core`` arrival moves by -1 / 0 / 0 ps and its mean ``clk_axi`` arrival
+by -9 / -5 / -3 ps at the slow, typical and fast corner, so it replaces
+release 1.4 on the same chip clock balance. Its SDC files have the same
+form.

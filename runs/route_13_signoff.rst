@@ -83,8 +83,10 @@ inputs and the diode of ``A_BM[59]``: nine as OpenROAD counts them, eight
 as sign-off does. ``repair_design`` therefore finds one fanout violation in
 each repair round and in revision B's ECO and puts a buffer in front of the
 net, and the diode stage then moves a diode back to the pin's net (the
-"1 moved" lines). Revision A's final database drives the net through
-``fanout28077`` and ``fanout28081`` in series, and revision B's ECO adds
+"1 moved" lines). In revision A's final database the net is driven through
+``fanout27504`` (its driver in route 12) and then ``fanout28043``,
+``fanout28077`` and ``fanout28081`` in series, one from each repair round,
+each ``sg13g2_buf_1`` driving only the next; revision B's ECO adds
 ``fanout28082``, the one cell it adds. Sign-off's electrical check passes
 both revisions with the note "antenna diodes count as capacitance, and not
 as fanout"; OpenROAD's ``report_check_types`` lists that net and
@@ -172,5 +174,11 @@ cells, hold buffers 0.34%, revision B budget 0, loop latencies as stated), the c
 command ended at 12:42 with exit status 0. The pin order written from
 route 13's final database equals ``runs/pin_order.csv``.
 
-When this part of the record was written, ``make release`` was running on
-that build.
+``make release`` then ran on that build (12:42 to 13:15):
+
+.. code-block:: text
+
+   SIGNOFF PASS sulawesi_ctr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sulawesi_ctr_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Route 13 and revb 9 are release 1.5, commit 9db395d.

@@ -70,3 +70,4 @@ jumper trial,route_12_signoff.rst,detailed route (copy of route 12's),,,,,,,"ANT
 antenna trial 3,route_13_signoff.rst,global route (stopped),,,,,,,"make signoff RECORD=--record at ec452cb from an empty build folder on eight threads, from 06:27: every memory pin given a diode, fanout guard removed; the legalization after the last diode pass left 5 of 1,468 pins without a diode within 60 um (4 at the symbol store), and check_memory_diodes ended the stage in an error"
 route 13,route_13_signoff.rst,signoff,0.060,0.00,0.063,0,0,851012,"make signoff RECORD=--record at 9db395d from an empty build folder on eight threads, from 07:40: RTL of 72c8a5f, a diode of its own at each of the 1,468 memory pins; revision A SIGNOFF PASS, 48.72 mW, IR 0.09%, skew 0.172 ns; global route -0.184 ns; one buffer put in series in each repair round on the net of deinterleave bank 1 A_BM[56:59], which OpenROAD counts at 9 inputs with a diode"
 revb 9,route_13_signoff.rst,signoff,0.060,0.00,0.043,0,0,851019,"revision B ECO on route 13's final database in the same command: 1 buffer added (fanout28082, on the net of deinterleave bank 1 A_BM[56:59] that OpenROAD counts at 9 inputs with a diode), none resized, no move; SIGNOFF PASS, 48.72 mW, hold buffers 176 cells (0.34%)"
+release 1.5,route_13_signoff.rst,signoff --release,0.060,0.00,0.063,0,0,851012,"make signoff RECORD=--record at 9db395d from an empty build folder on eight threads (07:40 to 12:42): route 13 and revb 9, SIGNOFF PASS for both, both GDS pass the antenna check, own checks pass; make release: SIGNOFF PASS (30 and 31 checks)"

@@ -15,7 +15,7 @@ maximum transition.
 
 ![Routed layout](runs/layout.png)
 
-The picture is revision A's final database from run route 11, made by
+The picture is revision A's final database from run route 13, made by
 `make runs/layout.png`: memories dark grey, flip-flops coloured by unit
 (interpolator orange, timing loop yellow, derotator light blue, NCO and
 carrier loop blue, slicer green, ACS pink, LMS rotator red, traceback and
@@ -34,52 +34,53 @@ rotated back by its own phasor however late its partner
 mode that loads on its own. Release 1.4 keeps that RTL and lays it out
 again with a tree stage that keeps every clock group, leaf and splitter on
 one side of each SRAM, which brings the `clk_core` skew from 0.261 ns back
-to 0.172 ns (`runs/route_11_signoff.rst`). Run route 11 with its ECO
-revb 7 gives SIGNOFF PASS for both revisions at commit ccd96a9: setup
-+0.057 ns, 48.64 mW, IR drop 0.10%. Release 1.4 is commit ccd96a9
-(section Releases).
+to 0.172 ns (`runs/route_11_signoff.rst`). Release 1.5 keeps that RTL
+and tree and gives every SRAM input, and every input that an SRAM output
+drives, an antenna diode of its own (specification, section Antenna diodes
+at the memories). Run route 13 with its ECO revb 9 gives SIGNOFF PASS for
+both revisions at commit 9db395d: setup +0.060 ns, 48.72 mW, IR drop
+0.09%, and each revision's GDS passes the project's antenna check with no
+memory gate over 200 (`runs/route_13_signoff.rst`). Release 1.5 is commit
+9db395d (section Releases).
 
 Release 1.4's GDS breaks the technology LEF's antenna ratio of 200 on one
 memory net in both revisions (243 on Metal4, on the net to
 `reslice.symbol_store.memory/A_ADDR[5]`), which sign-off's antenna check
-does not see. Commit 9db395d gives every SRAM input, and every input that an
-SRAM output drives, an antenna diode of its own, and `make signoff` checks
-each GDS with the kit's antenna deck (`make antenna-check-a`,
-`make antenna-check-b`). Its build from an empty build folder, route 13,
-gives SIGNOFF PASS for revision A (`runs/route_13_signoff.rst`); revision
-B's sign-off, the antenna checks and `make release` on that build were
-still running when this was written, so release 1.4 is the latest release.
+does not see, so release 1.5 replaces it. `make signoff` reads each GDS with
+the kit's antenna deck, a driver or diode counted only from the metal layer
+that joins it (`make antenna-check-a`, `make antenna-check-b`).
 
 ## Targets and results
 
-Revision A's figures come from run route 11 (`runs/route_11_signoff.rst`),
-made by `make signoff RECORD=--record` at commit ccd96a9 from an empty build
+Revision A's figures come from run route 13 (`runs/route_13_signoff.rst`),
+made by `make signoff RECORD=--record` at commit 9db395d from an empty build
 folder on eight threads; its rows are in `runs/signoff.csv`. Revision B's
-figures come from run revb 7, the ECO that the same command made on route
-11's final database. "Same" marks a figure that revision B shares by
+figures come from run revb 9, the ECO that the same command made on route
+13's final database. "Same" marks a figure that revision B shares by
 construction, and "frozen" one that its `[frozen]` table holds. Figures of
 earlier releases are in section Releases.
 
-| target | requirement | revision A (route 11) | revision B (revb 7) | source |
+| target | requirement | revision A (route 13) | revision B (revb 9) | source |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.057 ns (func); typical +1.998 ns, fast +2.537 ns; shift +17.15 ns | met, WNS +0.058 ns (func) | `signoff run` |
-| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.059 ns (fast), +0.172 ns (slow); shift +0.066 ns | met with 60 ps, worst +0.039 ns (fast); shift +0.046 ns | `signoff run` |
+| `clk_core` setup, slow corner, 5% OCV | 7.353 ns (136 MHz) | met, WNS +0.060 ns (func); typical +1.973 ns, fast +2.523 ns; shift +17.12 ns | met, WNS +0.060 ns (func) | `signoff run` |
+| hold | 40 ps (A), 60 ps (B) of uncertainty, every corner | met, worst +0.063 ns (fast), +0.194 ns (slow); shift +0.063 ns | met with 60 ps, worst +0.043 ns (fast); shift +0.043 ns | `signoff run` |
 | max transition, capacitance, fanout | 1.0 ns (A), 0.7 ns (B), the Liberty limits, fanout 8 with clocks | met at every corner | met at every corner | `signoff run` |
-| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 106.8 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
-| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | met, 0.172 ns; mean insertion 1.356 ns (limit 1.5), 7 to 9 clock cells from port to register (limit 10) | frozen | `signoff run`, `make implementation-checks` |
-| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.037 ns after `clk_core` at the slow corner; port skew 0.118 ns | frozen | `make implementation-checks`, `signoff run` |
+| clock-pin transition | 150 ps at the typical corner (sign-off's limit) | met, 107.0 ps (sign-off's `clock_slew_ps`) | frozen | `signoff run` |
+| `clk_core` skew, slow corner | 0.25 ns (specification, section Clock trees) | met, 0.172 ns; mean insertion 1.355 ns (limit 1.5), 7 to 9 clock cells from port to register (limit 10) | frozen | `signoff run`, `make implementation-checks` |
+| `clk_axi` balance | within 100 ps of `clk_core` at the ports | met at both corners, `clk_axi` 0.028 ns after `clk_core` at the slow corner; port skew 0.110 ns | frozen | `make implementation-checks`, `signoff run` |
 | hold buffers | under 8% of standard-cell area | 0.34% (176 cells, 2,874 um2) | 0.34% (176 cells) | `make implementation-checks`, `flow/check_revb.py` |
-| static IR drop | 3% per rail | 0.10% (1.18 mV, VSS; VDD 0.09%) | same grid and cells | `signoff run` |
-| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.64 mW, 7.5 mW of it in the clock | 48.64 mW | `signoff run` |
+| static IR drop | 3% per rail | 0.09% (1.07 mV) | same grid and cells | `signoff run` |
+| power | at most 52.0 mW on the 4096-QAM workload, typical corner | 48.72 mW, 7.5 mW of it in the clock | 48.72 mW | `signoff run` |
 | DRC, LVS, antennas | clean, no waiver | clean | clean | `signoff run` |
-| antennas in the GDS, the memories' own gates and wiring included | the technology LEF's cumulative ratio of 200 (up to 220 stands) | missed, 243 on Metal4 on the net to `reslice.symbol_store.memory/A_ADDR[5]` | missed, the same net | the kit's antenna deck counting a driver from the metal that joins it; now `make antenna-check-a`, `make antenna-check-b` |
-| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 0 cells, no move | `make implementation-checks`, `flow/check_revb.py` |
+| antennas in the GDS, the memories' own gates and wiring included | the technology LEF's cumulative ratio of 200 (up to 220 stands) | met, no memory gate over 200; the two inputs of one buffer (`fanout26398`) at 200.6 on Metal4 stand | met, the same two gates at 200.6 | `make antenna-check-a`, `make antenna-check-b` |
+| antenna diodes at the memories | a diode of its own beside every SRAM input and every input that an SRAM output drives (specification, section Antenna diodes at the memories) | 1,468 of 1,468 pins within 60 um | 1,468 of 1,468 | the flow's diode check, in every stage that places or legalizes diodes |
+| revision B size | at most 1,500 cells added or resized, none moved over 5 um | revision A's own count at 20 ps of hold and setup slack and 0.7 ns: 0 | 1 cell added (`fanout28082`, a buffer), none resized, no move | `make implementation-checks`, `flow/check_revb.py` |
 | throughput | at most 4.0 cycles a trellis step, 782 Mb/s at 4096-QAM | 4.000 cycles a step, 782 Mb/s | same RTL | `test=workload` |
 | carrier loop latency | at most 16 cycles | 14 | same | `test=latency`, `make implementation-checks` |
 | timing loop latency | at most 15 cycles | 12 (the new fractional delay is first used by the `eq_smp_` sample of cycle 21 in this run) | same | `test=latency` |
 | LMS error latency | fixed, stated | 13 cycles for both symbols | same | `test=latency` |
 | size | planned 57,000 cells (corrected from the estimate of about 32,000) | 56,127 cells without buffers and ties at `INTERP_TAPS` = 4 | same | sign-off size check |
-| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 60.6% in the final database (cells and macros 67.1%) | frozen | `make implementation-checks` |
+| standard-cell utilization | 56% at the start | 55.1% at the floorplan, 61.2% in the final database (cells and macros 67.6%) | frozen | `make implementation-checks` |
 | outline | fixed at RTL freeze, die at most 1,982,000 um2 | core 1,667.52 x 1,115.10 um, die 1,707.84 x 1,160.46 um (1,981,880 um2) | frozen | sign-off goals |
 | scan | 8 chains, no chain mixing clocks | 7 chains of 638 flops on `clk_core`, 1 of 88 on `clk_axi`; shift simulation passes | frozen | `make scan-shift` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | same | `signoff run` |
@@ -89,18 +90,18 @@ earlier releases are in section Releases.
 
 ## Releases
 
-| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 | release 1.3: route 10, revb 6 | release 1.4: route 11, revb 7 |
-| --- | --- | --- | --- | --- | --- |
-| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c | cc23b86 (RTL of 72c8a5f) | ccd96a9 (RTL of 72c8a5f) |
-| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW | 48.98 mW | 48.64 mW |
-| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW | 7.80 / 18.80 / 15.81 / 6.57 mW | 7.50 / 18.79 / 15.77 / 6.57 mW |
-| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW | 1,085 (533 `sg13g2_buf_2`, 200 `sg13g2_buf_8`, 161 `sg13g2_buf_1`, 96 `sg13g2_buf_4`, the rest larger), 6.60 mW; 200 clock gates 1.04 mW | 1,063 (538 `sg13g2_buf_2`, 175 `sg13g2_buf_8`, 142 `sg13g2_buf_1`, 123 `sg13g2_buf_4`, the rest larger), 6.33 mW; 196 clock gates 1.01 mW |
-| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none | 82 `sg13g2_buf_1`, 7, none | 84 `sg13g2_buf_1`, 7, none |
-| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns | +0.061 ns | +0.057 ns |
-| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns | +0.061 ns | +0.059 ns |
-| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) | 0.261 ns (missed); mean insertion 1.357 ns | 0.172 ns; mean insertion 1.356 ns |
-| static IR drop, slow corner | not listed here | 0.30% | 0.13% | 0.11% | 0.10% |
-| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps | 0 cells; setup +0.061 ns, hold +0.041 ns at 60 ps | 0 cells; setup +0.058 ns, hold +0.039 ns at 60 ps |
+| figure | release 1.0: route 7, revb 3 | release 1.1: route 8, revb 4 | release 1.2: route 9, revb 5 | release 1.3: route 10, revb 6 | release 1.4: route 11, revb 7 | release 1.5: route 13, revb 9 |
+| --- | --- | --- | --- | --- | --- | --- |
+| commit | 7b52e44 (flow of d3b2c9f and 18cb946) | b210158 (flow of 4d4d51c) | f0d403c | cc23b86 (RTL of 72c8a5f) | ccd96a9 (RTL of 72c8a5f) | 9db395d (RTL of 72c8a5f) |
+| power on the workload | 61.18 mW | 50.05 mW (goal 52.0 mW) | 48.56 mW | 48.98 mW | 48.64 mW | 48.72 mW |
+| sign-off groups: clock / sequential / combinational / macro | 19.79 / 18.78 / 16.03 / 6.57 mW | 9.20 / 18.56 / 15.72 / 6.57 mW | 7.62 / 18.57 / 15.80 / 6.57 mW | 7.80 / 18.80 / 15.81 / 6.57 mW | 7.50 / 18.79 / 15.77 / 6.57 mW | 7.51 / 18.80 / 15.82 / 6.58 mW |
+| clock tree buffers | 1,292 (1,254 `sg13g2_buf_16`), 17.59 mW | 1,290 (885 `sg13g2_buf_2`, 347 `sg13g2_buf_8`, 58 `sg13g2_buf_4`), 7.28 mW | 1,065 (519 `sg13g2_buf_2`, 169 `sg13g2_buf_1`, 157 `sg13g2_buf_8`, 127 `sg13g2_buf_4`, the rest larger), 6.51 mW; 190 clock gates 0.96 mW | 1,085 (533 `sg13g2_buf_2`, 200 `sg13g2_buf_8`, 161 `sg13g2_buf_1`, 96 `sg13g2_buf_4`, the rest larger), 6.60 mW; 200 clock gates 1.04 mW | 1,063 (538 `sg13g2_buf_2`, 175 `sg13g2_buf_8`, 142 `sg13g2_buf_1`, 123 `sg13g2_buf_4`, the rest larger), 6.33 mW; 196 clock gates 1.01 mW | 1,063 (536 `sg13g2_buf_2`, 175 `sg13g2_buf_8`, 142 `sg13g2_buf_1`, 125 `sg13g2_buf_4`, the rest larger), 6.34 mW; 196 clock gates 1.01 mW |
+| trim buffers, `clk_axi` delay chain, dummy loads | 258 `sg13g2_buf_2`, 12, 384 | 566 `sg13g2_buf_1`, 17, none | 65 `sg13g2_buf_1`, 7, none | 82 `sg13g2_buf_1`, 7, none | 84 `sg13g2_buf_1`, 7, none | 84 `sg13g2_buf_1`, 7, none |
+| setup, slow corner | +0.012 ns | +0.023 ns | +0.0066 ns | +0.061 ns | +0.057 ns | +0.060 ns |
+| hold, fast corner | +0.060 ns | +0.055 ns | +0.062 ns | +0.061 ns | +0.059 ns | +0.063 ns |
+| `clk_core` skew, slow corner | 0.330 ns | 0.458 ns | 0.230 ns; mean insertion 1.356 ns (1.1: 2.50 ns) | 0.261 ns (missed); mean insertion 1.357 ns | 0.172 ns; mean insertion 1.356 ns | 0.172 ns; mean insertion 1.355 ns |
+| static IR drop, slow corner | not listed here | 0.30% | 0.13% | 0.11% | 0.10% | 0.09% |
+| revision B | 1 cell resized, largest move 0.48 um; setup +0.043 ns, hold +0.040 ns at 60 ps | 0 cells; setup +0.022 ns, hold +0.035 ns at 60 ps | 0 cells; setup +0.018 ns, hold +0.042 ns at 60 ps | 0 cells; setup +0.061 ns, hold +0.041 ns at 60 ps | 0 cells; setup +0.058 ns, hold +0.039 ns at 60 ps | 1 buffer added; setup +0.060 ns, hold +0.043 ns at 60 ps |
 
 Release 1.0 is commit 7b52e44, the commit at which route 7's
 `make signoff RECORD=--record` signed both revisions. Later commits add only
@@ -162,16 +163,39 @@ committed after it. `make release` on that build then gave SIGNOFF PASS
 (30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for
 revision B. Later commits add only records and documents. Release 1.4 keeps the RTL, outline, pins, pin
 order and latencies of release 1.3, and moves the clock insertion at the
-ports by at most 5 ps.
+ports by at most 5 ps. Its GDS breaks the antenna ratio at one memory pin
+(see the opening section).
+
+Release 1.5 is commit 9db395d. `make signoff RECORD=--record` ran in a
+clean checkout of that commit from an empty build folder on eight threads
+(07:40 to 12:42), so every stage from synthesis on was built: SIGNOFF PASS for
+revision A (route 13: setup +0.060 ns, hold +0.063 ns, 48.716 mW, skew
+0.172 ns) and revision B (revb 9: 1 buffer added, setup +0.060 ns, hold +0.043 ns at 60 ps), both GDS files passing
+`make antenna-check-a` and `make antenna-check-b`, and every own check
+passing. Its recorded rows and the pending list were committed after it.
+`make release` on that build then gave SIGNOFF PASS (30 checks passed)
+for revision A and SIGNOFF PASS (31 checks passed) for revision B. Later
+commits add only records and documents. Release 1.5 keeps the RTL,
+outline, pins, pin order and latencies of release 1.4, adds 1,468 antenna
+diodes beside the memories, and moves the mean clock arrival at the ports
+by at most 9 ps (`clk_axi` at the slow corner; `doc/integration.rst`,
+section Clock insertion at the ports).
 
 ## Status
 
 Closed:
 - Both revisions meet every limit of their sign-off configurations, the
-  power goal included (route 11 and revb 7, SIGNOFF PASS at commit
-  ccd96a9), and the project's own checks pass on them: scan shift through
+  power goal included (route 13 and revb 9, SIGNOFF PASS at commit
+  9db395d), and the project's own checks pass on them: scan shift through
   all 8 chains, the implementation checks, the clear-path check, the
-  four-state reset check and `flow/check_revb.py`.
+  four-state reset check, `flow/check_revb.py` and the antenna check of
+  each GDS.
+- Antennas at the memories: every SRAM input and every input that an SRAM
+  output drives has a diode of its own within 60 um on its net (1,468 of
+  1,468); each stage that places or legalizes diodes ends in an error if a
+  pin lacks one. Both GDS files pass the kit's antenna deck with a driver
+  or diode counted only from the metal layer that joins it: no memory gate
+  over 200, two buffer inputs at 200.6 standing under 220.
 - Loops: the NCO phase and the fractional delay advance by their frequency
   terms for every symbol sampled on `eq_sym_`, and each `eq_err_` is
   rotated back by the phasor that derotated its symbol. A RESYNC from
@@ -181,20 +205,20 @@ Closed:
   (`test=gear_shift`, `test=commands`; both fail on the release 1.2 RTL,
   `runs/loop_repairs.rst`). The loop latencies are unchanged (14, 12 and
   13 cycles).
-- Setup: +0.057 ns at the slow corner, above release 1.1's +0.023 ns.
+- Setup: +0.060 ns at the slow corner, above release 1.1's +0.023 ns.
 - Hand-off constraints: one SDC a mode, written resolved, which loads in a
   plain STA session with the hand-off netlist and SPEF
   (`doc/integration.rst`, section Hand-off views).
 - Clock distribution: skew 0.172 ns against 0.25 ns, mean insertion
-  1.356 ns against 1.5 ns, at most 9 clock cells from the port to a
-  register against 10, `clk_axi` 37 ps after `clk_core` (implementation
-  checks and sign-off, route 11). The tree stage keeps every clock group,
+  1.355 ns against 1.5 ns, at most 9 clock cells from the port to a
+  register against 10, `clk_axi` 28 ps after `clk_core` (implementation
+  checks and sign-off, route 13). The tree stage keeps every clock group,
   leaf and splitter on one side of each SRAM, and the implementation
   checks fail a skew over 0.25 ns (route 10's 0.261 ns fails them).
 - Supply rails: `flow/pdn.tcl` lays a via stack at every TopMetal1 stripe
   that a Metal1 rail crosses and stops if one lacks it; static IR drop
-  0.10%.
-- Revision B: 0 cells added or resized on route 11, hold buffers 0.34%.
+  0.09%.
+- Revision B: 1 buffer added on route 13 (`fanout28082`, on the net that OpenROAD counts at 9 inputs with a diode; see Open), none resized or moved, hold buffers 0.34%.
 - GDS streams are byte-repeatable (dates written as zero;
   `runs/gds_repeatability.rst`).
 - The RTL at full size with all six SRAMs, frozen at commit 72c8a5f
@@ -203,7 +227,7 @@ Closed:
   runs; coverage, mutants and the gate-level runs pass. The cases are held
   unchanged.
 - The flow extracts as sign-off does and reads its final slack
-  (route 11: +0.06 ns in the flow's final report, +0.057 ns in sign-off).
+  (route 13: no miss in the flow's final report, +0.060 ns in sign-off).
   The repair after routing is an ECO that routes again only the nets it
   changed.
 
@@ -214,6 +238,15 @@ Open:
   `antenna_gds`). `make antenna-check-a` and `make antenna-check-b`, the
   kit's antenna deck on each GDS with a driver or diode counted only from
   the metal layer that joins it, stand in.
+- OpenROAD counts a diode as fanout and sign-off does not. The net of
+  `deinterleave.bank[1]` `A_BM[56]` to `A_BM[59]` has eight inputs and the
+  diode of `A_BM[59]`, so `repair_design` puts a buffer in front of it in
+  each repair round and in revision B's ECO. In route 13 the three repair
+  rounds put three `sg13g2_buf_1` in series (`fanout28043`, `fanout28077`,
+  `fanout28081`) after the buffer that drove the net in route 12, and
+  revision B adds a fourth, the one cell that revision B adds. `report_check_types` lists that net and
+  `clkgatebuf_254`'s clock net (eight leaves and the router's diode
+  `ANTENNA_10`) at 9 against 8; sign-off passes both.
 - The tree stage's cut at the SRAMs was laid out on one netlist only (skew
   trial 1 and routes 11 to 13, all from the RTL of commit 72c8a5f), so the
   skew margin it keeps on other netlists is not measured.
@@ -283,7 +316,11 @@ which fails the revision B budget on its setup count alone),
 --perturb flow/check_floorplan_bad.json`, `flow/check_revb.py REVISION_A
 REVISION_B --perturb flow/check_revb_bad.json`, `tests/reset_xcheck/run.sh
 +keep_reset` and `make antenna-check-bad` (a memory with a 100 um Metal2
-strip on one address pin, drawn by `flow/antenna_bad_gds.py`).
+strip on one address pin, drawn by `flow/antenna_bad_gds.py`). The flow's
+diode check (`check_memory_diodes` in `flow/memory_diodes.tcl`), which ends
+a stage in an error, has no committed bad input: it was seen to fail on
+route 12's final databases, which are not kept in the repository
+(`runs/route_13_signoff.rst`).
 
 Tools needed: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT`, the
