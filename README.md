@@ -173,7 +173,8 @@ revision A (route 13: setup +0.060 ns, hold +0.063 ns, 48.716 mW, skew
 0.172 ns) and revision B (revb 9: 1 buffer added, setup +0.060 ns, hold +0.043 ns at 60 ps), both GDS files passing
 `make antenna-check-a` and `make antenna-check-b`, and every own check
 passing. Its recorded rows were committed after it, and the pending list
-is the release commit's. `make release` on that build then gave SIGNOFF
+after it differs from the release commit's only in the figures of its
+`antenna_gds` row. `make release` on that build then gave SIGNOFF
 PASS (30 checks passed) for revision A and SIGNOFF PASS (31 checks passed) for revision B. Later
 commits add only records and documents. Release 1.5 keeps the RTL,
 outline, pins, pin order and latencies of release 1.4, adds 1,468 antenna
